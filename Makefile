@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/polonaise_agc.toml
+
+-include flow/flow.mk
+
+.PHONY: help cases model bench mutants coverage early check-placed ci signoff docs
+
+help:
+	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff docs"
+
+# bench vectors from the reference model
+cases:
+	$(PYTHON) model/make_cases.py --out tests/cases
+
+# elastic buffer and resync protocol, Murphi (outside CI)
+model:
+	bash scripts/run_model.sh
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+
+ci: bench mutants place early check-placed
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+
+docs:
+	$(PYTHON) -m docutils doc/specification.rst build/doc/specification.html

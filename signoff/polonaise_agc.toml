@@ -1,0 +1,21 @@
+include = "signoff/polonaise_agc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/1_synth.v"
+odb = "build/flow/route/final.odb"
+gds = "build/flow/route/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
