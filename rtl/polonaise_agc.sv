@@ -86,6 +86,7 @@ module polonaise_agc
   logic             p_core_in_reset;
   logic [LANES-1:0] lane_side_rst_n;
   logic [LANES-1:0] lane_rst_sync_n;
+  logic [LANES-1:0] storage_rst_sync_n;
   logic [LANES-1:0] lane_rst_seen_n;
   logic [LANES-1:0] lane_in_reset_core;
   logic             presetn_seen;
@@ -148,6 +149,14 @@ module polonaise_agc
       .rst_n_out(lane_rst_sync_n[lane])
     );
 
+    // the buffer entries clear on a core reset only, so a lane reset never empties words the core may still release
+    reset_sync u_storage_reset_sync (
+      .clk      (lane_clk_m[lane]),
+      .rst_n_in (core_rst_n),
+      .scan_mode(scan_mode),
+      .rst_n_out(storage_rst_sync_n[lane])
+    );
+
     sync_2ff u_lane_reset_seen (
       .clk  (core_clk_m),
       .rst_n(core_rst_sync_n),
@@ -160,7 +169,7 @@ module polonaise_agc
     lane_front_end u_lane_front_end (
       .lane_clk     (lane_clk_m[lane]),
       .lane_rst_n   (lane_rst_sync_n[lane]),
-      .storage_rst_n(lane_rst_sync_n[lane]),
+      .storage_rst_n(storage_rst_sync_n[lane]),
       .lane_data    (lane_data[lane]),
       .lane_somf    (lane_somf[lane]),
       .scan_en      (scan_en),
