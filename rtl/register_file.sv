@@ -8,7 +8,7 @@ module register_file
   parameter logic [31:0] RF_CONFIG_RESET      = 32'h0400_2080,
   parameter logic [31:0] TILT_RESET           = 32'h0000_0000,
   parameter logic [31:0] CANCEL_CONFIG_RESET  = 32'h0000_0035,
-  parameter logic [31:0] MONITOR_CONFIG_RESET = 32'h0000_0000,
+  parameter logic [31:0] MONITOR_CONFIG_RESET = 32'h0100_0000,
   parameter logic [31:0] MONITOR_CONFIG_MASK  = 32'hFFFF_FF03
 ) (
   input  logic        clk,
