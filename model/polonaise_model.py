@@ -41,7 +41,8 @@ def mean_square(samples, shift, block_exponent):
 
 
 def raw_power(x, block_exponent):
-    return mean_square(x, 2, block_exponent)
+    coarse = saturate(round_shift(x, 4), 6)
+    return int((coarse * coarse).sum()) >> block_exponent
 
 
 def error_power(e, block_exponent):
@@ -139,13 +140,13 @@ class PowerLoops:
         error_logs = [log2_linear(p) for p in measured]
         error_total_log = log2_linear(sum(measured))
         target_log = log2_linear(s.agc_target & 0xFFFF)
-        raw_total_log = log2_linear(sum(raw))
+        raw_total_log = log2_linear(raw)
         rf_target_log = log2_linear(s.rf_target)
 
         reference = sum(error_logs) >> 2
         ratio_error = [reference - v for v in error_logs]
         level_error = target_log + 128 - error_total_log
-        rf_error = raw_total_log - rf_target_log - 128
+        rf_error = raw_total_log - rf_target_log + 128
 
         ratio_step = [round_shift(e, s.channel_shift) for e in ratio_error]
         level_step = round_shift(level_error, s.common_shift)
