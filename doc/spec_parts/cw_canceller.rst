@@ -1,0 +1,384 @@
+CW canceller
+------------
+
+Each canceller removes one CW tone from the stream. Its NCO runs at the tone's frequency. A correlator measures the part of the tone that is left in the error signal e after the output adder, an LMS update integrates that measurement into a complex weight, and a regenerator turns the weight back into a copy of the tone, which the output adder subtracts in P6. A slower frequency loop moves the NCO onto the tone by watching the weight rotate. The block holds CANCELLERS instances (u_cw_canceller[k]), and all of them share the same e and the same P1 flags. The monitor assigns each instance its tone and starting frequency.
+
+The arithmetic is sized for about 4,600 cells per canceller. The correlator works with the signs of cos and sin only, the regenerator multiplies a 7-bit mantissa of each weight by a 6-bit table value, and the frequency loop uses one serial multiplier. The LMS loop averages out what these narrow operands leave, so the tone at its own frequency is cancelled by 55 dB or more (see Cancellation depth). The regenerator's rounding sets a broadband residual floor of about 39 dB below the tone.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - clk, rst_n
+     - in
+     - 1
+     - core_clk_m and core_rst_sync_n
+   * - scan_en
+     - in
+     - 1
+     - test enable of the canceller's clock gate
+   * - enable
+     - in
+     - 1
+     - CONTROL.canceller_enable and the monitor's assigned flag of this canceller
+   * - assign_strobe
+     - in
+     - 1
+     - one-cycle pulse at a new assignment
+   * - start_freq
+     - in
+     - 24
+     - frequency word loaded on assign_strobe
+   * - step_shift, freq_shift
+     - in
+     - 4, 4
+     - CANCEL_CONFIG fields
+   * - p1_valid, p1_first
+     - in
+     - 1
+     - P1 register of the core pipeline
+   * - p6_valid, p6_e0, p6_e1
+     - in
+     - 1, 14, 14
+     - P6 register of the output combiner (e, signed)
+   * - regen0, regen1
+     - out
+     - 14
+     - regenerated tone, registered, signed
+   * - freq_word
+     - out
+     - 24
+     - current NCO frequency word
+   * - weight_i, weight_q
+     - out
+     - 16
+     - top 16 bits of the 25-bit weights (w_I >>> 9 and w_Q >>> 9)
+
+NCO
+~~~
+
+The frequency word f is in cycles per sample scaled by 2^24, so one unit is 11.92 Hz and one monitor bin (390.625 kHz) is 32,768 units. The 24-bit phase accumulator advances by 2f for every valid pair at P1 and holds otherwise, so the phase follows the sample index and not the clock. Sample 0 of the pair takes the phase p and sample 1 takes p + f. The top 10 bits of each phase address the table.
+
+The table holds one octant of 128 entries, each with a sine and a cosine magnitude of 6 bits, S[i] = round(50 sin(a)) and C[i] = round(50 cos(a)) with a = 2 pi (i + 0.5) / 1024. The half-step offset makes the octant symmetric, so the second octant of each quadrant reads entry ~i with sine and cosine swapped. For a 10-bit phase with quadrant q (bits 9:8), octant bit o (bit 7) and index i (bits 6:0), the entry read is j = i when o = 0 and j = ~i when o = 1, and the magnitudes are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - o xor q[0]
+     - abs(sin)
+     - abs(cos)
+   * - 0
+     - S[j]
+     - C[j]
+   * - 1
+     - C[j]
+     - S[j]
+
+The sign of sin is negative in quadrants 2 and 3 and the sign of cos in quadrants 1 and 2. The signs are taken from the quadrant and not from the magnitude, because the smallest entries are zero. The table is rtl/nco_table.sv, written by model/make_nco_table.py. Two copies give sin and cos of both phases in one cycle.
+
+Pipeline
+~~~~~~~~
+
+The phases, and then the table values and their signs, travel with their pair in registers that shift every cycle beside the core pipeline, each with a valid tag. In this way the regenerator and the correlator always use the phase of the pair they work on, however the bubbles fall. Cycle t below is the cycle in which the pair is in the P1 register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Register
+     - Cycle
+     - Content
+   * - P2
+     - t+1
+     - both phases (10 bits), valid, first
+   * - P3
+     - t+2
+     - magnitudes and signs of cos and sin of both samples
+   * - C4
+     - t+3
+     - the four regenerator products with their signs, from the weights and exponent held in cycle t+2
+   * - C5
+     - t+4
+     - regen0, regen1 (the P5 register holds the same pair)
+   * - P4 to P6
+     - t+3 to t+5
+     - signs of cos and sin, carried on to meet e
+   * - C1
+     - t+6
+     - sign correlation summed over the pair
+   * - C2
+     - t+7
+     - correlation scaled by the step
+   * - weights
+     - t+8
+     - updated weights
+
+An e that is in the P6 register in cycle T changes the weights in cycle T+3, which are multiplied in C4 (T+4), regenerated in C5 (T+5) and subtracted into the P6 register in cycle T+6. The loop is therefore six register stages (C1, C2, C3, C4, C5 and P6) against the limit of seven.
+
+The longest paths are the multiply-accumulate of the frequency loop (27 bits), the frequency word adder and the weight adder, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder and its saturation. The exponent is registered from the weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
+
+Arithmetic
+~~~~~~~~~~
+
+All operations use round(x, k) = (x + 2^(k-1)) >>> k and sat(x, n), the saturation to n-bit two's complement. sgn() is +1 or -1 from the quadrant as above. The weights w_I and w_Q are 25-bit signed, and s = max(step_shift, 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Stage
+     - Operation
+   * - C1
+     - c_I = sgn(cos0) e0 + sgn(cos1) e1, c_Q = sgn(sin0) e0 + sgn(sin1) e1 (16 bits)
+   * - C2
+     - d_I = (c_I << 10) >>> s, d_Q likewise (21 bits)
+   * - C3
+     - w_I = sat(w_I + d_I, 25), w_Q = sat(w_Q + d_Q, 25), only for a valid pair
+   * - exponent
+     - x = the smallest k in 0 to 4 for which both weights lie in [-2^(19+k), 2^(19+k)), otherwise 5, registered every cycle
+   * - C4
+     - m = min(abs(w >>> (12 + x)), 127) for each weight, with the weight's sign, and p = m abs(T) for each of the four products, with the sign sgn(w) sgn(T)
+   * - C5
+     - regen_j = sat(round((p_I,j + p_Q,j) 2^(x+1), 5), 14) for j = 0, 1
+
+In these terms the regenerated amplitude is u = (50/64) w / 2^10, and per pair the correlation averages (4/pi) times the residual amplitude of the tone. The loop therefore moves u toward the tone by the fraction mu = (4/pi)(50/64) 2^-s = 0.995 x 2^-s of the error on every valid pair. With the default s = 5 its time constant is 32 pairs (0.32 us). The step and frequency shifts are registered on the free-running clock before use.
+
+The exponent keeps the larger mantissa between 64 and 127 once the weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a weight grows past its range faster than the exponent follows, which happens in the first updates after a clear.
+
+Precision
+~~~~~~~~~
+
+The sign correlator needs no multiplier. Its reference holds the tone's fundamental with gain 4/pi and odd harmonics, which correlate with nothing the canceller regenerates. Against a cosine reference of the same loop gain it raises the gradient noise power by pi^2/8 (0.9 dB). With only the ADC quantization at the input (1.15 rms in e units), the weight noise regenerates 0.36 rms, which is 54 dB below a tone of 250.
+
+The regenerator sets the residual floor. The 6-bit table rounds to within half a step of 50, a noise 42 dB below the tone, spread over the tone's harmonics. A 7-bit mantissa between 64 and 127 steps by 1/64 to 1/128 of the weight, and the LMS loop makes the mantissa toggle between neighbouring values so that its mean is exact. That toggling places noise close to the tone, 44 to 50 dB below it. The model measures the sum of everything the canceller leaves of the tone or adds, at all frequencies, as 39.4 dB below a tone of 2000 and 39.1 dB below a tone of 250 (``floor``, 150 us after assignment, worst of four runs). The first, 12-bit regenerator reached 58 dB and 49 dB in the same measurement, at more than three times the area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Operand
+     - Width
+     - Reason
+   * - e into the correlator
+     - 14 bits
+     - a rounded e would stop the update below half a step
+   * - cos, sin into the correlator
+     - sign
+     - the loop averages the gradient, 0.9 dB more weight noise
+   * - weights
+     - 25 bits, 10 of them fractional
+     - the smallest step (2^-15) still adds c/32
+   * - regenerator
+     - 7-bit mantissa x 6-bit table
+     - floor 39 dB below the tone
+   * - frequency loop averages
+     - w >>> 13 (12 bits), sums 18 bits
+     - keeps the weak tone's frequency error below 100 units
+
+The canceller maps to 4,628 cells, 499 of them flip-flops, in a flat synthesis with the IHP typical library. The parts below were found by removing each from the netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cells
+   * - regenerator (exponent, mantissas, products, C5)
+     - 1,650
+   * - frequency loop (sums, serial multiplier, normalization)
+     - 1,520
+   * - NCO, tables, correlator, step, weights, pipeline and control
+     - 1,460
+
+Frequency loop
+~~~~~~~~~~~~~~
+
+When the NCO is off the tone by df, the weight vector follows the tone and rotates by 4 pi df / 2^24 radians per pair (df in frequency word units). The frequency loop measures that rotation and adds it to f, so it integrates the rotation of the weights into the frequency word.
+
+The loop counts weight updates n modulo 128 from the last clear, one cycle after each update. It sums w_hi = w >>> 13 (12 bits) over two windows of 64 updates that are offset by 32 updates, early over n = 0 to 63 and late over n = 32 to 95, per component and from the values after each update. The sums reject the ripple that neighbouring tones put on the weights. Without them that ripple aliases into a constant bias, because the loop interval of 128 pairs is a whole number of beat periods for every spacing of a whole number of bins. The first 128 updates after a clear only fill the sums. From then on, at update 95 of each round, a serial multiplier computes, with old = early >>> 5 and new = late >>> 5 (13 bits each):
+
+* dot = old_I new_I + old_Q new_Q
+* cross = old_Q new_I - old_I new_Q
+
+The multiplier takes one bit of new_I and new_Q per cycle, most significant first, and adds both terms of a sum in the same step, so dot and cross take 26 cycles and one more for the registered bit select. It reads the sums in place. This is safe because early is not written again before update 0 of the next round and late not before update 32, at least 32 updates and so at least 32 cycles later.
+
+If dot < 32 the round ends without a change, because either the weights are too small to give an angle or they turned by more than 90 degrees. Otherwise dot and cross are shifted together, one bit per cycle (cross arithmetically), until 2^15 <= dot < 2^16. cross stops doubling once it reaches the top of its 27-bit range, which happens only for a turn close to 90 degrees. cross is then shifted right by F = max(freq_shift, s - 2) bits, and the frequency word becomes f + sat(cross, 16) modulo 2^24. A round takes at most about 60 cycles, which is less than the 128 cycles that 128 pairs need at the least.
+
+After normalization cross is dot tan(theta), where theta is the rotation between the two windows (32 pairs apart). The correction that would cancel the offset in one step is theta 2^24 / (4 pi 32) = 41,722 theta. The loop gain per round is therefore g = 2^-F dot / 41,722 with the normalized dot, between 0.785 x 2^-F and 1.571 x 2^-F. A tone above the NCO gives a positive cross, so f rises. The pull-in range is an offset of 2 bins (90 degrees in 32 pairs), and a single correction is limited to 32,767 units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Default setting (s = 5, F = 3)
+     - Lowest gain
+     - Highest gain
+   * - Gain per round (128 pairs, 1.28 us)
+     - 0.098
+     - 0.196
+   * - Time constant
+     - 12.4 us
+     - 5.9 us
+   * - Ratio to the weight loop (0.32 us)
+     - 39
+     - 18
+
+The floor F >= s - 2 keeps the frequency loop at least 18 times slower than the weight loop at every step setting. The first correction comes about 3 us after a clear (224 updates and the computation). From half a bin (16,384 units) the error falls below 100 units within 5.1 time constants, that is within about 33 to 66 us of the assignment. The weights of a tone of 250 in e units span only about 40 steps of w_hi, so the frequency word of a weak tone keeps a jitter of up to about 80 units.
+
+Clears and clock gating
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The weights are cleared whenever the phase relation between the NCO and the tone may have jumped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Action
+   * - assign_strobe
+     - f is loaded from start_freq. The weights are cleared, regen0 and regen1 are zero for this and the next cycle, the valid tags of every pair in flight are dropped, and the frequency loop returns to idle with its update count at 0.
+   * - enable low
+     - The same clears as at assign_strobe except the load of f. The weights and regen0 and regen1 stay at zero while enable is low, and for one cycle after it rises again.
+   * - first pair after a resync
+     - When the pair with p1_first is in the P2 register, the weights are cleared, the tags of the older pairs still in P3 to C2 are dropped and the frequency loop is reset. The older pairs are still subtracted with the weights they were regenerated with, and the first pair is regenerated from zero weights. f is kept.
+
+C4 is not cleared, so regen0 and regen1 are held at zero for one cycle longer than the weights. In that cycle C4 still holds products of the old weights.
+
+The canceller runs on its own clock gate (clock_gate, test enable scan_en). The gate is open while enable is high, for one cycle after it falls so that the clears above take effect, and in the cycle of assign_strobe. While it is closed, regen0 and regen1 hold zero and the NCO phase holds.
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Field
+     - Bits
+     - Reset
+     - Function
+   * - CANCEL_CONFIG.step_shift
+     - 3:0
+     - 5
+     - LMS step 2^-step_shift, values below 5 act as 5
+   * - CANCEL_CONFIG.freq_shift
+     - 7:4
+     - 3
+     - frequency loop gain 2^-F, F = max(freq_shift, s - 2)
+
+The reset value of CANCEL_CONFIG is therefore 0x0000_0035. CANCELLER k FREQ reads freq_word, and CANCELLER k WEIGHT reads weight_i in bits 31:16 and weight_q in bits 15:0. One unit of weight_i is 0.39 in e units of regenerated amplitude.
+
+Step size
+~~~~~~~~~
+
+Cancellers close in frequency disturb each other through the delay of the loop, so the largest stable step falls as cancellers are added. Near 0 Hz and near 100 MHz a tone also meets its own image, which doubles the effective step for part of every beat period. The step was chosen with the floating-point loop in model/cw_canceller.py (``stability``). It applies the update law above (sign correlation and a regenerator gain of 50/64 per weight unit) with a free step mu and an update seen in P6 a fixed number of cycles after its e, on the irregular valid pattern of the aligner, with no input and random starting weights. The stability limit is the step at which the weights stop decaying. The cancellers are placed 4 bins (1.5625 MHz) apart, which is the closest spacing the monitor assigns, with the lowest of them at bin 0.3, 2, 4, 6, 8, 10, 16, 30, 64, 128, 200, 236, 242 and 246 in turn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 20 18
+
+   * - Cancellers 4 bins apart
+     - Worst, 6 cycles
+     - Worst, 7 cycles
+     - Bins 16 to 236, 7 cycles
+     - Margin of 1/32, 7 cycles
+   * - 1
+     - 0.125
+     - 0.106
+     - 0.145
+     - 3.4
+   * - 2
+     - 0.063
+     - 0.054
+     - 0.086
+     - 1.7
+   * - 3
+     - 0.036
+     - 0.032
+     - 0.066
+     - 1.04
+
+For two and three cancellers the worst set is the one whose lowest tone lies at bin 2. There the third harmonic of the lowest canceller's sign reference falls on the second tone (bin 6) and couples the two loops. A step of 1/16 is unstable for two cancellers at seven cycles and for three at six. The step is therefore 1/32 (step_shift = 5), which is stable for three cancellers at the minimum spacing with a seven-cycle loop anywhere in the band. Its margin is 1.04 at the worst set and 2.1 for sets between bins 16 and 236, and it is 1.16 at the worst set with the six-cycle loop that is built. Larger steps cannot be programmed. A step of 1/16 would halve the weight time constant only, which is not needed, because the frequency loop sets the acquisition time.
+
+Cancellation depth
+~~~~~~~~~~~~~~~~~~
+
+The depth was measured with the bit-exact model (``depth``) in the loop with the output adder at the default settings, with the canceller assigned at the bin centre below the tone, which is the worst seed the monitor can give. The input carries the quantization of a 10-bit ADC at unity gain (4 units per step, uniform), and every figure is the worst tone of the worst of four runs with different valid patterns, tone phases and noise. The tone left in e is measured by a Hann-windowed projection onto the tone over the valid samples of 2048 cycles (about 3,070 samples) ending at the stated time after assign_strobe, and is given in dB below the input tone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Case
+     - Amplitude (e units)
+     - 60 us
+     - 100 us
+     - 150 us
+   * - one tone, half a bin off
+     - 2000
+     - -61.0
+     - -71.9
+     - -71.4
+   * - one tone, quarter of a bin off
+     - 2000
+     - -63.0
+     - -66.3
+     - -69.6
+   * - one tone, half a bin off
+     - 250
+     - -55.8
+     - -65.2
+     - -60.5
+   * - two tones 4 bins apart, half a bin off
+     - 1000 each
+     - -55.2
+     - -66.2
+     - -64.1
+   * - three tones 4 bins apart, half a bin off
+     - 700 each
+     - -55.2
+     - -59.0
+     - -64.3
+
+From 100 us on, the frequency word stays within 31 units of the tone for the tones of 2000, and within 82 units in every case. With the frequency loop held off (F = 15) a tone half a bin off leaves only 8.4 dB of cancellation, because the weights must chase a rotation of 0.0123 radians per pair.
+
+Verification figures
+~~~~~~~~~~~~~~~~~~~~
+
+The testbench measures the tone in out_data with the projection above, over the valid samples of 2048 core cycles, and compares it with the tone it applied (in out_data units, the e amplitude divided by 4). The canceller is assigned by the monitor in the testbench, so its seed is at least as close as the bin centre used here. Each limit leaves at least 15 dB to the model's worst figure, for the AGC gain changes and the monitor's own timing in a full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Case (e amplitude per tone)
+     - Windows ending at
+     - Limit
+     - Model worst
+   * - one tone, a quarter or a half bin off (2000)
+     - 60, 100 and 150 us
+     - -45 dB
+     - -61.0 dB
+   * - one tone, half a bin off (250)
+     - 60, 100 and 150 us
+     - -40 dB
+     - -55.8 dB
+   * - two tones 4 bins apart (1000)
+     - 60, 100 and 150 us
+     - -40 dB
+     - -55.2 dB
+   * - three tones 4 bins apart (700)
+     - 60, 100 and 150 us
+     - -40 dB
+     - -55.2 dB
+
+The frequency word read through CANCELLER k FREQ must lie within 200 units (2.4 kHz) of the tone from 100 us on. After a resync or a reassignment of a converged canceller, the tone in out_data must never exceed its input level, and the limits above must hold again 100 us later.

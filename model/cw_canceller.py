@@ -1,0 +1,527 @@
+#!/usr/bin/env python3
+"""Cycle-level model of the CW cancellers and the output adder.
+
+Canceller is bit-exact with rtl/cw_canceller.sv, register for register.
+"""
+
+import argparse
+import math
+import pathlib
+import sys
+
+import numpy as np
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import make_nco_table  # noqa: E402
+
+TABLE = make_nco_table.table()
+WEIGHT_BITS = 25
+WEIGHT_FRACTION = 10
+HIGH_SHIFT = 13
+MANTISSA_SHIFT = 12
+EXPONENTS = 6
+LOOP_BITS = 27
+REGEN_GAIN = 50 / 64
+BIN_HZ = 390625.0
+SAMPLE_HZ = 200e6
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def sine_cosine(phase):
+    """Sine and cosine of a 10-bit phase from the octant table, each as (value, sign)."""
+    quadrant = phase >> 8
+    octant = (phase >> 7) & 1
+    index = phase & 0x7F
+    if octant:
+        index ^= 0x7F
+    sine, cosine = TABLE[index]
+    if octant ^ (quadrant & 1):
+        sine, cosine = cosine, sine
+    sine_sign = -1 if quadrant & 2 else 1
+    cosine_sign = -1 if (quadrant >> 1) ^ (quadrant & 1) else 1
+    return (sine_sign * sine, sine_sign), (cosine_sign * cosine, cosine_sign)
+
+
+def exponent_of(weight_i, weight_q):
+    """Smallest shift at which both weights fit in 20 + x bits."""
+    for x in range(EXPONENTS - 1):
+        limit = 1 << (19 + x)
+        if -limit <= weight_i < limit and -limit <= weight_q < limit:
+            return x
+    return EXPONENTS - 1
+
+
+def mantissa(weight, x):
+    """Magnitude of the mantissa, limited to 127. Its sign is that of the weight."""
+    return min(abs(weight >> (MANTISSA_SHIFT + x)), 127)
+
+
+def scale(total, x):
+    return saturate((total << 1) >> (5 - x), 14)
+
+
+class Canceller:
+    """One canceller. Call step() once per core clock cycle."""
+
+    IDLE, MULTIPLY, CHECK, NORMALIZE, GAIN, UPDATE = range(6)
+
+    def __init__(self):
+        self.enable_delayed = 0
+        self.step_effective = 5
+        self.freq_effective = 3
+        self.average_pending = 0
+        self.phase = 0
+        self.freq = 0
+        self.p2 = (0, 0, 0, 0)
+        self.tables = [((0, 1), (0, 1), (0, 1), (0, 1))] * 4
+        self.tags = [0, 0, 0, 0]
+        self.c1 = (0, 0, 0)
+        self.c2 = (0, 0, 0)
+        self.weight = [0, 0]
+        self.c4 = (0, 0, 0, 0, 0)
+        self.exponent = 0
+        self.clear_delayed = 0
+        self.regen = (0, 0)
+        self.count = 0
+        self.armed = 0
+        self.early = (0, 0)
+        self.late = (0, 0)
+        self.state = self.IDLE
+        self.loop_step = 0
+        self.product = 0
+        self.dot = 0
+        self.gain_count = 0
+
+    def high(self, component):
+        return self.weight[component] >> HIGH_SHIFT
+
+    def step(self, enable, assign_strobe, start_freq, step_shift, freq_shift,
+             p1_valid, p1_first, p6_valid, p6_e0, p6_e1):
+        gate = enable or self.enable_delayed or assign_strobe
+        step_effective = self.step_effective
+        freq_effective = self.freq_effective
+        self.enable_delayed = enable
+        self.step_effective = max(step_shift, 5)
+        self.freq_effective = max(freq_shift, self.step_effective - 2)
+        if not gate:
+            return
+
+        clear_all = assign_strobe or not enable
+        clear_first = self.p2[0] and self.p2[1]
+        clear_weights = clear_all or clear_first
+
+        # weight update from the c2 register
+        c2_valid, c2_i, c2_q = self.c2
+        weight_update = c2_valid and not clear_weights
+        next_i = saturate(self.weight[0] + c2_i, WEIGHT_BITS)
+        next_q = saturate(self.weight[1] + c2_q, WEIGHT_BITS)
+        average_now = self.average_pending and not clear_weights
+        loop_start = (average_now and self.armed and self.count == 95
+                      and self.state == self.IDLE)
+        loop_update = self.state == self.UPDATE and not clear_weights
+
+        # nco and phases for p2
+        freq = self.freq
+        p2_next = (int(p1_valid and not clear_all), int(p1_first),
+                   self.phase >> 14, ((self.phase + freq) & 0xFFFFFF) >> 14)
+        if p1_valid:
+            self.phase = (self.phase + 2 * freq) & 0xFFFFFF
+        if assign_strobe:
+            self.freq = start_freq
+        elif loop_update:
+            self.freq = (freq + saturate(self.product, 16)) & 0xFFFFFF
+
+        # table lookup into p3, signs on to p6
+        sin0, cos0 = sine_cosine(self.p2[2])
+        sin1, cos1 = sine_cosine(self.p2[3])
+        p3_tables, p4_tables, p5_tables, p6_tables = self.tables
+        p3_valid, p4_valid, p5_valid, p6_tag = self.tags
+
+        # c1 sign correlation, c2 step
+        c1_valid, c_i, c_q = self.c1
+        c2_next = (int(c1_valid and not clear_weights),
+                   (c_i << WEIGHT_FRACTION) >> step_effective,
+                   (c_q << WEIGHT_FRACTION) >> step_effective)
+        cos_6_0, sin_6_0, cos_6_1, sin_6_1 = p6_tables
+        c1_next = (int(p6_valid and p6_tag and not clear_weights),
+                   cos_6_0[1] * p6_e0 + cos_6_1[1] * p6_e1,
+                   sin_6_0[1] * p6_e0 + sin_6_1[1] * p6_e1)
+
+        # c4 products, c5 round and saturate
+        high_i = self.high(0)
+        high_q = self.high(1)
+        cos_3_0, sin_3_0, cos_3_1, sin_3_1 = p3_tables
+        exponent_next = exponent_of(self.weight[0], self.weight[1])
+        x = self.exponent
+        mantissa_i = mantissa(self.weight[0], x)
+        mantissa_q = mantissa(self.weight[1], x)
+        sign_i = -1 if self.weight[0] < 0 else 1
+        sign_q = -1 if self.weight[1] < 0 else 1
+        c4_next = (x, sign_i * mantissa_i * cos_3_0[0], sign_q * mantissa_q * sin_3_0[0],
+                   sign_i * mantissa_i * cos_3_1[0], sign_q * mantissa_q * sin_3_1[0])
+        c4_x, i0, q0, i1, q1 = self.c4
+        half = 16 >> (c4_x + 1)
+        regen_next = (scale(i0 + q0 + half, c4_x), scale(i1 + q1 + half, c4_x))
+        if clear_all or self.clear_delayed:
+            regen_next = (0, 0)
+
+        # frequency loop
+        if clear_weights:
+            self.count = 0
+            self.armed = 0
+            self.state = self.IDLE
+        else:
+            if average_now:
+                self.average(high_i, high_q)
+            self.run_loop(loop_start, freq_effective)
+
+        # commit
+        self.tags = [int(self.p2[0] and not clear_all), int(p3_valid and not clear_weights),
+                     int(p4_valid and not clear_weights), int(p5_valid and not clear_weights)]
+        self.tables = [(cos0, sin0, cos1, sin1), p3_tables, p4_tables, p5_tables]
+        self.p2 = p2_next
+        self.c1 = c1_next
+        self.c2 = c2_next
+        if clear_weights:
+            self.weight = [0, 0]
+        elif weight_update:
+            self.weight = [next_i, next_q]
+        self.c4 = c4_next
+        self.exponent = exponent_next
+        self.clear_delayed = int(clear_all)
+        self.regen = regen_next
+        self.average_pending = int(weight_update)
+
+    def average(self, high_i, high_q):
+        count = self.count
+        if count < 64:
+            base = (0, 0) if count == 0 else self.early
+            self.early = (base[0] + high_i, base[1] + high_q)
+        if 32 <= count < 96:
+            base = (0, 0) if count == 32 else self.late
+            self.late = (base[0] + high_i, base[1] + high_q)
+        if count == 127:
+            self.armed = 1
+        self.count = (count + 1) & 127
+
+    def run_loop(self, loop_start, freq_effective):
+        state = self.state
+        if state == self.IDLE:
+            if loop_start:
+                self.state = self.MULTIPLY
+                self.loop_step = 0
+                self.product = 0
+        elif state == self.MULTIPLY:
+            # the averages hold still while the multiply reads them
+            old_i, old_q = (self.early[0] >> 5, self.early[1] >> 5)
+            new_i, new_q = (self.late[0] >> 5, self.late[1] >> 5)
+            if self.loop_step == 13:
+                self.dot = old_i * new_i + old_q * new_q
+                self.product = 0
+            if self.loop_step == 26:
+                self.product = old_q * new_i - old_i * new_q
+                self.state = self.CHECK
+            self.loop_step += 1
+        elif state == self.CHECK:
+            if self.dot < 32:
+                self.state = self.IDLE
+            else:
+                self.state = self.NORMALIZE
+        elif state == self.NORMALIZE:
+            if self.dot >= 1 << 16:
+                self.dot >>= 1
+                self.product >>= 1
+            elif self.dot < 1 << 15:
+                self.dot <<= 1
+                if -(1 << (LOOP_BITS - 2)) <= self.product < 1 << (LOOP_BITS - 2):
+                    self.product <<= 1
+            else:
+                self.state = self.GAIN
+                self.gain_count = freq_effective
+        elif state == self.GAIN:
+            if self.gain_count:
+                self.gain_count -= 1
+                self.product >>= 1
+            else:
+                self.state = self.UPDATE
+        else:
+            self.state = self.IDLE
+
+
+def valid_pattern(cycles, seed=1):
+    """P1 valid, pair and first flags of aligned groups at 50 MHz into 133.3 MHz.
+
+    A group becomes ready at k * 8/3 cycles plus a random fraction of a cycle
+    (lane clock phase) and is released as two pairs on consecutive cycles.
+    """
+    rng = np.random.default_rng(seed)
+    valid = np.zeros(cycles, dtype=np.int64)
+    pair = np.zeros(cycles, dtype=np.int64)
+    first = np.zeros(cycles, dtype=np.int64)
+    release = 4
+    group = 0
+    while True:
+        ready = 4 + int(math.ceil(group * 8.0 / 3.0 + rng.random()))
+        release = max(release, ready)
+        if release + 1 >= cycles:
+            break
+        valid[release] = 1
+        valid[release + 1] = 1
+        pair[release + 1] = 1
+        first[release] = int(group == 0)
+        release += 2
+        group += 1
+    return valid, pair, first
+
+
+def tone_input(valid, tones, noise=0.0, seed=2):
+    """y0, y1 at P5 for each cycle. tones: list of (frequency Hz, amplitude, phase)."""
+    rng = np.random.default_rng(seed)
+    index = np.cumsum(valid) - valid
+    sample0 = 2 * index
+    y0 = np.zeros(len(valid))
+    y1 = np.zeros(len(valid))
+    for frequency, amplitude, phase in tones:
+        w = 2 * math.pi * frequency / SAMPLE_HZ
+        y0 += amplitude * np.cos(w * sample0 + phase)
+        y1 += amplitude * np.cos(w * (sample0 + 1) + phase)
+    if noise:
+        y0 += rng.normal(0, noise, len(valid))
+        y1 += rng.normal(0, noise, len(valid))
+    y0 = np.clip(np.floor(y0 + 0.5), -8192, 8191).astype(np.int64) * valid
+    y1 = np.clip(np.floor(y1 + 0.5), -8192, 8191).astype(np.int64) * valid
+    return y0, y1
+
+
+def simulate(valid, first, y0, y1, controls, step_shift=5, freq_shift=3):
+    """Run the cancellers with the output adder.
+
+    valid, first: P1 flags per cycle. y0, y1: the same pairs' P5 samples,
+    given on the P1 cycle. controls: one function per canceller,
+    cycle -> (enable, assign_strobe, start_freq).
+    Returns per cycle the P6 valid, e0, e1 and each canceller's frequency word.
+    """
+    cycles = len(valid)
+    cancellers = [Canceller() for _ in controls]
+    delay = [(0, 0, 0)] * 4
+    p6 = (0, 0, 0)
+    out_valid = np.zeros(cycles, dtype=np.int64)
+    out_e0 = np.zeros(cycles, dtype=np.int64)
+    out_e1 = np.zeros(cycles, dtype=np.int64)
+    freq = np.zeros((len(controls), cycles), dtype=np.int64)
+    for t in range(cycles):
+        out_valid[t], out_e0[t], out_e1[t] = p6
+        p5 = delay[-1]
+        regen0 = sum(c.regen[0] for c in cancellers)
+        regen1 = sum(c.regen[1] for c in cancellers)
+        p6_next = (p5[0], saturate(p5[1] - regen0, 14), saturate(p5[2] - regen1, 14))
+        for k, (canceller, control) in enumerate(zip(cancellers, controls)):
+            freq[k, t] = canceller.freq
+            enable, strobe, start = control(t)
+            canceller.step(enable, strobe, start, step_shift, freq_shift,
+                           int(valid[t]), int(first[t] and valid[t]), p6[0], p6[1], p6[2])
+        delay = [(int(valid[t]), int(y0[t]), int(y1[t]))] + delay[:-1]
+        p6 = p6_next
+    return out_valid, out_e0, out_e1, freq
+
+
+def freq_word(hz):
+    return int(round(hz / SAMPLE_HZ * (1 << 24))) & 0xFFFFFF
+
+
+def assigned_at(cycle, start_hz):
+    word = freq_word(start_hz)
+
+    def control(t):
+        return (int(t >= cycle), int(t == cycle), word)
+    return control
+
+
+def tone_level(valid, e0, e1, frequency, start, stop):
+    """Amplitude of the component at frequency in e over cycles [start, stop)."""
+    selected = np.nonzero(valid[start:stop])[0] + start
+    index = np.cumsum(valid) - valid
+    n0 = 2 * index[selected]
+    w = 2 * math.pi * frequency / SAMPLE_HZ
+    samples = np.concatenate([e0[selected], e1[selected]]).astype(float)
+    n = np.concatenate([n0, n0 + 1]).astype(float)
+    window = np.hanning(len(n))
+    order = np.argsort(n)
+    samples = samples[order]
+    n = n[order]
+    projection = np.sum(window * samples * np.exp(-1j * w * n))
+    return 2 * abs(projection) / np.sum(window)
+
+
+# floating-point loop for the stability limit
+
+def loop_growth(mu, frequencies, loop_cycles, cycles=24000, seed=3):
+    """Decay rate of the weights (dB per 1000 cycles) with no input.
+
+    The weights start from random values and evolve under the update law of
+    the hardware (sign correlation, regenerator gain of 50/64 per weight unit)
+    with a step of mu per pair and an update seen in P6 exactly loop_cycles
+    after the e that produced it. Negative means stable.
+    """
+    rng = np.random.default_rng(seed)
+    valid, _, _ = valid_pattern(cycles, seed)
+    count = len(frequencies)
+    weights = rng.normal(0, 1, (count, 2))
+    pending = [np.zeros((count, 2)) for _ in range(loop_cycles)]
+    omega = np.array([2 * math.pi * f / SAMPLE_HZ for f in frequencies])
+    sample = 0
+    norms = []
+    for t in range(cycles):
+        weights = weights + pending[t % loop_cycles]
+        pending[t % loop_cycles] = np.zeros((count, 2))
+        if valid[t]:
+            n = np.array([sample, sample + 1], dtype=float)
+            cos = np.cos(np.outer(omega, n))
+            sin = np.sin(np.outer(omega, n))
+            regen = weights[:, 0:1] * cos + weights[:, 1:2] * sin
+            e = -regen.sum(axis=0)
+            update = np.stack([np.sign(cos) @ e, np.sign(sin) @ e], axis=1) * mu * REGEN_GAIN
+            pending[t % loop_cycles] = update
+            sample += 2
+        if t % 1000 == 999:
+            norm = math.sqrt(np.sum(weights ** 2) + sum(np.sum(p ** 2) for p in pending))
+            norms.append(20 * math.log10(norm))
+            weights = weights / norm
+            pending = [p / norm for p in pending]
+    return float(np.mean(norms[len(norms) // 4:]))
+
+
+def stability_limit(frequencies, loop_cycles):
+    low, high = 0.01, 0.5
+    for _ in range(9):
+        mid = math.sqrt(low * high)
+        if loop_growth(mid, frequencies, loop_cycles, cycles=12000) < 0:
+            low = mid
+        else:
+            high = mid
+    return low
+
+
+STABILITY_BASES = (0.3, 2, 4, 6, 8, 10, 16, 30, 64, 128, 200, 236, 242, 246)
+
+
+def stability_job(job):
+    count, loop_cycles, base = job
+    frequencies = [(base + 4 * k) * BIN_HZ for k in range(count)]
+    return job, stability_limit(frequencies, loop_cycles)
+
+
+def report_stability(processes=2):
+    from multiprocessing import Pool
+    jobs = [(count, loop_cycles, base) for count in (1, 2, 3) for loop_cycles in (6, 7)
+            for base in STABILITY_BASES]
+    with Pool(processes) as pool:
+        results = dict(pool.map(stability_job, jobs))
+    print("stability limit of the step per pair, cancellers 4 bins apart,")
+    print("lowest tone at each of the bins " + ", ".join(str(b) for b in STABILITY_BASES))
+    for count in (1, 2, 3):
+        for loop_cycles in (6, 7):
+            limits = {base: results[(count, loop_cycles, base)] for base in STABILITY_BASES}
+            worst = min(limits, key=limits.get)
+            middle = min(v for b, v in limits.items() if 16 <= b <= 236)
+            print(f"  {count} canceller(s), loop {loop_cycles} cycles: worst {limits[worst]:.4f} "
+                  f"(lowest tone at bin {worst}), bins 16 to 236 {middle:.4f}, "
+                  f"margin of 1/32 {limits[worst] / 0.03125:.2f}, of 1/16 {limits[worst] / 0.0625:.2f}")
+
+
+def tone_depth(tone_bins, start_bins, amplitude, times_us, seed, step_shift=5, freq_shift=3):
+    """Tone level in e, in dB below the input tone, for windows of 2048 cycles ending at times_us."""
+    cycles = int(max(times_us) / 7.5e-3) + 1
+    valid, _, first = valid_pattern(cycles, seed)
+    rng = np.random.default_rng(seed)
+    tones = [(b * BIN_HZ, amplitude, rng.uniform(0, 2 * math.pi)) for b in tone_bins]
+    # ADC quantization of 10 bits seen at unity channel gain (4 units per step)
+    y0, y1 = tone_input(valid, tones, 4 / math.sqrt(12), seed + 100)
+    controls = [assigned_at(100, b * BIN_HZ) for b in start_bins]
+    out_valid, e0, e1, freq = simulate(valid, first, y0, y1, controls, step_shift, freq_shift)
+    settled = int(100 / 7.5e-3)
+    error = max(int(np.max(np.abs(freq[k, settled:] - freq_word(b * BIN_HZ))))
+                for k, b in enumerate(tone_bins))
+    depth = []
+    for time_us in times_us:
+        stop = int(time_us / 7.5e-3)
+        levels = [tone_level(out_valid, e0, e1, b * BIN_HZ, stop - 2048, stop) for b in tone_bins]
+        depth.append(max(20 * math.log10(level / amplitude) for level in levels))
+    return depth, error
+
+
+CASES = [
+    ("one tone, half a bin off", [40.5], [40], 2000),
+    ("one tone, quarter bin off", [40.25], [40], 2000),
+    ("one tone, half a bin off, weak", [40.5], [40], 250),
+    ("two tones 4 bins apart, half a bin off", [40.5, 44.5], [40, 44], 1000),
+    ("three tones 4 bins apart, half a bin off", [40.5, 44.5, 48.5], [40, 44, 48], 700),
+]
+
+
+def report_depth(seeds=4):
+    times = (60, 100, 150)
+    print("tone left in e after assignment at cycle 100, dB below the input tone,")
+    print(f"worst tone and worst of {seeds} seeds (valid pattern, phases, noise)")
+    for name, tone_bins, start_bins, amplitude in CASES:
+        worst = [-1e9] * len(times)
+        worst_error = 0
+        for seed in range(1, seeds + 1):
+            depth, error = tone_depth(tone_bins, start_bins, amplitude, times, seed)
+            worst = [max(a, b) for a, b in zip(worst, depth)]
+            worst_error = max(worst_error, error)
+        text = "  ".join(f"{t} us {d:6.1f}" for t, d in zip(times, worst))
+        print(f"  {name}, amplitude {amplitude}: {text}  frequency error from 100 us {worst_error}")
+    depth, _ = tone_depth([40.5], [40], 2000, times, 1, freq_shift=15)
+    text = "  ".join(f"{t} us {d:6.1f}" for t, d in zip(times, depth))
+    print(f"  one tone, half a bin off, frequency loop gain 2^-15: {text}")
+
+
+def residual_floor(tone_bin, amplitude, seed, time_us=150):
+    """Everything the canceller leaves of the tone or adds, in dB below the tone.
+
+    The noise-only input is subtracted from e sample by sample, and the rest
+    is taken over the 2048 cycles that end at time_us.
+    """
+    cycles = int(time_us / 7.5e-3) + 1
+    valid, _, first = valid_pattern(cycles, seed)
+    rng = np.random.default_rng(seed)
+    tone = [(tone_bin * BIN_HZ, amplitude, rng.uniform(0, 2 * math.pi))]
+    y0, y1 = tone_input(valid, tone, 4 / math.sqrt(12), seed + 100)
+    n0, n1 = tone_input(valid, [], 4 / math.sqrt(12), seed + 100)
+    controls = [assigned_at(100, math.floor(tone_bin) * BIN_HZ)]
+    out_valid, e0, e1, _ = simulate(valid, first, y0, y1, controls)
+    stop = int(time_us / 7.5e-3)
+    start = stop - 2048
+    selected = np.nonzero(out_valid[start:stop])[0] + start
+    # e of the pair in P6 at cycle t is the P1 pair of cycle t - 5
+    rest = np.concatenate([e0[selected] - n0[selected - 5], e1[selected] - n1[selected - 5]])
+    return 10 * math.log10(np.mean(rest.astype(float) ** 2) / (amplitude ** 2 / 2))
+
+
+def report_floor(seeds=4):
+    print("residual floor at 150 us (tone left and spurs added, all frequencies), dB below the tone")
+    for amplitude in (2000, 250):
+        worst = max(residual_floor(40.5, amplitude, seed) for seed in range(1, seeds + 1))
+        print(f"  one tone, half a bin off, amplitude {amplitude}: {worst:6.1f}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("what", choices=["stability", "depth", "floor", "all"])
+    args = parser.parse_args()
+    if args.what in ("stability", "all"):
+        report_stability()
+    if args.what in ("depth", "all"):
+        report_depth()
+    if args.what in ("floor", "all"):
+        report_floor()
+
+
+if __name__ == "__main__":
+    main()

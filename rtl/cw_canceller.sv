@@ -1,0 +1,667 @@
+module cw_canceller (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               enable,
+  input  logic               assign_strobe,
+  input  logic [23:0]        start_freq,
+  input  logic [3:0]         step_shift,
+  input  logic [3:0]         freq_shift,
+  input  logic               p1_valid,
+  input  logic               p1_first,
+  input  logic               p6_valid,
+  input  logic signed [13:0] p6_e0,
+  input  logic signed [13:0] p6_e1,
+  output logic signed [13:0] regen0,
+  output logic signed [13:0] regen1,
+  output logic [23:0]        freq_word,
+  output logic [15:0]        weight_i,
+  output logic [15:0]        weight_q
+);
+
+  localparam int WEIGHT_BITS = 25;
+  localparam logic [WEIGHT_BITS-1:0] WEIGHT_MAX = {1'b0, {(WEIGHT_BITS-1){1'b1}}};
+  localparam logic [WEIGHT_BITS-1:0] WEIGHT_MIN = {1'b1, {(WEIGHT_BITS-1){1'b0}}};
+  localparam int LOOP_BITS = 27;
+
+  typedef enum logic [2:0] {
+    LOOP_IDLE,
+    LOOP_MULTIPLY,
+    LOOP_CHECK,
+    LOOP_NORMALIZE,
+    LOOP_GAIN,
+    LOOP_UPDATE
+  } loop_state_t;
+
+  // clock gate
+  logic enable_delayed;
+  logic gate_enable;
+  logic gclk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_delayed <= 1'b0;
+    end else begin
+      enable_delayed <= enable;
+    end
+  end
+
+  // keep the clock for one edge after enable falls, so that the weights,
+  // the regenerated samples and the valid tags are cleared before it stops
+  assign gate_enable = enable | enable_delayed | assign_strobe;
+
+  clock_gate u_clock_gate (
+    .clk    (clk),
+    .enable (gate_enable),
+    .scan_en(scan_en),
+    .gclk   (gclk)
+  );
+
+  // effective shifts
+  // the step is limited and registered once, so that the c2 shift runs from
+  // a static select in its own stage and c3 holds only the adder
+  logic [3:0] step_limited;
+  logic [3:0] freq_floor;
+  logic [3:0] step_effective;
+  logic [3:0] freq_effective;
+
+  assign step_limited = (step_shift < 4'd5) ? 4'd5 : step_shift;
+  assign freq_floor = step_limited - 4'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_effective <= 4'd5;
+      freq_effective <= 4'd3;
+    end else begin
+      step_effective <= step_limited;
+      freq_effective <= (freq_shift < freq_floor) ? freq_floor : freq_shift;
+    end
+  end
+
+  // clear conditions
+  logic p2_valid;
+  logic p2_first;
+  logic clear_all;
+  logic clear_first;
+  logic clear_weights;
+
+  assign clear_all = assign_strobe | !enable;
+  assign clear_first = p2_valid & p2_first;
+  assign clear_weights = clear_all | clear_first;
+
+  // nco
+  logic [23:0]        freq;
+  logic [23:0]        phase;
+  logic [9:0]         phase_second;
+  logic [23:0]        phase_next_pair;
+  logic               loop_update;
+  logic signed [16:0] loop_delta;
+
+  assign phase_second = 10'((phase + freq) >> 14);
+  assign phase_next_pair = phase + {freq[22:0], 1'b0};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      freq <= '0;
+    end else begin
+      if (p1_valid) begin
+        phase <= phase_next_pair;
+      end
+      if (assign_strobe) begin
+        freq <= start_freq;
+      end else if (loop_update) begin
+        freq <= freq + 24'(loop_delta);
+      end
+    end
+  end
+
+  // p2 phases
+  logic [9:0] p2_phase0;
+  logic [9:0] p2_phase1;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      p2_valid <= 1'b0;
+      p2_first <= 1'b0;
+      p2_phase0 <= '0;
+      p2_phase1 <= '0;
+    end else begin
+      p2_valid <= p1_valid & !clear_all;
+      p2_first <= p1_first;
+      p2_phase0 <= phase[23:14];
+      p2_phase1 <= phase_second;
+    end
+  end
+
+  // octant table lookup
+  logic [6:0]        index0;
+  logic [6:0]        index1;
+  logic [11:0]       entry0;
+  logic [11:0]       entry1;
+  logic              swap0;
+  logic              swap1;
+  logic [5:0]        sin_magnitude0;
+  logic [5:0]        sin_magnitude1;
+  logic [5:0]        cos_magnitude0;
+  logic [5:0]        cos_magnitude1;
+  logic [3:0]        negative;
+
+  assign index0 = p2_phase0[6:0] ^ {7{p2_phase0[7]}};
+  assign index1 = p2_phase1[6:0] ^ {7{p2_phase1[7]}};
+
+  nco_table u_table0 (
+    .index(index0),
+    .value(entry0)
+  );
+
+  nco_table u_table1 (
+    .index(index1),
+    .value(entry1)
+  );
+
+  assign swap0 = p2_phase0[8] ^ p2_phase0[7];
+  assign swap1 = p2_phase1[8] ^ p2_phase1[7];
+  assign sin_magnitude0 = swap0 ? entry0[5:0] : entry0[11:6];
+  assign sin_magnitude1 = swap1 ? entry1[5:0] : entry1[11:6];
+  assign cos_magnitude0 = swap0 ? entry0[11:6] : entry0[5:0];
+  assign cos_magnitude1 = swap1 ? entry1[11:6] : entry1[5:0];
+
+  // the signs come from the quadrant, because the smallest entries are zero
+  assign negative[0] = p2_phase0[9] ^ p2_phase0[8];
+  assign negative[1] = p2_phase0[9];
+  assign negative[2] = p2_phase1[9] ^ p2_phase1[8];
+  assign negative[3] = p2_phase1[9];
+
+  // p3 holds cos and sin for the regenerator, p4 to p6 only the signs
+  logic              p3_valid;
+  logic              p4_valid;
+  logic              p5_valid;
+  logic              p6_tag;
+  logic [5:0]        p3_cos0;
+  logic [5:0]        p3_sin0;
+  logic [5:0]        p3_cos1;
+  logic [5:0]        p3_sin1;
+  logic [3:0]        p3_negative;
+  logic [3:0]        p4_negative;
+  logic [3:0]        p5_negative;
+  logic [3:0]        p6_negative;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      p3_valid <= 1'b0;
+      p4_valid <= 1'b0;
+      p5_valid <= 1'b0;
+      p6_tag <= 1'b0;
+      p3_cos0 <= '0;
+      p3_sin0 <= '0;
+      p3_cos1 <= '0;
+      p3_sin1 <= '0;
+      p3_negative <= '0;
+      p4_negative <= '0;
+      p5_negative <= '0;
+      p6_negative <= '0;
+    end else begin
+      p3_valid <= p2_valid & !clear_all;
+      p4_valid <= p3_valid & !clear_weights;
+      p5_valid <= p4_valid & !clear_weights;
+      p6_tag <= p5_valid & !clear_weights;
+      p3_cos0 <= cos_magnitude0;
+      p3_sin0 <= sin_magnitude0;
+      p3_cos1 <= cos_magnitude1;
+      p3_sin1 <= sin_magnitude1;
+      p3_negative <= negative;
+      p4_negative <= p3_negative;
+      p5_negative <= p4_negative;
+      p6_negative <= p5_negative;
+    end
+  end
+
+  // c1 correlation with the signs of cos and sin, summed over the pair
+  logic               c1_valid;
+  logic signed [15:0] c1_i;
+  logic signed [15:0] c1_q;
+  logic signed [15:0] e0_cos;
+  logic signed [15:0] e1_cos;
+  logic signed [15:0] e0_sin;
+  logic signed [15:0] e1_sin;
+
+  assign e0_cos = 16'(p6_e0) ^ {16{p6_negative[0]}};
+  assign e0_sin = 16'(p6_e0) ^ {16{p6_negative[1]}};
+  assign e1_cos = 16'(p6_e1) ^ {16{p6_negative[2]}};
+  assign e1_sin = 16'(p6_e1) ^ {16{p6_negative[3]}};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+      c1_i <= '0;
+      c1_q <= '0;
+    end else begin
+      c1_valid <= p6_valid & p6_tag & !clear_weights;
+      c1_i <= e0_cos + e1_cos + 16'(p6_negative[0]) + 16'(p6_negative[2]);
+      c1_q <= e0_sin + e1_sin + 16'(p6_negative[1]) + 16'(p6_negative[3]);
+    end
+  end
+
+  // c2 step
+  logic               c2_valid;
+  logic signed [20:0] c2_i;
+  logic signed [20:0] c2_q;
+  logic signed [25:0] widened_i;
+  logic signed [25:0] widened_q;
+  logic signed [20:0] shifted_i;
+  logic signed [20:0] shifted_q;
+
+  assign widened_i = 26'(c1_i) <<< 10;
+  assign widened_q = 26'(c1_q) <<< 10;
+  assign shifted_i = 21'(widened_i >>> step_effective);
+  assign shifted_q = 21'(widened_q >>> step_effective);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      c2_valid <= 1'b0;
+      c2_i <= '0;
+      c2_q <= '0;
+    end else begin
+      c2_valid <= c1_valid & !clear_weights;
+      c2_i <= shifted_i;
+      c2_q <= shifted_q;
+    end
+  end
+
+  // c3 weight update
+  logic signed [WEIGHT_BITS-1:0] weight_i_full;
+  logic signed [WEIGHT_BITS-1:0] weight_q_full;
+  logic signed [WEIGHT_BITS:0]   sum_i;
+  logic signed [WEIGHT_BITS:0]   sum_q;
+  logic signed [WEIGHT_BITS-1:0] next_i;
+  logic signed [WEIGHT_BITS-1:0] next_q;
+  logic                          weight_update;
+
+  assign sum_i = 26'(weight_i_full) + 26'(c2_i);
+  assign sum_q = 26'(weight_q_full) + 26'(c2_q);
+  assign next_i = (sum_i[WEIGHT_BITS] == sum_i[WEIGHT_BITS-1]) ? sum_i[WEIGHT_BITS-1:0] : sum_i[WEIGHT_BITS] ? WEIGHT_MIN : WEIGHT_MAX;
+  assign next_q = (sum_q[WEIGHT_BITS] == sum_q[WEIGHT_BITS-1]) ? sum_q[WEIGHT_BITS-1:0] : sum_q[WEIGHT_BITS] ? WEIGHT_MIN : WEIGHT_MAX;
+  assign weight_update = c2_valid & !clear_weights;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_i_full <= '0;
+      weight_q_full <= '0;
+    end else if (clear_weights) begin
+      weight_i_full <= '0;
+      weight_q_full <= '0;
+    end else if (weight_update) begin
+      weight_i_full <= next_i;
+      weight_q_full <= next_q;
+    end
+  end
+
+  // regenerator exponent
+  // x is the smallest shift at which both weights fit an 8-bit mantissa,
+  // taken from the weights of the cycle before
+  logic [6:0]         fits_i;
+  logic [6:0]         fits_q;
+  logic [5:0]         fits;
+  logic [5:0]         exponent_next;
+  logic [5:0]         exponent;
+
+  // fits_i[k] is set when w_i lies in [-2^(19+k), 2^(19+k))
+  assign fits_i[6] = 1'b1;
+  assign fits_q[6] = 1'b1;
+
+  for (genvar k = 0; k < 6; k++) begin : g_fits
+    assign fits_i[k] = fits_i[k+1] & (weight_i_full[19+k] == weight_i_full[WEIGHT_BITS-1]);
+    assign fits_q[k] = fits_q[k+1] & (weight_q_full[19+k] == weight_q_full[WEIGHT_BITS-1]);
+  end
+
+  assign fits = {1'b1, fits_i[4:0] & fits_q[4:0]};
+  assign exponent_next = fits & ~(fits << 1);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent <= 6'd1;
+    end else begin
+      exponent <= exponent_next;
+    end
+  end
+
+  // c4 mantissas and products
+  // the multiplies are unsigned, which makes them a third smaller, and the
+  // signs are applied after them
+  // a mantissa saturates only while the weights grow faster than the
+  // exponent follows, in the first updates after a clear
+  logic [6:0]         mantissa_i;
+  logic [6:0]         mantissa_q;
+  logic [3:0]         product_negative;
+  logic [12:0]        product_i0;
+  logic [12:0]        product_q0;
+  logic [12:0]        product_i1;
+  logic [12:0]        product_q1;
+  logic [5:0]         c4_exponent;
+  logic [3:0]         c4_negative;
+  logic [13:0]        c4_i0;
+  logic [13:0]        c4_q0;
+  logic [13:0]        c4_i1;
+  logic [13:0]        c4_q1;
+
+  function automatic logic [6:0] mantissa(input logic signed [WEIGHT_BITS-1:0] weight,
+                                          input logic [6:0] in_range,
+                                          input logic [5:0] select);
+    logic [7:0] field;
+    logic [7:0] magnitude;
+    logic       contained;
+    field = '0;
+    contained = 1'b0;
+    for (int k = 0; k < 6; k++) begin
+      if (select[k]) begin
+        field = field | weight[19+k -: 8];
+        contained = contained | in_range[k];
+      end
+    end
+    magnitude = weight[WEIGHT_BITS-1] ? -field : field;
+    return (!contained || magnitude[7]) ? 7'd127 : magnitude[6:0];
+  endfunction
+
+  assign mantissa_i = mantissa(weight_i_full, fits_i, exponent);
+  assign mantissa_q = mantissa(weight_q_full, fits_q, exponent);
+  assign product_negative[0] = weight_i_full[WEIGHT_BITS-1] ^ p3_negative[0];
+  assign product_negative[1] = weight_q_full[WEIGHT_BITS-1] ^ p3_negative[1];
+  assign product_negative[2] = weight_i_full[WEIGHT_BITS-1] ^ p3_negative[2];
+  assign product_negative[3] = weight_q_full[WEIGHT_BITS-1] ^ p3_negative[3];
+  assign product_i0 = mantissa_i * p3_cos0;
+  assign product_q0 = mantissa_q * p3_sin0;
+  assign product_i1 = mantissa_i * p3_cos1;
+  assign product_q1 = mantissa_q * p3_sin1;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      c4_exponent <= 6'd1;
+      c4_negative <= '0;
+      c4_i0 <= '0;
+      c4_q0 <= '0;
+      c4_i1 <= '0;
+      c4_q1 <= '0;
+    end else begin
+      c4_exponent <= exponent;
+      c4_negative <= product_negative;
+      c4_i0 <= 14'(product_i0) ^ {14{product_negative[0]}};
+      c4_q0 <= 14'(product_q0) ^ {14{product_negative[1]}};
+      c4_i1 <= 14'(product_i1) ^ {14{product_negative[2]}};
+      c4_q1 <= 14'(product_q1) ^ {14{product_negative[3]}};
+    end
+  end
+
+  // c5 sum, scale, round and saturate
+  logic signed [14:0] total0;
+  logic signed [14:0] total1;
+  logic [3:0]         half;
+  logic               clear_delayed;
+  logic signed [13:0] limited0;
+  logic signed [13:0] limited1;
+
+  // the top exponent doubles the sum and the one below passes it unrounded
+  function automatic logic signed [13:0] scale(input logic signed [14:0] total,
+                                               input logic [5:0] select);
+    logic signed [15:0] shifted;
+    logic signed [13:0] result;
+    result = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (select[k]) begin
+        shifted = (16'(total) <<< 1) >>> (5 - k);
+        if (shifted[15:13] == {3{shifted[13]}}) begin
+          result = result | shifted[13:0];
+        end else begin
+          result = result | (shifted[15] ? -14'sd8192 : 14'sd8191);
+        end
+      end
+    end
+    return result;
+  endfunction
+
+  always_comb begin
+    half = '0;
+    for (int k = 0; k < 6; k++) begin
+      if (c4_exponent[k]) begin
+        half = half | 4'(5'd16 >> (k + 1));
+      end
+    end
+  end
+
+  assign total0 = 15'(signed'(c4_i0)) + 15'(signed'(c4_q0)) + 15'(half) + 15'(c4_negative[0]) + 15'(c4_negative[1]);
+  assign total1 = 15'(signed'(c4_i1)) + 15'(signed'(c4_q1)) + 15'(half) + 15'(c4_negative[2]) + 15'(c4_negative[3]);
+  assign limited0 = scale(total0, c4_exponent);
+  assign limited1 = scale(total1, c4_exponent);
+
+  // c4 is not cleared, so regen0 and regen1 stay zero for one more cycle
+  // after a clear, in which c4 still holds products of the old weights
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_delayed <= 1'b0;
+    end else begin
+      clear_delayed <= clear_all;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      regen0 <= '0;
+      regen1 <= '0;
+    end else if (clear_all | clear_delayed) begin
+      regen0 <= '0;
+      regen1 <= '0;
+    end else begin
+      regen0 <= limited0;
+      regen1 <= limited1;
+    end
+  end
+
+  // frequency loop averages
+  // the rotation is taken between two 64-update averages of the weights,
+  // because ripple from neighbouring tones would otherwise alias to a fixed
+  // bias at the 128-update interval
+  // each update is summed one cycle late from the weight registers, to keep
+  // these adders off the weight update path
+  logic signed [11:0] weight_i_high;
+  logic signed [11:0] weight_q_high;
+  logic               average_pending;
+  logic               average_now;
+  logic [6:0]         update_count;
+  logic               loop_armed;
+  logic               late_window;
+  logic signed [17:0] early_i;
+  logic signed [17:0] early_q;
+  logic signed [17:0] late_i;
+  logic signed [17:0] late_q;
+  logic signed [17:0] early_sum_i;
+  logic signed [17:0] early_sum_q;
+  logic signed [17:0] late_sum_i;
+  logic signed [17:0] late_sum_q;
+  loop_state_t        loop_state;
+  logic [4:0]         loop_step;
+
+  assign weight_i_high = weight_i_full[WEIGHT_BITS-1:13];
+  assign weight_q_high = weight_q_full[WEIGHT_BITS-1:13];
+  assign average_now = average_pending & !clear_weights;
+  assign late_window = update_count[6] ^ update_count[5];
+  assign early_sum_i = ((update_count == 7'd0) ? 18'sd0 : early_i) + 18'(weight_i_high);
+  assign early_sum_q = ((update_count == 7'd0) ? 18'sd0 : early_q) + 18'(weight_q_high);
+  assign late_sum_i = ((update_count == 7'd32) ? 18'sd0 : late_i) + 18'(weight_i_high);
+  assign late_sum_q = ((update_count == 7'd32) ? 18'sd0 : late_q) + 18'(weight_q_high);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      average_pending <= 1'b0;
+    end else begin
+      average_pending <= weight_update;
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_count <= '0;
+      loop_armed <= 1'b0;
+      early_i <= '0;
+      early_q <= '0;
+      late_i <= '0;
+      late_q <= '0;
+    end else if (clear_weights) begin
+      update_count <= '0;
+      loop_armed <= 1'b0;
+    end else if (average_now) begin
+      update_count <= update_count + 7'd1;
+      if (!update_count[6]) begin
+        early_i <= early_sum_i;
+        early_q <= early_sum_q;
+      end
+      if (late_window) begin
+        late_i <= late_sum_i;
+        late_q <= late_sum_q;
+      end
+      if (update_count == 7'd127) begin
+        loop_armed <= 1'b1;
+      end
+    end
+  end
+
+  // frequency loop arithmetic
+  // dot (steps 0 to 12) and cross (steps 13 to 25) take one bit of new per
+  // step, most significant first, and step k is added when loop_step is k + 1
+  // the averages are read in place, because neither is written for at least
+  // 32 updates after update 95
+  logic signed [12:0]          old_i;
+  logic signed [12:0]          old_q;
+  logic signed [12:0]          new_i;
+  logic signed [12:0]          new_q;
+  logic                        cross_phase;
+  logic [3:0]                  bit_index;
+  logic                        sign_step;
+  logic                        select_cross;
+  logic                        bit_a;
+  logic                        bit_b;
+  logic                        negate_a;
+  logic                        negate_b;
+  logic signed [12:0]          operand_a;
+  logic signed [12:0]          operand_b;
+  logic signed [LOOP_BITS-1:0] term_a;
+  logic signed [LOOP_BITS-1:0] term_b;
+  logic                        carry_a;
+  logic                        carry_b;
+  logic signed [LOOP_BITS-1:0] accumulated;
+  logic signed [LOOP_BITS-1:0] product;
+  logic signed [LOOP_BITS-1:0] dot_product;
+  logic [3:0]                  gain_count;
+  logic                        loop_start;
+
+  assign old_i = early_i[17:5];
+  assign old_q = early_q[17:5];
+  assign new_i = late_i[17:5];
+  assign new_q = late_q[17:5];
+
+  assign loop_start = average_now & loop_armed & (update_count == 7'd95) & (loop_state == LOOP_IDLE);
+
+  assign cross_phase = (loop_step >= 5'd13);
+  assign bit_index = cross_phase ? 4'(5'd25 - loop_step) : 4'(5'd12 - loop_step);
+  assign sign_step = (bit_index == 4'd12);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_cross <= 1'b0;
+      bit_a <= 1'b0;
+      bit_b <= 1'b0;
+      negate_a <= 1'b0;
+      negate_b <= 1'b0;
+    end else begin
+      select_cross <= cross_phase;
+      bit_a <= new_i[bit_index];
+      bit_b <= new_q[bit_index];
+      negate_a <= sign_step;
+      negate_b <= sign_step ^ cross_phase;
+    end
+  end
+
+  assign operand_a = select_cross ? old_q : old_i;
+  assign operand_b = select_cross ? old_i : old_q;
+  assign term_a = bit_a ? (LOOP_BITS'(operand_a) ^ {LOOP_BITS{negate_a}}) : '0;
+  assign term_b = bit_b ? (LOOP_BITS'(operand_b) ^ {LOOP_BITS{negate_b}}) : '0;
+  assign carry_a = bit_a & negate_a;
+  assign carry_b = bit_b & negate_b;
+  assign accumulated = (product <<< 1) + term_a + term_b + LOOP_BITS'(carry_a) + LOOP_BITS'(carry_b);
+
+  assign loop_update = (loop_state == LOOP_UPDATE) & !clear_weights;
+  assign loop_delta = ((product >>> 15) == $signed({LOOP_BITS{product[LOOP_BITS-1]}})) ? 17'(product) : product[LOOP_BITS-1] ? -17'sd32768 : 17'sd32767;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_state <= LOOP_IDLE;
+      loop_step <= '0;
+      product <= '0;
+      dot_product <= '0;
+      gain_count <= '0;
+    end else if (clear_weights) begin
+      loop_state <= LOOP_IDLE;
+    end else begin
+      case (loop_state)
+        LOOP_IDLE: begin
+          if (loop_start) begin
+            loop_state <= LOOP_MULTIPLY;
+            loop_step <= '0;
+            product <= '0;
+          end
+        end
+        LOOP_MULTIPLY: begin
+          loop_step <= loop_step + 5'd1;
+          if (loop_step == 5'd13) begin
+            dot_product <= accumulated;
+            product <= '0;
+          end else if (loop_step != 5'd0) begin
+            product <= accumulated;
+          end
+          if (loop_step == 5'd26) begin
+            loop_state <= LOOP_CHECK;
+          end
+        end
+        LOOP_CHECK: begin
+          if (dot_product[LOOP_BITS-1] || (dot_product[LOOP_BITS-2:5] == '0)) begin
+            loop_state <= LOOP_IDLE;
+          end else begin
+            loop_state <= LOOP_NORMALIZE;
+          end
+        end
+        LOOP_NORMALIZE: begin
+          if (dot_product[LOOP_BITS-2:16] != '0) begin
+            dot_product <= dot_product >>> 1;
+            product <= product >>> 1;
+          end else if (!dot_product[15]) begin
+            // cross stops doubling at the top of its range, which can only
+            // happen for a turn close to 90 degrees and then saturates below
+            dot_product <= dot_product <<< 1;
+            if (product[LOOP_BITS-1] == product[LOOP_BITS-2]) begin
+              product <= product <<< 1;
+            end
+          end else begin
+            loop_state <= LOOP_GAIN;
+            gain_count <= freq_effective;
+          end
+        end
+        LOOP_GAIN: begin
+          if (gain_count != 4'd0) begin
+            gain_count <= gain_count - 4'd1;
+            product <= product >>> 1;
+          end else begin
+            loop_state <= LOOP_UPDATE;
+          end
+        end
+        default: begin
+          loop_state <= LOOP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // readback
+  assign freq_word = freq;
+  assign weight_i = weight_i_full[WEIGHT_BITS-1:9];
+  assign weight_q = weight_q_full[WEIGHT_BITS-1:9];
+
+endmodule
