@@ -29,9 +29,9 @@ coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
 
-ci: bench mutants place early check-placed
+ci: bench mutants ci-place early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full

@@ -1,0 +1,68 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR ?= $(FLOW_ROOT)/build/flow
+NUM_CORES ?= 6
+CORE_SOURCE ?= synthesis
+FLOW_RTL ?= $(FLOW_ROOT)/rtl/polonaise_pkg.sv $(filter-out %/polonaise_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+
+export FLOW_DIR CORE_SOURCE
+OPENROAD_RUN = openroad -exit -no_init -threads $(NUM_CORES)
+ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+    WORK_HOME=$(FLOW_DIR)/orfs NUM_CORES=$(NUM_CORES) RTL_FILES="$(FLOW_RTL)"
+ORFS_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/polonaise_agc/base
+SETTINGS = $(FLOW_ROOT)/flow/settings.tcl
+FUNC_SDC = $(FLOW_ROOT)/constraints/func.sdc
+
+.PHONY: synth floorplan place check-placed ci-place flow-clean FORCE
+
+synth: $(FLOW_DIR)/1_synth.odb
+floorplan: $(FLOW_DIR)/2_3_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# each stage keeps a file of its inputs' hashes that is rewritten only when a hash changes, so a stage reruns
+# when the content of an input changes and never for a date alone.
+define input_hashes
+$(FLOW_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call input_hashes,1_synth,$(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk $(FUNC_SDC) $(FLOW_ROOT)/flow/synth_report.tcl,))
+$(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_synth.inputs
+	$(ORFS_RUN) clean_synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	$(ORFS_RUN) synth >> $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/synth_report.tcl > $(FLOW_DIR)/logs/1_synth_report.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth_report.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/1_synth_cells.rpt
+
+$(eval $(call input_hashes,2_1_floorplan,$(FLOW_DIR)/1_synth.odb $(FLOW_ROOT)/flow/floorplan.tcl $(SETTINGS),core from $(CORE_SOURCE)))
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/2_1_floorplan.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/floorplan.tcl > $(FLOW_DIR)/logs/2_1_floorplan.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/2_1_floorplan.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/floorplan.rpt
+
+$(eval $(call input_hashes,2_2_scan_replace,$(FLOW_DIR)/2_1_floorplan.odb $(FLOW_ROOT)/flow/scan_replace.tcl $(SETTINGS) $(FUNC_SDC),))
+$(FLOW_DIR)/2_2_scan_replace.odb: $(FLOW_DIR)/2_2_scan_replace.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/scan_replace.tcl > $(FLOW_DIR)/logs/2_2_scan_replace.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/2_2_scan_replace.log; exit 1; }
+
+$(eval $(call input_hashes,2_3_pdn,$(FLOW_DIR)/2_2_scan_replace.odb $(FLOW_ROOT)/flow/pdn.tcl $(SETTINGS),))
+$(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_3_pdn.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/pdn.tcl > $(FLOW_DIR)/logs/2_3_pdn.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/2_3_pdn.log; exit 1; }
+
+$(eval $(call input_hashes,3_1_global_place,$(FLOW_DIR)/2_3_pdn.odb $(FLOW_ROOT)/flow/global_place.tcl $(SETTINGS) $(FUNC_SDC),))
+$(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/3_1_global_place.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/global_place.tcl > $(FLOW_DIR)/logs/3_1_global_place.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/3_1_global_place.log; exit 1; }
+
+$(eval $(call input_hashes,3_place,$(FLOW_DIR)/3_1_global_place.odb $(FLOW_ROOT)/flow/place.tcl $(FLOW_ROOT)/flow/scan_stitch.tcl $(SETTINGS) $(FUNC_SDC),))
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/3_place.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/3_place_timing.rpt
+
+check-placed: $(FLOW_DIR)/3_place.odb
+	PLACED_DB=$(FLOW_DIR)/3_place.odb $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_placed.tcl > $(FLOW_DIR)/logs/check_placed.log 2>&1 \
+	    || { tail -30 $(FLOW_DIR)/logs/check_placed.log; exit 1; }
+	@grep -E "^(PASS|FAIL)" $(FLOW_DIR)/logs/check_placed.log
+
+ci-place: place check-placed
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.inputs $(FLOW_DIR)/1_2_yosys.v $(FLOW_DIR)/reports $(FLOW_DIR)/logs $(FLOW_DIR)/orfs

@@ -1,0 +1,108 @@
+set project_root [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir $::env(FLOW_DIR)
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set srams {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set histogram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set spectrum_master RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# libraries
+set corner_libs(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set corner_libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach sram $srams {
+    lappend corner_libs(slow) $sram_dir/lib/${sram}_slow_1p08V_125C.lib
+    lappend corner_libs(fast) $sram_dir/lib/${sram}_fast_1p32V_m55C.lib
+}
+
+# constraints
+set func_sdc $project_root/constraints/func.sdc
+set shift_sdc $project_root/constraints/shift.sdc
+set capture_sdc $project_root/constraints/capture.sdc
+set post_tree_constraints $project_root/flow/post_tree_constraints.tcl
+
+# floorplan
+set target_utilization 0.56
+set aspect_ratio 1.4
+set estimate_core {1640.0 1170.0}
+set core_margin {10.08 11.34}
+set site_width 0.48
+set row_height 3.78
+set track_x 0.48
+set track_y 0.42
+set macro_halo 20.0
+set histogram_gap 60.0
+set histogram_channel 140.0
+set spectrum_gap 20.0
+
+# power grid
+set metal5_width 2.0
+set topmetal1_width 6.0
+set topmetal1_pitch 75.6
+set topmetal1_offset 20.0
+set sram_strap_pitch 20.0
+
+# layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# scan
+set scan_chains 8
+set scan_flop_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfbbp_1}
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+
+# placement and repair
+set place_density 0.62
+set derate_early 0.95
+set derate_late 1.05
+set setup_margin 0.0
+
+# hold repair after the tree
+# SRAM inputs need up to 1.03 ns of hold at the slow corner and 0.40 ns at the fast one, so hold is repaired with
+# both corners loaded and the lane inputs timed from the port edge.
+set hold_corners {slow fast}
+set hold_margin 0.05
+set hold_buffer_percent 30
+
+# an object query in a constraint file that finds nothing for any one of its patterns is an error here, because a
+# constraint that names nothing is dropped by the timer with a warning only.
+proc read_constraints {args} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    foreach query $queries {
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::loose_QUERY {*}$args]
+            if {"-quiet" in $args} { return $found }
+            if {"-of_objects" in $args} {
+                if {![llength $found]} { error "QUERY $args matches nothing" }
+                return $found
+            }
+            foreach pattern [lindex $args end] {
+                if {![llength [::loose_QUERY -quiet {*}[lrange $args 0 end-1] $pattern]]} {
+                    error "QUERY $pattern matches nothing"
+                }
+            }
+            return $found
+        }]
+    }
+    set failed [catch {foreach file $args { read_sdc $file }} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::loose_$query ::$query
+    }
+    if {$failed} {
+        error "constraints: $message"
+    }
+}
+
+proc load_stage {database} {
+    global corner_libs platform_dir
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }
+    }
+    read_db $database
+    source $platform_dir/setRC.tcl
+}
