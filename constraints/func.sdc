@@ -105,3 +105,8 @@ set_false_path -hold -from $reset_inputs
 # design rules
 set_max_fanout 8 [current_design]
 set_max_transition 1.0 [current_design]
+
+# on-chip variation
+# 5% early and late on cells and nets, clock and data paths alike
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
