@@ -200,28 +200,28 @@ one request pulse and waits for the unit's acknowledge.
      - Reset value
    * - 0x010
      - AGC_CONFIG
-     - 23:16, 11:0
-     - 0x0000_0238
+     - 31:16, 11:0
+     - 0x000B_0238
    * - 0x014
      - AGC_TARGET
      - 31:0
-     - 0x0000_0000
+     - 0x0000_0100
    * - 0x018
      - RF_CONFIG
      - 31:0
-     - 0x0000_0080
+     - 0x0400_2080
    * - 0x020
      - TILT
      - 11:0
      - 0x0000_0000
    * - 0x050
      - CANCEL_CONFIG
-     - 7:0, a step_shift below 4 is stored as 4
-     - 0x0000_0004
+     - 7:0, a step_shift below 5 is stored as 5
+     - 0x0000_0035
    * - 0x054
      - MONITOR_CONFIG
      - 31:8, 1:0
-     - 0x0000_0000
+     - 0x0100_0000
 
 Bits that are not stored read 0. HISTOGRAM_CLEAR (0x060) sends a one-cycle clear pulse to every
 histogram whose bit 3:0 is written with 1 and reads the four busy flags. ID, RF_STATUS,

@@ -76,7 +76,7 @@ Channel gains
 The four gains come from the ``channel_gain`` outputs of ``power_loops``. While the AGC runs they
 change only on the clock edge that ends pair 1 of the last group of a block at P1, so a block of
 groups sees one set of gains from its first pair to its last. While the AGC is disabled they
-follow the manual level within 30 cycles of a write of AGC_CONFIG. The section on the power
+follow the manual level within 64 cycles of a write of AGC_CONFIG. The section on the power
 loops gives the gain law.
 
 Output combiner and assertions

@@ -1,0 +1,131 @@
+===========================
+POLONAISE-AGC design review
+===========================
+
+Findings on the plan
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lane 0 leads lane 3 by six words and a hunt starts between their markers. Lane 3 holds marker m while lane 0 discards on to marker m+1, so lane 3 overflows, and with a 16-word multiframe the groups would go out one multiframe apart without an error.
+     - High
+     - Windowed hunt: every lane must show its marker within 8 words of the first one, otherwise the held markers are dropped and the hunt restarts. The multiframe is longer than 16 words, and the markers of every multiframe are checked together after release.
+     - Bench run resync, with hunts started between the leading and the lagging markers. Protocol model with the marker phase at hunt start left free.
+   * - DR-2
+     - After an odd number of APB accesses, a reset of the core alone or of the pclk side alone leaves the request and acknowledge toggles unequal, and the held access is executed a second time. A write answered with pslverr can still land.
+     - High
+     - The core loads its request edge detector from the synchronized request when it leaves reset. The bridge answers pslverr without a request while the core is in reset and starts an access only when its synchronized acknowledge equals its request.
+     - Bench runs resets and apb: core_rst_n alone and presetn alone in each phase of an access, and an access in the first cycle after each reset.
+   * - DR-3
+     - A reset of lane 2 alone takes its write pointer from 11 to 0, three Gray bits at once, in front of the running core synchronizer, and stale words go out with out_valid. A core reset alone clears the read pointers while the write pointers keep their values, so entries are read twice.
+     - High
+     - Both sides of each lane buffer, its pointers, synchronizers and hunt state are reset by lane_rst_nN and core_rst_n together and released through each domain's own synchronizer. The lane stays absent until the core has seen the release (refined by R2-3).
+     - Bench run resets, with each lane alone and the core alone in traffic at random phases. Protocol model with a reset of either side at any step.
+   * - DR-4
+     - An update reads bin 255 at t and writes the incremented count at t+2, after a clear wrote zero at t+1. Under clipping nearly every clear of the clip bin is lost.
+     - Medium
+     - The clear is a write of zero that travels through the update pipeline under the same address compare.
+     - Bench run histogram: clear during clipping traffic, every bin checked against its count after the clear.
+   * - DR-5
+     - A resync drops samples while the NCO advances only on valid pairs, so a converged canceller regenerates its tone in the wrong phase and adds up to 6 dB. A reassignment that keeps the weights injects the old amplitude at the new frequency.
+     - Medium
+     - The first group after a resync is flagged. At that flag and at every change of assignment the canceller clears its weights and the monitor drops the dwell in progress.
+     - Bench run canceller: a resync under converged cancellers, after which the output tone never exceeds its uncancelled level.
+   * - DR-6
+     - An 80 um channel leaves 10 rows (53,100 um\ :sup:`2`) inside the halos. The four update pipelines, their hold delay cells and the tie cells fill it to 90 %, cells spill up to 700 um from DOUT, and DOUT sees about 0.12 pF against the characterized 0.064 pF, which uses up the read margin.
+     - High
+     - A 140 um channel at about 35 % density, open at both ends and through a gap of at least 20 um between the macros of each row.
+     - CI floorplan check (histogram_stack, halos). DOUT load and read-path slack at the slow corner after placement.
+   * - DR-7
+     - With a register at the pin, SRAM input hold fails by up to 0.55 ns at the slow corner and 0.23 ns at the fast corner (ADDR hold 0.85 and 0.34 ns, DIN up to 1.03 and 0.40 ns), on 294 inputs, and by up to 0.6 ns more when the SRAM clock is late.
+     - Medium
+     - SRAM clock pins early within the skew window, delay cells budgeted at every SRAM input, hold repaired at both corners.
+     - Sign-off hold at the slow and fast corners on every SRAM input. A run record of the SRAM clock arrival against the registers.
+   * - DR-8
+     - The spectrum pair is 833.3 um wide (853 um with its halo) and does not fit in the 820 um east of the middle, so a script taken from the plan places it past the core edge (x up to 1,653 um). The histogram rows had no gap for their halos.
+     - Medium
+     - The spectrum pair sits in the north-east corner against the north and east core edges, with core_clk just west of it. Each histogram row is centred with a gap of at least 20 um between its macros.
+     - CI floorplan check (macros_legal, spectrum_pair, histogram_stack, halos) and the sign-off macro check.
+   * - DR-9
+     - The core tree reaches the channel's 8 SRAM clock pins and about 400 registers over about 2.1 mm from a north pin, estimated at 2.3 ns against the 2.7 ns limit. A claimed loss of the rf_gain_code budget does not hold, because port budgets count from the mean clock arrival.
+     - Medium
+     - Insertion design target of 2.4 ns. The trunk drops into the channel through the gaps between the macros.
+     - Insertion and skew report on the final layout at every corner. rf_gain_code port slack at sign-off.
+   * - DR-10
+     - A cell 2.8 % below the supply at the block's pins passes the 3 % limit, yet sees 3.3 % when the chip's straps drop another 0.5 % to those pins.
+     - Medium
+     - The limit stays 3 %. The grid is designed for 2 %, sign-off feeds it only at the crossings with the chip's TopMetal2 straps assumed in the integration notes, and those notes give the feed model and the measured drop.
+     - Sign-off IR check with sources at the stated crossings. Figure in the README.
+   * - DR-11
+     - With a rectangular 512-sample dwell, a tone at bin 40.5 and 30 dB over the threshold leaks -13.6 dB into bin 39, 16.4 dB over the threshold, and beats a real tone 10 dB over at bin 120. The monitor sees the signal before cancellation, so the wrong choice repeats every sweep.
+     - High
+     - Coherent dwell fixed at 512 samples, power averaged over 2\ :sup:`A` dwells, local maxima only, three bins excluded on either side of each assigned tone, starting frequency interpolated towards the larger neighbour (window added by R2-5).
+     - Bench run monitor, with one strong tone midway between bins 100 and 101 and one weaker tone at bin 200: both are assigned.
+   * - DR-12
+     - In a model of the six-cycle loop, two cancellers two bins apart are stable only up to a step of 0.12 and three up to 0.08. At 0.13 with two close cancellers the residual grew from 0.7 to 195 times the tone.
+     - High
+     - The step is a power of two chosen stable for three cancellers at the minimum spacing of four bins with a seven-cycle loop (1/32), and can be set smaller but not larger.
+     - Bench run canceller_close with three tones 4 bins apart. Step derivation in the specification.
+   * - DR-13
+     - A tone half a bin (195 kHz) off the assigned centre turns the weights by 0.0123 rad per pair, so they never settle and the residual is only 18 to 27 dB down.
+     - Medium
+     - A frequency loop at least ten times slower than the weight loop integrates the rotation of the weights into the NCO word, starting from the interpolated frequency.
+     - Bench run canceller with tones a quarter and a half bin off centre, checked against the cancellation depth in the specification.
+   * - DR-14
+     - A readback of the table takes 44 us or more against a 655 us sweep, so about 7 % of readbacks span a swap and mix two sweeps without any sign of it.
+     - Medium
+     - A hold bit (hold_swap) delays the swap while set, and a sweep counter shows which sweep was read.
+     - Bench run monitor: readback across a swap with and without hold_swap.
+
+Later findings
+==============
+
+These cases were found in a second reading of the plan. Each one holds for the plan as written, and its fix is being carried into the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A CW tone near 25, 50 or 75 MHz reaches the sub-converter channels with unequal power, so four independent channel gain loops pull the gains apart (13 dB for a tone of power 10 at 50 MHz).
+     - High
+     - One common level loop. The channel ratios come from the per-channel power of the canceller error and are clamped to a stated mismatch range (+-1.03 dB by default).
+     - Bench run agc_step with a tone at fs/4.
+   * - R2-2
+     - Lane input hold counted from the mean clock arrival hides a real failure. Lane data may change 0 ns after the lane clock edge at the port, while the input register is clocked about 2.4 ns after that edge.
+     - High
+     - A timing check of its own from the lane_clkN port edge with propagated insertion, and about 3 ns of delay inserted at the lane inputs by hold repair.
+     - Lane input hold check (scripts/lane_input_hold.tcl) at both corners after clock tree synthesis.
+   * - R2-3
+     - A lane reset that clears core registers asynchronously disturbs core logic that is still running.
+     - High
+     - The lane reset is synchronized into the core first. The lane is masked and release is stopped before the core-side state of the lane clears synchronously.
+     - Bench run resets. Protocol model.
+   * - R2-4
+     - A reset of one side of the APB bridge creates an access, or hangs the bus, after an odd number of accesses.
+     - High
+     - The core copies the synchronized request into its edge detector and acknowledge while presetn is seen low and when it leaves core reset. The request path is one flop longer than the reset indication, so the indication always arrives first.
+     - Bench runs resets and apb.
+   * - R2-5
+     - In an unweighted dwell the leakage of a strong tone into other bins outranks a weak real tone, so the second canceller is assigned to leakage.
+     - High
+     - A Hann window on each dwell, with the starting-frequency interpolation matched to it.
+     - Bench run monitor.
+   * - R2-6
+     - Hold between clock domains is never checked in the scan capture cycle, where one scan_clk edge clocks all six trees.
+     - Medium
+     - A capture-mode hold check at both corners with constraints of its own, and hold repair or capture masks at the crossing endpoints.
+     - Capture hold check (scripts/capture_hold.tcl) at both corners after clock tree synthesis.
