@@ -6,7 +6,7 @@ SIGNOFF_CONFIG := signoff/polonaise_agc.toml
 
 -include flow/flow.mk
 
-.PHONY: help cases model bench mutants coverage early check-placed ci signoff docs
+.PHONY: help cases model bench mutants coverage early ci signoff docs picture
 
 help:
 	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff docs"
@@ -38,3 +38,8 @@ signoff:
 
 docs:
 	$(PYTHON) -m docutils doc/specification.rst build/doc/specification.html
+
+# placement picture, flip-flops coloured by unit
+picture: place
+	PLACED_DB=$(FLOW_DIR)/3_place.odb BOXES=$(FLOW_DIR)/placed_boxes.txt openroad -exit -no_init scripts/placement_picture.tcl
+	$(PYTHON) -B scripts/placement_picture.py $(FLOW_DIR)/placed_boxes.txt $(FLOW_DIR)/placed_units.png

@@ -48,3 +48,12 @@ SDC files; before that it failed sdc with "derated 0% on the whole design (at le
 
 Unchecked at this stage: hold, clock latency and skew (no tree), routing congestion, the histogram
 channel's density (no density limit is set there), and the IR drop.
+
+.. figure:: placement-1.png
+
+   Placed design, die 1,639.68 x 1,179.36 um. Flip-flops are coloured by unit: lane front ends
+   (orange) on the west edge, aligner (red), power loops (violet), channel gain and tilt (greens),
+   cancellers (magenta) towards the east, output combiner (black) at the east edge, monitor (yellow)
+   below the spectrum pair, histogram pipelines (blue) in the channel between the histogram rows,
+   bridge and register file (greys) at the north edge. Combinational cells are pale, SRAMs dark.
+   Made by ``make picture``.
