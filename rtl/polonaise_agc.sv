@@ -578,6 +578,17 @@ module polonaise_agc
   );
 
   // release to output: pair 0 leaves at R+7, pair 1 at R+8
-  release_to_output : assert property (@(posedge core_clk_m) disable iff (!core_rst_sync_n) out_valid == $past(rel_valid, 7));
+  // The history clears with the pipeline, so a reset in mid-traffic never compares against releases it discarded.
+  logic [6:0] release_history;
+
+  always_ff @(posedge core_clk_m or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      release_history <= '0;
+    end else begin
+      release_history <= {release_history[5:0], rel_valid};
+    end
+  end
+
+  release_to_output : assert property (@(posedge core_clk_m) disable iff (!core_rst_sync_n) out_valid == release_history[6]);
 
 endmodule
