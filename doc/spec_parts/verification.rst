@@ -1,0 +1,168 @@
+Verification
+------------
+
+The top-level testbench (module ``polonaise_agc_tb``) is written from this specification and
+drives the block at its ports only. It is built with Verilator (``--binary --timing``) and runs
+once per test, selected with ``+test=NAME``. A run prints ``MISS`` lines for every failed check
+and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog, and a run whose
+checks could not be made (a missing vector file, a model that did not complete, a stream that
+never started) fails.
+
+Stimulus
+~~~~~~~~
+
+The core clock period is taken from ``+period_ns`` (7.5 ns nominal). Every run starts with
+the resets inactive for 80 ns and then asserts them, because a two-state simulator starts every
+flop at zero and a synchronized reset would otherwise never fall. Each lane clock runs at
+20 ns with a random phase, and pclk at 25 ns. scan_clk toggles at 40 ns with scan_mode and
+scan_en held low. Lane edges are kept at least 0.25 ns from any core clock edge, so that the
+zero-delay simulation never samples a lane register in the cycle in which it changes.
+
+Lane N carries sample x[4k + N] in word k. A word changes 1 ns after the lane clock edge, bits
+5:0 are random and ``lane_somfN`` marks every word k that is a multiple of 32. The lanes are
+delayed against each other by whole words and a phase. A new skew and phase is applied by
+stretching one low phase of each lane clock, so the word stream itself never skips or repeats.
+The tuner model scales the input by 0.5 dB per code step of ``rf_gain_code`` around code 128
+and follows a code change with a first-order response of 0.5 us.
+
+The APB master drives its outputs 1 ns after a pclk edge and samples pready, prdata and
+pslverr 1 ns before the next edge. An access that waits more than 200 pclk cycles fails as
+hung. When presetn falls during an access, the master drops psel and abandons the transfer, as
+an APB3 master in the same reset domain would.
+
+Checks
+~~~~~~
+
+Most runs keep the AGC and the cancellers off, read the four channel gains through APB and
+compare every output sample with the datapath arithmetic applied to the samples that the lanes
+delivered. The output must be the input stream in order, grouped by sample index. A jump in the
+stream is accepted only after a resync or a reset, only forward and only to the first group of
+a multiframe, so any stale, repeated or mixed sample is a miss. The tone meter projects the
+output onto each applied tone with a Hann window over 3072 output samples (about 2048 core
+cycles), as the canceller section defines its depth figures.
+
+The resync latency is counted in core clock edges from the lane clock edge that writes the last
+marker word of the first group into its buffer (the edge after the one that captures it) to the
+core clock edge that raises ``out_valid`` with the group's pair 0. Counted from this reference,
+the latency does not depend on the lane phases in a zero-delay simulation.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 36 14
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Findings
+   * - workload
+     - Three tones and noise through the tuner model, AGC, cancellers, monitor and histograms on,
+       measured after the first sweep has assigned the cancellers
+     - ``FIGURE output_msps`` over 1500 periods of lane_clk0 (30 us), at least 199.5, no
+       alignment or overflow error, STATUS aligned with four lanes. The window is printed as
+       ``FIGURE workload_window_start_ns`` and ``workload_window_end_ns`` for the power run
+     -
+   * - resync
+     - 16 resyncs through CONTROL.resync, each after a new random phase and skew of 0 to 6
+       words per lane, half of them aimed between the leading and the lagging lane's marker
+     - sample-exact output, restart at a marker group, identical latency across the 16
+       resyncs, resync_count advanced by 16, no alignment error. ``RESYNC`` lines give the table
+     - DR-1
+   * - agc_step
+     - Gaussian input at -18 dBFS with sub-converter gains of +0.4, -0.3, +0.2 and -0.3 dB,
+       stepped by 10 dB at 80 us, then a tone at fs/4 10 dB above the noise
+     - total gain within 0.5 dB of its final value from 200 us after the step, every channel
+       gain within 0.5 dB of its own final value and the RF code constant from then on, channel
+       gain spread with the fs/4 tone at most 2.1 dB
+     - R2-1
+   * - canceller
+     - Tones at bin 40.25 (amplitude 440 at the input, 1760 in e) and bin 150.5 (62.5 and 250),
+       then a resync under the converged cancellers
+     - the strong tone at -45 dB and the weak tone at -40 dB in the meter windows ending 60, 100
+       and 150 us after assignment, frequency words within 200 units of the tones from 100 us,
+       no tone ever above its uncancelled level, and the limits again in the window ending
+       100 us after the resync
+     - DR-5, DR-13
+   * - canceller_close
+     - As many tones four bins apart, half a bin off centre, as there are cancellers (amplitude
+       1000 in e for two, 672 for three)
+     - each tone at -40 dB in the windows ending 60, 100 and 150 us after assignment, frequency
+       words within 200 units from 100 us, no tone ever above its uncancelled level, and the
+       limits again 100 us after a resync
+     - DR-12
+   * - canceller_crowded
+     - Three tones four bins apart at bins 60.5, 64.5 and 68.5, whatever the canceller count
+     - every assigned tone at -50 dB from 60 us to 150 us after assignment and from 60 to 90 us
+       after a resync, frequency words within 160 units, and no tone, assigned or not, ever above
+       its uncancelled level. The specification gives no figure for more tones than cancellers,
+       so these limits are the bench's own and a miss is reported, not judged
+     - DR-12
+   * - monitor
+     - A tone midway between bins 100 and 101 (amplitude 200 at the input) and one at bin 200
+       (6.32), 40 dB and 10 dB above the noise per bin (sigma 18.5 at the input, about 64 in
+       power), with the threshold at 64 and a fixed noise seed
+     - the completed table of power codes word for word against the bench's dwell model (A = 0),
+       both tones assigned with the peak bin and start_freq of the peak search rules, start_freq
+       of the strong tone within 2048 units of 100.5 bins, readback across the
+       first swap without hold_swap (sweep_count changes), held readback across the second
+       sweep end (sweep_count and table unchanged), swap once hold_swap clears, tones kept
+     - DR-11, DR-14
+   * - histogram
+     - Repeated bins, alternating bins and random samples, then clipping on every channel
+     - all 1024 bins exact after traffic, reads of a bin under update, no counting with
+       histogram_enable at 0, busy during a clear, every bin after a clear in clipping traffic
+       within its count after the clear
+     - DR-4
+   * - apb
+     - Accesses to every register and table region, unmapped addresses, accesses while the
+       core is in reset
+     - reset values, stored bits, pslverr and zero prdata for unmapped addresses, read-only
+       writes and absent cancellers, ERRORS write-one-to-clear after a lane word slip, pslverr
+       within the access while the core is in reset and no write landing
+     - DR-2
+   * - resets
+     - Each lane reset alone at 40 ns stepped through the lane period, core_rst_n alone at
+       60 ns, presetn at 25 ns and core_rst_n at 60 ns stepped through a write in 8.3 ns steps,
+       and joint resets, each from a random lane timing and configuration
+     - no stale or repeated sample after any reset, restart at a marker group, an access in the
+       first pclk cycle after presetn completes, reset values after a core reset (no write is
+       executed again), every access completes once or with pslverr
+     - DR-2, DR-3, R2-3, R2-4
+   * - datapath
+     - The reference cases ``datapath_unity``, ``datapath_tilt``, ``datapath_saturate`` and
+       ``loops_rf_manual``, each started from a core reset as their own section prescribes
+     - every output sample of the case, CHANNEL_GAIN, CHANNEL_POWER and RF_STATUS after it
+     -
+   * - protocol
+     - The cases of the protocol model: uneven release after a core reset, a hunt started one
+       word after the leading lane stored its marker, lane 2 reset at write pointer 11 just
+       before a core edge, a core reset of one core period and again of 60 ns, and eight
+       resyncs each requested right after the first group of the one before, then eight
+       written back to back
+     - sample-exact output and restart at a marker group after each case, the hunt window
+       closed bit after the uneven release, no overflow error in ERRORS or STATUS
+     - DR-1, DR-3
+
+Limits of the testbench
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench sees a histogram update only when its sample leaves ``out_data``, up to three updates
+after the SRAM write, and it cannot see the cycle in which a clear reaches a bin. After a clear
+in traffic it therefore checks every bin against the counts that arrived after the end of
+clear_busy (less three) and before the clear was written, and it is exact again for the traffic
+that follows. Saturation of a count at 2^32 - 1 needs a preloaded SRAM and is not run. The
+monitor table is checked for A = 0 only, because a sweep at A = 1 takes 1.3 ms. Whether a hunt
+started between the leading and the lagging marker is judged from the start of the APB write
+plus the write-to-effect time measured through the manual RF code, which is accurate to about
+one pclk period. The protocol model's lane reset case asks for a pulse of two core clock periods,
+which is below the 40 ns minimum of the lane front end, so the testbench holds it for 40 ns, and
+its write pointer is counted from the release rule of the lane front end. The core reset case of
+the protocol model asks for one core clock period (7.5 ns), which is below the 60 ns minimum
+of core_rst_n. The testbench runs it as asked and repeats it at 60 ns.
+
+The tone meter produces back-to-back windows, so a depth figure is taken from the window whose
+end lies nearest to the stated time, at most half a window (about 7.7 us) away. The monitor
+run does not yet cover a full-scale tone alone, a resync in the middle of a dwell or table
+reads during a peak search.

@@ -1,0 +1,2415 @@
+// verilator lint_off ZERODLY
+`timescale 1ns / 1ps
+
+module polonaise_agc_tb;
+
+  import polonaise_pkg::*;
+
+  // register map
+  localparam int ADDR_ID = 'h000;
+  localparam int ADDR_CONTROL = 'h004;
+  localparam int ADDR_STATUS = 'h008;
+  localparam int ADDR_ERRORS = 'h00C;
+  localparam int ADDR_AGC_CONFIG = 'h010;
+  localparam int ADDR_AGC_TARGET = 'h014;
+  localparam int ADDR_RF_CONFIG = 'h018;
+  localparam int ADDR_RF_STATUS = 'h01C;
+  localparam int ADDR_TILT = 'h020;
+  localparam int ADDR_CHANNEL_GAIN = 'h030;
+  localparam int ADDR_CHANNEL_POWER = 'h040;
+  localparam int ADDR_CANCEL_CONFIG = 'h050;
+  localparam int ADDR_MONITOR_CONFIG = 'h054;
+  localparam int ADDR_MONITOR_STATUS = 'h058;
+  localparam int ADDR_HISTOGRAM_CLEAR = 'h060;
+  localparam int ADDR_CANCELLER = 'h080;
+  localparam int ADDR_SPECTRUM = 'h400;
+  localparam int ADDR_HISTOGRAM = 'h1000;
+
+  localparam logic [31:0] ID_VALUE = 32'h504F_4C41;
+  localparam logic [31:0] CONTROL_RESET = 32'h0000_000F;
+
+  localparam int CONTROL_AGC = 1 << 0;
+  localparam int CONTROL_CANCEL = 1 << 1;
+  localparam int CONTROL_MONITOR = 1 << 2;
+  localparam int CONTROL_HISTOGRAM = 1 << 3;
+  localparam int CONTROL_RF_MANUAL = 1 << 4;
+  localparam int CONTROL_HOLD_SWAP = 1 << 5;
+  localparam int CONTROL_RESYNC = 1 << 8;
+
+  // figures taken from the specification
+  localparam int MULTIFRAME_WORDS = 32;
+  localparam int LANE_WRITE_EDGES = 1;
+  localparam real CORE_RESET_MIN_NS = 60.0;
+  localparam real LANE_RESET_MIN_NS = 40.0;
+  localparam real PRESET_MIN_NS = 25.0;
+  localparam real TUNER_TIME_CONSTANT_NS = 500.0;
+  localparam logic [31:0] AGC_CONFIG_RESET = 32'h000B_0238;
+  localparam logic [31:0] AGC_TARGET_RESET = 32'h0000_0100;
+  localparam logic [31:0] RF_CONFIG_RESET = 32'h0400_2080;
+  localparam logic [31:0] CANCEL_CONFIG_RESET = 32'h0000_0035;
+  localparam logic [31:0] MONITOR_CONFIG_RESET = 32'h0100_0000;
+  localparam real TUNER_DB_PER_CODE = 0.5;
+  localparam int TUNER_UNITY_CODE = 128;
+  localparam int UNITY_GAIN = 1024;
+
+  // nominal clocks
+  localparam real LANE_PERIOD = 20.0;
+  localparam real PCLK_PERIOD = 25.0;
+  localparam real SCAN_PERIOD = 40.0;
+  localparam real LANE_DATA_DELAY = 1.0;
+  localparam int APB_TIMEOUT_CYCLES = 200;
+
+  localparam int LOG_SIZE = 16384;
+  localparam int WORD_LOG = 1024;
+
+  // signal kinds
+  localparam int KIND_RANDOM = 0;
+  localparam int KIND_TONES = 1;
+  localparam int KIND_PATTERN = 2;
+  localparam int KIND_VECTOR = 3;
+
+  logic core_clk = 0;
+  logic pclk = 0;
+  logic scan_clk = 0;
+  logic [3:0] lane_clk = '0;
+  logic core_rst_n = 1;
+  logic presetn = 1;
+  logic [3:0] lane_rst_n = '1;
+  logic [15:0] lane_data [4];
+  logic [3:0] lane_somf = '0;
+  logic [12:0] paddr = '0;
+  logic psel = 0;
+  logic penable = 0;
+  logic pwrite = 0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+  logic [11:0] out_data0;
+  logic [11:0] out_data1;
+  logic out_valid;
+  logic [7:0] rf_gain_code;
+  logic [7:0] scan_out;
+
+  polonaise_agc dut (
+    .lane_clk0   (lane_clk[0]),
+    .lane_clk1   (lane_clk[1]),
+    .lane_clk2   (lane_clk[2]),
+    .lane_clk3   (lane_clk[3]),
+    .lane_rst_n0 (lane_rst_n[0]),
+    .lane_rst_n1 (lane_rst_n[1]),
+    .lane_rst_n2 (lane_rst_n[2]),
+    .lane_rst_n3 (lane_rst_n[3]),
+    .lane_data0  (lane_data[0]),
+    .lane_data1  (lane_data[1]),
+    .lane_data2  (lane_data[2]),
+    .lane_data3  (lane_data[3]),
+    .lane_somf0  (lane_somf[0]),
+    .lane_somf1  (lane_somf[1]),
+    .lane_somf2  (lane_somf[2]),
+    .lane_somf3  (lane_somf[3]),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .out_data0   (out_data0),
+    .out_data1   (out_data1),
+    .out_valid   (out_valid),
+    .rf_gain_code(rf_gain_code),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .paddr       (paddr),
+    .psel        (psel),
+    .penable     (penable),
+    .pwrite      (pwrite),
+    .pwdata      (pwdata),
+    .prdata      (prdata),
+    .pready      (pready),
+    .pslverr     (pslverr),
+    .scan_clk    (scan_clk),
+    .scan_mode   (1'b0),
+    .scan_en     (1'b0),
+    .scan_in     (8'h00),
+    .scan_out    (scan_out)
+  );
+
+  string test_name;
+  int errors = 0;
+  int printed_errors = 0;
+  real core_period = 7.5;
+  real core_start = 0.0;
+  bit finished = 0;
+
+  // errors and random numbers
+
+  string current_case = "";
+
+  task automatic fail(input string message);
+    errors++;
+    if (printed_errors < 40) begin
+      $display("MISS %0.1f ns %s%s: %s", $realtime, test_name, current_case.len() > 0 ? {" (", current_case, ")"} : "", message);
+      printed_errors++;
+    end
+  endtask
+
+  logic [31:0] rng_state = 32'h1234_5678;
+
+  function automatic logic [31:0] urand();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int urange(input int low, input int high);
+    return low + int'(urand() % (high - low + 1));
+  endfunction
+
+  function automatic real ureal();
+    return real'(urand()) / 4294967296.0;
+  endfunction
+
+  function automatic logic [31:0] mix(input logic [31:0] value);
+    logic [31:0] h;
+    h = value * 32'h9E37_79B1;
+    h ^= h >> 15;
+    h *= 32'h85EB_CA77;
+    h ^= h >> 13;
+    h *= 32'hC2B2_AE3D;
+    h ^= h >> 16;
+    return h;
+  endfunction
+
+  function automatic longint round_shift(input longint value, input int shift);
+    return (value + (longint'(1) << (shift - 1))) >>> shift;
+  endfunction
+
+  function automatic int saturate(input longint value, input int bits);
+    longint high;
+    high = (longint'(1) << (bits - 1)) - 1;
+    if (value > high) return int'(high);
+    if (value < -high - 1) return int'(-high - 1);
+    return int'(value);
+  endfunction
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic real db(input real ratio);
+    return 20.0 * $log10(ratio);
+  endfunction
+
+  // clocks
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.5;
+    core_start = 1.0 + 0.001 * real'(mix(32'hC0DE) % 6000);
+    #(core_start);
+    forever begin
+      core_clk = 1;
+      #(core_period / 2.0);
+      core_clk = 0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever begin
+      pclk = 1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  initial forever begin
+    #(SCAN_PERIOD / 2.0);
+    scan_clk = ~scan_clk;
+  end
+
+  longint core_cycle = 0;
+  realtime core_edge_time [1024];
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    core_edge_time[int'(core_cycle % 1024)] = $realtime;
+  end
+
+  // core edges in (since, latest], latest being a core edge no older than 1000 cycles
+  function automatic int core_edges_between(input realtime since, input realtime latest);
+    int count;
+    longint index;
+    count = 0;
+    index = core_cycle;
+    while (index > 0 && core_cycle - index < 1000 && core_edge_time[int'(index % 1024)] > latest) index--;
+    while (index > 0 && core_cycle - index < 1000 && core_edge_time[int'(index % 1024)] > since) begin
+      count++;
+      index--;
+    end
+    return count;
+  endfunction
+
+  // lane stimulus
+
+  int signal_kind = KIND_RANDOM;
+  int tone_count = 0;
+  real tone_freq [8];
+  real tone_amp [8];
+  real tone_phase [8];
+  real noise_amp = 0.0;
+  real input_level_db = 0.0;
+  real channel_mismatch_db [4] = '{0.0, 0.0, 0.0, 0.0};
+  bit tuner_on = 0;
+  real tuner_db = 0.0;
+
+  // tuner gain follows rf_gain_code with a first-order response
+  initial forever begin
+    #(LANE_PERIOD);
+    if (!$isunknown(rf_gain_code))
+      tuner_db += (TUNER_DB_PER_CODE * real'(int'(rf_gain_code) - TUNER_UNITY_CODE) - tuner_db) * (1.0 - $exp(-LANE_PERIOD / TUNER_TIME_CONSTANT_NS));
+  end
+  logic signed [9:0] pattern [4096];
+  int pattern_length = 1;
+  logic signed [9:0] vector_in [65536];
+  int vector_length = 0;
+
+  logic signed [9:0] sample_log [LOG_SIZE];
+
+  real lane_extra [4] = '{0.0, 0.0, 0.0, 0.0};
+  real lane_offset [4] = '{0.0, 0.0, 0.0, 0.0};
+  bit lane_hold [4] = '{0, 0, 0, 0};
+  bit lane_slip [4] = '{0, 0, 0, 0};
+  bit lanes_started = 0;
+  int lane_stop_word = -1;
+  int lane_word [4] = '{0, 0, 0, 0};
+  longint lane_edges [4] = '{0, 0, 0, 0};
+  realtime lane_edge_time [4][64];
+  longint capture_edge [4][WORD_LOG];
+  realtime capture_time [4][WORD_LOG];
+  int last_captured [4] = '{-1, -1, -1, -1};
+
+  function automatic real noise_at(input longint n);
+    logic [31:0] h;
+    real sum;
+    sum = 0.0;
+    for (int i = 0; i < 4; i++) begin
+      h = mix(32'(n) * 4 + i + 32'h5A5A_0000);
+      sum += real'(h[15:0]) / 65536.0 - 0.5;
+    end
+    return sum * 1.7320508;
+  endfunction
+
+  function automatic logic signed [9:0] sample_at(input longint n);
+    real value;
+    int code;
+    logic [31:0] h;
+    case (signal_kind)
+      KIND_RANDOM: begin
+        h = mix(32'(n) ^ 32'h0BAD_F00D);
+        return h[9:0];
+      end
+      KIND_PATTERN: return pattern[int'(n % longint'(pattern_length))];
+      KIND_VECTOR: begin
+        if (n >= vector_base && n < vector_base + longint'(vector_length)) return vector_in[int'(n - vector_base)];
+        h = mix(32'(n) ^ 32'h0BAD_F00D);
+        return h[9:0];
+      end
+      default: begin
+        value = 0.0;
+        for (int i = 0; i < tone_count; i++)
+          value += tone_amp[i] * $cos(2.0 * 3.14159265358979 * tone_freq[i] * real'(n) + tone_phase[i]);
+        value += noise_amp * noise_at(n);
+        value *= 10.0 ** ((input_level_db + channel_mismatch_db[int'(n % 4)]) / 20.0);
+        if (tuner_on) value *= 10.0 ** (tuner_db / 20.0);
+        code = $rtoi(value + (value >= 0.0 ? 0.5 : -0.5));
+        return 10'(saturate(code, 10));
+      end
+    endcase
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    initial begin
+      lane_data[lane] = '0;
+      wait (lanes_started);
+      #(lane_offset[lane]);
+      forever begin
+        real stretch;
+        lane_clk[lane] = 1;
+        #(LANE_PERIOD / 2.0);
+        lane_clk[lane] = 0;
+        stretch = lane_extra[lane];
+        lane_extra[lane] = 0.0;
+        #(LANE_PERIOD / 2.0 + stretch);
+        while (lane_hold[lane]) #(LANE_PERIOD);
+      end
+    end
+
+    always @(posedge lane_clk[lane]) begin
+      longint n;
+      int word;
+      lane_edges[lane]++;
+      lane_edge_time[lane][int'(lane_edges[lane] % 64)] = $realtime;
+      capture_edge[lane][lane_word[lane] % WORD_LOG] = lane_edges[lane];
+      capture_time[lane][lane_word[lane] % WORD_LOG] = $realtime;
+      last_captured[lane] = lane_word[lane];
+      #(LANE_DATA_DELAY);
+      lane_word[lane] += lane_slip[lane] ? 2 : 1;
+      lane_slip[lane] = 0;
+      word = lane_word[lane];
+      if (lane_stop_word >= 0 && word > lane_stop_word) lane_hold[lane] = 1;
+      n = 4 * longint'(word) + lane;
+      sample_log[int'(n % longint'(LOG_SIZE))] = sample_at(n);
+      lane_data[lane] = {sample_log[int'(n % longint'(LOG_SIZE))], 6'(mix(32'(n) + 32'h77)) };
+      lane_somf[lane] = (word % MULTIFRAME_WORDS) == 0;
+    end
+  end
+
+  // lane timing helpers
+
+  function automatic real lane_word_time(input int lane, input int word);
+    return capture_time[lane][last_captured[lane] % WORD_LOG] + LANE_PERIOD * real'(word - last_captured[lane]);
+  endfunction
+
+  function automatic real write_time(input int lane, input int word);
+    longint edge_index;
+    edge_index = capture_edge[lane][word % WORD_LOG] + longint'(LANE_WRITE_EDGES);
+    return lane_edge_time[lane][int'(edge_index % 64)];
+  endfunction
+
+  // keeps lane edges at least 0.25 ns from any core edge
+  function automatic real clear_of_core(input real time_ns);
+    real rest;
+    rest = (time_ns - core_start) - 2.5 * $floor((time_ns - core_start) / 2.5);
+    if (rest < 0.25) return time_ns + 0.25 - rest + 0.1;
+    if (rest > 2.25) return time_ns + 2.5 - rest + 0.35;
+    return time_ns;
+  endfunction
+
+  real lane_phase [4];
+  int lane_skew [4];
+
+  // moves every lane to the given skew and phase by stretching one low phase
+  task automatic set_lane_timing(input int skew [4], input real phase [4]);
+    real base;
+    real now_position [4];
+    real target;
+    base = -1.0e30;
+    for (int lane = 0; lane < 4; lane++) begin
+      now_position[lane] = capture_time[lane][last_captured[lane] % WORD_LOG] - LANE_PERIOD * real'(last_captured[lane]);
+      target = now_position[lane] - (LANE_PERIOD * skew[lane] + phase[lane]);
+      if (target > base) base = target;
+    end
+    base += 5.0 + 10.0 * ureal();
+    for (int lane = 0; lane < 4; lane++) begin
+      target = clear_of_core(base + LANE_PERIOD * skew[lane] + phase[lane]);
+      @(negedge lane_clk[lane]);
+      lane_extra[lane] = target - now_position[lane];
+      lane_skew[lane] = skew[lane];
+      lane_phase[lane] = phase[lane];
+    end
+    #(400.0);
+  endtask
+
+  // measured skew in whole words and phase of every lane against the earliest
+  task automatic measure_lanes(output int skew [4], output real phase [4]);
+    real position [4];
+    real earliest;
+    earliest = 1.0e30;
+    for (int lane = 0; lane < 4; lane++) begin
+      position[lane] = capture_time[lane][last_captured[lane] % WORD_LOG] - LANE_PERIOD * real'(last_captured[lane]);
+      if (position[lane] < earliest) earliest = position[lane];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      skew[lane] = $rtoi((position[lane] - earliest) / LANE_PERIOD);
+      phase[lane] = position[lane] - earliest - LANE_PERIOD * skew[lane];
+    end
+  endtask
+
+  task automatic start_lanes();
+    for (int lane = 0; lane < 4; lane++)
+      lane_offset[lane] = clear_of_core(5.0 + 20.0 * ureal());
+    lanes_started = 1;
+  endtask
+
+  task automatic hold_lanes(input bit hold);
+    for (int lane = 0; lane < 4; lane++) lane_hold[lane] = hold;
+    if (hold) #(4.0 * LANE_PERIOD + 30.0 * core_period);
+  endtask
+
+  // output scoreboard
+
+  bit check_exact = 0;
+  int expected_gain [4] = '{UNITY_GAIN, UNITY_GAIN, UNITY_GAIN, UNITY_GAIN};
+  int expected_tilt = 0;
+  bit locked = 0;
+  bit jump_allowed = 1;
+  bit acquire = 0;
+  logic [23:0] last_ignored = '0;
+  longint next_index = 0;
+  longint first_index = -1;
+  longint output_pairs = 0;
+  longint output_samples = 0;
+  int jump_count = 0;
+  longint jump_from [$];
+  longint jump_to [$];
+  realtime jump_time [$];
+  int jump_latency [$];
+  real jump_latency_ns [$];
+  bit count_histogram = 0;
+  int histogram_model [4][256];
+  bit valid_seen_in_reset = 0;
+
+  function automatic int gain_stage(input longint n);
+    return saturate(round_shift(longint'(sample_log[int'(n % longint'(LOG_SIZE))]) * expected_gain[int'(n % 4)], 8), 14);
+  endfunction
+
+  bit vector_mode = 0;
+  longint vector_base = 0;
+  int vector_checked = 0;
+  logic [11:0] vector_out [65536];
+
+  function automatic bit in_vector(input longint n);
+    return n >= vector_base && n < vector_base + longint'(vector_length);
+  endfunction
+
+  function automatic int expected_output(input longint n);
+    int y;
+    if (vector_mode) return in_vector(n) ? int'($signed(vector_out[int'(n - vector_base)])) : 0;
+    y = gain_stage(n);
+    if (expected_tilt != 0 && n != first_index)
+      y = saturate(longint'(y) + round_shift(longint'(expected_tilt) * longint'(gain_stage(n - 1)), 11), 14);
+    return saturate(round_shift(longint'(y), 2), 12);
+  endfunction
+
+  function automatic bit pair_matches(input longint n, input logic [11:0] first, input logic [11:0] second);
+    if (vector_mode && !in_vector(n)) return 1;
+    return 12'(expected_output(n)) == first && 12'(expected_output(n + 1)) == second;
+  endfunction
+
+  // spectrum monitor model with A = 0, fed with the P5 value of every sample in stream order
+
+  bit monitor_model_on = 0;
+  bit monitor_model_armed = 0;
+  int monitor_table [128];
+  longint monitor_i = 0;
+  longint monitor_q = 0;
+  int monitor_sample = 0;
+  int monitor_bin = 0;
+  int monitor_sweeps = 0;
+  int monitor_sweep_limit = 2;
+  longint monitor_building [256];
+  longint monitor_completed [256];
+  realtime monitor_sweep_end [$];
+
+  function automatic int round_real(input real value);
+    return value >= 0.0 ? $rtoi(value + 0.5) : -$rtoi(0.5 - value);
+  endfunction
+
+  initial
+    for (int i = 0; i < 128; i++)
+      monitor_table[i] = round_real((127.0 * $sin(2.0 * 3.14159265358979 * (real'(i) + 0.5) / 512.0) - 1.0) / 2.0);
+
+  // odd levels 2t + 1 from the quarter-wave table, sign from the phase
+  function automatic int monitor_level(input bit negative, input int code);
+    return negative ? -(2 * code + 1) : 2 * code + 1;
+  endfunction
+
+  function automatic int monitor_sin(input int phase);
+    logic [8:0] p;
+    p = 9'(phase);
+    return monitor_level(p[8], monitor_table[int'(p[6:0] ^ {7{p[7]}})]);
+  endfunction
+
+  function automatic int monitor_cos(input int phase);
+    logic [8:0] p;
+    p = 9'(phase);
+    return monitor_level(p[8] ^ p[7], monitor_table[int'(p[6:0] ^ {7{~p[7]}})]);
+  endfunction
+
+  function automatic int monitor_window(input int n);
+    return (127 - monitor_cos(n)) / 2;
+  endfunction
+
+  // floating-point code of a bin sum, A = 0
+  function automatic int power_code(input longint sum);
+    int leading;
+    longint mantissa;
+    if (sum <= 0) return 0;
+    leading = 0;
+    while ((sum >> (leading + 1)) != 0) leading++;
+    mantissa = ((sum << 5) >> leading) & 31;
+    return (leading << 5) | int'(mantissa);
+  endfunction
+
+  task automatic monitor_step(input int y);
+    longint narrowed;
+    longint weighted;
+    longint i_part;
+    longint q_part;
+    int phase;
+    narrowed = round_shift(longint'(y), 5);
+    if (narrowed > 255) narrowed = 255;
+    phase = (monitor_sample * monitor_bin) % 512;
+    weighted = round_shift(narrowed * longint'(monitor_window(monitor_sample)), 8);
+    monitor_i += weighted * longint'(monitor_cos(phase));
+    monitor_q += weighted * longint'(monitor_sin(phase));
+    monitor_sample++;
+    if (monitor_sample < 512) return;
+
+    i_part = round_shift(monitor_i, 8);
+    q_part = round_shift(monitor_q, 8);
+    monitor_building[monitor_bin] = longint'(power_code(i_part * i_part + q_part * q_part));
+    monitor_i = 0;
+    monitor_q = 0;
+    monitor_sample = 0;
+    monitor_bin++;
+    if (monitor_bin < 256) return;
+
+    monitor_completed = monitor_building;
+    monitor_bin = 0;
+    monitor_sweeps++;
+    if (monitor_sweeps == monitor_sweep_limit) monitor_model_on = 0;
+    monitor_sweep_end.push_back($realtime);
+  endtask
+
+  function automatic int histogram_bin(input logic signed [9:0] sample);
+    return int'({~sample[9], sample[8:2]});
+  endfunction
+
+  task automatic accept_sample(input longint n);
+    if (vector_mode && in_vector(n)) vector_checked++;
+    if (monitor_model_on) monitor_step(gain_stage(n));
+    if (count_histogram) histogram_model[int'(n % 4)][histogram_bin(sample_log[int'(n % longint'(LOG_SIZE))])]++;
+  endtask
+
+  // searches the marker groups that the lanes still hold for the pair seen
+  function automatic longint find_marker_group(input logic [11:0] first, input logic [11:0] second, input longint not_before);
+    int low_word;
+    int high_word;
+    longint saved_first;
+    longint found;
+    low_word = lane_word[0];
+    high_word = lane_word[0];
+    for (int lane = 1; lane < 4; lane++) begin
+      if (lane_word[lane] < low_word) low_word = lane_word[lane];
+      if (lane_word[lane] > high_word) high_word = lane_word[lane];
+    end
+    low_word = low_word - 48;
+    if (low_word < 0) low_word = 0;
+    low_word = (low_word + MULTIFRAME_WORDS - 1) / MULTIFRAME_WORDS * MULTIFRAME_WORDS;
+    found = -1;
+    saved_first = first_index;
+    for (int word = low_word; word <= high_word && found < 0; word += MULTIFRAME_WORDS) begin
+      if (4 * longint'(word) >= not_before && (!vector_mode || 4 * longint'(word) == vector_base)) begin
+        first_index = 4 * longint'(word);
+        if (pair_matches(4 * longint'(word), first, second)) found = 4 * longint'(word);
+      end
+    end
+    first_index = saved_first;
+    return found;
+  endfunction
+
+  always @(posedge core_clk) begin
+    realtime output_edge;
+    longint found;
+    longint previous;
+    real reference;
+    int word;
+    output_edge = core_edge_time[int'((core_cycle - 1) % 1024)];
+    if (!core_rst_n && out_valid === 1'b1 && core_cycle > 2) valid_seen_in_reset = 1;
+    if (out_valid === 1'b1) begin
+      output_pairs++;
+      output_samples += 2;
+    end
+    if (out_valid === 1'b1 && check_exact) begin
+      if ($isunknown({out_data0, out_data1})) begin
+        fail($sformatf("out_data unknown (%h %h) with out_valid", out_data0, out_data1));
+      end else if (locked && pair_matches(next_index, out_data0, out_data1)) begin
+        accept_sample(next_index);
+        accept_sample(next_index + 1);
+        next_index += 2;
+      end else if (!locked || jump_allowed) begin
+        found = find_marker_group(out_data0, out_data1, locked ? next_index : 0);
+        if (found < 0 && !locked && acquire) begin
+          last_ignored = {out_data0, out_data1};
+        end else if (found < 0) begin
+          fail($sformatf("pair %0d %0d after %s matches no marker group still held by the lanes (next expected index %0d: %0d %0d)",
+                         $signed(out_data0), $signed(out_data1), locked ? "a resync or reset" : "start",
+                         next_index, expected_output(next_index), expected_output(next_index + 1)));
+        end else begin
+          previous = locked ? next_index : -1;
+          first_index = found;
+          word = int'(found / 4);
+          reference = write_time(0, word);
+          for (int lane = 1; lane < 4; lane++)
+            if (write_time(lane, word) > reference) reference = write_time(lane, word);
+          jump_from.push_back(previous);
+          jump_to.push_back(found);
+          jump_time.push_back(output_edge);
+          jump_latency.push_back(core_edges_between(reference, output_edge));
+          jump_latency_ns.push_back(output_edge - reference);
+          jump_count++;
+          locked = 1;
+          jump_allowed = 0;
+          acquire = 0;
+          if (monitor_model_armed) begin
+            monitor_model_armed = 0;
+            monitor_model_on = 1;
+            monitor_sample = 0;
+            monitor_bin = 0;
+            monitor_i = 0;
+            monitor_q = 0;
+          end
+          accept_sample(found);
+          accept_sample(found + 1);
+          next_index = found + 2;
+        end
+      end else begin
+        fail($sformatf("sample index %0d: expected %0d %0d, seen %0d %0d",
+                       next_index, expected_output(next_index), expected_output(next_index + 1),
+                       $signed(out_data0), $signed(out_data1)));
+        next_index += 2;
+      end
+    end
+  end
+
+  task automatic scoreboard_exact(input bit enable);
+    locked = 0;
+    jump_allowed = 1;
+    acquire = 1;
+    check_exact = enable;
+  endtask
+
+  task automatic wait_lock(input real timeout_ns, input string where);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (!locked && $realtime < deadline) #(100.0);
+    if (!locked) fail($sformatf("%s: no aligned output within %0.0f ns", where, timeout_ns));
+  endtask
+
+  task automatic wait_jump(input int count_before, input real timeout_ns, input string where);
+    realtime deadline;
+    deadline = $realtime + timeout_ns;
+    while (jump_count == count_before && $realtime < deadline) #(50.0);
+    if (jump_count == count_before) begin
+      fail($sformatf("%s: output did not restart at a marker group within %0.0f ns", where, timeout_ns));
+      jump_allowed = 0;
+    end
+  endtask
+
+  // output tone meter, a Hann-weighted projection over 3072 output samples (about 2048 core cycles)
+
+  localparam int METER_WINDOW = 3072;
+  int meter_count = 0;
+  real meter_freq [4];
+  real meter_i [4];
+  real meter_q [4];
+  real meter_level [4];
+  real meter_history [4][$];
+  realtime meter_end_time [$];
+  longint meter_windows = 0;
+  longint meter_phase_index = 0;
+  int meter_position = 0;
+  real meter_weight_sum = 0.0;
+  real meter_power = 0.0;
+  real meter_mean_power = 0.0;
+
+  always @(posedge core_clk) begin
+    real sample;
+    real angle;
+    real weight;
+    real cycles;
+    if (out_valid === 1'b1 && !$isunknown({out_data0, out_data1})) begin
+      for (int s = 0; s < 2; s++) begin
+        sample = real'($signed(s == 0 ? out_data0 : out_data1));
+        weight = 0.5 - 0.5 * $cos(2.0 * 3.14159265358979 * (real'(meter_position) + 0.5) / real'(METER_WINDOW));
+        meter_power += sample * sample;
+        meter_weight_sum += weight;
+        for (int t = 0; t < meter_count; t++) begin
+          cycles = meter_freq[t] * real'(meter_phase_index);
+          angle = 2.0 * 3.14159265358979 * (cycles - $floor(cycles));
+          meter_i[t] += weight * sample * $cos(angle);
+          meter_q[t] += weight * sample * $sin(angle);
+        end
+        meter_phase_index++;
+        meter_position++;
+        if (meter_position == METER_WINDOW) begin
+          for (int t = 0; t < meter_count; t++) begin
+            meter_level[t] = 2.0 * $sqrt(meter_i[t] * meter_i[t] + meter_q[t] * meter_q[t]) / meter_weight_sum;
+            meter_history[t].push_back(meter_level[t]);
+            meter_i[t] = 0.0;
+            meter_q[t] = 0.0;
+          end
+          meter_end_time.push_back($realtime);
+          meter_mean_power = meter_power / METER_WINDOW;
+          meter_power = 0.0;
+          meter_weight_sum = 0.0;
+          meter_position = 0;
+          meter_windows++;
+        end
+      end
+    end
+  end
+
+  // APB master, inputs driven 1 ns after the pclk edge and outputs sampled 1 ns before it
+
+  localparam int APB_OK = 0;
+  localparam int APB_ABORTED = 1;
+  localparam int APB_HUNG = 2;
+
+  int apb_accesses = 0;
+  int apb_errors = 0;
+  realtime apb_start_edge;
+
+  task automatic apb_access(input bit write, input int address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output int result);
+    int waits;
+    read_data = '0;
+    error = 0;
+    result = APB_OK;
+    @(posedge pclk);
+    apb_start_edge = $realtime;
+    #1;
+    if (!presetn) begin
+      result = APB_ABORTED;
+      return;
+    end
+    psel = 1;
+    penable = 0;
+    paddr = 13'(address);
+    pwrite = write;
+    pwdata = write ? write_data : 32'(urand());
+    @(posedge pclk);
+    #1;
+    if (!presetn) begin
+      psel = 0;
+      result = APB_ABORTED;
+      return;
+    end
+    penable = 1;
+    waits = 0;
+    forever begin
+      #(PCLK_PERIOD - 2.0);
+      if (!presetn) begin
+        @(posedge pclk);
+        #1;
+        psel = 0;
+        penable = 0;
+        result = APB_ABORTED;
+        return;
+      end
+      if (pready === 1'b1) begin
+        read_data = prdata;
+        error = pslverr;
+        if (pslverr !== 1'b0 && pslverr !== 1'b1) fail($sformatf("pslverr unknown at 0x%03h", address));
+        @(posedge pclk);
+        #1;
+        psel = 0;
+        penable = 0;
+        paddr = 13'(urand());
+        apb_accesses++;
+        if (error) apb_errors++;
+        return;
+      end
+      @(posedge pclk);
+      #1;
+      waits++;
+      if (waits > APB_TIMEOUT_CYCLES) begin
+        fail($sformatf("APB %s at 0x%03h hung: pready low for %0d cycles", write ? "write" : "read", address, waits));
+        psel = 0;
+        penable = 0;
+        result = APB_HUNG;
+        return;
+      end
+    end
+  endtask
+
+  task automatic apb_read(input int address, output logic [31:0] data);
+    bit error;
+    int result;
+    apb_access(0, address, '0, data, error, result);
+    if (result == APB_OK && error) fail($sformatf("read of 0x%03h answered pslverr", address));
+  endtask
+
+  task automatic apb_write(input int address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit error;
+    int result;
+    apb_access(1, address, data, unused, error, result);
+    if (result == APB_OK && error) fail($sformatf("write of 0x%03h answered pslverr", address));
+  endtask
+
+  task automatic expect_register(input int address, input logic [31:0] mask, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s (0x%03h): expected 0x%08h under mask 0x%08h, seen 0x%08h", name, address, value, mask, data));
+  endtask
+
+  // resets
+
+  // a two-state simulator starts every flop at zero, so the synchronized resets are released once
+  // and then asserted again to give the asynchronous resets their falling edge
+  task automatic release_resets();
+    #(80.0);
+    presetn = 0;
+    core_rst_n = 0;
+    lane_rst_n = '0;
+    #(CORE_RESET_MIN_NS + 40.0 * ureal());
+    presetn = 1;
+    #(20.0 * ureal());
+    for (int lane = 0; lane < 4; lane++) lane_rst_n[lane] = 1;
+    #(20.0 * ureal());
+    core_rst_n = 1;
+    #(300.0);
+  endtask
+
+  task automatic bring_up(input int kind);
+    signal_kind = kind;
+    start_lanes();
+    release_resets();
+  endtask
+
+  task automatic read_gains();
+    logic [31:0] data;
+    for (int c = 0; c < 4; c++) begin
+      apb_read(ADDR_CHANNEL_GAIN + 4 * c, data);
+      expected_gain[c] = int'(data[11:0]);
+    end
+  endtask
+
+  // reset values that the bench checks after every reset of the core
+
+  task automatic check_reset_values(input string where);
+    expect_register(ADDR_ID, '1, ID_VALUE, {where, " ID"});
+    expect_register(ADDR_CONTROL, '1, CONTROL_RESET, {where, " CONTROL"});
+    expect_register(ADDR_ERRORS, 32'hFFFF_FFFD, 32'h0, {where, " ERRORS"});
+    expect_register(ADDR_AGC_CONFIG, '1, AGC_CONFIG_RESET, {where, " AGC_CONFIG"});
+    expect_register(ADDR_AGC_TARGET, '1, AGC_TARGET_RESET, {where, " AGC_TARGET"});
+    expect_register(ADDR_RF_CONFIG, '1, RF_CONFIG_RESET, {where, " RF_CONFIG"});
+    expect_register(ADDR_TILT, '1, 32'h0, {where, " TILT"});
+    expect_register(ADDR_CANCEL_CONFIG, '1, CANCEL_CONFIG_RESET, {where, " CANCEL_CONFIG"});
+    expect_register(ADDR_MONITOR_CONFIG, '1, MONITOR_CONFIG_RESET, {where, " MONITOR_CONFIG"});
+    expect_register(ADDR_MONITOR_STATUS, '1, 32'h0, {where, " MONITOR_STATUS"});
+    expect_register(ADDR_RF_STATUS, '1, 32'd128, {where, " RF_STATUS"});
+    for (int c = 0; c < 4; c++) expect_register(ADDR_CHANNEL_GAIN + 4 * c, '1, UNITY_GAIN, $sformatf("%s CHANNEL_GAIN%0d", where, c));
+  endtask
+
+  // runs
+
+  // APB write to core effect, seen through the manual RF code
+
+  real apb_latency = 150.0;
+
+  task automatic calibrate_apb(input logic [31:0] control);
+    realtime start;
+    apb_write(ADDR_CONTROL, control | CONTROL_RF_MANUAL);
+    apb_write(ADDR_RF_CONFIG, 32'h0000_0080);
+    #(500.0);
+    fork
+      apb_write(ADDR_RF_CONFIG, 32'h0000_0055);
+      begin
+        start = $realtime;
+        while (rf_gain_code !== 8'h55 && $realtime - start < 2000.0) #(0.1);
+      end
+    join
+    if (rf_gain_code === 8'h55) apb_latency = start + ($realtime - start) - apb_start_edge;
+    else fail("manual rf_gain_code did not follow RF_CONFIG, APB timing not calibrated");
+    apb_write(ADDR_CONTROL, control);
+  endtask
+
+  task automatic run_workload();
+    logic [31:0] data;
+    longint pairs_start;
+    realtime time_start;
+    real msps;
+    int assigned;
+    tone_count = 3;
+    tone_freq = '{40.3 / 512.0, 96.0 / 512.0, 190.6 / 512.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+    tone_amp = '{60.0, 25.0, 12.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+    for (int t = 0; t < 3; t++) tone_phase[t] = 6.283 * ureal();
+    noise_amp = 30.0;
+    tuner_on = 1;
+    bring_up(KIND_TONES);
+    apb_write(ADDR_MONITOR_CONFIG, monitor_threshold << 8);
+    apb_write(ADDR_CONTROL, CONTROL_AGC | CONTROL_CANCEL | CONTROL_MONITOR | CONTROL_HISTOGRAM);
+
+    // cancellers are assigned after the first sweep of 655 us
+    #(665000.0 - $realtime);
+    assigned = 0;
+    for (int k = 0; k < CANCELLERS; k++) begin
+      apb_read(ADDR_CANCELLER + 16 * k + 8, data);
+      assigned += int'(data[0]);
+    end
+    apb_read(ADDR_MONITOR_STATUS, data);
+    $display("WORKLOAD %0d of %0d cancellers assigned before the measurement, MONITOR_STATUS 0x%08h", assigned, CANCELLERS, data);
+    if (assigned == 0) fail("no canceller assigned after the first sweep, the workload runs without cancellation");
+    #(5000.0);
+
+    // whole lane-clock periods of lane 0
+    @(posedge lane_clk[0]);
+    pairs_start = output_pairs;
+    time_start = $realtime;
+    repeat (1500) @(posedge lane_clk[0]);
+    msps = 2.0 * real'(output_pairs - pairs_start) / (($realtime - time_start) / 1000.0);
+    $display("FIGURE output_msps %0.2f", msps);
+    $display("FIGURE workload_window_start_ns %0.0f", time_start);
+    $display("FIGURE workload_window_end_ns %0.0f", $realtime);
+    if (msps < 199.5) fail($sformatf("output rate %0.2f MS/s below 199.5 over %0.0f ns", msps, $realtime - time_start));
+
+    apb_read(ADDR_ERRORS, data);
+    if (data[0] || data[7:4] != 0) fail($sformatf("ERRORS 0x%08h after steady traffic", data));
+    apb_read(ADDR_STATUS, data);
+    if (!data[0] || data[7:4] != 4'hF) fail($sformatf("STATUS 0x%08h, expected aligned with four lanes", data));
+  endtask
+
+  task automatic run_resync();
+    logic [31:0] data;
+    logic [31:0] control;
+    int skew [4];
+    real phase [4];
+    int measured_skew [4];
+    real measured_phase [4];
+    int target_word;
+    real lead;
+    real lag;
+    real target;
+    int count_before;
+    int resync_start;
+    int latency_first;
+    int dr1_cases;
+    bit dr1 [16];
+    real pulse_estimate [16];
+    string rows [16];
+
+    bring_up(KIND_RANDOM);
+    control = CONTROL_HISTOGRAM;
+    apb_write(ADDR_CONTROL, control);
+    apb_write(ADDR_TILT, 0);
+    read_gains();
+    scoreboard_exact(1);
+    wait_lock(5000.0, "resync start");
+
+    calibrate_apb(control);
+    $display("RESYNC APB write to core effect %0.1f ns from the pclk edge that starts the access", apb_latency);
+    apb_read(ADDR_STATUS, data);
+    resync_start = int'(data[31:16]);
+    dr1_cases = 0;
+    latency_first = -1;
+
+    for (int r = 0; r < 16; r++) begin
+      bit aim_between;
+      aim_between = (r % 2) == 1;
+      for (int lane = 0; lane < 4; lane++) begin
+        skew[lane] = urange(0, 6);
+        phase[lane] = 20.0 * ureal();
+      end
+      skew[urange(0, 3)] = 0;
+      if (aim_between) begin
+        skew[urange(0, 3)] = urange(3, 6);
+      end
+      set_lane_timing(skew, phase);
+      #(1000.0);
+      measure_lanes(measured_skew, measured_phase);
+
+      // next marker far enough ahead of the APB write
+      target_word = (lane_word[0] + 24) / MULTIFRAME_WORDS * MULTIFRAME_WORDS + MULTIFRAME_WORDS;
+      lead = 1.0e30;
+      lag = -1.0e30;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (lane_word_time(lane, target_word) < lead) lead = lane_word_time(lane, target_word);
+        if (lane_word_time(lane, target_word) > lag) lag = lane_word_time(lane, target_word);
+      end
+      if (aim_between && lag - lead > 45.0) target = lead + 5.0 + ureal() * (lag - lead - 35.0);
+      else target = lag + 30.0 + ureal() * (LANE_PERIOD * MULTIFRAME_WORDS - 130.0);
+      if (target - apb_latency - PCLK_PERIOD > $realtime) #(target - apb_latency - PCLK_PERIOD - $realtime);
+
+      count_before = jump_count;
+      jump_allowed = 1;
+      apb_write(ADDR_CONTROL, control | CONTROL_RESYNC);
+      pulse_estimate[r] = apb_start_edge + apb_latency;
+      wait_jump(count_before, 6000.0, $sformatf("resync %0d", r));
+      if (jump_count == count_before) continue;
+
+      // hunt started between the leading and the lagging marker of the group it aligned to
+      target_word = int'(jump_to[$] / 4);
+      lead = 1.0e30;
+      lag = -1.0e30;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (capture_time[lane][target_word % WORD_LOG] < lead) lead = capture_time[lane][target_word % WORD_LOG];
+        if (capture_time[lane][target_word % WORD_LOG] > lag) lag = capture_time[lane][target_word % WORD_LOG];
+      end
+      dr1[r] = pulse_estimate[r] > lead && pulse_estimate[r] < lag;
+      if (dr1[r]) dr1_cases++;
+      if (latency_first < 0) latency_first = jump_latency[$];
+      rows[r] = $sformatf("RESYNC %2d  phase %5.2f %5.2f %5.2f %5.2f ns  skew %0d %0d %0d %0d words  hunt %7.1f ns from lead marker (lag %6.1f)  %s  first sample %0d  latency %0d cycles (%0.2f ns)",
+                           r, measured_phase[0], measured_phase[1], measured_phase[2], measured_phase[3],
+                           measured_skew[0], measured_skew[1], measured_skew[2], measured_skew[3],
+                           pulse_estimate[r] - lead, lag - lead, dr1[r] ? "between" : "outside",
+                           jump_to[$], jump_latency[$], jump_latency_ns[$]);
+      if (jump_latency[$] != latency_first)
+        fail($sformatf("resync %0d: latency %0d cycles, first resync gave %0d", r, jump_latency[$], latency_first));
+      #(2000.0);
+    end
+
+    $display("RESYNC latency reference: rising lane clock edge that writes the last marker word of the group into its buffer (%0d edge after capture); latency counts core_clk rising edges up to the one that raises out_valid with the group's first pair", LANE_WRITE_EDGES);
+    for (int r = 0; r < 16; r++) if (rows[r].len() > 0) $display("%s", rows[r]);
+    $display("RESYNC %0d of 16 hunts started between the leading and the lagging marker", dr1_cases);
+    if (dr1_cases < 4) fail($sformatf("only %0d hunts started between the leading and lagging markers, at least 4 wanted", dr1_cases));
+
+    apb_read(ADDR_STATUS, data);
+    if (int'(data[31:16]) - resync_start != 16)
+      fail($sformatf("resync_count advanced by %0d over 16 resyncs", int'(data[31:16]) - resync_start));
+    apb_read(ADDR_ERRORS, data);
+    if (data[0] || data[7:4] != 0) fail($sformatf("ERRORS 0x%08h after the resyncs", data));
+    $display("RESYNC errors register after 16 resyncs: 0x%08h", data);
+    if (latency_first >= 0) $display("FIGURE resync_latency_cycles %0d", latency_first);
+  endtask
+
+  // gains in dB against unity
+  function automatic real gain_db(input int gain);
+    if (gain <= 0) return -99.0;
+    return db(real'(gain) / real'(UNITY_GAIN));
+  endfunction
+
+  // total gain in dB: tuner and the mean of the four channel gains
+  function automatic real total_gain_db(input int code, input int gain [4]);
+    real sum;
+    sum = 0.0;
+    for (int c = 0; c < 4; c++) sum += gain_db(gain[c]) / 4.0;
+    return TUNER_DB_PER_CODE * real'(code - TUNER_UNITY_CODE) + sum;
+  endfunction
+
+  task automatic run_agc_step();
+    localparam int SAMPLES = 400;
+    real sample_time [SAMPLES];
+    int code_trace [SAMPLES];
+    int gain_trace [SAMPLES][4];
+    real total_trace [SAMPLES];
+    logic [31:0] data;
+    int count;
+    int final_count;
+    realtime step_time;
+    real final_total;
+    real final_gain [4];
+    real settled;
+    int settled_code;
+    int high;
+    int low;
+    real before_total;
+    real power;
+
+    // Gaussian input at -18 dBFS with unequal sub-converters, stepped by 10 dB
+    tone_count = 0;
+    noise_amp = 361.3 * 10.0 ** (-18.0 / 20.0);
+    channel_mismatch_db = '{0.4, -0.3, 0.2, -0.3};
+    input_level_db = 0.0;
+    tuner_on = 1;
+    bring_up(KIND_TONES);
+    apb_write(ADDR_CONTROL, CONTROL_AGC | CONTROL_HISTOGRAM);
+    #(70000.0 - $realtime);
+    before_total = 0.0;
+    for (int i = 0; i < 10; i++) begin
+      int gain [4];
+      for (int c = 0; c < 4; c++) begin
+        apb_read(ADDR_CHANNEL_GAIN + 4 * c, data);
+        gain[c] = int'(data[11:0]);
+      end
+      before_total += total_gain_db(int'(rf_gain_code), gain) / 10.0;
+    end
+    step_time = $realtime;
+    input_level_db = 10.0;
+
+    count = 0;
+    while ($realtime < step_time + 260000.0 && count < SAMPLES) begin
+      sample_time[count] = $realtime - step_time;
+      code_trace[count] = int'(rf_gain_code);
+      for (int c = 0; c < 4; c++) begin
+        apb_read(ADDR_CHANNEL_GAIN + 4 * c, data);
+        gain_trace[count][c] = int'(data[11:0]);
+      end
+      total_trace[count] = total_gain_db(code_trace[count], gain_trace[count]);
+      count++;
+      #(1000.0 - ($realtime - step_time - sample_time[count - 1]));
+    end
+
+    // final values over the last 50 us
+    final_total = 0.0;
+    final_count = 0;
+    for (int c = 0; c < 4; c++) final_gain[c] = 0.0;
+    for (int i = 0; i < count; i++)
+      if (sample_time[i] >= 210000.0) begin
+        final_total += total_trace[i];
+        for (int c = 0; c < 4; c++) final_gain[c] += gain_db(gain_trace[i][c]);
+        final_count++;
+      end
+    final_total /= real'(final_count);
+    for (int c = 0; c < 4; c++) final_gain[c] /= real'(final_count);
+
+    settled = 0.0;
+    for (int i = 0; i < count; i++)
+      if (magnitude(total_trace[i] - final_total) > 0.5) settled = sample_time[i] + 1000.0;
+    $display("AGC total gain %0.2f dB at the end, settled within 0.5 dB %0.1f us after the step", final_total, settled / 1000.0);
+    $display("FIGURE agc_settle_us %0.1f", settled / 1000.0);
+    $display("AGC total gain %0.2f dB before the step and %0.2f dB after it", before_total, final_total);
+    if (magnitude(final_total - before_total + 10.0) > 1.0)
+      fail($sformatf("total gain moved by %0.2f dB for a 10 dB input step", final_total - before_total));
+    power = 0.0;
+    for (int c = 0; c < 4; c++) begin
+      apb_read(ADDR_CHANNEL_POWER + 4 * c, data);
+      power += real'(data) / 4.0;
+    end
+    $display("AGC mean channel power %0.1f against the target %0d", power, AGC_TARGET_RESET);
+    if (power <= 0.0 || magnitude(10.0 * $log10(power / real'(AGC_TARGET_RESET))) > 1.0)
+      fail($sformatf("mean channel power %0.1f after settling, target %0d", power, AGC_TARGET_RESET));
+    if (settled > 200000.0) fail($sformatf("total gain settled %0.1f us after a 10 dB step, limit 200 us", settled / 1000.0));
+
+    // every loop stays within 0.5 dB from 200 us on, and the RF code holds
+    settled_code = -1;
+    for (int i = 0; i < count; i++) begin
+      if (sample_time[i] < 200000.0) continue;
+      if (settled_code < 0) settled_code = code_trace[i];
+      if (code_trace[i] != settled_code)
+        fail($sformatf("rf_gain_code moves from %0d to %0d at %0.0f us after the step", settled_code, code_trace[i], sample_time[i] / 1000.0));
+      for (int c = 0; c < 4; c++)
+        if (magnitude(gain_db(gain_trace[i][c]) - final_gain[c]) > 0.5)
+          fail($sformatf("channel %0d gain %0d at %0.0f us after the step, %0.2f dB from its final value", c, gain_trace[i][c],
+                         sample_time[i] / 1000.0, gain_db(gain_trace[i][c]) - final_gain[c]));
+    end
+    for (int i = 0; i < count; i += 10)
+      $display("AGC %6.1f us  code %3d  gains %4d %4d %4d %4d  total %6.2f dB", sample_time[i] / 1000.0, code_trace[i],
+               gain_trace[i][0], gain_trace[i][1], gain_trace[i][2], gain_trace[i][3], total_trace[i]);
+
+    // R2-1: a tone at fs/4 on the interleaving pattern, with the cancellers off
+    tone_count = 1;
+    tone_freq[0] = 0.25;
+    tone_phase[0] = 0.0;
+    tone_amp[0] = noise_amp * $sqrt(20.0);
+    #(100000.0);
+    high = 0;
+    low = 4095;
+    for (int c = 0; c < 4; c++) begin
+      apb_read(ADDR_CHANNEL_GAIN + 4 * c, data);
+      if (int'(data[11:0]) > high) high = int'(data[11:0]);
+      if (int'(data[11:0]) < low) low = int'(data[11:0]);
+    end
+    $display("AGC channel gains %0d to %0d (%0.2f dB apart) with a tone at fs/4 10 dB over the noise", low, high, db(real'(high) / real'(low)));
+    if (db(real'(high) / real'(low)) > 2.1)
+      fail($sformatf("channel gains %0d and %0d are %0.2f dB apart with a tone at fs/4, the ratio clamp allows 2.06 dB", low, high, db(real'(high) / real'(low))));
+  endtask
+
+  // monitor and canceller helpers
+
+  int monitor_threshold = 20;
+  realtime assign_time [3];
+  int assigned_tone [3];
+
+  function automatic int tone_word(input real frequency);
+    return $rtoi(frequency * 16777216.0 + 0.5);
+  endfunction
+
+  function automatic real peak_level(input int tone, input realtime from, input realtime to);
+    real peak;
+    peak = 0.0;
+    for (int w = 0; w < meter_end_time.size(); w++)
+      if (meter_end_time[w] >= from && meter_end_time[w] <= to && meter_history[tone][w] > peak) peak = meter_history[tone][w];
+    return peak;
+  endfunction
+
+  function automatic int windows_in(input realtime from, input realtime to);
+    int count;
+    count = 0;
+    for (int w = 0; w < meter_end_time.size(); w++)
+      if (meter_end_time[w] >= from && meter_end_time[w] <= to) count++;
+    return count;
+  endfunction
+
+  // waits for the monitor to assign the cancellers and notes which tone each one took
+  task automatic wait_assignments(input int wanted, input real timeout_ns);
+    logic [31:0] data;
+    int assigned;
+    int best;
+    real distance;
+    for (int k = 0; k < 3; k++) assigned_tone[k] = -1;
+    assigned = 0;
+    while (assigned < wanted && $realtime < timeout_ns) begin
+      for (int k = 0; k < CANCELLERS; k++) begin
+        if (assigned_tone[k] >= 0) continue;
+        apb_read(ADDR_CANCELLER + 16 * k + 8, data);
+        if (!data[0]) continue;
+        assign_time[k] = $realtime;
+        apb_read(ADDR_CANCELLER + 16 * k, data);
+        best = 0;
+        distance = 1.0e30;
+        for (int t = 0; t < tone_count; t++)
+          if (magnitude(real'(data[23:0]) - tone_freq[t] * 16777216.0) < distance) begin
+            distance = magnitude(real'(data[23:0]) - tone_freq[t] * 16777216.0);
+            best = t;
+          end
+        assigned_tone[k] = best;
+        assigned++;
+        $display("CANCEL canceller %0d assigned at %0.0f ns, frequency word %0d, tone %0d (%0d)",
+                 k, $realtime, data[23:0], best, tone_word(tone_freq[best]));
+      end
+      #(500.0);
+    end
+    if (assigned < wanted) fail($sformatf("%0d of %0d cancellers assigned by %0.0f ns", assigned, wanted, timeout_ns));
+  endtask
+
+  // one canceller against its figures: depth, frequency and never above the input
+  task automatic check_canceller(input int k, input real applied [4], input real limit_db, input real depth_from,
+                                 input real stop_at, input string where);
+    logic [31:0] data;
+    int tone;
+    real peak;
+    tone = assigned_tone[k];
+    if (tone < 0) return;
+    peak = peak_level(tone, assign_time[k] + depth_from, assign_time[k] + stop_at);
+    for (int w = 0; w < meter_end_time.size(); w++)
+      if (meter_end_time[w] >= assign_time[k] - 20000.0 && meter_end_time[w] <= assign_time[k] + stop_at)
+        $display("CANCEL window %8.1f us after assignment  tone %0d  %6.1f dB", (meter_end_time[w] - assign_time[k]) / 1000.0,
+                 tone, db(meter_history[tone][w] / applied[tone]));
+    $display("CANCEL %s canceller %0d tone %0d: applied %0.1f, worst %0.1f dB from %0.0f to %0.0f us after assignment, limit %0.1f dB",
+             where, k, tone, applied[tone], db(peak / applied[tone]), depth_from / 1000.0, stop_at / 1000.0, limit_db);
+    if (windows_in(assign_time[k] + depth_from, assign_time[k] + stop_at) == 0)
+      fail($sformatf("%s: no meter window between %0.0f and %0.0f us after assignment", where, depth_from / 1000.0, stop_at / 1000.0));
+    else if (db(peak / applied[tone]) > limit_db)
+      fail($sformatf("%s: canceller %0d leaves tone %0d at %0.1f dB between %0.0f and %0.0f us after assignment, limit %0.1f dB",
+                     where, k, tone, db(peak / applied[tone]), depth_from / 1000.0, stop_at / 1000.0, limit_db));
+  endtask
+
+  // the meter window whose end lies nearest to the given time after assignment
+  task automatic check_depth_at(input int k, input real applied [4], input real limit_db, input real after, input string where);
+    int tone;
+    int nearest;
+    real level;
+    tone = assigned_tone[k];
+    if (tone < 0) return;
+    nearest = -1;
+    for (int w = 0; w < meter_end_time.size(); w++)
+      if (nearest < 0 || magnitude(meter_end_time[w] - assign_time[k] - after) < magnitude(meter_end_time[nearest] - assign_time[k] - after))
+        nearest = w;
+    if (nearest < 0 || magnitude(meter_end_time[nearest] - assign_time[k] - after) > 10000.0) begin
+      fail($sformatf("%s: no meter window ending %0.0f us after assignment", where, after / 1000.0));
+      return;
+    end
+    level = db(meter_history[tone][nearest] / applied[tone]);
+    $display("CANCEL %s canceller %0d tone %0d: %0.1f dB in the window ending %0.1f us after assignment, limit %0.1f dB",
+             where, k, tone, level, (meter_end_time[nearest] - assign_time[k]) / 1000.0, limit_db);
+    if (level > limit_db)
+      fail($sformatf("%s: canceller %0d leaves tone %0d at %0.1f dB in the window ending %0.0f us after assignment, limit %0.1f dB",
+                     where, k, tone, level, after / 1000.0, limit_db));
+  endtask
+
+  task automatic check_frequency(input int k, input real limit);
+    logic [31:0] data;
+    int tone;
+    tone = assigned_tone[k];
+    if (tone < 0) return;
+    apb_read(ADDR_CANCELLER + 16 * k, data);
+    $display("CANCEL canceller %0d frequency word %0d, %0.0f units from tone %0d", k, data[23:0],
+             real'(data[23:0]) - tone_freq[tone] * 16777216.0, tone);
+    if (magnitude(real'(data[23:0]) - tone_freq[tone] * 16777216.0) > limit)
+      fail($sformatf("canceller %0d frequency word %0d, %0.0f units from tone %0d, limit %0.0f", k, data[23:0],
+                     real'(data[23:0]) - tone_freq[tone] * 16777216.0, tone, limit));
+  endtask
+
+  task automatic check_never_above(input real applied [4], input realtime from, input realtime to, input string where);
+    real peak;
+    for (int t = 0; t < tone_count; t++) begin
+      peak = peak_level(t, from, to);
+      if (db(peak / applied[t]) > 0.2)
+        fail($sformatf("%s: tone %0d reaches %0.2f dB over its uncancelled level", where, t, db(peak / applied[t])));
+    end
+  endtask
+
+  task automatic start_tones(input real bin_list [4], input real amplitudes [4], input int count);
+    tone_count = count;
+    meter_count = count;
+    for (int t = 0; t < count; t++) begin
+      tone_freq[t] = bin_list[t] / 512.0;
+      meter_freq[t] = tone_freq[t];
+      tone_amp[t] = amplitudes[t];
+      tone_phase[t] = 6.2831853 * ureal();
+    end
+
+    // half an LSB of noise makes the converter's quantization error random, as in the depth figures
+    noise_amp = 0.5;
+    tuner_on = 0;
+    bring_up(KIND_TONES);
+    apb_write(ADDR_CONTROL, CONTROL_CANCEL | CONTROL_MONITOR | CONTROL_HISTOGRAM);
+    apb_write(ADDR_MONITOR_CONFIG, monitor_threshold << 8);
+    apb_write(ADDR_TILT, 0);
+    read_gains();
+  endtask
+
+  // three_windows selects the figures of the canceller section, the crowded case keeps its own
+  task automatic canceller_case(input real bin_list [4], input real amplitudes [4], input int count,
+                                input real limit_db [4], input real depth_from [4], input bit three_windows);
+    real applied [4];
+    realtime resync_time;
+    realtime settled;
+    int wanted;
+    int latest;
+    start_tones(bin_list, amplitudes, count);
+    for (int t = 0; t < 4; t++) applied[t] = t < count ? amplitudes[t] * real'(expected_gain[t % 4]) / real'(UNITY_GAIN) : 1.0;
+
+    // uncancelled level during the first sweep
+    #(200000.0);
+    for (int t = 0; t < count; t++) begin
+      real level;
+      level = peak_level(t, 50000.0, 200000.0);
+      $display("CANCEL tone %0d at bin %0.2f: applied %0.1f, measured %0.1f before assignment", t, bin_list[t], applied[t], level);
+      if (magnitude(db(level / applied[t])) > 0.5) fail($sformatf("tone %0d measures %0.1f before assignment, applied %0.1f", t, level, applied[t]));
+    end
+
+    wanted = count < CANCELLERS ? count : CANCELLERS;
+    wait_assignments(wanted, 1500000.0);
+    latest = 0;
+    for (int k = 0; k < CANCELLERS; k++)
+      if (assigned_tone[k] >= 0 && assign_time[k] > assign_time[latest]) latest = k;
+    settled = assign_time[latest];
+    if (three_windows) begin
+      #(settled + 100000.0 - $realtime);
+      for (int k = 0; k < CANCELLERS; k++) check_frequency(k, 200.0);
+      #(settled + 160000.0 - $realtime);
+      for (int k = 0; k < CANCELLERS; k++) begin
+        check_frequency(k, 200.0);
+        check_depth_at(k, applied, limit_db[assigned_tone[k] < 0 ? 0 : assigned_tone[k]], 60000.0, "after assignment");
+        check_depth_at(k, applied, limit_db[assigned_tone[k] < 0 ? 0 : assigned_tone[k]], 100000.0, "after assignment");
+        check_depth_at(k, applied, limit_db[assigned_tone[k] < 0 ? 0 : assigned_tone[k]], 150000.0, "after assignment");
+      end
+    end else begin
+      #(60000.0);
+      for (int k = 0; k < CANCELLERS; k++) check_frequency(k, 160.0);
+      #(90000.0);
+      for (int k = 0; k < CANCELLERS; k++) begin
+        check_frequency(k, 160.0);
+        if (assigned_tone[k] >= 0)
+          check_canceller(k, applied, limit_db[assigned_tone[k]], depth_from[assigned_tone[k]], 150000.0, "after assignment");
+      end
+    end
+    check_never_above(applied, 0.0, $realtime, "up to the resync");
+
+    // resync under converged cancellers
+    resync_time = $realtime;
+    apb_write(ADDR_CONTROL, CONTROL_CANCEL | CONTROL_MONITOR | CONTROL_HISTOGRAM | CONTROL_RESYNC);
+    #(three_windows ? 110000.0 : 90000.0);
+    check_never_above(applied, resync_time, $realtime, "after a resync");
+    for (int k = 0; k < CANCELLERS; k++) begin
+      if (assigned_tone[k] < 0) continue;
+      assign_time[k] = resync_time;
+      if (three_windows) begin
+        check_depth_at(k, applied, limit_db[assigned_tone[k]], 100000.0, "after a resync");
+        check_frequency(k, 200.0);
+      end else begin
+        check_canceller(k, applied, limit_db[assigned_tone[k]], 60000.0, 90000.0, "after a resync");
+        check_frequency(k, 160.0);
+      end
+    end
+    if (settled == 0.0) fail("no canceller was assigned");
+  endtask
+
+  // DR-13 and DR-5: quarter and half a bin off centre, then a resync
+  task automatic run_canceller();
+    real bin_list [4] = '{40.25, 150.5, 0.0, 0.0};
+    real amplitudes [4] = '{440.0, 62.5, 0.0, 0.0};
+    real limits [4] = '{-45.0, -40.0, 0.0, 0.0};
+    real from [4] = '{60000.0, 60000.0, 0.0, 0.0};
+    canceller_case(bin_list, amplitudes, 2, limits, from, 1);
+  endtask
+
+  // DR-12: as many tones four bins apart as there are cancellers (1000 in e for two, 672 for three)
+  task automatic run_canceller_close();
+    real bin_list [4] = '{60.5, 64.5, 68.5, 0.0};
+    real amplitudes [4] = '{250.0, 250.0, 0.0, 0.0};
+    real limits [4] = '{-40.0, -40.0, -40.0, 0.0};
+    real from [4] = '{60000.0, 60000.0, 60000.0, 0.0};
+    if (CANCELLERS >= 3) amplitudes = '{168.0, 168.0, 168.0, 0.0};
+    if (CANCELLERS == 1) begin
+      amplitudes = '{500.0, 0.0, 0.0, 0.0};
+      limits = '{-45.0, 0.0, 0.0, 0.0};
+    end
+    canceller_case(bin_list, amplitudes, CANCELLERS < 3 ? CANCELLERS : 3, limits, from, 1);
+  endtask
+
+  // three tones four bins apart whatever the canceller count
+  task automatic run_canceller_crowded();
+    real bin_list [4] = '{60.5, 64.5, 68.5, 0.0};
+    real amplitudes [4] = '{172.0, 168.0, 164.0, 0.0};
+    real limits [4] = '{-50.0, -50.0, -50.0, 0.0};
+    real from [4] = '{60000.0, 60000.0, 60000.0, 0.0};
+    canceller_case(bin_list, amplitudes, 3, limits, from, 0);
+  endtask
+
+  // peak search and interpolation applied to the model's completed table
+
+  int expected_peak [3];
+  int expected_start [3];
+
+  function automatic longint table_power(input longint power_table [256], input int bin);
+    if (bin < 0 || bin > 255) return 0;
+    return power_table[bin];
+  endfunction
+
+  function automatic int offset_entry(input int gap);
+    real ratio;
+    real fraction;
+    int offset;
+    if (gap >= 63) return 0;
+    ratio = 2.0 ** (-real'(gap) / 64.0);
+    fraction = (2.0 * ratio - 1.0) / (1.0 + ratio);
+    offset = round_real(128.0 * fraction);
+    return offset < 0 ? 0 : offset;
+  endfunction
+
+  // takes the assignment before the search from expected_peak and expected_start
+  task automatic expected_assignment(input longint power_table [256], input int threshold);
+    int threshold_code;
+    bit kept [3];
+    bit given [3];
+    int candidate [$];
+    int picked [$];
+    int neighbour;
+    int gap;
+    int place;
+    bit near;
+    threshold_code = power_code(4 * longint'(threshold));
+    for (int k = 0; k < 3; k++) begin
+      kept[k] = 0;
+      given[k] = 0;
+    end
+
+    // scan, kept cancellers and the sorted candidate list
+    for (int bin = 0; bin < 256; bin++) begin
+      if (!(power_table[bin] > longint'(threshold_code) && power_table[bin] > table_power(power_table, bin - 1)
+            && power_table[bin] >= table_power(power_table, bin + 1))) continue;
+      near = 0;
+      for (int k = 0; k < CANCELLERS; k++)
+        if (expected_peak[k] >= 0 && bin - expected_peak[k] <= 3 && expected_peak[k] - bin <= 3) begin
+          kept[k] = 1;
+          near = 1;
+        end
+      if (near) continue;
+      place = candidate.size();
+      for (int c = candidate.size() - 1; c >= 0; c--)
+        if (power_table[bin] > power_table[candidate[c]]) place = c;
+      candidate.insert(place, bin);
+      if (candidate.size() > 3 * CANCELLERS - 2) void'(candidate.pop_back());
+    end
+
+    // walk from the strongest candidate
+    foreach (candidate[c]) begin
+      int free;
+      near = 0;
+      foreach (picked[p])
+        if (candidate[c] - picked[p] <= 3 && picked[p] - candidate[c] <= 3) near = 1;
+      if (near) continue;
+      free = -1;
+      for (int k = CANCELLERS - 1; k >= 0; k--)
+        if (!kept[k] && !given[k]) free = k;
+      if (free < 0) break;
+      picked.push_back(candidate[c]);
+      given[free] = 1;
+      expected_peak[free] = candidate[c];
+      neighbour = table_power(power_table, candidate[c] + 1) > table_power(power_table, candidate[c] - 1) ? candidate[c] + 1 : candidate[c] - 1;
+      gap = int'(power_table[candidate[c]] - table_power(power_table, neighbour));
+      if (gap > 63) gap = 63;
+      expected_start[free] = (candidate[c] * 32768 + (neighbour > candidate[c] ? 1 : -1) * offset_entry(gap) * 256) & 32'h00FF_FFFF;
+    end
+    for (int k = 0; k < 3; k++)
+      if (k >= CANCELLERS || (!kept[k] && !given[k])) begin
+        expected_peak[k] = -1;
+        expected_start[k] = -1;
+      end
+  endtask
+
+  task automatic check_assignment(input string where);
+    logic [31:0] status;
+    logic [31:0] frequency;
+    for (int k = 0; k < CANCELLERS; k++) begin
+      apb_read(ADDR_CANCELLER + 16 * k + 8, status);
+      apb_read(ADDR_CANCELLER + 16 * k, frequency);
+      if (expected_peak[k] < 0) begin
+        if (status[0]) fail($sformatf("%s: canceller %0d assigned to bin %0d, no tone left for it", where, k, status[15:8]));
+      end else if (!status[0] || int'(status[15:8]) != expected_peak[k] || int'(frequency[23:0]) != expected_start[k]) begin
+        fail($sformatf("%s: canceller %0d expected bin %0d start frequency %0d, seen assigned %0d bin %0d frequency %0d",
+                       where, k, expected_peak[k], expected_start[k], status[0], status[15:8], frequency[23:0]));
+      end
+      $display("MONITOR %s: canceller %0d assigned %0d bin %0d frequency %0d (expected bin %0d frequency %0d)",
+               where, k, status[0], status[15:8], frequency[23:0], expected_peak[k], expected_start[k]);
+    end
+  endtask
+
+  task automatic read_table(output logic [31:0] words [256], output realtime read_time [256]);
+    for (int k = 0; k < 256; k++) begin
+      apb_read(ADDR_SPECTRUM + 4 * k, words[k]);
+      read_time[k] = apb_start_edge;
+    end
+  endtask
+
+  task automatic compare_table(input logic [31:0] words [256], input realtime read_time [256], input longint power_table [256],
+                               input realtime from, input string where);
+    int compared;
+    int mismatches;
+    compared = 0;
+    mismatches = 0;
+    for (int k = 0; k < 256; k++) begin
+      if (read_time[k] < from) continue;
+      compared++;
+      if (longint'(words[k]) != power_table[k]) begin
+        mismatches++;
+        if (mismatches <= 5) fail($sformatf("%s: spectrum bin %0d reads %0d, expected %0d", where, k, words[k], power_table[k]));
+      end
+    end
+    $display("MONITOR %s: %0d bins compared, %0d mismatches", where, compared, mismatches);
+    if (mismatches > 5) fail($sformatf("%s: %0d spectrum bins differ in all", where, mismatches));
+  endtask
+
+  // DR-11 and DR-14
+  task automatic run_monitor();
+    logic [31:0] words [256];
+    realtime read_time [256];
+    longint first_table [256];
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    realtime sweep_start;
+    realtime swap_time;
+    int control;
+    int threshold;
+    logic [31:0] status;
+    logic [31:0] frequency;
+    bit weak_found;
+    bit strong_found;
+    tone_count = 2;
+    tone_freq = '{100.5 / 512.0, 200.0 / 512.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+    tone_phase = '{1.0, 2.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+
+    // noise per bin reads about 64 (sigma 18.5 at the input, 74 at P5), the tones 40 dB and 10 dB above it
+    tone_amp = '{200.0, 6.32, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
+    noise_amp = 18.5;
+    threshold = 64;
+    tuner_on = 0;
+    bring_up(KIND_TONES);
+    control = CONTROL_HISTOGRAM;
+    apb_write(ADDR_CONTROL, control);
+    apb_write(ADDR_MONITOR_CONFIG, threshold << 8);
+    apb_write(ADDR_TILT, 0);
+    read_gains();
+    scoreboard_exact(1);
+    wait_lock(5000.0, "monitor start");
+
+    // the first group after this resync starts the dwell of bin 0
+    control |= CONTROL_MONITOR;
+    apb_write(ADDR_CONTROL, control);
+    monitor_model_armed = 1;
+    jump_allowed = 1;
+    apb_write(ADDR_CONTROL, control | CONTROL_RESYNC);
+    wait (monitor_model_on);
+    sweep_start = $realtime;
+
+    // readback across the first swap without hold_swap
+    #(sweep_start + 630000.0 - $realtime);
+    apb_read(ADDR_MONITOR_STATUS, count_before);
+    read_table(words, read_time);
+    apb_read(ADDR_MONITOR_STATUS, count_after);
+    if (monitor_sweeps < 1) fail("bench model did not complete the first sweep during the readback");
+    swap_time = monitor_sweep_end[0];
+    $display("MONITOR sweep count %0d before and %0d after a readback across the first swap at %0.0f ns", count_before[15:0], count_after[15:0], swap_time);
+    if (count_before[15:0] != 0 || count_after[15:0] != 1)
+      fail($sformatf("sweep_count %0d before and %0d after a readback across the first swap, expected 0 and 1", count_before[15:0], count_after[15:0]));
+    compare_table(words, read_time, monitor_completed, swap_time + 1000.0, "readback across the first swap");
+    first_table = monitor_completed;
+
+    for (int k = 0; k < 3; k++) begin
+      expected_peak[k] = -1;
+      expected_start[k] = -1;
+    end
+    expected_assignment(first_table, threshold);
+    check_assignment("after the first sweep");
+
+    // both tones assigned, the strong one within 1/16 bin of 100.5 bins
+    weak_found = 0;
+    strong_found = 0;
+    for (int k = 0; k < CANCELLERS; k++) begin
+      apb_read(ADDR_CANCELLER + 16 * k + 8, status);
+      apb_read(ADDR_CANCELLER + 16 * k, frequency);
+      if (!status[0]) continue;
+      if (status[15:8] == 8'd200) weak_found = 1;
+      if (status[15:8] inside {8'd100, 8'd101}) begin
+        strong_found = 1;
+        $display("MONITOR start_freq %0d for the tone at 100.5 bins (%0d), %0d units off", frequency[23:0], 100 * 32768 + 16384,
+                 int'(frequency[23:0]) - (100 * 32768 + 16384));
+        if (magnitude(real'(frequency[23:0]) - 3293184.0) > 2048.0)
+          fail($sformatf("start_freq %0d for the tone at 100.5 bins, %0d units off, limit 2048", frequency[23:0],
+                         int'(frequency[23:0]) - 3293184));
+      end
+    end
+    if (CANCELLERS >= 2 && !(strong_found && weak_found))
+      fail($sformatf("tone at 100.5 bins assigned %0d, tone at bin 200 assigned %0d", strong_found, weak_found));
+    read_table(words, read_time);
+    compare_table(words, read_time, first_table, 0.0, "readback after the first swap");
+
+    // readback across the second sweep end with hold_swap
+    #(swap_time + 635000.0 - $realtime);
+    control |= CONTROL_HOLD_SWAP;
+    apb_write(ADDR_CONTROL, control);
+    apb_read(ADDR_MONITOR_STATUS, count_before);
+    read_table(words, read_time);
+    apb_read(ADDR_MONITOR_STATUS, count_after);
+    if (monitor_sweeps < 2) fail("bench model did not complete the second sweep during the held readback");
+    else if (read_time[255] < monitor_sweep_end[1]) fail("held readback ended before the second sweep did");
+    if (count_before[15:0] != 1 || count_after[15:0] != 1)
+      fail($sformatf("sweep_count %0d before and %0d after a held readback, expected 1 and 1", count_before[15:0], count_after[15:0]));
+    compare_table(words, read_time, first_table, 0.0, "held readback across the second sweep end");
+    #(5000.0);
+    apb_read(ADDR_MONITOR_STATUS, count_after);
+    if (count_after[15:0] != 1) fail($sformatf("sweep_count %0d while hold_swap is set after the sweep ended", count_after[15:0]));
+
+    control &= ~CONTROL_HOLD_SWAP;
+    apb_write(ADDR_CONTROL, control);
+    #(4000.0);
+    apb_read(ADDR_MONITOR_STATUS, count_after);
+    if (count_after[15:0] != 2) fail($sformatf("sweep_count %0d after hold_swap cleared, expected 2", count_after[15:0]));
+    read_table(words, read_time);
+    compare_table(words, read_time, monitor_completed, 0.0, "readback after the held swap");
+    expected_assignment(monitor_completed, threshold);
+    check_assignment("after the second sweep, tones kept");
+  endtask
+
+  task automatic read_histograms(input string where);
+    logic [31:0] data;
+    int mismatches;
+    mismatches = 0;
+    for (int h = 0; h < 4; h++)
+      for (int bin = 0; bin < 256; bin++) begin
+        apb_read(ADDR_HISTOGRAM + 'h400 * h + 4 * bin, data);
+        if (data !== 32'(histogram_model[h][bin])) begin
+          mismatches++;
+          fail($sformatf("%s: histogram %0d bin %0d reads %0d, expected %0d", where, h, bin, data, histogram_model[h][bin]));
+        end
+      end
+    $display("HISTOGRAM %s: 1024 bins read, %0d mismatches", where, mismatches);
+  endtask
+
+  task automatic clear_histograms(input logic [3:0] which);
+    logic [31:0] data;
+    realtime start;
+    apb_write(ADDR_HISTOGRAM_CLEAR, 32'(which));
+    start = $realtime;
+    do apb_read(ADDR_HISTOGRAM_CLEAR, data);
+    while ((data[3:0] & which) != 0 && $realtime - start < 20000.0);
+    if ((data[3:0] & which) != 0) fail("histogram clear still busy after 20 us");
+  endtask
+
+  // the bench counts a sample when it leaves out_data, up to three updates after the SRAM did
+  localparam int HISTOGRAM_LAG = 3;
+
+  task automatic run_histogram();
+    logic [31:0] data;
+    int bin;
+    int low;
+    int high;
+    int reads;
+
+    // repeated bins and alternating pairs of bins per channel
+    for (int i = 0; i < 4096; i++) begin
+      case ((i / 64) % 4)
+        0: pattern[i] = 10'sd100;
+        1: pattern[i] = (i % 8 < 4) ? 10'sd100 : -10'sd300;
+        2: pattern[i] = 10'(mix(32'(i)) % 1024);
+        default: pattern[i] = ((i / 4) % 2 == 1) ? 10'sd511 : 10'sd508;
+      endcase
+      if (i % 128 < 2) pattern[i] = 10'(i / 128 * 8 + i % 128 - 200);
+    end
+    pattern_length = 4096;
+    bring_up(KIND_PATTERN);
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
+    apb_write(ADDR_TILT, 0);
+    read_gains();
+    scoreboard_exact(1);
+    wait_lock(5000.0, "histogram start");
+
+    hold_lanes(1);
+    clear_histograms(4'hF);
+    for (int h = 0; h < 4; h++) for (int b = 0; b < 256; b++) histogram_model[h][b] = 0;
+    count_histogram = 1;
+    hold_lanes(0);
+    #(30000.0);
+
+    // reads of the hot bins while they update
+    reads = 0;
+    for (int i = 0; i < 40; i++) begin
+      int h;
+      h = i % 4;
+      bin = histogram_bin(10'sd100);
+      low = histogram_model[h][bin];
+      apb_read(ADDR_HISTOGRAM + 'h400 * h + 4 * bin, data);
+      high = histogram_model[h][bin] + HISTOGRAM_LAG;
+      if (int'(data) < low || int'(data) > high)
+        fail($sformatf("histogram %0d bin %0d read in traffic gives %0d, the bench counted %0d to %0d", h, bin, data, low, high));
+      reads++;
+    end
+
+    hold_lanes(1);
+    read_histograms("after repeated bins");
+
+    // no counting while histogram_enable is 0
+    apb_write(ADDR_CONTROL, 0);
+    count_histogram = 0;
+    hold_lanes(0);
+    #(5000.0);
+    hold_lanes(1);
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
+    count_histogram = 1;
+    read_histograms("after traffic with histogram_enable at 0");
+
+    // clear while every channel clips
+    for (int i = 0; i < 4096; i++) pattern[i] = (i % 128 < 2) ? 10'(i / 128 * 8 + i % 128 - 200) : (i % 8 < 4) ? 10'sd511 : -10'sd512;
+    hold_lanes(0);
+    #(20000.0);
+    begin
+      int at_write [4][256];
+      int at_settle [4][256];
+      int low;
+      int high;
+      at_write = histogram_model;
+      apb_write(ADDR_HISTOGRAM_CLEAR, 32'hF);
+      apb_read(ADDR_HISTOGRAM_CLEAR, data);
+      if (data[3:0] != 4'hF) fail($sformatf("HISTOGRAM_CLEAR reads 0x%0h just after a clear of all four, busy expected", data));
+      while (data[3:0] != 0) apb_read(ADDR_HISTOGRAM_CLEAR, data);
+      at_settle = histogram_model;
+      #(2000.0);
+      hold_lanes(1);
+
+      // every bin counts the updates after its own zero, which was written between the clear and the end of busy
+      for (int h = 0; h < 4; h++) begin
+        for (int b = 0; b < 256; b++) begin
+          apb_read(ADDR_HISTOGRAM + 'h400 * h + 4 * b, data);
+          low = histogram_model[h][b] - at_settle[h][b] - HISTOGRAM_LAG;
+          high = histogram_model[h][b] - at_write[h][b];
+          if (int'(data) < low || int'(data) > high)
+            fail($sformatf("histogram %0d bin %0d reads %0d after a clear in clipping traffic, expected %0d to %0d", h, b, data, low, high));
+          histogram_model[h][b] = int'(data);
+        end
+      end
+    end
+    hold_lanes(0);
+    #(10000.0);
+    hold_lanes(1);
+    read_histograms("after clear in clipping traffic");
+  endtask
+
+  task automatic expect_error(input bit write, input int address, input string name);
+    logic [31:0] data;
+    bit error;
+    int result;
+    apb_access(write, address, 32'hFFFF_FFFF, data, error, result);
+    if (result == APB_OK && !error) fail($sformatf("%s %s of 0x%03h answered without pslverr", name, write ? "write" : "read", address));
+    if (result == APB_OK && !write && data !== 32'h0) fail($sformatf("%s read of 0x%03h with pslverr gave prdata 0x%08h", name, address, data));
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    bit error;
+    int result;
+    int unmapped [] = '{'h024, 'h028, 'h02C, 'h05C, 'h064, 'h070, 'h07C, 'h08C, 'h0BC, 'h0C0, 'h100, 'h3FC, 'h800, 'hFFC};
+    int address [] = '{ADDR_TILT, ADDR_AGC_TARGET, ADDR_RF_CONFIG, ADDR_MONITOR_CONFIG, ADDR_AGC_CONFIG};
+    logic [31:0] stored [] = '{32'h0000_0FFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FF03, 32'hFFFF_0FFF};
+    bring_up(KIND_RANDOM);
+    check_reset_values("after reset");
+    expect_register(ADDR_HISTOGRAM_CLEAR, '1, 32'h0, "HISTOGRAM_CLEAR");
+
+    // stored bits read back, the others read 0
+    for (int i = 0; i < address.size(); i++)
+      for (int pass = 0; pass < 3; pass++) begin
+        logic [31:0] value;
+        value = pass == 0 ? 32'hFFFF_FFFF : pass == 1 ? 32'h0 : urand();
+        apb_write(address[i], value);
+        expect_register(address[i], address[i] == ADDR_AGC_TARGET ? 32'h0000_FFFF : '1, value & stored[i],
+                        $sformatf("register 0x%03h written 0x%08h", address[i], value));
+      end
+    apb_write(ADDR_CANCEL_CONFIG, 32'hFFFF_FF92);
+    expect_register(ADDR_CANCEL_CONFIG, '1, 32'h95, "CANCEL_CONFIG with a step below 5");
+    apb_write(ADDR_CANCEL_CONFIG, 32'h0000_0044);
+    expect_register(ADDR_CANCEL_CONFIG, '1, 32'h45, "CANCEL_CONFIG with a step of 4");
+    apb_write(ADDR_CANCEL_CONFIG, 32'h0000_0006);
+    expect_register(ADDR_CANCEL_CONFIG, '1, 32'h06, "CANCEL_CONFIG with a step of 6");
+    apb_write(ADDR_CANCEL_CONFIG, 32'h0000_0037);
+    expect_register(ADDR_CANCEL_CONFIG, '1, 32'h37, "CANCEL_CONFIG");
+    apb_write(ADDR_CONTROL, 32'hFFFF_FE3A);
+    expect_register(ADDR_CONTROL, '1, 32'h0000_003A, "CONTROL");
+    apb_write(ADDR_CONTROL, 32'h0000_010F);
+    expect_register(ADDR_CONTROL, '1, 32'h0000_000F, "CONTROL after a resync write");
+
+    // read-only registers and tables refuse writes and keep their contents
+    expect_error(1, ADDR_ID, "ID");
+    expect_register(ADDR_ID, '1, ID_VALUE, "ID after a write");
+    expect_error(1, ADDR_STATUS, "STATUS");
+    expect_error(1, ADDR_RF_STATUS, "RF_STATUS");
+    expect_error(1, ADDR_CHANNEL_GAIN + 8, "CHANNEL_GAIN2");
+    expect_error(1, ADDR_CHANNEL_POWER + 4, "CHANNEL_POWER1");
+    expect_error(1, ADDR_MONITOR_STATUS, "MONITOR_STATUS");
+    expect_error(1, ADDR_CANCELLER, "CANCELLER 0 FREQ");
+    expect_error(1, ADDR_SPECTRUM + 'h10, "spectrum table");
+    expect_error(1, ADDR_HISTOGRAM + 'h404, "histogram table");
+    apb_read(ADDR_RF_STATUS, data);
+    if (data !== 32'(rf_gain_code)) fail($sformatf("RF_STATUS 0x%08h, port rf_gain_code 0x%02h", data, rf_gain_code));
+    for (int k = CANCELLERS; k < 3; k++) begin
+      expect_error(0, ADDR_CANCELLER + 16 * k, $sformatf("CANCELLER %0d FREQ", k));
+      expect_error(0, ADDR_CANCELLER + 16 * k + 8, $sformatf("CANCELLER %0d STATUS", k));
+    end
+
+    // sticky errors clear on a written one only, after a word slip on lane 2
+    #(3000.0);
+    lane_slip[2] = 1;
+    #(3000.0);
+    apb_read(ADDR_ERRORS, data);
+    if (!data[0]) fail($sformatf("ERRORS 0x%08h after a word slip on lane 2, alignment error expected", data));
+    apb_write(ADDR_ERRORS, 32'h0);
+    apb_read(ADDR_ERRORS, data);
+    if (!data[0]) fail("ERRORS alignment bit cleared by a written zero");
+    apb_write(ADDR_ERRORS, 32'hFFFF_FFFF);
+    #(3000.0);
+    apb_read(ADDR_ERRORS, data);
+    if (data[0]) fail($sformatf("ERRORS 0x%08h after writing ones", data));
+    apb_read(ADDR_STATUS, data);
+    if (!data[0] || data[7:4] != 4'hF) fail($sformatf("STATUS 0x%08h after realignment", data));
+
+    // unmapped addresses
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], "unmapped");
+      expect_error(1, unmapped[i], "unmapped");
+    end
+    expect_register(ADDR_CONTROL, '1, 32'h0000_000F, "CONTROL after unmapped writes");
+
+    // table regions answer reads without error
+    apb_access(0, ADDR_SPECTRUM, '0, data, error, result);
+    if (error) fail("spectrum table read answered pslverr");
+    apb_access(0, ADDR_HISTOGRAM + 'hC00 + 'h3FC, '0, data, error, result);
+    if (error) fail("histogram 3 bin 255 read answered pslverr");
+
+    // core in reset: every access ends in its next cycle with pslverr
+    apb_write(ADDR_TILT, 32'h0000_0123);
+    core_rst_n = 0;
+    #(100.0);
+    for (int i = 0; i < 6; i++) begin
+      realtime start;
+      start = $realtime;
+      apb_access(1'(i % 2), (i % 2 == 1) ? ADDR_TILT : ADDR_ID, 32'h0000_0456, data, error, result);
+      if (!error) fail($sformatf("access %0d while the core is in reset completed without pslverr", i));
+      if ($realtime - start > 3.5 * PCLK_PERIOD) fail($sformatf("access %0d while the core is in reset took %0.0f ns", i, $realtime - start));
+    end
+    #(CORE_RESET_MIN_NS);
+    core_rst_n = 1;
+    #(1000.0);
+    check_reset_values("after a core reset with refused writes");
+  endtask
+
+  // DR-2 and DR-3: single and joint resets in traffic and in APB accesses
+
+  logic [31:0] shadow_target = AGC_TARGET_RESET;
+  logic [31:0] shadow_alternate = 0;
+  bit shadow_unsure = 0;
+  bit tracked_error = 0;
+
+  task automatic tracked_write(input bit first_cycle, output int result);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    value = 32'(urange(1, 32'hFFFF));
+    apb_access(1, ADDR_AGC_TARGET, value, data, error, result);
+    tracked_error = error;
+    if (result == APB_OK && !error) begin
+      shadow_target = value;
+      shadow_unsure = 0;
+    end else if (result == APB_ABORTED) begin
+      shadow_alternate = value;
+      shadow_unsure = 1;
+    end
+  endtask
+
+  task automatic tracked_check(input string where);
+    logic [31:0] data;
+    bit error;
+    int result;
+    apb_access(0, ADDR_AGC_TARGET, '0, data, error, result);
+    if (result != APB_OK) return;
+    if (error) begin
+      fail($sformatf("%s: read of AGC_TARGET answered pslverr", where));
+      return;
+    end
+    if (data[15:0] !== shadow_target[15:0] && !(shadow_unsure && data[15:0] === shadow_alternate[15:0]))
+      fail($sformatf("%s: AGC_TARGET reads 0x%04h, expected 0x%04h%s", where, data[15:0], shadow_target[15:0],
+                     shadow_unsure ? $sformatf(" or 0x%04h", shadow_alternate[15:0]) : ""));
+    shadow_target = data;
+    shadow_unsure = 0;
+    expect_register(ADDR_ID, '1, ID_VALUE, {where, " ID"});
+  endtask
+
+  task automatic random_state();
+    int skew [4];
+    real phase [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      skew[lane] = urange(0, 6);
+      phase[lane] = 20.0 * ureal();
+    end
+    skew[urange(0, 3)] = 0;
+    set_lane_timing(skew, phase);
+    apb_write(ADDR_CONTROL, (urand() & CONTROL_HISTOGRAM) | CONTROL_MONITOR * (urand() % 2));
+    #(100.0 + 600.0 * ureal());
+  endtask
+
+  task automatic expect_restart(input int count_before, input string where);
+    wait_jump(count_before, 8000.0, where);
+  endtask
+
+  task automatic after_core_reset(input string where);
+    int count_before;
+    realtime deadline;
+    logic [31:0] data;
+    bit error;
+    int result;
+    count_before = jump_count;
+    jump_allowed = 1;
+    shadow_target = AGC_TARGET_RESET;
+    shadow_unsure = 0;
+
+    // first access right after release may be refused but must end
+    deadline = $realtime + 2000.0;
+    do begin
+      apb_access(0, ADDR_AGC_TARGET, '0, data, error, result);
+    end while (error && $realtime < deadline);
+    if (error) fail($sformatf("%s: accesses still refused 2 us after core reset release", where));
+    else if (data !== AGC_TARGET_RESET) fail($sformatf("%s: AGC_TARGET 0x%08h after core reset, an earlier write landed again", where, data));
+    check_reset_values(where);
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
+    read_gains();
+    expect_restart(count_before, where);
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] data;
+    bit error;
+    int result;
+    int count_before;
+    real offset;
+
+    bring_up(KIND_RANDOM);
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
+    read_gains();
+    scoreboard_exact(1);
+    wait_lock(5000.0, "resets start");
+
+    // each lane alone, stepping the reset through the lane clock period
+    for (int step = 0; step < 8; step++) begin
+      int lane;
+      lane = step % 4;
+      current_case = $sformatf("lane %0d reset, step %0d", lane, step);
+      random_state();
+      count_before = jump_count;
+      @(posedge lane_clk[lane]);
+      #(2.5 * step + 0.3);
+      jump_allowed = 1;
+      lane_rst_n[lane] = 0;
+      #(LANE_RESET_MIN_NS);
+      lane_rst_n[lane] = 1;
+      expect_restart(count_before, $sformatf("lane %0d reset alone, step %0d", lane, step));
+      tracked_write(0, result);
+      tracked_check($sformatf("lane %0d reset", lane));
+    end
+
+    // core alone in traffic, then an access in the first pclk cycle after release
+    for (int step = 0; step < 4; step++) begin
+      current_case = $sformatf("core reset, step %0d", step);
+      random_state();
+      tracked_write(0, result);
+      #(urange(0, 200) * 1.0);
+      jump_allowed = 1;
+      core_rst_n = 0;
+      #(CORE_RESET_MIN_NS);
+      core_rst_n = 1;
+      after_core_reset($sformatf("core reset alone, step %0d", step));
+      if (valid_seen_in_reset) fail("out_valid high while core_rst_n was low");
+      valid_seen_in_reset = 0;
+    end
+
+    // presetn alone and core_rst_n alone at every point of a write
+    for (int step = 0; step < 24; step++) begin
+      bit core_side;
+      core_side = (step % 2) == 1;
+      current_case = $sformatf("%s in a write, step %0d", core_side ? "core reset" : "presetn", step);
+      random_state();
+      tracked_write(0, result);
+      offset = PCLK_PERIOD * (step / 2) / 3.0 + 0.7;
+      jump_allowed = core_side;
+      fork
+        tracked_write(0, result);
+        begin
+          #(offset);
+          if (core_side) core_rst_n = 0;
+          else presetn = 0;
+          #(core_side ? CORE_RESET_MIN_NS : PRESET_MIN_NS);
+          if (core_side) core_rst_n = 1;
+          else presetn = 1;
+        end
+      join
+      if (core_side) begin
+        after_core_reset($sformatf("core reset %0.1f ns into a write", offset));
+      end else begin
+        wait (presetn);
+        tracked_write(1, result);
+        if (result != APB_OK || tracked_error) fail($sformatf("write in the first cycle after presetn, %0.1f ns into a write, did not complete without pslverr", offset));
+        tracked_check($sformatf("presetn %0.1f ns into a write", offset));
+      end
+    end
+
+    // resets together from a random state
+    for (int step = 0; step < 6; step++) begin
+      current_case = $sformatf("joint reset, step %0d", step);
+      random_state();
+      tracked_write(0, result);
+      jump_allowed = 1;
+      fork
+        tracked_write(0, result);
+        begin
+          #(ureal() * 200.0);
+          core_rst_n = 0;
+          if (step % 3 != 1) presetn = 0;
+          for (int lane = 0; lane < 4; lane++) if (step % 3 != 0 || lane == step % 4) lane_rst_n[lane] = 0;
+          #(CORE_RESET_MIN_NS > PRESET_MIN_NS ? CORE_RESET_MIN_NS : PRESET_MIN_NS);
+          #(LANE_RESET_MIN_NS);
+          lane_rst_n = '1;
+          #(ureal() * 30.0);
+          presetn = 1;
+          core_rst_n = 1;
+        end
+      join
+      after_core_reset($sformatf("joint reset %0d", step));
+    end
+
+    apb_read(ADDR_ERRORS, data);
+    $display("RESETS errors register at the end 0x%08h", data);
+  endtask
+
+  function automatic int read_value(input string text, input string key);
+    int file;
+    string line;
+    string name;
+    int value;
+    file = $fopen(text, "r");
+    if (file == 0) return -1;
+    value = -1;
+    while (!$feof(file)) begin
+      line = "";
+      void'($fgets(line, file));
+      name = "";
+      if ($sscanf(line, "%s 0x%h", name, value) == 2 && name == key) break;
+      if ($sscanf(line, "%s %d", name, value) == 2 && name == key) break;
+      value = -1;
+    end
+    $fclose(file);
+    return value;
+  endfunction
+
+  // one reference case: stream the model's input from a marker group and compare every output sample
+  task automatic vector_case(input string name);
+    string stem;
+    int file;
+    int samples;
+    int control_run;
+    int control_setup;
+    int marker_word;
+    logic [31:0] data;
+    stem = {"tests/cases/", name};
+    file = $fopen({stem, ".txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("reference case %s.txt not found", stem));
+      return;
+    end
+    $fclose(file);
+    samples = read_value({stem, ".txt"}, "samples");
+    control_setup = read_value({stem, ".txt"}, "control_setup");
+    control_run = read_value({stem, ".txt"}, "control_run");
+    if (samples <= 0 || samples > 65536 || samples % 4 != 0 || control_setup < 0 || control_run < 0) begin
+      fail($sformatf("%s.txt: sample count or control words missing", stem));
+      return;
+    end
+    for (int i = 0; i < samples; i++) begin
+      vector_in[i] = 'x;
+      vector_out[i] = 'x;
+    end
+    $readmemh({stem, ".input.hex"}, vector_in, 0, samples - 1);
+    $readmemh({stem, ".output.hex"}, vector_out, 0, samples - 1);
+    for (int i = 0; i < samples; i++)
+      if ($isunknown(vector_in[i]) || $isunknown(vector_out[i])) begin
+        fail($sformatf("%s: vector files hold fewer than %0d samples", name, samples));
+        return;
+      end
+
+    // lanes stop a few words past a marker, so that the marker after the restart is the case's group 0
+    if (!(lane_hold[0] && lane_hold[1] && lane_hold[2] && lane_hold[3])) begin
+      marker_word = lane_word[0];
+      for (int lane = 1; lane < 4; lane++) if (lane_word[lane] > marker_word) marker_word = lane_word[lane];
+      lane_stop_word = (marker_word / MULTIFRAME_WORDS + 1) * MULTIFRAME_WORDS + 3;
+      wait (lane_hold[0] && lane_hold[1] && lane_hold[2] && lane_hold[3]);
+    end
+    marker_word = (lane_word[0] / MULTIFRAME_WORDS + 1) * MULTIFRAME_WORDS;
+    for (int lane = 0; lane < 4; lane++)
+      if (lane_word[lane] % MULTIFRAME_WORDS > MULTIFRAME_WORDS - 12 || lane_word[lane] / MULTIFRAME_WORDS != marker_word / MULTIFRAME_WORDS - 1)
+        fail($sformatf("%s: lane %0d stopped at word %0d, too close to marker word %0d", name, lane, lane_word[lane], marker_word));
+
+    // from reset: configuration, then the lanes
+    #(200.0);
+    core_rst_n = 0;
+    #(CORE_RESET_MIN_NS);
+    core_rst_n = 1;
+    #(1000.0);
+    vector_length = samples;
+    vector_base = 4 * longint'(marker_word);
+    vector_checked = 0;
+    signal_kind = KIND_VECTOR;
+    vector_mode = 1;
+    check_exact = 1;
+    locked = 0;
+    acquire = 1;
+    jump_allowed = 1;
+    apb_write(ADDR_CONTROL, control_setup);
+    apb_write(ADDR_AGC_CONFIG, read_value({stem, ".txt"}, "agc_config"));
+    apb_write(ADDR_AGC_TARGET, read_value({stem, ".txt"}, "agc_target"));
+    apb_write(ADDR_RF_CONFIG, read_value({stem, ".txt"}, "rf_config"));
+    apb_write(ADDR_TILT, read_value({stem, ".txt"}, "tilt"));
+    #(64.0 * core_period);
+    apb_write(ADDR_CONTROL, control_run);
+    lane_stop_word = marker_word + samples / 4 + 3;
+    hold_lanes(0);
+
+    wait (lane_hold[0] && lane_hold[1] && lane_hold[2] && lane_hold[3]);
+    #(60.0 * core_period + 3.0 * LANE_PERIOD);
+    if (vector_checked != samples)
+      fail($sformatf("%s: %0d of %0d output samples compared, the stream did not start at sample %0d (vector starts %0d %0d, last pair seen %0d %0d)",
+                     name, vector_checked, samples, vector_base, $signed(vector_out[0]), $signed(vector_out[1]),
+                     $signed(last_ignored[23:12]), $signed(last_ignored[11:0])));
+    $display("DATAPATH %s: %0d samples compared, %0d misses so far", name, vector_checked, errors);
+
+    for (int c = 0; c < 4; c++) begin
+      expect_register(ADDR_CHANNEL_GAIN + 4 * c, 32'h0000_0FFF, read_value({stem, ".txt"}, $sformatf("expect_channel_gain%0d", c)), {name, $sformatf(" CHANNEL_GAIN%0d", c)});
+      expect_register(ADDR_CHANNEL_POWER + 4 * c, '1, read_value({stem, ".txt"}, $sformatf("expect_channel_power%0d", c)), {name, $sformatf(" CHANNEL_POWER%0d", c)});
+    end
+    expect_register(ADDR_RF_STATUS, 32'hFF, read_value({stem, ".txt"}, "expect_rf_status"), {name, " RF_STATUS"});
+
+    check_exact = 0;
+    vector_mode = 0;
+    lane_stop_word = -1;
+  endtask
+
+  task automatic run_datapath();
+    string cases [] = '{"datapath_unity", "datapath_tilt", "datapath_saturate", "loops_rf_manual"};
+    bring_up(KIND_RANDOM);
+    #(2000.0);
+    foreach (cases[i]) vector_case(cases[i]);
+  endtask
+
+  // cases taken from the protocol model of the elastic buffer and aligner
+
+  task automatic wait_write_pointer(input int lane, input int pointer, input longint release_edge);
+    while ((lane_edges[lane] - release_edge - 3) % 32 != longint'(pointer) || lane_edges[lane] - release_edge < 4)
+      @(posedge lane_clk[lane]);
+  endtask
+
+  // first core edge at or after the given time
+  function automatic real next_core_edge(input real after);
+    return core_start + core_period * $ceil((after - core_start) / core_period);
+  endfunction
+
+  task automatic run_protocol();
+    int skew [4];
+    real phase [4];
+    int count_before;
+    int marker_word;
+    longint release_edge;
+    real edge_time;
+    logic [31:0] data;
+
+    bring_up(KIND_RANDOM);
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
+    read_gains();
+    scoreboard_exact(1);
+    wait_lock(5000.0, "protocol start");
+
+    // uneven release after core reset: lane 3 one nanosecond behind lanes 0 to 2
+    current_case = "uneven release after core reset";
+    $display("PROTOCOL case %s from %0.1f ns", current_case, $realtime);
+    skew = '{0, 0, 0, 0};
+    phase = '{0.0, 0.0, 0.0, 1.0};
+    set_lane_timing(skew, phase);
+    #(2000.0);
+    marker_word = (lane_word[0] / MULTIFRAME_WORDS + 2) * MULTIFRAME_WORDS;
+    while (lane_word[0] < marker_word - 8) @(posedge lane_clk[0]);
+    core_rst_n = 0;
+    #(CORE_RESET_MIN_NS);
+
+    // the third lane 0 edge after the release captures the marker, and the fourth stores it
+    do begin
+      @(posedge lane_clk[0]);
+      #(0.5);
+    end while (lane_word[0] != marker_word - 3);
+    count_before = jump_count;
+    jump_allowed = 1;
+    core_rst_n = 1;
+    #(1500.0);
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
+    wait_jump(count_before, 4000.0, current_case);
+    apb_read(ADDR_ERRORS, data);
+    $display("PROTOCOL %s: first group at lane word %0d, marker word %0d stored first by lanes 0 to 2, ERRORS 0x%08h",
+             current_case, jump_count > count_before ? jump_to[$] / 4 : -1, marker_word, data);
+    if (data[7:4] != 0) fail($sformatf("overflow error after the uneven release, ERRORS 0x%08h", data));
+    if (!data[1]) fail($sformatf("hunt window closed bit not set after the uneven release, ERRORS 0x%08h", data));
+    apb_write(ADDR_ERRORS, 32'hFF);
+
+    // hunt between markers: lane 0 six words ahead of lane 3, resync one word after lane 0 stored its marker
+    current_case = "hunt between markers";
+    $display("PROTOCOL case %s from %0.1f ns", current_case, $realtime);
+    skew = '{0, 2, 4, 6};
+    phase = '{3.0, 3.0, 3.0, 3.0};
+    set_lane_timing(skew, phase);
+    #(2000.0);
+    calibrate_apb(CONTROL_HISTOGRAM);
+    marker_word = (lane_word[0] / MULTIFRAME_WORDS + 2) * MULTIFRAME_WORDS;
+    edge_time = lane_word_time(0, marker_word) + 2.0 * LANE_PERIOD;
+    if (edge_time - apb_latency - PCLK_PERIOD > $realtime) #(edge_time - apb_latency - PCLK_PERIOD - $realtime);
+    count_before = jump_count;
+    jump_allowed = 1;
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM | CONTROL_RESYNC);
+    wait_jump(count_before, 4000.0, current_case);
+    $display("PROTOCOL %s: request estimated %0.1f ns after lane 0 wrote marker word %0d, first group at lane word %0d",
+             current_case, apb_start_edge + apb_latency - (edge_time - LANE_PERIOD), marker_word,
+             jump_count > count_before ? jump_to[$] / 4 : -1);
+
+    // lane 2 reset alone at write pointer 11, 0.5 ns before a core edge
+    current_case = "lane 2 reset at write pointer 11";
+    $display("PROTOCOL case %s from %0.1f ns", current_case, $realtime);
+    skew = '{1, 0, 3, 2};
+    phase = '{5.0, 9.0, 0.0, 13.0};
+    set_lane_timing(skew, phase);
+    core_rst_n = 0;
+    #(CORE_RESET_MIN_NS);
+    count_before = jump_count;
+    jump_allowed = 1;
+    core_rst_n = 1;
+    @(posedge lane_clk[2]);
+    release_edge = lane_edges[2] - 1;
+    #(1500.0);
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
+    wait_jump(count_before, 4000.0, {current_case, ", restart after the core reset"});
+    #(1000.0);
+    wait_write_pointer(2, 11, release_edge);
+    edge_time = next_core_edge($realtime + 1.0);
+    if (edge_time - 0.5 - $realtime > LANE_PERIOD - 2.0) edge_time -= core_period;
+    #(edge_time - 0.5 - $realtime);
+    count_before = jump_count;
+    jump_allowed = 1;
+    lane_rst_n[2] = 0;
+    #(LANE_RESET_MIN_NS);
+    lane_rst_n[2] = 1;
+    wait_jump(count_before, 4000.0, current_case);
+
+    // core reset during release, one core period as the model asks and then the 60 ns minimum
+    for (int length = 0; length < 2; length++) begin
+      current_case = length == 0 ? "core reset of one core period" : "core reset of 60 ns";
+      $display("PROTOCOL case %s from %0.1f ns", current_case, $realtime);
+      skew = '{6, 3, 2, 0};
+      phase = '{0.0, 7.0, 11.0, 19.0};
+      set_lane_timing(skew, phase);
+      #(2000.0);
+      count_before = jump_count;
+      jump_allowed = 1;
+      core_rst_n = 0;
+      #(length == 0 ? core_period : CORE_RESET_MIN_NS);
+      core_rst_n = 1;
+      #(1500.0);
+      apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
+      wait_jump(count_before, 4000.0, current_case);
+      apb_read(ADDR_ERRORS, data);
+      if (data[7:4] != 0) fail($sformatf("overflow error, ERRORS 0x%08h", data));
+      apb_write(ADDR_ERRORS, 32'hFF);
+    end
+
+    // repeated resync, each request right after the first group of the one before
+    current_case = "repeated resync";
+    $display("PROTOCOL case %s from %0.1f ns", current_case, $realtime);
+    skew = '{6, 4, 2, 0};
+    phase = '{0.0, 5.0, 10.0, 15.0};
+    set_lane_timing(skew, phase);
+    #(2000.0);
+    for (int request = 0; request < 8; request++) begin
+      count_before = jump_count;
+      jump_allowed = 1;
+      apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM | CONTROL_RESYNC);
+      wait_jump(count_before, 4000.0, $sformatf("%s, request %0d", current_case, request));
+    end
+
+    // and back to back, each write starting as the one before completes
+    for (int request = 0; request < 8; request++) begin
+      jump_allowed = 1;
+      apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM | CONTROL_RESYNC);
+    end
+    #(4000.0);
+    apb_read(ADDR_ERRORS, data);
+    if (data[7:4] != 0) fail($sformatf("overflow error after repeated resyncs, ERRORS 0x%08h", data));
+    apb_read(ADDR_STATUS, data);
+    if (data[11:8] != 0 || !data[0]) fail($sformatf("STATUS 0x%08h after repeated resyncs, aligned and no lane overflow expected", data));
+    current_case = "";
+  endtask
+
+  // watchdog and run selection
+
+  real watchdog_ns = 2.0e6;
+
+  initial begin
+    #(1.0);
+    forever begin
+      #(watchdog_ns);
+      if (!finished) begin
+        $display("MISS %0.1f ns %s: watchdog after %0.0f ns", $realtime, test_name, watchdog_ns);
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $finish;
+      end
+    end
+  end
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = mix(32'(seed) ^ 32'(test_name.len() * 7919) ^ {test_name.getc(0), test_name.getc(1), 16'h5EED});
+    for (int i = 0; i < LOG_SIZE; i++) sample_log[i] = '0;
+    for (int lane = 0; lane < 4; lane++) lane_data[lane] = '0;
+    $display("run %s, core period %0.3f ns, canceller count %0d", test_name, core_period, CANCELLERS);
+
+    case (test_name)
+      "workload": begin watchdog_ns = 800000.0; run_workload(); end
+      "resync": begin watchdog_ns = 300000.0; run_resync(); end
+      "agc_step": begin watchdog_ns = 500000.0; run_agc_step(); end
+      "canceller": begin watchdog_ns = 1500000.0; run_canceller(); end
+      "canceller_close": begin watchdog_ns = 1500000.0; run_canceller_close(); end
+      "canceller_crowded": begin watchdog_ns = 1500000.0; run_canceller_crowded(); end
+      "monitor": begin watchdog_ns = 1600000.0; run_monitor(); end
+      "histogram": begin watchdog_ns = 1200000.0; run_histogram(); end
+      "apb": begin watchdog_ns = 100000.0; run_apb(); end
+      "resets": begin watchdog_ns = 600000.0; run_resets(); end
+      "datapath": begin watchdog_ns = 300000.0; run_datapath(); end
+      "protocol": begin watchdog_ns = 200000.0; run_protocol(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finished = 1;
+    $display("run %s ended at %0.0f ns, %0d output pairs, %0d APB accesses (%0d with pslverr)",
+             test_name, $realtime, output_pairs, apb_accesses, apb_errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d misses", test_name, errors);
+    $finish;
+  end
+
+endmodule
