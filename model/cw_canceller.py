@@ -23,6 +23,8 @@ EXPONENTS = 6
 LOOP_BITS = 27
 REGEN_GAIN = 50 / 64
 BIN_HZ = 390625.0
+# first table entry at or above sin(30 degrees), where the reference turns on
+HALF_INDEX = 85
 SAMPLE_HZ = 200e6
 
 
@@ -33,18 +35,25 @@ def saturate(value, bits):
 
 
 def sine_cosine(phase):
-    """Sine and cosine of a 10-bit phase from the octant table, each as (value, sign)."""
+    """Sine and cosine of a 10-bit phase from the octant table.
+
+    Each comes as (value, reference). The reference is the sign, or 0 where
+    the magnitude is below one half.
+    """
     quadrant = phase >> 8
     octant = (phase >> 7) & 1
     index = phase & 0x7F
     if octant:
         index ^= 0x7F
     sine, cosine = TABLE[index]
+    sine_large, cosine_large = index >= HALF_INDEX, 1
     if octant ^ (quadrant & 1):
         sine, cosine = cosine, sine
+        sine_large, cosine_large = cosine_large, sine_large
     sine_sign = -1 if quadrant & 2 else 1
     cosine_sign = -1 if (quadrant >> 1) ^ (quadrant & 1) else 1
-    return (sine_sign * sine, sine_sign), (cosine_sign * cosine, cosine_sign)
+    return ((sine_sign * sine, sine_sign * sine_large),
+            (cosine_sign * cosine, cosine_sign * cosine_large))
 
 
 def exponent_of(weight_i, weight_q):
@@ -364,7 +373,7 @@ def loop_growth(mu, frequencies, loop_cycles, cycles=24000, seed=3):
     """Decay rate of the weights (dB per 1000 cycles) with no input.
 
     The weights start from random values and evolve under the update law of
-    the hardware (sign correlation, regenerator gain of 50/64 per weight unit)
+    the hardware (three-level correlation, regenerator gain of 50/64 per weight unit)
     with a step of mu per pair and an update seen in P6 exactly loop_cycles
     after the e that produced it. Negative means stable.
     """
@@ -385,7 +394,9 @@ def loop_growth(mu, frequencies, loop_cycles, cycles=24000, seed=3):
             sin = np.sin(np.outer(omega, n))
             regen = weights[:, 0:1] * cos + weights[:, 1:2] * sin
             e = -regen.sum(axis=0)
-            update = np.stack([np.sign(cos) @ e, np.sign(sin) @ e], axis=1) * mu * REGEN_GAIN
+            cos_reference = np.sign(cos) * (np.abs(cos) >= 0.5)
+            sin_reference = np.sign(sin) * (np.abs(sin) >= 0.5)
+            update = np.stack([cos_reference @ e, sin_reference @ e], axis=1) * mu * REGEN_GAIN
             pending[t % loop_cycles] = update
             sample += 2
         if t % 1000 == 999:

@@ -146,6 +146,9 @@ module cw_canceller (
   logic [5:0]        cos_magnitude0;
   logic [5:0]        cos_magnitude1;
   logic [3:0]        negative;
+  logic              upper0;
+  logic              upper1;
+  logic [3:0]        active;
 
   assign index0 = p2_phase0[6:0] ^ {7{p2_phase0[7]}};
   assign index1 = p2_phase1[6:0] ^ {7{p2_phase1[7]}};
@@ -173,7 +176,18 @@ module cw_canceller (
   assign negative[2] = p2_phase1[9] ^ p2_phase1[8];
   assign negative[3] = p2_phase1[9];
 
-  // p3 holds cos and sin for the regenerator, p4 to p6 only the signs
+  // the correlator reference is zero where the magnitude is below one half,
+  // which removes the third and ninth harmonics of a plain sign reference
+  // the index is compared, because entries 84 and 85 both round to 25
+  assign upper0 = (index0 >= 7'd85);
+  assign upper1 = (index1 >= 7'd85);
+  assign active[0] = !swap0 | upper0;
+  assign active[1] = swap0 | upper0;
+  assign active[2] = !swap1 | upper1;
+  assign active[3] = swap1 | upper1;
+
+  // p3 holds cos and sin for the regenerator, p4 to p6 only the signs and
+  // the reference flags
   logic              p3_valid;
   logic              p4_valid;
   logic              p5_valid;
@@ -186,6 +200,10 @@ module cw_canceller (
   logic [3:0]        p4_negative;
   logic [3:0]        p5_negative;
   logic [3:0]        p6_negative;
+  logic [3:0]        p3_active;
+  logic [3:0]        p4_active;
+  logic [3:0]        p5_active;
+  logic [3:0]        p6_active;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -201,6 +219,10 @@ module cw_canceller (
       p4_negative <= '0;
       p5_negative <= '0;
       p6_negative <= '0;
+      p3_active <= '0;
+      p4_active <= '0;
+      p5_active <= '0;
+      p6_active <= '0;
     end else begin
       p3_valid <= p2_valid & !clear_all;
       p4_valid <= p3_valid & !clear_weights;
@@ -214,10 +236,14 @@ module cw_canceller (
       p4_negative <= p3_negative;
       p5_negative <= p4_negative;
       p6_negative <= p5_negative;
+      p3_active <= active;
+      p4_active <= p3_active;
+      p5_active <= p4_active;
+      p6_active <= p5_active;
     end
   end
 
-  // c1 correlation with the signs of cos and sin, summed over the pair
+  // c1 correlation with the three-level reference, summed over the pair
   logic               c1_valid;
   logic signed [15:0] c1_i;
   logic signed [15:0] c1_q;
@@ -225,11 +251,13 @@ module cw_canceller (
   logic signed [15:0] e1_cos;
   logic signed [15:0] e0_sin;
   logic signed [15:0] e1_sin;
+  logic [3:0]         reference_negative;
 
-  assign e0_cos = 16'(p6_e0) ^ {16{p6_negative[0]}};
-  assign e0_sin = 16'(p6_e0) ^ {16{p6_negative[1]}};
-  assign e1_cos = 16'(p6_e1) ^ {16{p6_negative[2]}};
-  assign e1_sin = 16'(p6_e1) ^ {16{p6_negative[3]}};
+  assign reference_negative = p6_negative & p6_active;
+  assign e0_cos = (16'(p6_e0) ^ {16{p6_negative[0]}}) & {16{p6_active[0]}};
+  assign e0_sin = (16'(p6_e0) ^ {16{p6_negative[1]}}) & {16{p6_active[1]}};
+  assign e1_cos = (16'(p6_e1) ^ {16{p6_negative[2]}}) & {16{p6_active[2]}};
+  assign e1_sin = (16'(p6_e1) ^ {16{p6_negative[3]}}) & {16{p6_active[3]}};
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,8 +266,8 @@ module cw_canceller (
       c1_q <= '0;
     end else begin
       c1_valid <= p6_valid & p6_tag & !clear_weights;
-      c1_i <= e0_cos + e1_cos + 16'(p6_negative[0]) + 16'(p6_negative[2]);
-      c1_q <= e0_sin + e1_sin + 16'(p6_negative[1]) + 16'(p6_negative[3]);
+      c1_i <= e0_cos + e1_cos + 16'(reference_negative[0]) + 16'(reference_negative[2]);
+      c1_q <= e0_sin + e1_sin + 16'(reference_negative[1]) + 16'(reference_negative[3]);
     end
   end
 
