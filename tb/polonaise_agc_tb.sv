@@ -1629,24 +1629,30 @@ module polonaise_agc_tb;
     check_assignment("after the first sweep");
 
     // both tones assigned, the strong one within 1/16 bin of 100.5 bins
+    // a tone counts as assigned when a start frequency lies within one bin of it, because the weak tone's peak can move to bin 201
     weak_found = 0;
     strong_found = 0;
     for (int k = 0; k < CANCELLERS; k++) begin
       apb_read(ADDR_CANCELLER + 16 * k + 8, status);
       apb_read(ADDR_CANCELLER + 16 * k, frequency);
       if (!status[0]) continue;
-      if (status[15:8] == 8'd200) weak_found = 1;
-      if (status[15:8] inside {8'd100, 8'd101}) begin
+      if (magnitude(real'(frequency[23:0]) - 6553600.0) <= 32768.0) begin
+        weak_found = 1;
+        $display("MONITOR canceller %0d at bin %0d, start_freq %0d for the tone at bin 200 (%0d units off, limit 32768)", k, status[15:8],
+                 frequency[23:0], int'(frequency[23:0]) - 6553600);
+      end
+      if (magnitude(real'(frequency[23:0]) - 3293184.0) <= 32768.0) begin
         strong_found = 1;
-        $display("MONITOR start_freq %0d for the tone at 100.5 bins (%0d), %0d units off", frequency[23:0], 100 * 32768 + 16384,
-                 int'(frequency[23:0]) - (100 * 32768 + 16384));
+        $display("MONITOR canceller %0d at bin %0d, start_freq %0d for the tone at 100.5 bins (%0d units off, limit 2048)", k,
+                 status[15:8], frequency[23:0], int'(frequency[23:0]) - 3293184);
         if (magnitude(real'(frequency[23:0]) - 3293184.0) > 2048.0)
           fail($sformatf("start_freq %0d for the tone at 100.5 bins, %0d units off, limit 2048", frequency[23:0],
                          int'(frequency[23:0]) - 3293184));
       end
     end
     if (CANCELLERS >= 2 && !(strong_found && weak_found))
-      fail($sformatf("tone at 100.5 bins assigned %0d, tone at bin 200 assigned %0d", strong_found, weak_found));
+      fail($sformatf("tone at 100.5 bins assigned %0d, tone at bin 200 assigned %0d (start frequency within 32768)", strong_found,
+                     weak_found));
     read_table(words, read_time);
     compare_table(words, read_time, first_table, 0.0, "readback after the first swap");
 
@@ -2222,6 +2228,12 @@ module polonaise_agc_tb;
     return core_start + core_period * $ceil((after - core_start) / core_period);
   endfunction
 
+  task automatic first_stored_word(input int lane, output int word);
+    repeat (3) @(posedge lane_clk[lane]);
+    #(0.1);
+    word = last_captured[lane];
+  endtask
+
   task automatic run_protocol();
     int skew [4];
     real phase [4];
@@ -2229,6 +2241,7 @@ module polonaise_agc_tb;
     int marker_word;
     longint release_edge;
     real edge_time;
+    int first_stored [4];
     logic [31:0] data;
 
     bring_up(KIND_RANDOM);
@@ -2237,32 +2250,59 @@ module polonaise_agc_tb;
     scoreboard_exact(1);
     wait_lock(5000.0, "protocol start");
 
-    // uneven release after core reset: lane 3 one nanosecond behind lanes 0 to 2
+    // uneven release after core reset: lanes 0 to 2 store the marker first, lane 3 one word later
+    // lane 3 runs 1 ns ahead and the release falls between its edge and that of lanes 0 to 2.
+    // a zero-delay simulation has no late capture, so this order stands in for a release captured late by lane 3.
     current_case = "uneven release after core reset";
     $display("PROTOCOL case %s from %0.1f ns", current_case, $realtime);
     skew = '{0, 0, 0, 0};
-    phase = '{0.0, 0.0, 0.0, 1.0};
+    phase = '{1.0, 1.0, 1.0, 0.0};
     set_lane_timing(skew, phase);
     #(2000.0);
     marker_word = (lane_word[0] / MULTIFRAME_WORDS + 2) * MULTIFRAME_WORDS;
-    while (lane_word[0] < marker_word - 8) @(posedge lane_clk[0]);
+    while (lane_word[3] < marker_word - 8) @(posedge lane_clk[3]);
     core_rst_n = 0;
     #(CORE_RESET_MIN_NS);
 
-    // the third lane 0 edge after the release captures the marker, and the fourth stores it
+    // release after lane 3 captures word M - 2 and before lanes 0 to 2 do
     do begin
-      @(posedge lane_clk[0]);
-      #(0.5);
-    end while (lane_word[0] != marker_word - 3);
+      @(posedge lane_clk[3]);
+      #(0.05);
+    end while (last_captured[3] != marker_word - 2);
+    edge_time = lane_word_time(0, marker_word - 2);
+    for (int lane = 1; lane < 3; lane++) if (lane_word_time(lane, marker_word - 2) < edge_time) edge_time = lane_word_time(lane, marker_word - 2);
+    edge_time = (edge_time + capture_time[3][(marker_word - 2) % WORD_LOG]) / 2.0;
+    $display("PROTOCOL %s: lane 3 captured word %0d at %0.2f ns, release at %0.2f ns", current_case, marker_word - 2,
+             capture_time[3][(marker_word - 2) % WORD_LOG], edge_time);
+    if (edge_time <= $realtime) fail($sformatf("%s: lanes 0 to 2 captured word %0d with lane 3", current_case, marker_word - 2));
+    else #(edge_time - $realtime);
     count_before = jump_count;
     jump_allowed = 1;
     core_rst_n = 1;
+
+    // the third lane edge after the release captures the first word stored
+    fork
+      first_stored_word(0, first_stored[0]);
+      first_stored_word(1, first_stored[1]);
+      first_stored_word(2, first_stored[2]);
+      first_stored_word(3, first_stored[3]);
+    join
+    $display("PROTOCOL %s: first words stored %0d %0d %0d %0d, marker word %0d", current_case, first_stored[0], first_stored[1],
+             first_stored[2], first_stored[3], marker_word);
+    if (first_stored[0] != marker_word || first_stored[1] != marker_word || first_stored[2] != marker_word || first_stored[3] != marker_word + 1)
+      fail($sformatf("%s: stimulus missed its timing, first words stored %0d %0d %0d %0d for marker word %0d", current_case,
+                     first_stored[0], first_stored[1], first_stored[2], first_stored[3], marker_word));
+
     #(1500.0);
     apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
     wait_jump(count_before, 4000.0, current_case);
+    #(1000.0);
     apb_read(ADDR_ERRORS, data);
-    $display("PROTOCOL %s: first group at lane word %0d, marker word %0d stored first by lanes 0 to 2, ERRORS 0x%08h",
-             current_case, jump_count > count_before ? jump_to[$] / 4 : -1, marker_word, data);
+    $display("PROTOCOL %s: first group at lane word %0d, expected %0d, ERRORS 0x%08h, %0d misses so far", current_case,
+             jump_count > count_before ? jump_to[$] / 4 : -1, marker_word + MULTIFRAME_WORDS, data, errors);
+    if (jump_count > count_before && jump_to[$] != 4 * longint'(marker_word + MULTIFRAME_WORDS))
+      fail($sformatf("%s: first group at lane word %0d, expected the markers of word %0d", current_case, jump_to[$] / 4,
+                     marker_word + MULTIFRAME_WORDS));
     if (data[7:4] != 0) fail($sformatf("overflow error after the uneven release, ERRORS 0x%08h", data));
     if (!data[1]) fail($sformatf("hunt window closed bit not set after the uneven release, ERRORS 0x%08h", data));
     apb_write(ADDR_ERRORS, 32'hFF);

@@ -104,8 +104,9 @@ Runs
        (6.32), 40 dB and 10 dB above the noise per bin (sigma 18.5 at the input, about 64 in
        power), with the threshold at 64 and a fixed noise seed
      - the completed table of power codes word for word against the bench's dwell model (A = 0),
-       both tones assigned with the peak bin and start_freq of the peak search rules, start_freq
-       of the strong tone within 2048 units of 100.5 bins, readback across the
+       the peak bin and start_freq of every canceller against the peak search rules, both
+       tones assigned (a start_freq within 32,768 units of the tone), start_freq of the strong
+       tone within 2048 units of 100.5 bins, readback across the
        first swap without hold_swap (sweep_count changes), held readback across the second
        sweep end (sweep_count and table unchanged), swap once hold_swap clears, tones kept
      - DR-11, DR-14
@@ -141,8 +142,9 @@ Runs
        before a core edge, a core reset of one core period and again of 60 ns, and eight
        resyncs each requested right after the first group of the one before, then eight
        written back to back
-     - sample-exact output and restart at a marker group after each case, the hunt window
-       closed bit after the uneven release, no overflow error in ERRORS or STATUS
+     - sample-exact output and restart at a marker group after each case, the first group of
+       the uneven release on the markers of the following multiframe, the hunt window closed
+       bit after it, no overflow error in ERRORS or STATUS
      - DR-1, DR-3
 
 Limits of the testbench
@@ -161,6 +163,13 @@ which is below the 40 ns minimum of the lane front end, so the testbench holds i
 its write pointer is counted from the release rule of the lane front end. The core reset case of
 the protocol model asks for one core clock period (7.5 ns), which is below the 60 ns minimum
 of core_rst_n. The testbench runs it as asked and repeats it at 60 ns.
+
+A simulation without delays never captures a reset release late, so the uneven release cannot
+be produced with lane 3 behind lanes 0 to 2 as the protocol model places it. The testbench runs
+lane 3 1 ns ahead and releases core_rst_n midway between the edge at which lane 3 takes a word
+and the edge at which lanes 0 to 2 take the same word. The first word stored by each lane is
+counted from the rule of the lane front end (the third lane edge after the release takes it), and
+the case fails unless lanes 0 to 2 store the marker first and lane 3 the word after it.
 
 The tone meter produces back-to-back windows, so a depth figure is taken from the window whose
 end lies nearest to the stated time, at most half a window (about 7.7 us) away. The monitor
