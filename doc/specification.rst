@@ -515,6 +515,11 @@ Constraints
 
 .. include:: spec_parts/constraints.rst
 
+Clock tree, routing and ECO
+===========================
+
+.. include:: spec_parts/backend.rst
+
 Verification plan
 =================
 

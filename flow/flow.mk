@@ -12,11 +12,16 @@ ORFS_RESULTS = $(FLOW_DIR)/orfs/results/ihp-sg13g2/polonaise_agc/base
 SETTINGS = $(FLOW_ROOT)/flow/settings.tcl
 FUNC_SDC = $(FLOW_ROOT)/constraints/func.sdc
 
-.PHONY: synth floorplan place check-placed ci-place flow-clean FORCE
+.PHONY: synth floorplan place check-placed ci-place cts route finish eco gds signoff-views flow-clean FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/2_3_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
+cts: $(FLOW_DIR)/4_cts.odb
+route: $(FLOW_DIR)/5_2_route.odb
+eco: $(FLOW_DIR)/5_3_eco.odb
+finish: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
 
 # each stage keeps a file of its inputs' hashes that is rewritten only when a hash changes, so a stage reruns
 # when the content of an input changes and never for a date alone.
@@ -56,6 +61,51 @@ $(eval $(call input_hashes,3_place,$(FLOW_DIR)/3_1_global_place.odb $(FLOW_ROOT)
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/3_place.inputs
 	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/place.tcl > $(FLOW_DIR)/logs/3_place.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/3_place.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/3_place_timing.rpt
+
+$(eval $(call input_hashes,4_cts,$(FLOW_DIR)/3_place.odb $(FLOW_ROOT)/flow/cts.tcl $(FLOW_ROOT)/flow/post_tree_constraints.tcl $(SETTINGS) $(FUNC_SDC),))
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/cts.tcl > $(FLOW_DIR)/logs/4_cts.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/4_cts.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/4_cts_timing.rpt
+
+$(eval $(call input_hashes,5_1_grt,$(FLOW_DIR)/4_cts.odb $(FLOW_ROOT)/flow/groute.tcl $(FLOW_ROOT)/flow/post_tree_constraints.tcl $(SETTINGS) $(FUNC_SDC),))
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/groute.tcl > $(FLOW_DIR)/logs/5_1_grt.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/5_1_grt.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/5_1_grt_timing.rpt
+
+# the SPEF is written in the same run, after the database.
+$(eval $(call input_hashes,5_2_route,$(FLOW_DIR)/5_1_grt.odb $(FLOW_ROOT)/flow/droute.tcl $(SETTINGS) $(FUNC_SDC),))
+$(FLOW_DIR)/5_2_route.odb: $(FLOW_DIR)/5_2_route.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/droute.tcl > $(FLOW_DIR)/logs/5_2_route.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/5_2_route.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/5_2_route_timing.rpt
+
+$(eval $(call input_hashes,5_3_eco,$(FLOW_DIR)/5_2_route.odb $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/post_tree_constraints.tcl $(SETTINGS) $(FUNC_SDC),))
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_3_eco.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(FLOW_DIR)/logs/5_3_eco.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/5_3_eco.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/5_3_eco.rpt
+
+$(eval $(call input_hashes,6_final,$(FLOW_DIR)/5_3_eco.odb $(FLOW_ROOT)/flow/finish.tcl $(SETTINGS),))
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/finish.tcl > $(FLOW_DIR)/logs/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final.log; exit 1; }
+
+# the layout tool finds the LEF files relative to the DEF, so its technology file is generated in the DEF's folder.
+KLAYOUT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+    $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(sram).lef)
+KLAYOUT_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+    $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(sram).gds)
+$(eval $(call input_hashes,6_final_gds,$(FLOW_DIR)/6_final.odb,$(KLAYOUT_LEFS) $(KLAYOUT_GDS)))
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final_gds.inputs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	    --output $(FLOW_DIR)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(FLOW_DIR) \
+	    --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map > $(FLOW_DIR)/logs/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	    klayout -zz -rd design_name=polonaise_agc -rd in_def=$(FLOW_DIR)/6_final.def -rd in_files="$(KLAYOUT_GDS)" \
+	    -rd seal_file= -rd out_file=$(FLOW_DIR)/6_final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt \
+	    -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py >> $(FLOW_DIR)/logs/6_gds.log 2>&1 \
+	    || { tail -20 $(FLOW_DIR)/logs/6_gds.log; rm -f $(FLOW_DIR)/6_final.gds; exit 1; }
+	@grep -E "ERROR|All LEF cells|No orphan" $(FLOW_DIR)/logs/6_gds.log
+
+# the files that the sign-off configuration names
+signoff-views: $(FLOW_DIR)/1_synth.odb $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds
 
 check-placed: $(FLOW_DIR)/3_place.odb
 	PLACED_DB=$(FLOW_DIR)/3_place.odb $(OPENROAD_RUN) $(FLOW_ROOT)/scripts/check_placed.tcl > $(FLOW_DIR)/logs/check_placed.log 2>&1 \

@@ -2,9 +2,9 @@ include = "signoff/polonaise_agc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/synth/1_synth.v"
-odb = "build/flow/route/final.odb"
-gds = "build/flow/route/final.gds"
+synth = "build/flow/1_2_yosys.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -1,0 +1,141 @@
+source [file join [file dirname [info script]] settings.tcl]
+load_stage $flow_dir/3_place.odb
+read_constraints $func_sdc
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_mux2_2}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# derates
+set_timing_derate -early $derate_early -cell_delay
+set_timing_derate -early $derate_early -net_delay
+set_timing_derate -late $derate_late -cell_delay
+set_timing_derate -late $derate_late -net_delay
+
+# scan enable
+# case analysis holds scan_en and scan_mode constant in the func constraints, and repair skips constant nets, so
+# the scan enable of every flop is still one net. Both are freed for one repair of slew and fanout.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement {1000 300}
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+
+# clock trees
+# the Liberty fanout limit of 8 binds clock nets too, so leaf clusters hold at most 8 sinks. Trunk buffers every
+# 200 um gave 2.4 ns of insertion on the core tree, against 2.8 ns at 100 um. The trees carry no non-default rule,
+# because timing repair after the tree can stop on one (ODB-0445).
+set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_buffer sg13g2_buf_16
+set tree_cluster_diameter 60
+set tree_buffer_distance 200
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $tree_root_buffer \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $tree_cluster_diameter \
+    -distance_between_buffers $tree_buffer_distance -repair_clock_nets -apply_ndr none
+set_placement_padding -global -left 1 -right 1
+detailed_placement -max_displacement {1000 300}
+
+# constraints against the built tree
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+
+# early SRAM clocks
+# the latency balancer ends every SRAM clock pin behind a chain of delay buffers. Each pin is moved up its chain to
+# the last net that the clock still reaches no earlier than the earliest register, so that the SRAM inputs need
+# less hold and the reads gain time, while the skew stays within that of the registers.
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set earliest 1e9
+foreach pin [all_registers -clock_pins -clock core_clk] {
+    set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+}
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[string match *_CLK [[$iterm getMTerm] getName]]} { lappend sram_clock_pins $iterm }
+    }
+}
+set moved 0
+foreach iterm $sram_clock_pins {
+    set net [$iterm getNet]
+    set target $net
+    while {1} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+        set input [[$driver getInst] findITerm A]
+        set arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
+        if {$arrival < $earliest} break
+        set net [$input getNet]
+        set target $net
+    }
+    if {$target ne [$iterm getNet]} {
+        $iterm disconnect
+        $iterm connect $target
+        incr moved
+    }
+}
+# delay buffers left without a load
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match delaybuf_* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+    }
+}
+puts "early SRAM clocks: $moved pins moved, earliest register [format %.3f $earliest] ns"
+
+# setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+detailed_placement -max_displacement {1000 300}
+
+# hold at both corners
+# the lane inputs are also timed from the lane_clkN port edge here, which puts their delay at the pins.
+estimate_parasitics -placement
+source $post_tree_constraints
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement -max_displacement {1000 300}
+
+# setup again
+# hold buffers on logic shared with long paths can cost those paths setup, so setup is repaired once more by sizing
+# alone, which keeps the hold buffers, and hold is checked again after it.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement -max_displacement {1000 300}
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# reports
+estimate_parasitics -placement
+set report [open $flow_dir/reports/4_cts_timing.rpt w]
+foreach clock {core_clk lane_clk0 lane_clk1 lane_clk2 lane_clk3 pclk} {
+    set setup [find_timing_paths -path_group $clock -sort_by_slack -group_path_count 1 -corner slow]
+    set setup [expr {[llength $setup] ? [format %.3f [get_property [lindex $setup 0] slack]] : "none"}]
+    set hold {}
+    foreach corner {slow fast} {
+        set paths [find_timing_paths -path_group $clock -path_delay min -sort_by_slack -group_path_count 1 -corner $corner]
+        lappend hold [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    puts $report [format "%-10s setup WNS %8s ns (slow)   hold WNS %8s ns (slow) %8s ns (fast)" $clock $setup {*}$hold]
+}
+puts $report [format "setup TNS %.3f ns, hold TNS %.3f ns" [total_negative_slack -max] [total_negative_slack -min]]
+puts $report [format "instances %d, cell area %.0f um2" [llength [[ord::get_db_block] getInsts]] [expr {[rsz::design_area] * 1e12}]]
+close $report
+report_checks -path_delay max -corner slow -group_path_count 3 > $flow_dir/reports/4_cts_setup_paths.rpt
+report_checks -path_delay min -corner fast -group_path_count 3 > $flow_dir/reports/4_cts_hold_paths.rpt
+report_clock_skew > $flow_dir/reports/4_cts_skew.rpt
+
+write_db $flow_dir/4_cts.odb
