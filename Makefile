@@ -33,8 +33,17 @@ early: place
 
 ci: bench mutants ci-place early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full
+# the whole sign-off run, then the project's own checks on the final layout; every one is run, and the target fails if any fails
+SIGNOFF_SPEF = SPEF_SLOW=build/signoff/full/parasitics/slow_1p08V_125C.spef SPEF_FAST=build/signoff/full/parasitics/fast_1p32V_m40C.spef
+
+signoff: signoff-views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full || status=1; \
+	for check in clock_report lane_input_hold capture_hold; do \
+	    TREE_DB=$(FLOW_DIR)/6_final.odb FLOW_DIR=$(FLOW_DIR) $(SIGNOFF_SPEF) openroad -exit -no_init scripts/$$check.tcl > $(FLOW_DIR)/logs/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
+	    tail -3 $(FLOW_DIR)/logs/$$check.log; \
+	done; \
+	exit $$status
 
 docs:
 	$(PYTHON) -m docutils doc/specification.rst build/doc/specification.html

@@ -2,3 +2,5 @@ run,date,commit,stage reached,core_clk WNS (ns),TNS (ns),hold WNS (ns),overflow,
 first-synthesis,2026-12-24,20d0163,synthesis (yosys generic),,,,,,"67,192 cells","units as first written, CANCELLERS = 2; over the size budget"
 synthesis-sized,2026-12-24,9d68808,synthesis (ORFS),,,,,,"32,508 logic cells, 485,775 um2","canceller, power loops and monitor reduced; CANCELLERS = 2"
 placement-1,2026-12-24,9d68808,placement and repair,-0.045,-0.118,not timed (no tree),not routed,not routed,"37,427 instances, 57.4% of core","lane clocks +8.55 ns, pclk +9.09 ns"
+placement-2,2026-12-24,913d49e,placement and repair,+0.010,-0.007,not timed (no tree),not routed,not routed,"37,628 instances, 57.5% of core","32,684 logic cells, 4,647 flops after the canceller's three-level reference"
+first-route,2026-12-24,913d49e,"routed, ECO, fill, GDS",-0.724 (scan_in); -0.246 core,-11.76,"func +0.043 fast; shift -2.092 slow",0 (global route),"0 router markers; KLayout DRC see record","40,612 cells, 61.5% of core","sign-off: 10 checks pass; slack, clocks, electrical fail; lvs, power, ir, size, structure, crossings pass"
