@@ -43,6 +43,7 @@ signoff: signoff-views
 	    TREE_DB=$(FLOW_DIR)/6_final.odb FLOW_DIR=$(FLOW_DIR) $(SIGNOFF_SPEF) openroad -exit -no_init scripts/$$check.tcl > $(FLOW_DIR)/logs/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
 	    tail -3 $(FLOW_DIR)/logs/$$check.log; \
 	done; \
+	$$PYTHON_EXE -B scripts/check_topmetal2.py $(FLOW_DIR)/6_final.gds || status=1; \
 	exit $$status
 
 docs:
