@@ -44,6 +44,8 @@ signoff: signoff-views
 	    tail -3 $(FLOW_DIR)/logs/$$check.log; \
 	done; \
 	$$PYTHON_EXE -B scripts/check_topmetal2.py $(FLOW_DIR)/6_final.gds || status=1; \
+	echo "read_db $(FLOW_DIR)/6_final.odb; write_verilog $(FLOW_DIR)/6_final.v" | openroad -exit -no_init > $(FLOW_DIR)/logs/final_netlist.log 2>&1 || status=1; \
+	bash scripts/reset_x.sh $(FLOW_DIR)/6_final.v || status=1; \
 	exit $$status
 
 docs:
