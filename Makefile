@@ -46,6 +46,7 @@ signoff: signoff-views
 	$$PYTHON_EXE -B scripts/check_topmetal2.py $(FLOW_DIR)/6_final.gds || status=1; \
 	echo "read_db $(FLOW_DIR)/6_final.odb; write_verilog $(FLOW_DIR)/6_final.v" | openroad -exit -no_init > $(FLOW_DIR)/logs/final_netlist.log 2>&1 || status=1; \
 	bash scripts/reset_x.sh $(FLOW_DIR)/6_final.v || status=1; \
+	bash scripts/scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.rpt || status=1; \
 	exit $$status
 
 docs:

@@ -190,3 +190,41 @@ Open items
 - Core skew of 0.617 ns at the slow corner after routing, against 0.6 ns.
 - Electrical: 31 pins over the 1 ns slew limit (worst place9905/A, 1.444 ns), 71.4 fF on u_spectrum_ram1 A_DOUT[4] against 64 fF, and a fanout of 16 at clkbuf_0_u_power_loops.error_clk, a root buffer that the tree builder placed below a clock gate. One clock pin has a 323 ps slew at the typical corner (last_data[47] of histogram 1).
 - Unchecked: DRC and LVS, and the decks' stricter antenna rule around the SRAMs.
+
+Further checks on the same layout
+---------------------------------
+
+The same database and GDS (made from the netlist of commit 913d49e, which the flow's content hashes
+tie to that commit) were then judged by more sign-off groups and by the project's own scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - signoff size, structure, crossings
+     - pass, once the lockup latches, the ignored lane data bits and every crossing were listed
+   * - signoff power, ir
+     - pass: 44.85 mW on the workload, 0.096% (1.16 mV) static drop fed over the block's TopMetal1 pins
+   * - signoff lvs
+     - pass, 11 of 11 items (469 s)
+   * - signoff drc
+     - fail: 6 markers of TV1.a (TopVia1 width) at x 814.76 to 816.44 um, y 449.73 um, where a TopMetal1 strap is narrowed beside a macro halo; every other rule clean (1,961 s)
+   * - scripts/gray_bus_report.tcl
+     - pass: spread at most 0.133 ns slow and 0.057 ns fast on all eight buses
+   * - scripts/lane_input_hold.tcl
+     - pass: +0.501 ns slow, +0.189 ns fast
+   * - scripts/capture_hold.tcl
+     - fail: -2.092 ns slow, -0.784 ns fast on the lane-to-core pointer synchronizers
+   * - scripts/clock_report.tcl
+     - fail: core_clk skew 0.617 ns at the slow corner (insertion 2.49 ns)
+   * - scripts/reset_x.sh (Icarus, four-state)
+     - pass: no control output unknown after reset
+   * - scripts/check_topmetal2.py
+     - pass: no shape on TopMetal2
+   * - scripts/scan_shift.sh (Icarus with the kit's specify delays)
+     - fail: 3,287 mismatches from cycle 579 on, across all eight chains; not yet diagnosed whether the chains or the simulation of the kit's models behind the clock tree are at fault
+
+The IR figure is fed over the whole TopMetal1 straps, not at the assumed crossings with the chip's
+TopMetal2 straps, so it understates the drop that the grid was designed against. Equivalence, RTL
+comparison, gate-level simulation and coverage were not run in this pass.
