@@ -23,8 +23,10 @@ EXPONENTS = 6
 LOOP_BITS = 27
 REGEN_GAIN = 50 / 64
 BIN_HZ = 390625.0
-# first table entry at or above sin(30 degrees), where the reference turns on
-HALF_INDEX = 85
+# the table's amplitude of 50 counts as 2^6 in the correlator's step
+TABLE_SHIFT = 6
+# the regenerator's weights lead the loop's by this many updates
+LEAD_UPDATES = 4
 SAMPLE_HZ = 200e6
 
 
@@ -35,25 +37,18 @@ def saturate(value, bits):
 
 
 def sine_cosine(phase):
-    """Sine and cosine of a 10-bit phase from the octant table.
-
-    Each comes as (value, reference). The reference is the sign, or 0 where
-    the magnitude is below one half.
-    """
+    """Signed sine and cosine of a 10-bit phase from the octant table."""
     quadrant = phase >> 8
     octant = (phase >> 7) & 1
     index = phase & 0x7F
     if octant:
         index ^= 0x7F
     sine, cosine = TABLE[index]
-    sine_large, cosine_large = index >= HALF_INDEX, 1
     if octant ^ (quadrant & 1):
         sine, cosine = cosine, sine
-        sine_large, cosine_large = cosine_large, sine_large
     sine_sign = -1 if quadrant & 2 else 1
     cosine_sign = -1 if (quadrant >> 1) ^ (quadrant & 1) else 1
-    return ((sine_sign * sine, sine_sign * sine_large),
-            (cosine_sign * cosine, cosine_sign * cosine_large))
+    return sine_sign * sine, cosine_sign * cosine
 
 
 def exponent_of(weight_i, weight_q):
@@ -87,11 +82,12 @@ class Canceller:
         self.phase = 0
         self.freq = 0
         self.p2 = (0, 0, 0, 0)
-        self.tables = [((0, 1), (0, 1), (0, 1), (0, 1))] * 4
+        self.tables = [(0, 0, 0, 0)] * 4
         self.tags = [0, 0, 0, 0]
         self.c1 = (0, 0, 0)
         self.c2 = (0, 0, 0)
         self.weight = [0, 0]
+        self.lead = [0, 0]
         self.c4 = (0, 0, 0, 0, 0)
         self.exponent = 0
         self.clear_delayed = 0
@@ -154,25 +150,25 @@ class Canceller:
         # c1 sign correlation, c2 step
         c1_valid, c_i, c_q = self.c1
         c2_next = (int(c1_valid and not clear_weights),
-                   (c_i << WEIGHT_FRACTION) >> step_effective,
-                   (c_q << WEIGHT_FRACTION) >> step_effective)
+                   (c_i << (WEIGHT_FRACTION - TABLE_SHIFT)) >> step_effective,
+                   (c_q << (WEIGHT_FRACTION - TABLE_SHIFT)) >> step_effective)
         cos_6_0, sin_6_0, cos_6_1, sin_6_1 = p6_tables
         c1_next = (int(p6_valid and p6_tag and not clear_weights),
-                   cos_6_0[1] * p6_e0 + cos_6_1[1] * p6_e1,
-                   sin_6_0[1] * p6_e0 + sin_6_1[1] * p6_e1)
+                   cos_6_0 * p6_e0 + cos_6_1 * p6_e1,
+                   sin_6_0 * p6_e0 + sin_6_1 * p6_e1)
 
         # c4 products, c5 round and saturate
         high_i = self.high(0)
         high_q = self.high(1)
         cos_3_0, sin_3_0, cos_3_1, sin_3_1 = p3_tables
-        exponent_next = exponent_of(self.weight[0], self.weight[1])
+        exponent_next = exponent_of(self.lead[0], self.lead[1])
         x = self.exponent
-        mantissa_i = mantissa(self.weight[0], x)
-        mantissa_q = mantissa(self.weight[1], x)
-        sign_i = -1 if self.weight[0] < 0 else 1
-        sign_q = -1 if self.weight[1] < 0 else 1
-        c4_next = (x, sign_i * mantissa_i * cos_3_0[0], sign_q * mantissa_q * sin_3_0[0],
-                   sign_i * mantissa_i * cos_3_1[0], sign_q * mantissa_q * sin_3_1[0])
+        mantissa_i = mantissa(self.lead[0], x)
+        mantissa_q = mantissa(self.lead[1], x)
+        sign_i = -1 if self.lead[0] < 0 else 1
+        sign_q = -1 if self.lead[1] < 0 else 1
+        c4_next = (x, sign_i * mantissa_i * cos_3_0, sign_q * mantissa_q * sin_3_0,
+                   sign_i * mantissa_i * cos_3_1, sign_q * mantissa_q * sin_3_1)
         c4_x, i0, q0, i1, q1 = self.c4
         half = 16 >> (c4_x + 1)
         regen_next = (scale(i0 + q0 + half, c4_x), scale(i1 + q1 + half, c4_x))
@@ -198,7 +194,10 @@ class Canceller:
         self.c2 = c2_next
         if clear_weights:
             self.weight = [0, 0]
+            self.lead = [0, 0]
         elif weight_update:
+            self.lead = [saturate(self.weight[0] + (1 + LEAD_UPDATES) * c2_i, WEIGHT_BITS),
+                         saturate(self.weight[1] + (1 + LEAD_UPDATES) * c2_q, WEIGHT_BITS)]
             self.weight = [next_i, next_q]
         self.c4 = c4_next
         self.exponent = exponent_next
@@ -373,36 +372,44 @@ def loop_growth(mu, frequencies, loop_cycles, cycles=24000, seed=3):
     """Decay rate of the weights (dB per 1000 cycles) with no input.
 
     The weights start from random values and evolve under the update law of
-    the hardware (three-level correlation, regenerator gain of 50/64 per weight unit)
-    with a step of mu per pair and an update seen in P6 exactly loop_cycles
-    after the e that produced it. Negative means stable.
+    the hardware (correlation with the table's cosine and sine, 50/64 of a
+    unit, regenerator gain of 50/64 per weight unit, regenerator weights
+    LEAD_UPDATES updates ahead) with a step of mu per pair and an update seen
+    in P6 exactly loop_cycles after the e that produced it. Negative means
+    stable.
     """
     rng = np.random.default_rng(seed)
     valid, _, _ = valid_pattern(cycles, seed)
     count = len(frequencies)
     weights = rng.normal(0, 1, (count, 2))
+    last = np.zeros((count, 2))
     pending = [np.zeros((count, 2)) for _ in range(loop_cycles)]
     omega = np.array([2 * math.pi * f / SAMPLE_HZ for f in frequencies])
     sample = 0
     norms = []
     for t in range(cycles):
-        weights = weights + pending[t % loop_cycles]
+        arriving = pending[t % loop_cycles]
+        if np.any(arriving):
+            last = arriving
+        weights = weights + arriving
         pending[t % loop_cycles] = np.zeros((count, 2))
         if valid[t]:
             n = np.array([sample, sample + 1], dtype=float)
             cos = np.cos(np.outer(omega, n))
             sin = np.sin(np.outer(omega, n))
-            regen = weights[:, 0:1] * cos + weights[:, 1:2] * sin
+            lead = weights + LEAD_UPDATES * last
+            regen = lead[:, 0:1] * cos + lead[:, 1:2] * sin
             e = -regen.sum(axis=0)
-            cos_reference = np.sign(cos) * (np.abs(cos) >= 0.5)
-            sin_reference = np.sign(sin) * (np.abs(sin) >= 0.5)
+            cos_reference = cos * 50 / 64
+            sin_reference = sin * 50 / 64
             update = np.stack([cos_reference @ e, sin_reference @ e], axis=1) * mu * REGEN_GAIN
             pending[t % loop_cycles] = update
             sample += 2
         if t % 1000 == 999:
-            norm = math.sqrt(np.sum(weights ** 2) + sum(np.sum(p ** 2) for p in pending))
+            norm = math.sqrt(np.sum(weights ** 2) + np.sum(last ** 2) + sum(np.sum(p ** 2) for p in pending))
             norms.append(20 * math.log10(norm))
             weights = weights / norm
+            last = last / norm
             pending = [p / norm for p in pending]
     return float(np.mean(norms[len(norms) // 4:]))
 
@@ -522,9 +529,59 @@ def report_floor(seeds=4):
         print(f"  one tone, half a bin off, amplitude {amplitude}: {worst:6.1f}")
 
 
+CROWDED_BINS = (60.5, 64.5, 68.5)
+CROWDED_AMPLITUDES = (688, 672, 656)
+CROWDED_CASES = (
+    ("60.5 and 64.5 assigned, 68.5 free, start words of the testbench", (60.5, 64.5), (1982208, 2114048)),
+    ("60.5 and 64.5 assigned, 68.5 free, start words at the bin centres below", (60.5, 64.5), (60 * 32768, 64 * 32768)),
+    ("64.5 and 68.5 assigned, 60.5 free, start words at the bin centres below", (64.5, 68.5), (64 * 32768, 68 * 32768)),
+)
+
+
+def crowded(assigned_bins, start_words, seed=1, cycles=20400):
+    """Three tones 4 bins apart with two cancellers, valid on three cycles in four.
+
+    The cancellers are assigned at cycles 100 and 153. Returns the levels of
+    the three tones in dB relative to the input tone, for windows of 2048
+    cycles ending 20 to 150 us after the second assignment, keyed by time, and
+    the largest distance of each frequency word from its tone from 60 us on.
+    """
+    valid = np.array([1 if t % 4 != 3 else 0 for t in range(cycles)], dtype=np.int64)
+    valid[:4] = 0
+    first = np.zeros(cycles, dtype=np.int64)
+    first[4] = 1
+    rng = np.random.default_rng(seed)
+    tones = [(b * BIN_HZ, a, rng.uniform(0, 2 * math.pi)) for b, a in zip(CROWDED_BINS, CROWDED_AMPLITUDES)]
+    y0, y1 = tone_input(valid, tones, 4 / math.sqrt(12), seed + 100)
+    controls = [(lambda t, c=cycle, w=word: (int(t >= c), int(t == c), w))
+                for cycle, word in zip((100, 153), start_words)]
+    out_valid, e0, e1, freq = simulate(valid, first, y0, y1, controls)
+    settled = int(60 / 7.5e-3) + 153
+    errors = [int(np.max(np.abs(freq[k, settled:] - freq_word(b * BIN_HZ)))) for k, b in enumerate(assigned_bins)]
+    levels = {}
+    for time_us in range(20, 151, 10):
+        stop = int(time_us / 7.5e-3) + 153
+        levels[time_us] = [20 * math.log10(tone_level(out_valid, e0, e1, b * BIN_HZ, stop - 2048, stop) / a)
+                           for b, a in zip(CROWDED_BINS, CROWDED_AMPLITUDES)]
+    return levels, errors
+
+
+def report_crowded():
+    print("three tones 4 bins apart with two cancellers, levels in dB relative to the input tone:")
+    print("worst assigned tone from 60 to 150 us after assignment, highest level of the free tone from 20 us")
+    for name, assigned_bins, start_words in CROWDED_CASES:
+        levels, errors = crowded(assigned_bins, start_words)
+        assigned = [CROWDED_BINS.index(b) for b in assigned_bins]
+        free = [k for k in range(3) if k not in assigned][0]
+        worst = [max(levels[t][k] for t in levels if t >= 60) for k in assigned]
+        rise = max(levels[t][free] for t in levels)
+        text = ", ".join(f"{CROWDED_BINS[k]} {w:6.1f}" for k, w in zip(assigned, worst))
+        print(f"  {name}: assigned {text}; free tone {rise:+.2f}; frequency error from 60 us {max(errors)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("what", choices=["stability", "depth", "floor", "all"])
+    parser.add_argument("what", choices=["stability", "depth", "floor", "crowded", "all"])
     args = parser.parse_args()
     if args.what in ("stability", "all"):
         report_stability()
@@ -532,6 +589,8 @@ def main():
         report_depth()
     if args.what in ("floor", "all"):
         report_floor()
+    if args.what in ("crowded", "all"):
+        report_crowded()
 
 
 if __name__ == "__main__":

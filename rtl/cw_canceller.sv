@@ -146,9 +146,6 @@ module cw_canceller (
   logic [5:0]        cos_magnitude0;
   logic [5:0]        cos_magnitude1;
   logic [3:0]        negative;
-  logic              upper0;
-  logic              upper1;
-  logic [3:0]        active;
 
   assign index0 = p2_phase0[6:0] ^ {7{p2_phase0[7]}};
   assign index1 = p2_phase1[6:0] ^ {7{p2_phase1[7]}};
@@ -176,18 +173,8 @@ module cw_canceller (
   assign negative[2] = p2_phase1[9] ^ p2_phase1[8];
   assign negative[3] = p2_phase1[9];
 
-  // the correlator reference is zero where the magnitude is below one half,
-  // which removes the third and ninth harmonics of a plain sign reference
-  // the index is compared, because entries 84 and 85 both round to 25
-  assign upper0 = (index0 >= 7'd85);
-  assign upper1 = (index1 >= 7'd85);
-  assign active[0] = !swap0 | upper0;
-  assign active[1] = swap0 | upper0;
-  assign active[2] = !swap1 | upper1;
-  assign active[3] = swap1 | upper1;
-
-  // p3 holds cos and sin for the regenerator, p4 to p6 only the signs and
-  // the reference flags
+  // p3 holds cos and sin for the regenerator, p4 to p6 carry them on to the
+  // correlator, which multiplies e by the same table values
   logic              p3_valid;
   logic              p4_valid;
   logic              p5_valid;
@@ -196,14 +183,22 @@ module cw_canceller (
   logic [5:0]        p3_sin0;
   logic [5:0]        p3_cos1;
   logic [5:0]        p3_sin1;
+  logic [5:0]        p4_cos0;
+  logic [5:0]        p4_sin0;
+  logic [5:0]        p4_cos1;
+  logic [5:0]        p4_sin1;
+  logic [5:0]        p5_cos0;
+  logic [5:0]        p5_sin0;
+  logic [5:0]        p5_cos1;
+  logic [5:0]        p5_sin1;
+  logic [5:0]        p6_cos0;
+  logic [5:0]        p6_sin0;
+  logic [5:0]        p6_cos1;
+  logic [5:0]        p6_sin1;
   logic [3:0]        p3_negative;
   logic [3:0]        p4_negative;
   logic [3:0]        p5_negative;
   logic [3:0]        p6_negative;
-  logic [3:0]        p3_active;
-  logic [3:0]        p4_active;
-  logic [3:0]        p5_active;
-  logic [3:0]        p6_active;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -215,14 +210,22 @@ module cw_canceller (
       p3_sin0 <= '0;
       p3_cos1 <= '0;
       p3_sin1 <= '0;
+      p4_cos0 <= '0;
+      p4_sin0 <= '0;
+      p4_cos1 <= '0;
+      p4_sin1 <= '0;
+      p5_cos0 <= '0;
+      p5_sin0 <= '0;
+      p5_cos1 <= '0;
+      p5_sin1 <= '0;
+      p6_cos0 <= '0;
+      p6_sin0 <= '0;
+      p6_cos1 <= '0;
+      p6_sin1 <= '0;
       p3_negative <= '0;
       p4_negative <= '0;
       p5_negative <= '0;
       p6_negative <= '0;
-      p3_active <= '0;
-      p4_active <= '0;
-      p5_active <= '0;
-      p6_active <= '0;
     end else begin
       p3_valid <= p2_valid & !clear_all;
       p4_valid <= p3_valid & !clear_weights;
@@ -232,32 +235,40 @@ module cw_canceller (
       p3_sin0 <= sin_magnitude0;
       p3_cos1 <= cos_magnitude1;
       p3_sin1 <= sin_magnitude1;
+      p4_cos0 <= p3_cos0;
+      p4_sin0 <= p3_sin0;
+      p4_cos1 <= p3_cos1;
+      p4_sin1 <= p3_sin1;
+      p5_cos0 <= p4_cos0;
+      p5_sin0 <= p4_sin0;
+      p5_cos1 <= p4_cos1;
+      p5_sin1 <= p4_sin1;
+      p6_cos0 <= p5_cos0;
+      p6_sin0 <= p5_sin0;
+      p6_cos1 <= p5_cos1;
+      p6_sin1 <= p5_sin1;
       p3_negative <= negative;
       p4_negative <= p3_negative;
       p5_negative <= p4_negative;
       p6_negative <= p5_negative;
-      p3_active <= active;
-      p4_active <= p3_active;
-      p5_active <= p4_active;
-      p6_active <= p5_active;
     end
   end
 
-  // c1 correlation with the three-level reference, summed over the pair
+  // c1 correlation with the table's cosine and sine, summed over the pair
+  // the multiplies take the unsigned magnitudes, and the quadrant signs are
+  // applied after them as in the regenerator
   logic               c1_valid;
-  logic signed [15:0] c1_i;
-  logic signed [15:0] c1_q;
-  logic signed [15:0] e0_cos;
-  logic signed [15:0] e1_cos;
-  logic signed [15:0] e0_sin;
-  logic signed [15:0] e1_sin;
-  logic [3:0]         reference_negative;
+  logic signed [20:0] c1_i;
+  logic signed [20:0] c1_q;
+  logic signed [19:0] e0_cos;
+  logic signed [19:0] e1_cos;
+  logic signed [19:0] e0_sin;
+  logic signed [19:0] e1_sin;
 
-  assign reference_negative = p6_negative & p6_active;
-  assign e0_cos = (16'(p6_e0) ^ {16{p6_negative[0]}}) & {16{p6_active[0]}};
-  assign e0_sin = (16'(p6_e0) ^ {16{p6_negative[1]}}) & {16{p6_active[1]}};
-  assign e1_cos = (16'(p6_e1) ^ {16{p6_negative[2]}}) & {16{p6_active[2]}};
-  assign e1_sin = (16'(p6_e1) ^ {16{p6_negative[3]}}) & {16{p6_active[3]}};
+  assign e0_cos = p6_e0 * $signed({1'b0, p6_cos0});
+  assign e0_sin = p6_e0 * $signed({1'b0, p6_sin0});
+  assign e1_cos = p6_e1 * $signed({1'b0, p6_cos1});
+  assign e1_sin = p6_e1 * $signed({1'b0, p6_sin1});
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -266,8 +277,8 @@ module cw_canceller (
       c1_q <= '0;
     end else begin
       c1_valid <= p6_valid & p6_tag & !clear_weights;
-      c1_i <= e0_cos + e1_cos + 16'(reference_negative[0]) + 16'(reference_negative[2]);
-      c1_q <= e0_sin + e1_sin + 16'(reference_negative[1]) + 16'(reference_negative[3]);
+      c1_i <= (21'(e0_cos) ^ {21{p6_negative[0]}}) + (21'(e1_cos) ^ {21{p6_negative[2]}}) + 21'(p6_negative[0]) + 21'(p6_negative[2]);
+      c1_q <= (21'(e0_sin) ^ {21{p6_negative[1]}}) + (21'(e1_sin) ^ {21{p6_negative[3]}}) + 21'(p6_negative[1]) + 21'(p6_negative[3]);
     end
   end
 
@@ -275,13 +286,15 @@ module cw_canceller (
   logic               c2_valid;
   logic signed [20:0] c2_i;
   logic signed [20:0] c2_q;
-  logic signed [25:0] widened_i;
-  logic signed [25:0] widened_q;
+  logic signed [24:0] widened_i;
+  logic signed [24:0] widened_q;
   logic signed [20:0] shifted_i;
   logic signed [20:0] shifted_q;
 
-  assign widened_i = 26'(c1_i) <<< 10;
-  assign widened_q = 26'(c1_q) <<< 10;
+  // the table's amplitude of 50 counts as 64, so the weights take the
+  // correlation shifted by 10 - 6 bits before the step
+  assign widened_i = 25'(c1_i) <<< 4;
+  assign widened_q = 25'(c1_q) <<< 4;
   assign shifted_i = 21'(widened_i >>> step_effective);
   assign shifted_q = 21'(widened_q >>> step_effective);
 
@@ -325,9 +338,39 @@ module cw_canceller (
     end
   end
 
+  // c3 lead weights for the regenerator
+  // the regenerator takes the weights four updates ahead of the loop, w + 4 c
+  // after the update w + c, which makes up for the delay of the loop: the
+  // weights then ripple less at the frequencies of tones that no canceller
+  // takes, and such a tone is not raised
+  logic signed [WEIGHT_BITS-1:0] lead_i;
+  logic signed [WEIGHT_BITS-1:0] lead_q;
+  logic signed [WEIGHT_BITS+1:0] lead_sum_i;
+  logic signed [WEIGHT_BITS+1:0] lead_sum_q;
+  logic signed [WEIGHT_BITS-1:0] lead_next_i;
+  logic signed [WEIGHT_BITS-1:0] lead_next_q;
+
+  assign lead_sum_i = 27'(weight_i_full) + 27'(c2_i) + (27'(c2_i) <<< 2);
+  assign lead_sum_q = 27'(weight_q_full) + 27'(c2_q) + (27'(c2_q) <<< 2);
+  assign lead_next_i = (lead_sum_i[WEIGHT_BITS+1:WEIGHT_BITS-1] == {3{lead_sum_i[WEIGHT_BITS+1]}}) ? lead_sum_i[WEIGHT_BITS-1:0] : lead_sum_i[WEIGHT_BITS+1] ? WEIGHT_MIN : WEIGHT_MAX;
+  assign lead_next_q = (lead_sum_q[WEIGHT_BITS+1:WEIGHT_BITS-1] == {3{lead_sum_q[WEIGHT_BITS+1]}}) ? lead_sum_q[WEIGHT_BITS-1:0] : lead_sum_q[WEIGHT_BITS+1] ? WEIGHT_MIN : WEIGHT_MAX;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      lead_i <= '0;
+      lead_q <= '0;
+    end else if (clear_weights) begin
+      lead_i <= '0;
+      lead_q <= '0;
+    end else if (weight_update) begin
+      lead_i <= lead_next_i;
+      lead_q <= lead_next_q;
+    end
+  end
+
   // regenerator exponent
-  // x is the smallest shift at which both weights fit an 8-bit mantissa,
-  // taken from the weights of the cycle before
+  // x is the smallest shift at which both lead weights fit an 8-bit
+  // mantissa, taken from the lead weights of the cycle before
   logic [6:0]         fits_i;
   logic [6:0]         fits_q;
   logic [5:0]         fits;
@@ -339,8 +382,8 @@ module cw_canceller (
   assign fits_q[6] = 1'b1;
 
   for (genvar k = 0; k < 6; k++) begin : g_fits
-    assign fits_i[k] = fits_i[k+1] & (weight_i_full[19+k] == weight_i_full[WEIGHT_BITS-1]);
-    assign fits_q[k] = fits_q[k+1] & (weight_q_full[19+k] == weight_q_full[WEIGHT_BITS-1]);
+    assign fits_i[k] = fits_i[k+1] & (lead_i[19+k] == lead_i[WEIGHT_BITS-1]);
+    assign fits_q[k] = fits_q[k+1] & (lead_q[19+k] == lead_q[WEIGHT_BITS-1]);
   end
 
   assign fits = {1'b1, fits_i[4:0] & fits_q[4:0]};
@@ -391,12 +434,12 @@ module cw_canceller (
     return (!contained || magnitude[7]) ? 7'd127 : magnitude[6:0];
   endfunction
 
-  assign mantissa_i = mantissa(weight_i_full, fits_i, exponent);
-  assign mantissa_q = mantissa(weight_q_full, fits_q, exponent);
-  assign product_negative[0] = weight_i_full[WEIGHT_BITS-1] ^ p3_negative[0];
-  assign product_negative[1] = weight_q_full[WEIGHT_BITS-1] ^ p3_negative[1];
-  assign product_negative[2] = weight_i_full[WEIGHT_BITS-1] ^ p3_negative[2];
-  assign product_negative[3] = weight_q_full[WEIGHT_BITS-1] ^ p3_negative[3];
+  assign mantissa_i = mantissa(lead_i, fits_i, exponent);
+  assign mantissa_q = mantissa(lead_q, fits_q, exponent);
+  assign product_negative[0] = lead_i[WEIGHT_BITS-1] ^ p3_negative[0];
+  assign product_negative[1] = lead_q[WEIGHT_BITS-1] ^ p3_negative[1];
+  assign product_negative[2] = lead_i[WEIGHT_BITS-1] ^ p3_negative[2];
+  assign product_negative[3] = lead_q[WEIGHT_BITS-1] ^ p3_negative[3];
   assign product_i0 = mantissa_i * p3_cos0;
   assign product_q0 = mantissa_q * p3_sin0;
   assign product_i1 = mantissa_i * p3_cos1;

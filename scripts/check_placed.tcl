@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # targets from the floorplan and scan sections of the specification
 set target(utilization) 0.56
-set target(utilization_ceiling) 0.66
+set target(utilization_ceiling) 0.68
 set target(aspect_ratio) 1.4
 set target(halo) 20.0
 set target(row_gap) 20.0

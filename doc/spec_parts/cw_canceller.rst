@@ -3,7 +3,7 @@ CW canceller
 
 Each canceller removes one CW tone from the stream. Its NCO runs at the tone's frequency. A correlator measures the part of the tone that is left in the error signal e after the output adder, an LMS update integrates that measurement into a complex weight, and a regenerator turns the weight back into a copy of the tone, which the output adder subtracts in P6. A slower frequency loop moves the NCO onto the tone by watching the weight rotate. The block holds CANCELLERS instances (u_cw_canceller[k]), and all of them share the same e and the same P1 flags. The monitor assigns each instance its tone and starting frequency.
 
-The arithmetic is sized for about 4,700 cells per canceller. The correlator works with a three-level copy of cos and sin (the sign, or zero where the magnitude is below one half), the regenerator multiplies a 7-bit mantissa of each weight by a 6-bit table value, and the frequency loop uses one serial multiplier. The LMS loop averages out what these narrow operands leave, so the tone at its own frequency is cancelled by 52 dB or more (see Cancellation depth). The regenerator's rounding sets a broadband residual floor of about 39 dB below the tone.
+The correlator multiplies e by the same 6-bit table values of cos and sin that the regenerator uses, the regenerator multiplies a 7-bit mantissa of each weight by a 6-bit table value, and the frequency loop uses one serial multiplier. The regenerator takes lead weights, which run four updates ahead of the loop's weights and so make up for the delay of the loop. The LMS loop averages out what these narrow operands leave, so the tone at its own frequency is cancelled by about 50 dB or more (see Cancellation depth), also when a tone that no canceller takes lies 4 bins away (see More tones than cancellers). The regenerator's rounding sets a broadband residual floor of about 39 dB below the tone.
 
 Ports
 ~~~~~
@@ -101,7 +101,7 @@ The phases, and then the table values and their signs, travel with their pair in
      - both phases (10 bits), valid, first
    * - P3
      - t+2
-     - magnitudes and signs of cos and sin of both samples, and the zero flags of the reference
+     - magnitudes and signs of cos and sin of both samples
    * - C4
      - t+3
      - the four regenerator products with their signs, from the weights and exponent held in cycle t+2
@@ -110,25 +110,25 @@ The phases, and then the table values and their signs, travel with their pair in
      - regen0, regen1 (the P5 register holds the same pair)
    * - P4 to P6
      - t+3 to t+5
-     - signs and zero flags of cos and sin, carried on to meet e
+     - magnitudes and signs of cos and sin, carried on to meet e
    * - C1
      - t+6
-     - sign correlation summed over the pair
+     - correlation with the table values, summed over the pair
    * - C2
      - t+7
      - correlation scaled by the step
    * - weights
      - t+8
-     - updated weights
+     - updated weights and lead weights
 
 An e that is in the P6 register in cycle T changes the weights in cycle T+3, which are multiplied in C4 (T+4), regenerated in C5 (T+5) and subtracted into the P6 register in cycle T+6. The loop is therefore six register stages (C1, C2, C3, C4, C5 and P6) against the limit of seven.
 
-The longest paths are the multiply-accumulate of the frequency loop (27 bits), the frequency word adder and the weight adder, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder and its saturation. The exponent is registered from the weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
+The longest paths are the multiply-accumulate of the frequency loop (27 bits), the correlator's four multiplies of 14 by 6 bits with their sum in C1, the frequency word adder and the weight and lead adders, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder, the three-input lead adder and their saturation. The exponent is registered from the lead weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
 
 Arithmetic
 ~~~~~~~~~~
 
-All operations use round(x, k) = (x + 2^(k-1)) >>> k and sat(x, n), the saturation to n-bit two's complement. sgn() is +1 or -1 from the quadrant as above. ref() is sgn() where the magnitude is at least one half and 0 elsewhere. For the value read from S[j] this holds for j >= 85, and for the value read from C[j] it always holds. The index is compared rather than the magnitude, because S[84] and S[85] both round to 25. The weights w_I and w_Q are 25-bit signed, and s = max(step_shift, 5).
+All operations use round(x, k) = (x + 2^(k-1)) >>> k and sat(x, n), the saturation to n-bit two's complement. sgn() is +1 or -1 from the quadrant as above, and T is a table value with its sign, sgn() abs(T), between -50 and 50. The weights w_I and w_Q and the lead weights l_I and l_Q are 25-bit signed, and s = max(step_shift, 5).
 
 .. list-table::
    :header-rows: 1
@@ -137,26 +137,28 @@ All operations use round(x, k) = (x + 2^(k-1)) >>> k and sat(x, n), the saturati
    * - Stage
      - Operation
    * - C1
-     - c_I = ref(cos0) e0 + ref(cos1) e1, c_Q = ref(sin0) e0 + ref(sin1) e1 (16 bits)
+     - c_I = T(cos0) e0 + T(cos1) e1, c_Q = T(sin0) e0 + T(sin1) e1 (21 bits); each product is abs(T) e, negated by the XOR of its bits with sgn(T) and a carry of one
    * - C2
-     - d_I = (c_I << 10) >>> s, d_Q likewise (21 bits)
+     - d_I = (c_I << 4) >>> s, d_Q likewise (21 bits), which is (c_I << 10) >>> (s + 6): the table's amplitude of 50 counts as 64
    * - C3
-     - w_I = sat(w_I + d_I, 25), w_Q = sat(w_Q + d_Q, 25), only for a valid pair
+     - w_I = sat(w_I + d_I, 25) and l_I = sat(w_I + 5 d_I, 25) from the weight before the update, w_Q and l_Q likewise, only for a valid pair; l = w + 4 d after the update
    * - exponent
-     - x = the smallest k in 0 to 4 for which both weights lie in [-2^(19+k), 2^(19+k)), otherwise 5, registered every cycle
+     - x = the smallest k in 0 to 4 for which both lead weights lie in [-2^(19+k), 2^(19+k)), otherwise 5, registered every cycle
    * - C4
-     - m = min(abs(w >>> (12 + x)), 127) for each weight, with the weight's sign, and p = m abs(T) for each of the four products, with the sign sgn(w) sgn(T)
+     - m = min(abs(l >>> (12 + x)), 127) for each lead weight, with its sign, and p = m abs(T) for each of the four products, with the sign sgn(l) sgn(T)
    * - C5
      - regen_j = sat(round((p_I,j + p_Q,j) 2^(x+1), 5), 14) for j = 0, 1
 
-In these terms the regenerated amplitude is u = (50/64) w / 2^10, and per pair the correlation averages (2 sqrt(3)/pi) = 1.103 times the residual amplitude of the tone. The loop therefore moves u toward the tone by the fraction mu = 1.103 (50/64) 2^-s = 0.862 x 2^-s of the error on every valid pair. With the default s = 5 its time constant is 37 pairs (0.37 us). The step and frequency shifts are registered on the free-running clock before use.
+In these terms the regenerated amplitude is u = (50/64) l / 2^10, and per pair the correlation averages 50 times the residual amplitude of the tone (25 for each sample), which d scales to 800 / 2^s. The loop therefore moves u toward the tone by the fraction mu = (50/64) 800 / 2^10 x 2^-s = 0.610 x 2^-s of the error on every valid pair. With the default s = 5 its time constant is 52 pairs (0.52 us). The step and frequency shifts are registered on the free-running clock before use.
 
-The exponent keeps the larger mantissa between 64 and 127 once the weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a weight grows past its range faster than the exponent follows, which happens in the first updates after a clear.
+The lead weights are a prediction: after an update by d the loop's weights will move by about d again on each of the next updates, and the loop of six register stages (see Pipeline) spans about 4.5 updates at three valid pairs in four. Regenerating l = w + 4 d puts the regenerated tone about where the weights will be when it is subtracted. A tone that no canceller takes makes the weights ripple at the beat frequency. Without the lead, that ripple comes back through the delay of the loop in a phase that adds to the tone, by 0.7 to 1.3 dB (see More tones than cancellers); with it the rise is gone. The lead also lowers the stability limit of the step for close cancellers, which the step size section allows for.
+
+The exponent keeps the larger mantissa between 64 and 127 once the lead weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a lead weight grows past its range faster than the exponent follows, which happens in the first updates after a clear.
 
 Precision
 ~~~~~~~~~
 
-The correlator needs no multiplier. Its reference is zero for a third of every half period, which removes the third harmonic and its odd multiples. The harmonics 5, 7, 11 and 13 remain at 1/k of the fundamental. A bare sign reference has a third harmonic of 1/3 and a ninth of 1/9, and these fall on real tones (see More tones than cancellers). Against a cosine reference of the same loop gain the three-level reference raises the gradient noise power by 0.4 dB. With only the ADC quantization at the input (1.15 rms in e units), the weight noise regenerates about 0.32 rms, which is 55 dB below a tone of 250.
+The correlator multiplies e by the table's own values of cos and sin, so its reference has no harmonics but those of the table's rounding, the largest of which (harmonic 169 of the 1,024-step phase) lies 55.8 dB below the fundamental. An earlier three-level reference (the sign, or zero where the magnitude is below one half) needed no multiplier, but kept harmonics 5, 7, 11 and 13 at 1/k of the fundamental, and with a tone that no canceller takes these left the assigned tones at -40 to -47 dB (see More tones than cancellers).
 
 The regenerator sets the residual floor. The 6-bit table rounds to within half a step of 50, a noise 42 dB below the tone, spread over the tone's harmonics. A 7-bit mantissa between 64 and 127 steps by 1/64 to 1/128 of the weight, and the LMS loop makes the mantissa toggle between neighbouring values so that its mean is exact. That toggling places noise close to the tone, 44 to 50 dB below it. The model measures the sum of everything the canceller leaves of the tone or adds, at all frequencies, as 39.0 dB below a tone of 2000 and 38.9 dB below a tone of 250 (``floor``, 150 us after assignment, worst of four runs). The first, 12-bit regenerator reached 58 dB and 49 dB in the same measurement, at more than three times the area.
 
@@ -171,8 +173,8 @@ The regenerator sets the residual floor. The 6-bit table rounds to within half a
      - 14 bits
      - a rounded e would stop the update below half a step
    * - cos, sin into the correlator
-     - sign and zero flag
-     - no third or ninth harmonic, 0.4 dB more weight noise
+     - 6-bit table value and sign
+     - the regenerator's own table, no harmonic that aliases onto a neighbouring tone
    * - weights
      - 25 bits, 10 of them fractional
      - the smallest step (2^-15) still adds c/32
@@ -181,9 +183,9 @@ The regenerator sets the residual floor. The 6-bit table rounds to within half a
      - floor 39 dB below the tone
    * - frequency loop averages
      - w >>> 13 (12 bits), sums 18 bits
-     - keeps the weak tone's frequency error below 100 units
+     - keeps the weak tone's frequency error below 150 units
 
-The canceller maps to 4,713 cells, 516 of them flip-flops, in a flat synthesis with the IHP typical library. This is 63 cells over the limit of 4,650. The zero flags of the reference cost 16 flip-flops for P3 to P6 and about 70 gates to mask e in C1, and no cheaper correlator removes the ninth harmonic. The parts below were found by removing each from the netlist.
+The canceller maps to 7,093 cells, 608 of them flip-flops (97,005 um\ :sup:`2`), in a flat synthesis of the unit alone with the IHP typical library and Yosys's default ABC script. The three-level correlator of the RTL freeze mapped to 4,713 cells (68,509 um\ :sup:`2`) in the same synthesis, against a plan of 4,650. The multiplying correlator and the lead weights add 2,380 cells: four multiplies of 14 by 6 bits with their sums, the table values carried from P3 to P6 (72 flip-flops) and the two lead registers with their three-input adders (50 flip-flops). They were added after freeze because the three-level reference missed the depth limit with more tones than cancellers, and no smaller change met it (see More tones than cancellers). In the block's own synthesis the two cancellers grew the netlist from 32,708 to 38,655 logic cells. The parts below were found by removing each from the netlist of the freeze. The last row is the rest of the present canceller, taken as the difference.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +197,8 @@ The canceller maps to 4,713 cells, 516 of them flip-flops, in a flat synthesis w
      - 1,650
    * - frequency loop (sums, serial multiplier, normalization)
      - 1,520
-   * - NCO, tables, correlator, step, weights, pipeline and control
-     - 1,545
+   * - NCO, tables, correlator, step, weights, lead weights, pipeline and control
+     - 3,923
 
 Frequency loop
 ~~~~~~~~~~~~~~
@@ -227,11 +229,11 @@ After normalization cross is dot tan(theta), where theta is the rotation between
    * - Time constant
      - 12.4 us
      - 5.9 us
-   * - Ratio to the weight loop (0.37 us)
-     - 33
-     - 16
+   * - Ratio to the weight loop (0.52 us)
+     - 24
+     - 11
 
-The floor F >= s - 2 keeps the frequency loop at least 16 times slower than the weight loop at every step setting. The first correction comes about 3 us after a clear (224 updates and the computation). From half a bin (16,384 units) the error falls below 100 units within 5.1 time constants, that is within about 33 to 66 us of the assignment. The weights of a tone of 250 in e units span only about 40 steps of w_hi, so the frequency word of a weak tone keeps a jitter of up to about 80 units.
+The floor F >= s - 2 keeps the frequency loop at least 11 times slower than the weight loop at every step setting. The first correction comes about 3 us after a clear (224 updates and the computation). From half a bin (16,384 units) the error falls below 100 units within 5.1 time constants, that is within about 33 to 66 us of the assignment. The weights of a tone of 250 in e units span only about 40 steps of w_hi, so the frequency word of a weak tone keeps a jitter of up to about 140 units (141 in the depth figures).
 
 Clears and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -280,7 +282,7 @@ The reset value of CANCEL_CONFIG is therefore 0x0000_0035. CANCELLER k FREQ read
 Step size
 ~~~~~~~~~
 
-Cancellers close in frequency disturb each other through the delay of the loop, so the largest stable step falls as cancellers are added. Near 0 Hz and near 100 MHz a tone also meets its own image, which doubles the effective step for part of every beat period. The step was chosen with the floating-point loop in model/cw_canceller.py (``stability``). It applies the update law above (three-level correlation and a regenerator gain of 50/64 per weight unit) with a free step mu and an update seen in P6 a fixed number of cycles after its e, on the irregular valid pattern of the aligner, with no input and random starting weights. The stability limit is the step at which the weights stop decaying. The cancellers are placed 4 bins (1.5625 MHz) apart, which is the closest spacing the monitor assigns, with the lowest of them at bin 0.3, 2, 4, 6, 8, 10, 16, 30, 64, 128, 200, 236, 242 and 246 in turn.
+Cancellers close in frequency disturb each other through the delay of the loop, so the largest stable step falls as cancellers are added. Near 0 Hz and near 100 MHz a tone also meets its own image, which doubles the effective step for part of every beat period. The step was chosen with the floating-point loop in model/cw_canceller.py (``stability``). It applies the update law above (correlation with cos and sin at 50/64 of a unit, a regenerator gain of 50/64 per weight unit and lead weights four updates ahead) with a free step mu and an update seen in P6 a fixed number of cycles after its e, on the irregular valid pattern of the aligner, with no input and random starting weights. The stability limit is the step at which the weights stop decaying. The cancellers are placed 4 bins (1.5625 MHz) apart, which is the closest spacing the monitor assigns, with the lowest of them at bin 0.3, 2, 4, 6, 8, 10, 16, 30, 64, 128, 200, 236, 242 and 246 in turn.
 
 .. list-table::
    :header-rows: 1
@@ -292,22 +294,22 @@ Cancellers close in frequency disturb each other through the delay of the loop, 
      - Bins 16 to 236, 7 cycles
      - Margin of 1/32, 7 cycles
    * - 1
-     - 0.128
-     - 0.106
-     - 0.246
-     - 3.4
+     - 0.169
+     - 0.166
+     - 0.173
+     - 5.3
    * - 2
-     - 0.072
-     - 0.062
-     - 0.108
-     - 2.0
+     - 0.089
+     - 0.089
+     - 0.089
+     - 2.85
    * - 3
-     - 0.049
-     - 0.043
-     - 0.076
-     - 1.37
+     - 0.066
+     - 0.062
+     - 0.062
+     - 1.97
 
-For every count the worst set is the one whose lowest tone lies at bin 2, where that tone meets its own image 4 bins away. A step of 1/16 is unstable for two cancellers at seven cycles and for three at six. The step is therefore 1/32 (step_shift = 5), which is stable for three cancellers at the minimum spacing with a seven-cycle loop anywhere in the band. Its margin is 1.37 at the worst set and 2.4 for sets between bins 16 and 236, and it is 1.58 at the worst set with the six-cycle loop that is built. Larger steps cannot be programmed. A step of 1/16 would halve the weight time constant only, which is not needed, because the frequency loop sets the acquisition time.
+The worst set is mostly the one whose lowest tone lies at bin 0.3, where that tone meets its own image; for three cancellers with a seven-cycle loop the sets from bin 16 up are as bad. A step of 1/16 is at the limit for three cancellers (margin 0.99 with seven cycles and 1.05 with six). The step is therefore 1/32 (step_shift = 5), which is stable for three cancellers at the minimum spacing with a seven-cycle loop anywhere in the band. Its margin is 1.97 at the worst set with seven cycles and 2.10 with the six-cycle loop that is built. The three-level correlator without lead weights of the RTL freeze had a margin of 1.37 in the same measurement. Larger steps cannot be programmed. A step of 1/16 would halve the weight time constant only, which is not needed, because the frequency loop sets the acquisition time.
 
 Cancellation depth
 ~~~~~~~~~~~~~~~~~~
@@ -325,44 +327,44 @@ The depth was measured with the bit-exact model (``depth``) in the loop with the
      - 150 us
    * - one tone, half a bin off
      - 2000
-     - -60.3
-     - -75.2
-     - -69.2
+     - -58.4
+     - -62.7
+     - -62.4
    * - one tone, quarter of a bin off
      - 2000
-     - -57.6
-     - -73.7
-     - -64.8
+     - -63.5
+     - -62.4
+     - -66.4
    * - one tone, half a bin off
      - 250
-     - -52.7
-     - -58.1
-     - -59.0
+     - -49.8
+     - -52.2
+     - -57.4
    * - two tones 4 bins apart, half a bin off
      - 1000 each
-     - -57.5
-     - -60.7
-     - -59.2
+     - -60.3
+     - -56.2
+     - -64.9
    * - three tones 4 bins apart, half a bin off
      - 700 each
-     - -55.8
-     - -55.9
-     - -55.9
+     - -53.0
+     - -54.2
+     - -52.0
 
-From 100 us on, the frequency word stays within 18 units of the tone for the tones of 2000, and within 79 units in every case. With the frequency loop held off (F = 15) a tone half a bin off leaves only 7.4 dB of cancellation, because the weights must chase a rotation of 0.0123 radians per pair.
+From 100 us on, the frequency word stays within 35 units of the tone for the tones of 2000, and within 141 units in every case. With the frequency loop held off (F = 15) a tone half a bin off leaves only 5.2 dB of cancellation, because the weights must chase a rotation of 0.0123 radians per pair.
 
 More tones than cancellers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A tone that no canceller takes stays in e at full level, and every canceller correlates with it. Three effects follow.
 
-The first is a harmonic of the reference that aliases onto the uncancelled tone. Harmonic k of a canceller at f bins lies at k f modulo 512 bins. When it falls on the uncancelled tone, the weights are biased by 1/k of that tone and the assigned tone is left at about 1/k of it. Tones 4 bins apart around 512/m bins (m even) put harmonics m - 1 and m + 1 on the two neighbours. A canceller at 64.5 bins, for example, has its ninth harmonic at 68.5 bins and its seventh at 60.5 bins. The three-level reference removes the ninth (52 dB below the fundamental with the 10-bit phase), but the seventh remains at 1/7.
+The first is a harmonic of the reference that aliases onto the uncancelled tone. Harmonic k of a canceller at f bins lies at k f modulo 512 bins. When it falls on the uncancelled tone, the weights are biased by the harmonic's share of that tone, and the assigned tone is left at that level. Tones 4 bins apart around 512/m bins (m even) put harmonics m - 1 and m + 1 on the two neighbours: a canceller at 64.5 bins has its ninth harmonic at 68.5 bins and its seventh at 60.5 bins, and one at 60.5 bins has harmonic 145 at 68.5 bins. The three-level reference of the RTL freeze kept these at 1/k of the fundamental, and with the tones at 60.5, 64.5 and 68.5 bins it left the tone at 60.5 bins near -41 dB. The table reference has no harmonic above -55.8 dB (see Precision).
 
-The second is the beat between the uncancelled tone and the canceller, which the weights follow with part of its amplitude. It leaves the assigned tone at about -53 dB for one canceller with a neighbour of equal level 4 bins away, and 6 dB lower for a neighbour 6 dB weaker. The figure is the same with an ideal regenerator and with the frequency loop held off. With two cancellers the frequency words also wander by up to 180 units, and the assigned tones reach only -42 to -47 dB.
+The second is the beat between the uncancelled tone and the canceller, which the weights follow with part of its amplitude, and through the weights the frequency word. With the three-level reference the frequency words of two cancellers wandered by up to 180 units; with the table reference they stay within 63 units of their tones from 60 us after assignment (model, first row below; 84 units in the third row).
 
-The third is a rise of the uncancelled tone. The weight ripple regenerates a component at that tone's frequency, and through the delay of the loop it adds to the tone. The rise is 0.7 dB with one canceller 4 bins away and 1.3 dB with a second canceller 8 bins away.
+The third is a rise of the uncancelled tone. The weight ripple regenerates a component at that tone's frequency, and through the delay of the loop it adds to the tone: by 0.7 dB with one canceller 4 bins away and 1.3 dB with a second canceller 8 bins away, without the lead weights. The lead weights regenerate the ripple in the phase it will have when it is subtracted, and the rise is gone.
 
-None of these is corrected, and the limits of the verification figures apply only when every tone has its own canceller. The model gives the figures below for three tones 4 bins apart with two cancellers (e amplitudes 688, 672 and 656, valid on three cycles in four). The start words are those the monitor gave in the testbench (256 below and 512 above the tones), except in the second row, which starts at the bin centres below. Levels are in dB relative to the input tone, for the windows ending 100 and 150 us after assignment.
+The model gives the figures below for three tones 4 bins apart with two cancellers (``crowded``, e amplitudes 688, 672 and 656, valid on three cycles in four). The first row starts from the words the monitor gave in the testbench (256 below and 512 above the tones), the others from the bin centres below. Levels are in dB relative to the input tone: the worst window of the assigned tones from 60 to 150 us after assignment, and the highest window of the uncancelled tone from 20 us.
 
 .. list-table::
    :header-rows: 1
@@ -371,20 +373,22 @@ None of these is corrected, and the limits of the verification figures apply onl
    * - Tones (bins), assigned first
      - Assigned tones
      - Uncancelled tone
+   * - 60.5 and 64.5, 68.5 free, testbench start words
+     - -57.4 (60.5), -53.9 (64.5)
+     - -0.03
    * - 60.5 and 64.5, 68.5 free
-     - -41.8 to -46.7
-     - +1.3
+     - -57.8 (60.5), -58.3 (64.5)
+     - -0.01
    * - 64.5 and 68.5, 60.5 free
-     - -15.3 (64.5), -40.7 to -47.3 (68.5)
-     - +1.3
-   * - 60.5 and 64.5, bare sign reference
-     - -18.0 to -18.1 (64.5), -48.5 to -53.3 (60.5)
-     - +1.4
+     - -50.7 (64.5), -48.5 (68.5)
+     - -0.02
+
+With the tones at 64.5 and 68.5 bins assigned and the lower neighbour free, the tone at 68.5 bins stays 1.5 dB short of the -50 dB of the verification figures. The monitor assigns the strongest tones first, so which neighbour stays free follows the tones' levels. The testbench runs only the first order.
 
 Verification figures
 ~~~~~~~~~~~~~~~~~~~~
 
-The testbench measures the tone in out_data with the projection above, over the valid samples of 2048 core cycles, and compares it with the tone it applied (in out_data units, the e amplitude divided by 4). The canceller is assigned by the monitor in the testbench, so its seed is at least as close as the bin centre used here. Each limit leaves at least 12 dB to the model's worst figure, for the AGC gain changes and the monitor's own timing in a full run.
+The testbench measures the tone in out_data with the projection above, over the valid samples of 2048 core cycles, and compares it with the tone it applied (in out_data units, the e amplitude divided by 4). The canceller is assigned by the monitor in the testbench, so its seed is at least as close as the bin centre used here. Each limit of the cases with a canceller for every tone leaves at least 9.8 dB to the model's worst figure, for the AGC gain changes and the monitor's own timing in a full run. The case with more tones than cancellers has its own limit of -50 dB, 3.9 dB under the model's worst figure for the order that the testbench runs.
 
 .. list-table::
    :header-rows: 1
@@ -397,18 +401,22 @@ The testbench measures the tone in out_data with the projection above, over the 
    * - one tone, a quarter or a half bin off (2000)
      - 60, 100 and 150 us
      - -45 dB
-     - -57.6 dB
+     - -58.4 dB
    * - one tone, half a bin off (250)
      - 60, 100 and 150 us
      - -40 dB
-     - -52.7 dB
+     - -49.8 dB
    * - two tones 4 bins apart (1000)
      - 60, 100 and 150 us
      - -40 dB
-     - -57.5 dB
+     - -56.2 dB
    * - three tones 4 bins apart (700)
      - 60, 100 and 150 us
      - -40 dB
-     - -55.8 dB
+     - -52.0 dB
+   * - three tones 4 bins apart, two cancellers (688, 672, 656)
+     - every window from 60 to 150 us, and from 60 to 90 us after a resync; the free tone at most 0.2 dB over its level
+     - -50 dB
+     - -53.9 dB, free tone -0.03 dB
 
 The frequency word read through CANCELLER k FREQ must lie within 200 units (2.4 kHz) of the tone from 100 us on. After a resync or a reassignment of a converged canceller, the tone in out_data must never exceed its input level, and the limits above must hold again 100 us later.
