@@ -84,7 +84,7 @@ class Canceller:
         self.p2 = (0, 0, 0, 0)
         self.tables = [(0, 0, 0, 0)] * 4
         self.tags = [0, 0, 0, 0]
-        self.c1 = (0, 0, 0)
+        self.c1 = (0, 0, 0, 0, 0)
         self.c2 = (0, 0, 0)
         self.weight = [0, 0]
         self.lead = [0, 0]
@@ -141,21 +141,22 @@ class Canceller:
         elif loop_update:
             self.freq = (freq + saturate(self.product, 16)) & 0xFFFFFF
 
-        # table lookup into p3, signs on to p6
+        # table lookup into p3, carried on to p6
         sin0, cos0 = sine_cosine(self.p2[2])
         sin1, cos1 = sine_cosine(self.p2[3])
         p3_tables, p4_tables, p5_tables, p6_tables = self.tables
         p3_valid, p4_valid, p5_valid, p6_tag = self.tags
 
-        # c1 sign correlation, c2 step
-        c1_valid, c_i, c_q = self.c1
+        # c1 products, c2 pair sum and step
+        c1_valid, cos_e0, sin_e0, cos_e1, sin_e1 = self.c1
+        c_i = cos_e0 + cos_e1
+        c_q = sin_e0 + sin_e1
         c2_next = (int(c1_valid and not clear_weights),
                    (c_i << (WEIGHT_FRACTION - TABLE_SHIFT)) >> step_effective,
                    (c_q << (WEIGHT_FRACTION - TABLE_SHIFT)) >> step_effective)
         cos_6_0, sin_6_0, cos_6_1, sin_6_1 = p6_tables
         c1_next = (int(p6_valid and p6_tag and not clear_weights),
-                   cos_6_0 * p6_e0 + cos_6_1 * p6_e1,
-                   sin_6_0 * p6_e0 + sin_6_1 * p6_e1)
+                   cos_6_0 * p6_e0, sin_6_0 * p6_e0, cos_6_1 * p6_e1, sin_6_1 * p6_e1)
 
         # c4 products, c5 round and saturate
         high_i = self.high(0)

@@ -254,47 +254,52 @@ module cw_canceller (
     end
   end
 
-  // c1 correlation with the table's cosine and sine, summed over the pair
-  // the multiplies take the unsigned magnitudes, and the quadrant signs are
-  // applied after them as in the regenerator
+  // c1 products of e with the table's cosine and sine
+  // the multiplies take the unsigned magnitudes, and C2 applies the quadrant
+  // signs and sums the pair, which keeps the adder out of the multiply stage
   logic               c1_valid;
-  logic signed [20:0] c1_i;
-  logic signed [20:0] c1_q;
-  logic signed [19:0] e0_cos;
-  logic signed [19:0] e1_cos;
-  logic signed [19:0] e0_sin;
-  logic signed [19:0] e1_sin;
-
-  assign e0_cos = p6_e0 * $signed({1'b0, p6_cos0});
-  assign e0_sin = p6_e0 * $signed({1'b0, p6_sin0});
-  assign e1_cos = p6_e1 * $signed({1'b0, p6_cos1});
-  assign e1_sin = p6_e1 * $signed({1'b0, p6_sin1});
+  logic signed [19:0] c1_cos0;
+  logic signed [19:0] c1_sin0;
+  logic signed [19:0] c1_cos1;
+  logic signed [19:0] c1_sin1;
+  logic [3:0]         c1_negative;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
-      c1_i <= '0;
-      c1_q <= '0;
+      c1_cos0 <= '0;
+      c1_sin0 <= '0;
+      c1_cos1 <= '0;
+      c1_sin1 <= '0;
+      c1_negative <= '0;
     end else begin
       c1_valid <= p6_valid & p6_tag & !clear_weights;
-      c1_i <= (21'(e0_cos) ^ {21{p6_negative[0]}}) + (21'(e1_cos) ^ {21{p6_negative[2]}}) + 21'(p6_negative[0]) + 21'(p6_negative[2]);
-      c1_q <= (21'(e0_sin) ^ {21{p6_negative[1]}}) + (21'(e1_sin) ^ {21{p6_negative[3]}}) + 21'(p6_negative[1]) + 21'(p6_negative[3]);
+      c1_cos0 <= p6_e0 * $signed({1'b0, p6_cos0});
+      c1_sin0 <= p6_e0 * $signed({1'b0, p6_sin0});
+      c1_cos1 <= p6_e1 * $signed({1'b0, p6_cos1});
+      c1_sin1 <= p6_e1 * $signed({1'b0, p6_sin1});
+      c1_negative <= p6_negative;
     end
   end
 
-  // c2 step
+  // c2 correlation summed over the pair, and step
   logic               c2_valid;
   logic signed [20:0] c2_i;
   logic signed [20:0] c2_q;
+  logic signed [20:0] correlation_i;
+  logic signed [20:0] correlation_q;
   logic signed [24:0] widened_i;
   logic signed [24:0] widened_q;
   logic signed [20:0] shifted_i;
   logic signed [20:0] shifted_q;
 
+  assign correlation_i = (21'(c1_cos0) ^ {21{c1_negative[0]}}) + (21'(c1_cos1) ^ {21{c1_negative[2]}}) + 21'(c1_negative[0]) + 21'(c1_negative[2]);
+  assign correlation_q = (21'(c1_sin0) ^ {21{c1_negative[1]}}) + (21'(c1_sin1) ^ {21{c1_negative[3]}}) + 21'(c1_negative[1]) + 21'(c1_negative[3]);
+
   // the table's amplitude of 50 counts as 64, so the weights take the
   // correlation shifted by 10 - 6 bits before the step
-  assign widened_i = 25'(c1_i) <<< 4;
-  assign widened_q = 25'(c1_q) <<< 4;
+  assign widened_i = 25'(correlation_i) <<< 4;
+  assign widened_q = 25'(correlation_q) <<< 4;
   assign shifted_i = 21'(widened_i >>> step_effective);
   assign shifted_q = 21'(widened_q >>> step_effective);
 
