@@ -44,6 +44,7 @@ signoff: signoff-views
 	    tail -3 $(FLOW_DIR)/logs/$$check.log; \
 	done; \
 	$$PYTHON_EXE -B scripts/check_topmetal2.py $(FLOW_DIR)/6_final.gds || status=1; \
+	$$PYTHON_EXE -B scripts/check_antenna_strict.py check $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/antenna_strict || status=1; \
 	PLACED_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_init scripts/check_placed.tcl > $(FLOW_DIR)/logs/check_final.log 2>&1 || { echo "FAIL check_placed on the final layout"; status=1; }; \
 	grep -E "^(PASS|FAIL) (utilization|scan_chains|check_placed)" $(FLOW_DIR)/logs/check_final.log; \
 	echo "read_db $(FLOW_DIR)/6_final.odb; write_verilog $(FLOW_DIR)/6_final.v" | openroad -exit -no_init > $(FLOW_DIR)/logs/final_netlist.log 2>&1 || status=1; \

@@ -185,7 +185,7 @@ The regenerator sets the residual floor. The 6-bit table rounds to within half a
      - w >>> 13 (12 bits), sums 18 bits
      - keeps the weak tone's frequency error below 150 units
 
-The canceller maps to 7,172 cells, 650 of them flip-flops (98,461 um\ :sup:`2`), in a flat synthesis of the unit alone with the IHP typical library and Yosys's default ABC script. The three-level correlator of the RTL freeze mapped to 4,713 cells (68,509 um\ :sup:`2`) in the same synthesis, against a plan of 4,650. The multiplying correlator and the lead weights add 2,459 cells: four multiplies of 14 by 6 bits with their sums, the table values carried from P3 to P6 (72 flip-flops), the products in C1 (84 flip-flops in place of 32) and the two lead registers with their three-input adders (50 flip-flops). They were added after freeze because the three-level reference missed the depth limit with more tones than cancellers, and no smaller change met it (see More tones than cancellers). In the block's own synthesis the two cancellers grew the netlist from 32,708 to 38,655 logic cells. The parts below were found by removing each from the netlist of the freeze. The last row is the rest of the present canceller, taken as the difference.
+The canceller maps to 7,172 cells, 650 of them flip-flops (98,461 um\ :sup:`2`), in a flat synthesis of the unit alone with the IHP typical library and Yosys's default ABC script. The three-level correlator of the RTL freeze mapped to 4,713 cells (68,509 um\ :sup:`2`) in the same synthesis, against a plan of 4,650. The multiplying correlator and the lead weights add 2,459 cells: four multiplies of 14 by 6 bits with their sums, the table values carried from P3 to P6 (72 flip-flops), the products in C1 (84 flip-flops in place of 32) and the two lead registers with their three-input adders (50 flip-flops). They were added after freeze because the three-level reference missed the depth limit with more tones than cancellers, and no smaller change met it (see More tones than cancellers). In the block's own synthesis the two cancellers grew the netlist from 32,708 to 38,471 logic cells. The parts below were found by removing each from the netlist of the freeze. The last row is the rest of the present canceller, taken as the difference.
 
 .. list-table::
    :header-rows: 1
