@@ -229,6 +229,7 @@ detailed_placement -max_displacement {1000 300}
 # the lane inputs are also timed from the lane_clkN port edge here, which puts their delay at the pins.
 estimate_parasitics -placement
 source $post_tree_constraints
+repair_sram_input_hold $hold_margin placement cts
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement {1000 300}
 

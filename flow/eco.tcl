@@ -72,9 +72,13 @@ foreach inst [$block getInsts] {
 # repair
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# setup is repaired by sizing and pin swaps alone: rebuffering on a routed database stopped the third round of the
+# third routed pass with RSZ-0074 (a global route that reached one of three pins), and the first round had inserted no
+# buffer.
 if {$eco_mode eq "func"} {
-    repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
+repair_sram_input_hold $hold_margin none $eco_stage
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # only new and resized cells move

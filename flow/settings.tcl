@@ -27,7 +27,7 @@ set aspect_ratio 1.4
 set estimate_core {1640.0 1170.0}
 # outline frozen at RTL freeze, from the freeze netlist at 56%
 set frozen_core {1619.52 1156.68}
-# the multiplying correlator added after freeze takes the netlist to 59.1% of that core
+# the multiplying correlator added after freeze takes the netlist past 58% of that core
 set frozen_utilization_ceiling 0.60
 set core_margin {10.08 11.34}
 set site_width 0.48
@@ -75,6 +75,48 @@ set cap_margin 20
 set hold_corners {slow fast}
 set hold_margin 0.05
 set hold_buffer_percent 30
+
+# hold at the SRAM inputs
+# the histogram's write data shares its first gates with the 32-bit increment, and the general hold repair put its
+# delay cells there, where they cost the increment 1.3 ns of setup on the third routed pass. Delay cells therefore go
+# on the SRAM pin itself, on a net of their own, just outside the halo, ahead of the general repair. The caller
+# renews the parasitics between rounds when it has its own estimates.
+set sram_hold_cell sg13g2_dlygate4sd3_1
+proc repair_sram_input_hold {margin estimate tag} {
+    global sram_hold_cell
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    for {set round 0} {$round < 3} {incr round} {
+        set short {}
+        foreach inst [$block getInsts] {
+            if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_min]
+                if {$slack ne "" && $slack < $margin} { lappend short $iterm }
+            }
+        }
+        if {![llength $short]} break
+        foreach iterm $short {
+            set inst [$iterm getInst]
+            set macro [$inst getBBox]
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+            if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+                set y [expr {[$macro yMin] / double($dbu) - 22.0}]
+            } else {
+                set y [expr {[$macro yMax] / double($dbu) + 22.0}]
+            }
+            insert_buffer -buffer_cell $sram_hold_cell -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+                -location [list $x $y] -buffer_name sram_hold_${tag}_$inserted -net_name sram_hold_net_${tag}_$inserted
+            incr inserted
+        }
+        if {$estimate ne "none"} { estimate_parasitics -$estimate }
+    }
+    puts "sram input hold ($tag): $inserted delay cells"
+    return $inserted
+}
 
 # an object query in a constraint file that finds nothing for any one of its patterns is an error here, because a
 # constraint that names nothing is dropped by the timer with a warning only.

@@ -179,6 +179,7 @@ dict for {domain mean} [mean_arrivals $domain_pins] {
 estimate_parasitics -placement
 set before [llength [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 100000 -endpoint_path_count 1]]
 set worst_before [worst_slack -min]
+repair_sram_input_hold $hold_margin placement $test_mode
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement {1000 300}
 check_placement -verbose

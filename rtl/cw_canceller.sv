@@ -254,31 +254,79 @@ module cw_canceller (
     end
   end
 
-  // c1 products of e with the table's cosine and sine
-  // the multiplies take the unsigned magnitudes, and C2 applies the quadrant
-  // signs and sums the pair, which keeps the adder out of the multiply stage
-  logic               c1_valid;
-  logic signed [19:0] c1_cos0;
-  logic signed [19:0] c1_sin0;
-  logic signed [19:0] c1_cos1;
-  logic signed [19:0] c1_sin1;
-  logic [3:0]         c1_negative;
+  // c1 correlation in carry-save form
+  // each product m e is the sum of the rows e <<< k for the set bits of the
+  // table magnitude m. A negative table value takes the rows of ~e and one
+  // more row of m, because -m e = m ~e + m. The fourteen rows of the pair are
+  // reduced to a sum and a carry, and C2 adds the two, so that no carry
+  // chain lies in this stage.
+  function automatic logic [41:0] carry_save(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
+    logic [20:0] sum;
+    logic [20:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
+
+  function automatic logic [41:0] correlate(input logic signed [13:0] e0, input logic [5:0] magnitude0, input logic negative0,
+                                            input logic signed [13:0] e1, input logic [5:0] magnitude1, input logic negative1);
+    logic [20:0] rows [14];
+    logic [20:0] operand0;
+    logic [20:0] operand1;
+    logic [41:0] level1 [4];
+    logic [41:0] level2 [3];
+    logic [41:0] level3 [2];
+    logic [41:0] level4;
+    logic [41:0] level5;
+    logic [41:0] level6;
+    operand0 = 21'(e0) ^ {21{negative0}};
+    operand1 = 21'(e1) ^ {21{negative1}};
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      rows[bit_index] = (operand0 << bit_index) & {21{magnitude0[bit_index]}};
+      rows[6 + bit_index] = (operand1 << bit_index) & {21{magnitude1[bit_index]}};
+    end
+    rows[12] = negative0 ? 21'(magnitude0) : '0;
+    rows[13] = negative1 ? 21'(magnitude1) : '0;
+
+    // fourteen rows to two, the correction rows last because they come early
+    for (int group = 0; group < 4; group++) begin
+      level1[group] = carry_save(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
+    end
+    level2[0] = carry_save(level1[0][20:0], level1[0][41:21], level1[1][20:0]);
+    level2[1] = carry_save(level1[1][41:21], level1[2][20:0], level1[2][41:21]);
+    level2[2] = carry_save(level1[3][20:0], level1[3][41:21], rows[12]);
+    level3[0] = carry_save(level2[0][20:0], level2[0][41:21], level2[1][20:0]);
+    level3[1] = carry_save(level2[1][41:21], level2[2][20:0], level2[2][41:21]);
+    level4 = carry_save(level3[0][20:0], level3[0][41:21], level3[1][20:0]);
+    level5 = carry_save(level4[20:0], level4[41:21], level3[1][41:21]);
+    level6 = carry_save(level5[20:0], level5[41:21], rows[13]);
+    return level6;
+  endfunction
+
+  logic        c1_valid;
+  logic [20:0] c1_sum_i;
+  logic [20:0] c1_carry_i;
+  logic [20:0] c1_sum_q;
+  logic [20:0] c1_carry_q;
+  logic [41:0] reduced_i;
+  logic [41:0] reduced_q;
+
+  assign reduced_i = correlate(p6_e0, p6_cos0, p6_negative[0], p6_e1, p6_cos1, p6_negative[2]);
+  assign reduced_q = correlate(p6_e0, p6_sin0, p6_negative[1], p6_e1, p6_sin1, p6_negative[3]);
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
-      c1_cos0 <= '0;
-      c1_sin0 <= '0;
-      c1_cos1 <= '0;
-      c1_sin1 <= '0;
-      c1_negative <= '0;
+      c1_sum_i <= '0;
+      c1_carry_i <= '0;
+      c1_sum_q <= '0;
+      c1_carry_q <= '0;
     end else begin
       c1_valid <= p6_valid & p6_tag & !clear_weights;
-      c1_cos0 <= p6_e0 * $signed({1'b0, p6_cos0});
-      c1_sin0 <= p6_e0 * $signed({1'b0, p6_sin0});
-      c1_cos1 <= p6_e1 * $signed({1'b0, p6_cos1});
-      c1_sin1 <= p6_e1 * $signed({1'b0, p6_sin1});
-      c1_negative <= p6_negative;
+      c1_sum_i <= reduced_i[20:0];
+      c1_carry_i <= reduced_i[41:21];
+      c1_sum_q <= reduced_q[20:0];
+      c1_carry_q <= reduced_q[41:21];
     end
   end
 
@@ -293,8 +341,8 @@ module cw_canceller (
   logic signed [20:0] shifted_i;
   logic signed [20:0] shifted_q;
 
-  assign correlation_i = (21'(c1_cos0) ^ {21{c1_negative[0]}}) + (21'(c1_cos1) ^ {21{c1_negative[2]}}) + 21'(c1_negative[0]) + 21'(c1_negative[2]);
-  assign correlation_q = (21'(c1_sin0) ^ {21{c1_negative[1]}}) + (21'(c1_sin1) ^ {21{c1_negative[3]}}) + 21'(c1_negative[1]) + 21'(c1_negative[3]);
+  assign correlation_i = c1_sum_i + c1_carry_i;
+  assign correlation_q = c1_sum_q + c1_carry_q;
 
   // the table's amplitude of 50 counts as 64, so the weights take the
   // correlation shifted by 10 - 6 bits before the step
