@@ -112,6 +112,15 @@ def main():
                gaussian_samples(rng, 1024, 100.0, (0.8, -0.4, 0.3, -0.6)), settings,
                datapath_control | CONTROL_AGC)
 
+    settings = model.Settings(agc_enable=True, rf_manual=True,
+                              agc_config=agc_config(block_exponent=6, channel_shift=1,
+                                                    common_shift=1, manual_level=0),
+                              agc_target=0x00000005, rf_config=0x04002080, tilt=0)
+    write_case("loops_low_target",
+               "level and ratio loops pulled down to a target of 5, cancellers disabled",
+               gaussian_samples(rng, 1024, 100.0, (0.8, -0.4, 0.3, -0.6)), settings,
+               datapath_control | CONTROL_AGC)
+
 
 if __name__ == "__main__":
     main()

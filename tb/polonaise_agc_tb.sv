@@ -90,6 +90,7 @@ module polonaise_agc_tb;
   logic out_valid;
   logic [7:0] rf_gain_code;
   logic [7:0] scan_out;
+  logic scan_mode = 0;
 
   polonaise_agc dut (
     .lane_clk0   (lane_clk[0]),
@@ -125,7 +126,7 @@ module polonaise_agc_tb;
     .pready      (pready),
     .pslverr     (pslverr),
     .scan_clk    (scan_clk),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_en     (1'b0),
     .scan_in     (8'h00),
     .scan_out    (scan_out)
@@ -200,6 +201,9 @@ module polonaise_agc_tb;
 
   // clocks
 
+  bit core_clock_hold = 0;
+  bit scan_clock_hold = 0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.5;
     core_start = 1.0 + 0.001 * real'(mix(32'hC0DE) % 6000);
@@ -209,6 +213,7 @@ module polonaise_agc_tb;
       #(core_period / 2.0);
       core_clk = 0;
       #(core_period / 2.0);
+      while (core_clock_hold) #(core_period);
     end
   end
 
@@ -224,7 +229,7 @@ module polonaise_agc_tb;
 
   initial forever begin
     #(SCAN_PERIOD / 2.0);
-    scan_clk = ~scan_clk;
+    if (!scan_clock_hold) scan_clk = ~scan_clk;
   end
 
   longint core_cycle = 0;
@@ -438,6 +443,17 @@ module polonaise_agc_tb;
 
   // output scoreboard
 
+  // output history, one slot per core cycle of the P7 register
+  localparam int HISTORY = 8192;
+  bit history_on = 0;
+  bit regen_mode = 0;
+  bit regen_done = 0;
+  longint history_cycle = 0;
+  bit history_valid [HISTORY];
+  longint history_index [HISTORY];
+  logic [11:0] history_data [HISTORY][2];
+  int assign_word [3];
+
   bit check_exact = 0;
   int expected_gain [4] = '{UNITY_GAIN, UNITY_GAIN, UNITY_GAIN, UNITY_GAIN};
   int expected_tilt = 0;
@@ -472,13 +488,17 @@ module polonaise_agc_tb;
     return n >= vector_base && n < vector_base + longint'(vector_length);
   endfunction
 
-  function automatic int expected_output(input longint n);
+  function automatic int expected_p5(input longint n);
     int y;
-    if (vector_mode) return in_vector(n) ? int'($signed(vector_out[int'(n - vector_base)])) : 0;
     y = gain_stage(n);
     if (expected_tilt != 0 && n != first_index)
       y = saturate(longint'(y) + round_shift(longint'(expected_tilt) * longint'(gain_stage(n - 1)), 11), 14);
-    return saturate(round_shift(longint'(y), 2), 12);
+    return y;
+  endfunction
+
+  function automatic int expected_output(input longint n);
+    if (vector_mode) return in_vector(n) ? int'($signed(vector_out[int'(n - vector_base)])) : 0;
+    return saturate(round_shift(longint'(expected_p5(n)), 2), 12);
   endfunction
 
   function automatic bit pair_matches(input longint n, input logic [11:0] first, input logic [11:0] second);
@@ -617,6 +637,12 @@ module polonaise_agc_tb;
     int word;
     output_edge = core_edge_time[int'((core_cycle - 1) % 1024)];
     if (!core_rst_n && out_valid === 1'b1 && core_cycle > 2) valid_seen_in_reset = 1;
+    if (history_on) begin
+      history_valid[int'(history_cycle % HISTORY)] = out_valid === 1'b1;
+      history_index[int'(history_cycle % HISTORY)] = next_index;
+      history_data[int'(history_cycle % HISTORY)] = '{out_data0, out_data1};
+      history_cycle++;
+    end
     if (out_valid === 1'b1) begin
       output_pairs++;
       output_samples += 2;
@@ -624,6 +650,10 @@ module polonaise_agc_tb;
     if (out_valid === 1'b1 && check_exact) begin
       if ($isunknown({out_data0, out_data1})) begin
         fail($sformatf("out_data unknown (%h %h) with out_valid", out_data0, out_data1));
+      end else if (locked && regen_mode) begin
+        accept_sample(next_index);
+        accept_sample(next_index + 1);
+        next_index += 2;
       end else if (locked && pair_matches(next_index, out_data0, out_data1)) begin
         accept_sample(next_index);
         accept_sample(next_index + 1);
@@ -1252,6 +1282,424 @@ module polonaise_agc_tb;
   realtime assign_time [3];
   int assigned_tone [3];
 
+  // canceller model, stepped once per core cycle in the cycle of the P1 register
+
+  class canceller_model;
+    static int table_sine [128];
+    static int table_cosine [128];
+
+    localparam int IDLE = 0;
+    localparam int MULTIPLY = 1;
+    localparam int CHECK = 2;
+    localparam int NORMALIZE = 3;
+    localparam int GAIN = 4;
+    localparam int UPDATE = 5;
+
+    bit enable_delayed = 0;
+    int step_effective = 5;
+    int freq_effective = 3;
+    bit average_pending = 0;
+    longint phase = 0;
+    longint freq = 0;
+    int p2 [4] = '{0, 0, 0, 0};
+    int tables [4][4];
+    bit tags [4] = '{0, 0, 0, 0};
+    bit c1_valid = 0;
+    longint c1 [2] = '{0, 0};
+    bit c2_valid = 0;
+    longint c2 [2] = '{0, 0};
+    longint weight [2] = '{0, 0};
+    longint lead [2] = '{0, 0};
+    int c4_exponent = 0;
+    longint c4 [4] = '{0, 0, 0, 0};
+    int exponent = 0;
+    bit clear_delayed = 0;
+    int regen [2] = '{0, 0};
+    int count = 0;
+    bit armed = 0;
+    longint early [2] = '{0, 0};
+    longint late [2] = '{0, 0};
+    int state = IDLE;
+    int loop_step = 0;
+    longint product = 0;
+    longint dot = 0;
+    int gain_count = 0;
+
+    function new();
+      foreach (tables[i, j]) tables[i][j] = 0;
+    endfunction
+
+    static function void fill_table();
+      real angle;
+      for (int i = 0; i < 128; i++) begin
+        angle = 2.0 * 3.141592653589793 * (real'(i) + 0.5) / 1024.0;
+        table_sine[i] = $rtoi($floor(50.0 * $sin(angle) + 0.5));
+        table_cosine[i] = $rtoi($floor(50.0 * $cos(angle) + 0.5));
+      end
+    endfunction
+
+    static function longint clamp(input longint value, input int bits);
+      longint high;
+      high = (longint'(1) << (bits - 1)) - 1;
+      if (value > high) return high;
+      if (value < -high - 1) return -high - 1;
+      return value;
+    endfunction
+
+    static function void sine_cosine(input longint phase_value, output int sine, output int cosine);
+      int quadrant;
+      int index;
+      int swap;
+      quadrant = int'(phase_value >> 8);
+      index = int'(phase_value & 127);
+      if (phase_value[7]) index = index ^ 127;
+      sine = table_sine[index];
+      cosine = table_cosine[index];
+      if (phase_value[7] ^ quadrant[0]) begin
+        swap = sine;
+        sine = cosine;
+        cosine = swap;
+      end
+      if (quadrant[1]) sine = -sine;
+      if (quadrant[1] ^ quadrant[0]) cosine = -cosine;
+    endfunction
+
+    static function int exponent_of(input longint weight_i, input longint weight_q);
+      longint limit;
+      for (int x = 0; x < 5; x++) begin
+        limit = longint'(1) << (19 + x);
+        if (weight_i >= -limit && weight_i < limit && weight_q >= -limit && weight_q < limit) return x;
+      end
+      return 5;
+    endfunction
+
+    static function longint mantissa(input longint value, input int x);
+      longint shifted;
+      shifted = value >>> (12 + x);
+      if (shifted < 0) shifted = -shifted;
+      return shifted > 127 ? 127 : shifted;
+    endfunction
+
+    static function int scale(input longint total, input int x);
+      return int'(clamp((total <<< 1) >>> (5 - x), 14));
+    endfunction
+
+    function void average(input longint high_i, input longint high_q);
+      if (count < 64) begin
+        early[0] = (count == 0 ? 0 : early[0]) + high_i;
+        early[1] = (count == 0 ? 0 : early[1]) + high_q;
+      end
+      if (count >= 32 && count < 96) begin
+        late[0] = (count == 32 ? 0 : late[0]) + high_i;
+        late[1] = (count == 32 ? 0 : late[1]) + high_q;
+      end
+      if (count == 127) armed = 1;
+      count = (count + 1) % 128;
+    endfunction
+
+    function void run_loop(input bit loop_start, input int gain_shift);
+      longint old_i;
+      longint old_q;
+      longint new_i;
+      longint new_q;
+      case (state)
+        IDLE: begin
+          if (loop_start) begin
+            state = MULTIPLY;
+            loop_step = 0;
+            product = 0;
+          end
+        end
+        MULTIPLY: begin
+          old_i = early[0] >>> 5;
+          old_q = early[1] >>> 5;
+          new_i = late[0] >>> 5;
+          new_q = late[1] >>> 5;
+          if (loop_step == 13) begin
+            dot = old_i * new_i + old_q * new_q;
+            product = 0;
+          end
+          if (loop_step == 26) begin
+            product = old_q * new_i - old_i * new_q;
+            state = CHECK;
+          end
+          loop_step++;
+        end
+        CHECK: state = dot < 32 ? IDLE : NORMALIZE;
+        NORMALIZE: begin
+          if (dot >= 65536) begin
+            dot = dot >>> 1;
+            product = product >>> 1;
+          end else if (dot < 32768) begin
+            dot = dot <<< 1;
+            if (product >= -(longint'(1) << 25) && product < (longint'(1) << 25)) product = product <<< 1;
+          end else begin
+            state = GAIN;
+            gain_count = gain_shift;
+          end
+        end
+        GAIN: begin
+          if (gain_count > 0) begin
+            gain_count--;
+            product = product >>> 1;
+          end else begin
+            state = UPDATE;
+          end
+        end
+        default: state = IDLE;
+      endcase
+    endfunction
+
+    function void step(input bit enable, input bit assign_strobe, input longint start_freq, input int step_shift,
+                       input int freq_shift, input bit p1_valid, input bit p1_first, input bit p6_valid,
+                       input int p6_e0, input int p6_e1);
+      int step_now;
+      int gain_shift;
+      bit clear_all;
+      bit clear_weights;
+      bit weight_update;
+      bit average_now;
+      bit loop_start;
+      bit loop_update;
+      longint next_weight [2];
+      longint frequency;
+      int p2_next [4];
+      int sine [2];
+      int cosine [2];
+      int p3_tables [4];
+      int p6_tables [4];
+      bit c1_valid_next;
+      longint c1_next [2];
+      bit c2_valid_next;
+      longint c2_next [2];
+      longint high_i;
+      longint high_q;
+      int exponent_next;
+      longint magnitude_i;
+      longint magnitude_q;
+      longint sign_i;
+      longint sign_q;
+      longint c4_next [4];
+      int regen_next [2];
+      longint half;
+
+      if (!(enable || enable_delayed || assign_strobe)) begin
+        enable_delayed = enable;
+        step_effective = step_shift < 5 ? 5 : step_shift;
+        freq_effective = freq_shift < step_effective - 2 ? step_effective - 2 : freq_shift;
+        return;
+      end
+      step_now = step_effective;
+      gain_shift = freq_effective;
+      enable_delayed = enable;
+      step_effective = step_shift < 5 ? 5 : step_shift;
+      freq_effective = freq_shift < step_effective - 2 ? step_effective - 2 : freq_shift;
+
+      clear_all = assign_strobe || !enable;
+      clear_weights = clear_all || (p2[0] != 0 && p2[1] != 0);
+
+      // weights from C2
+      weight_update = c2_valid && !clear_weights;
+      next_weight[0] = clamp(weight[0] + c2[0], 25);
+      next_weight[1] = clamp(weight[1] + c2[1], 25);
+      average_now = average_pending && !clear_weights;
+      loop_start = average_now && armed && count == 95 && state == IDLE;
+      loop_update = state == UPDATE && !clear_weights;
+
+      // nco
+      frequency = freq;
+      p2_next[0] = p1_valid && !clear_all;
+      p2_next[1] = p1_first;
+      p2_next[2] = int'(phase >> 14);
+      p2_next[3] = int'(((phase + frequency) & 24'hFF_FFFF) >> 14);
+      if (p1_valid) phase = (phase + 2 * frequency) & 24'hFF_FFFF;
+      if (assign_strobe) freq = start_freq;
+      else if (loop_update) freq = (frequency + clamp(product, 16)) & 24'hFF_FFFF;
+
+      // table values and correlation
+      sine_cosine(longint'(p2[2]), sine[0], cosine[0]);
+      sine_cosine(longint'(p2[3]), sine[1], cosine[1]);
+      p3_tables = tables[0];
+      p6_tables = tables[3];
+      c2_valid_next = c1_valid && !clear_weights;
+      c2_next[0] = (c1[0] <<< 4) >>> step_now;
+      c2_next[1] = (c1[1] <<< 4) >>> step_now;
+      c1_valid_next = p6_valid && tags[3] && !clear_weights;
+      c1_next[0] = longint'(p6_tables[0]) * p6_e0 + longint'(p6_tables[2]) * p6_e1;
+      c1_next[1] = longint'(p6_tables[1]) * p6_e0 + longint'(p6_tables[3]) * p6_e1;
+
+      // regenerator
+      high_i = weight[0] >>> 13;
+      high_q = weight[1] >>> 13;
+      exponent_next = exponent_of(lead[0], lead[1]);
+      magnitude_i = mantissa(lead[0], exponent);
+      magnitude_q = mantissa(lead[1], exponent);
+      sign_i = lead[0] < 0 ? -1 : 1;
+      sign_q = lead[1] < 0 ? -1 : 1;
+      c4_next[0] = sign_i * magnitude_i * p3_tables[0];
+      c4_next[1] = sign_q * magnitude_q * p3_tables[1];
+      c4_next[2] = sign_i * magnitude_i * p3_tables[2];
+      c4_next[3] = sign_q * magnitude_q * p3_tables[3];
+      half = longint'(16) >> (c4_exponent + 1);
+      regen_next[0] = scale(c4[0] + c4[1] + half, c4_exponent);
+      regen_next[1] = scale(c4[2] + c4[3] + half, c4_exponent);
+      if (clear_all || clear_delayed) regen_next = '{0, 0};
+
+      // frequency loop
+      if (clear_weights) begin
+        count = 0;
+        armed = 0;
+        state = IDLE;
+      end else begin
+        if (average_now) average(high_i, high_q);
+        run_loop(loop_start, gain_shift);
+      end
+
+      // registers
+      tags[3] = tags[2] && !clear_weights;
+      tags[2] = tags[1] && !clear_weights;
+      tags[1] = tags[0] && !clear_weights;
+      tags[0] = p2[0] != 0 && !clear_all;
+      tables[3] = tables[2];
+      tables[2] = tables[1];
+      tables[1] = tables[0];
+      tables[0] = '{cosine[0], sine[0], cosine[1], sine[1]};
+      if (clear_weights) begin
+        weight = '{0, 0};
+        lead = '{0, 0};
+      end else if (weight_update) begin
+        lead[0] = clamp(weight[0] + 5 * c2[0], 25);
+        lead[1] = clamp(weight[1] + 5 * c2[1], 25);
+        weight = next_weight;
+      end
+      p2 = p2_next;
+      c1_valid = c1_valid_next;
+      c1 = c1_next;
+      c2_valid = c2_valid_next;
+      c2 = c2_next;
+      c4 = c4_next;
+      c4_exponent = exponent;
+      exponent = exponent_next;
+      clear_delayed = clear_all;
+      regen = regen_next;
+      average_pending = weight_update;
+    endfunction
+  endclass
+
+  class regen_candidate;
+    canceller_model unit [3];
+    longint assign_at [3];
+    bit p6_valid;
+    int p6_e [2];
+  endclass
+
+
+  // the strobe cycles are not seen at the ports, so one model runs for every pair of strobe cycles that fits
+  // the first changed output and is dropped at its first miss
+  task automatic check_regeneration(input longint span);
+    regen_candidate candidates [$];
+    regen_candidate survivors [$];
+    regen_candidate candidate;
+    int units [$];
+    longint first_change;
+    longint t;
+    longint index;
+    int slot;
+    int regen_sum [2];
+    bit next_valid;
+    int next_e [2];
+    int predicted [2];
+    string last_miss;
+    canceller_model::fill_table();
+    for (int k = 0; k < CANCELLERS; k++) if (assigned_tone[k] >= 0) units.push_back(k);
+    if (units.size() == 0 || units.size() > 2 || history_cycle < 4000) begin
+      fail($sformatf("canceller model: %0d assigned cancellers and %0d cycles of history", units.size(), history_cycle));
+      regen_done = 1;
+      return;
+    end
+
+    // first output that differs from the uncancelled stream
+    first_change = -1;
+    for (longint u = history_cycle - 4000; u < history_cycle && first_change < 0; u++) begin
+      slot = int'(u % HISTORY);
+      index = history_index[slot];
+      if (history_valid[slot] && (history_data[slot][0] != 12'(expected_output(index)) || history_data[slot][1] != 12'(expected_output(index + 1))))
+        first_change = u;
+    end
+    if (first_change < 0) begin
+      fail("canceller model: no output changed by the cancellers in the 30 us before the assignment was read");
+      regen_done = 1;
+      return;
+    end
+
+    // strobe candidates around the first change
+    for (longint a = first_change - 28; a <= first_change - 10; a++) begin
+      for (int which = 0; which < units.size(); which++) begin
+        for (longint b = a; b <= (units.size() == 1 ? a : a + 80); b++) begin
+          if (which == 1 && b == a) continue;
+          candidate = new();
+          foreach (units[i]) candidate.unit[units[i]] = new();
+          candidate.assign_at[units[which]] = a;
+          if (units.size() == 2) candidate.assign_at[units[1 - which]] = b;
+          candidates.push_back(candidate);
+        end
+      end
+    end
+    t = first_change - 30;
+    slot = int'((t + 1) % HISTORY);
+    foreach (candidates[c]) begin
+      candidates[c].p6_valid = history_valid[slot];
+      for (int s = 0; s < 2; s++) candidates[c].p6_e[s] = history_valid[slot] ? expected_p5(history_index[slot] + s) : 0;
+    end
+    $display("REGEN first change at %0d cycles before the assignment was read, %0d candidates", history_cycle - first_change,
+             candidates.size());
+
+    while (candidates.size() > 0 && t < first_change + span) begin
+      while (t + 7 >= history_cycle) @(posedge core_clk);
+      survivors.delete();
+      foreach (candidates[c]) begin
+        candidate = candidates[c];
+
+        // P6 of cycle t against the output of cycle t + 1
+        slot = int'((t + 1) % HISTORY);
+        if (candidate.p6_valid) begin
+          for (int s = 0; s < 2; s++) predicted[s] = saturate(round_shift(longint'(candidate.p6_e[s]), 2), 12);
+          if (history_data[slot][0] != 12'(predicted[0]) || history_data[slot][1] != 12'(predicted[1])) begin
+            last_miss = $sformatf("strobes at %0d and %0d cycles after the first change, %0d cycles on: expected %0d %0d, seen %0d %0d",
+                                  candidate.assign_at[units[0]] - first_change,
+                                  candidate.assign_at[units[units.size() - 1]] - first_change, t - first_change,
+                                  predicted[0], predicted[1], $signed(history_data[slot][0]), $signed(history_data[slot][1]));
+            continue;
+          end
+        end
+
+        // P5 of cycle t less the regenerated tones
+        slot = int'((t + 2) % HISTORY);
+        regen_sum = '{0, 0};
+        foreach (units[i]) for (int s = 0; s < 2; s++) regen_sum[s] += candidate.unit[units[i]].regen[s];
+        next_valid = history_valid[slot];
+        for (int s = 0; s < 2; s++) next_e[s] = next_valid ? saturate(longint'(expected_p5(history_index[slot] + s) - regen_sum[s]), 14) : 0;
+
+        foreach (units[i])
+          candidate.unit[units[i]].step(t >= candidate.assign_at[units[i]], t == candidate.assign_at[units[i]],
+                                        longint'(assign_word[units[i]]), 5, 3, history_valid[int'((t + 6) % HISTORY)], 0,
+                                        candidate.p6_valid, candidate.p6_e[0], candidate.p6_e[1]);
+        candidate.p6_valid = next_valid;
+        candidate.p6_e = next_e;
+        survivors.push_back(candidate);
+      end
+      candidates = survivors;
+      t++;
+    end
+    if (candidates.size() == 0)
+      fail($sformatf("canceller model: the output differs from every start of the cancellers, the last to fail with %s", last_miss));
+    else
+      $display("REGEN %0d cycles from the first change match the canceller model, %0d candidates left (strobes %0d and %0d)",
+               t - first_change, candidates.size(), candidates[0].assign_at[units[0]] - first_change,
+               candidates[0].assign_at[units[units.size() - 1]] - first_change);
+    regen_done = 1;
+  endtask
+
   function automatic int tone_word(input real frequency);
     return $rtoi(frequency * 16777216.0 + 0.5);
   endfunction
@@ -1287,6 +1735,7 @@ module polonaise_agc_tb;
         if (!data[0]) continue;
         assign_time[k] = $realtime;
         apb_read(ADDR_CANCELLER + 16 * k, data);
+        assign_word[k] = int'(data[23:0]);
         best = 0;
         distance = 1.0e30;
         for (int t = 0; t < tone_count; t++)
@@ -1393,13 +1842,19 @@ module polonaise_agc_tb;
 
   // three_windows selects the figures of the canceller section, the crowded case keeps its own
   task automatic canceller_case(input real bin_list [4], input real amplitudes [4], input int count,
-                                input real limit_db [4], input real depth_from [4], input bit three_windows);
+                                input real limit_db [4], input real depth_from [4], input bit three_windows,
+                                input bit model_check);
     real applied [4];
     realtime resync_time;
     realtime settled;
     int wanted;
     int latest;
     start_tones(bin_list, amplitudes, count);
+    if (model_check) begin
+      scoreboard_exact(1);
+      regen_mode = 1;
+      history_on = 1;
+    end
     for (int t = 0; t < 4; t++) applied[t] = t < count ? amplitudes[t] * real'(expected_gain[t % 4]) / real'(UNITY_GAIN) : 1.0;
 
     // uncancelled level during the first sweep
@@ -1413,6 +1868,12 @@ module polonaise_agc_tb;
 
     wanted = count < CANCELLERS ? count : CANCELLERS;
     wait_assignments(wanted, 1500000.0);
+    if (model_check) begin
+      if (!locked) fail("canceller model: the output stream was never aligned");
+      fork
+        check_regeneration(13333);
+      join_none
+    end
     latest = 0;
     for (int k = 0; k < CANCELLERS; k++)
       if (assigned_tone[k] >= 0 && assign_time[k] > assign_time[latest]) latest = k;
@@ -1438,6 +1899,12 @@ module polonaise_agc_tb;
       end
     end
     check_never_above(applied, 0.0, $realtime, "up to the resync");
+    if (model_check) begin
+      wait (regen_done);
+      history_on = 0;
+      regen_mode = 0;
+      check_exact = 0;
+    end
 
     // resync under converged cancellers
     resync_time = $realtime;
@@ -1502,7 +1969,7 @@ module polonaise_agc_tb;
     real amplitudes [4] = '{440.0, 62.5, 0.0, 0.0};
     real limits [4] = '{-45.0, -40.0, 0.0, 0.0};
     real from [4] = '{60000.0, 60000.0, 0.0, 0.0};
-    canceller_case(bin_list, amplitudes, 2, limits, from, 1);
+    canceller_case(bin_list, amplitudes, 2, limits, from, 1, 1);
   endtask
 
   // DR-12: as many tones four bins apart as there are cancellers (1000 in e for two, 672 for three)
@@ -1516,7 +1983,7 @@ module polonaise_agc_tb;
       amplitudes = '{500.0, 0.0, 0.0, 0.0};
       limits = '{-45.0, 0.0, 0.0, 0.0};
     end
-    canceller_case(bin_list, amplitudes, CANCELLERS < 3 ? CANCELLERS : 3, limits, from, 1);
+    canceller_case(bin_list, amplitudes, CANCELLERS < 3 ? CANCELLERS : 3, limits, from, 1, CANCELLERS <= 2);
   endtask
 
   // three tones four bins apart whatever the canceller count
@@ -1525,7 +1992,7 @@ module polonaise_agc_tb;
     real amplitudes [4] = '{172.0, 168.0, 164.0, 0.0};
     real limits [4] = '{-50.0, -50.0, -50.0, 0.0};
     real from [4] = '{60000.0, 60000.0, 60000.0, 0.0};
-    canceller_case(bin_list, amplitudes, 3, limits, from, 0);
+    canceller_case(bin_list, amplitudes, 3, limits, from, 0, 1);
   endtask
 
   // peak search and interpolation applied to the model's completed table
@@ -1977,10 +2444,13 @@ module polonaise_agc_tb;
     apb_read(ADDR_STATUS, data);
     if (!data[0] || data[7:4] != 4'hF) fail($sformatf("STATUS 0x%08h after realignment", data));
 
-    // lane 3 stopped for one multiframe, which keeps its markers in step
+    // lane 3 stopped for one multiframe, which keeps its markers in step, with one timing for all lanes so that
+    // lanes 0 to 2 reach every fill in the same core cycle
     begin
       logic [31:0] status;
       logic [3:0] flags;
+      set_lane_timing('{0, 0, 0, 0}, '{6.0, 6.0, 6.0, 6.0});
+      #(2000.0);
       @(negedge lane_clk[3]);
       #(5.0);
       lane_hold[3] = 1;
@@ -1999,6 +2469,22 @@ module polonaise_agc_tb;
       if (data[7:4] != 0) fail($sformatf("ERRORS 0x%08h after writing ones to the overflow bits", data));
       apb_read(ADDR_STATUS, status);
       if (status[11:8] != flags) fail($sformatf("STATUS 0x%08h after clearing ERRORS, lane_overflow must stay until a lane reset", status));
+      if (flags != 4'b0111) fail($sformatf("STATUS 0x%08h, lanes 0 to 2 in step must all overflow", status));
+
+      // the same stop with the flags still set, so only the fill seen by the core reports the overflow
+      @(negedge lane_clk[3]);
+      #(5.0);
+      lane_hold[3] = 1;
+      #(LANE_PERIOD * MULTIFRAME_WORDS);
+      lane_hold[3] = 0;
+      #(3000.0);
+      apb_read(ADDR_STATUS, status);
+      apb_read(ADDR_ERRORS, data);
+      $display("APB lane 3 stopped again: STATUS 0x%08h, ERRORS 0x%08h", status, data);
+      if (data[7:4] != 4'b0111) fail($sformatf("ERRORS 0x%08h after the second stop, lanes 0 to 2 must all report the overflow", data));
+      if (!status[0]) fail($sformatf("STATUS 0x%08h, not realigned after the second overflow", status));
+      flags = status[11:8];
+      apb_write(ADDR_ERRORS, 32'h0000_00F0);
 
       // overflow flags cleared by lane reset
       for (int lane = 0; lane < 4; lane++) if (flags[lane]) lane_rst_n[lane] = 0;
@@ -2404,10 +2890,41 @@ module polonaise_agc_tb;
   endtask
 
   task automatic run_datapath();
-    string cases [] = '{"datapath_unity", "datapath_tilt", "datapath_saturate", "loops_rf_manual"};
+    string cases [] = '{"datapath_unity", "datapath_tilt", "datapath_saturate", "loops_rf_manual", "loops_low_target"};
     bring_up(KIND_RANDOM);
     #(2000.0);
     foreach (cases[i]) vector_case(cases[i]);
+  endtask
+
+  // in capture the bench drives core_clk and the lane clocks with the scan_clk edges, so every domain takes one
+  // edge per scan_clk cycle and the lanes present their next words as after a lane edge
+  task automatic scan_capture(input int edges, output longint pairs);
+    longint pairs_before;
+    hold_lanes(1);
+    @(negedge scan_clk);
+    scan_clock_hold = 1;
+    core_clock_hold = 1;
+    #(2.0 * core_period);
+    wait (!pclk);
+    scan_mode = 1;
+    #(SCAN_PERIOD);
+    pairs_before = output_pairs;
+    for (int edge_count = 0; edge_count < edges; edge_count++) begin
+      scan_clk = 1;
+      core_clk = 1;
+      lane_clk = '1;
+      #(SCAN_PERIOD / 2.0);
+      scan_clk = 0;
+      core_clk = 0;
+      lane_clk = '0;
+      #(SCAN_PERIOD / 2.0);
+    end
+    pairs = output_pairs - pairs_before;
+    wait (!pclk);
+    scan_mode = 0;
+    scan_clock_hold = 0;
+    core_clock_hold = 0;
+    hold_lanes(0);
   endtask
 
   // cases taken from the protocol model of the elastic buffer and aligner
@@ -2437,6 +2954,8 @@ module polonaise_agc_tb;
     real edge_time;
     int first_stored [4];
     logic [31:0] data;
+    longint pairs_before;
+    longint capture_pairs;
 
     bring_up(KIND_RANDOM);
     apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
@@ -2593,6 +3112,23 @@ module polonaise_agc_tb;
     if (data[7:4] != 0) fail($sformatf("overflow error after repeated resyncs, ERRORS 0x%08h", data));
     apb_read(ADDR_STATUS, data);
     if (data[11:8] != 0 || !data[0]) fail($sformatf("STATUS 0x%08h after repeated resyncs, aligned and no lane overflow expected", data));
+
+    // capture cycles with scan_mode high and the stream running on
+    current_case = "scan capture";
+    $display("PROTOCOL case %s from %0.1f ns", current_case, $realtime);
+    set_lane_timing('{0, 0, 0, 0}, '{3.0, 8.0, 13.0, 18.0});
+    #(2000.0);
+    apb_write(ADDR_ERRORS, 32'hFF);
+    pairs_before = output_pairs;
+    scan_capture(16, capture_pairs);
+    #(3000.0);
+    $display("PROTOCOL %0d output pairs in 16 capture cycles, %0d after them", capture_pairs, output_pairs - pairs_before - capture_pairs);
+    if (capture_pairs == 0) fail("no output pair in 16 capture cycles");
+    if (!locked || output_pairs - pairs_before - capture_pairs < 200) fail("the stream did not continue after the capture cycles");
+    apb_read(ADDR_ERRORS, data);
+    if (data[7:0] != 0) fail($sformatf("ERRORS 0x%08h after the capture cycles", data));
+    apb_read(ADDR_STATUS, data);
+    if (data[11:8] != 0 || !data[0]) fail($sformatf("STATUS 0x%08h after the capture cycles, aligned and no lane overflow expected", data));
     current_case = "";
   endtask
 

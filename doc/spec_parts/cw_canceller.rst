@@ -113,7 +113,7 @@ The phases, and then the table values and their signs, travel with their pair in
      - magnitudes and signs of cos and sin, carried on to meet e
    * - C1
      - t+6
-     - the four products of e with the table values, and their signs
+     - the correlation of the pair with cos and with sin, each as a sum and a carry
    * - C2
      - t+7
      - correlation summed over the pair and scaled by the step
@@ -123,7 +123,7 @@ The phases, and then the table values and their signs, travel with their pair in
 
 An e that is in the P6 register in cycle T changes the weights in cycle T+3, which are multiplied in C4 (T+4), regenerated in C5 (T+5) and subtracted into the P6 register in cycle T+6. The loop is therefore six register stages (C1, C2, C3, C4, C5 and P6) against the limit of seven.
 
-The longest paths are the multiply-accumulate of the frequency loop (27 bits), the correlator's multiplies of 14 by 6 bits in C1 and their sum ahead of the step shift in C2, the frequency word adder and the weight and lead adders, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder, the three-input lead adder and their saturation. The exponent is registered from the lead weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
+The longest paths are the multiply-accumulate of the frequency loop (27 bits), the correlator's carry-save reduction in C1 and its final adder ahead of the step shift in C2, the frequency word adder and the weight and lead adders, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder, the three-input lead adder and their saturation. The exponent is registered from the lead weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
 
 Arithmetic
 ~~~~~~~~~~
@@ -137,9 +137,9 @@ All operations use round(x, k) = (x + 2^(k-1)) >>> k and sat(x, n), the saturati
    * - Stage
      - Operation
    * - C1
-     - the products abs(T) e of each sample with its cos and sin (20 bits each), and sgn(T)
+     - c_I = T(cos0) e0 + T(cos1) e1 and c_Q = T(sin0) e0 + T(sin1) e1 (21 bits) as a sum and a carry: the rows e <<< k for the set bits k of abs(T), with e replaced by ~e and one more row of abs(T) where sgn(T) is negative (-m e = m ~e + m), fourteen rows reduced to two by full adders
    * - C2
-     - c_I = T(cos0) e0 + T(cos1) e1 and c_Q = T(sin0) e0 + T(sin1) e1 (21 bits), each product negated where sgn(T) is negative by the XOR of its bits and a carry of one, then d_I = (c_I << 4) >>> s and d_Q likewise (21 bits), which is (c_I << 10) >>> (s + 6), because the table's amplitude of 50 counts as 64
+     - the sum and the carry added, then d_I = (c_I << 4) >>> s and d_Q likewise (21 bits), which is (c_I << 10) >>> (s + 6), because the table's amplitude of 50 counts as 64
    * - C3
      - w_I = sat(w_I + d_I, 25) and l_I = sat(w_I + 5 d_I, 25) from the weight before the update, w_Q and l_Q likewise, only for a valid pair; l = w + 4 d after the update
    * - exponent
@@ -185,7 +185,7 @@ The regenerator sets the residual floor. The 6-bit table rounds to within half a
      - w >>> 13 (12 bits), sums 18 bits
      - keeps the weak tone's frequency error below 150 units
 
-The canceller maps to 7,172 cells, 650 of them flip-flops (98,461 um\ :sup:`2`), in a flat synthesis of the unit alone with the IHP typical library and Yosys's default ABC script. The three-level correlator of the RTL freeze mapped to 4,713 cells (68,509 um\ :sup:`2`) in the same synthesis, against a plan of 4,650. The multiplying correlator and the lead weights add 2,459 cells: four multiplies of 14 by 6 bits with their sums, the table values carried from P3 to P6 (72 flip-flops), the products in C1 (84 flip-flops in place of 32) and the two lead registers with their three-input adders (50 flip-flops). They were added after freeze because the three-level reference missed the depth limit with more tones than cancellers, and no smaller change met it (see More tones than cancellers). In the block's own synthesis the two cancellers grew the netlist from 32,708 to 38,471 logic cells. The parts below were found by removing each from the netlist of the freeze. The last row is the rest of the present canceller, taken as the difference.
+The canceller maps to 7,330 cells, 648 of them flip-flops (99,125 um\ :sup:`2`), in a flat synthesis of the unit alone with the IHP typical library and Yosys's default ABC script. The three-level correlator of the RTL freeze mapped to 4,713 cells (68,509 um\ :sup:`2`) in the same synthesis, against a plan of 4,650. The multiplying correlator and the lead weights add 2,617 cells: the carry-save reduction of the products and the adders in C2, the table values carried from P3 to P6 (72 flip-flops), the sums and carries in C1 (84 flip-flops in place of 32) and the two lead registers with their three-input adders (50 flip-flops). They were added after freeze because the three-level reference missed the depth limit with more tones than cancellers, and no smaller change met it (see More tones than cancellers). In the block's own synthesis the two cancellers grew the netlist from 32,708 to 39,615 logic cells. The parts below were found by removing each from the netlist of the freeze. The last row is the rest of the present canceller, taken as the difference.
 
 .. list-table::
    :header-rows: 1
@@ -198,7 +198,7 @@ The canceller maps to 7,172 cells, 650 of them flip-flops (98,461 um\ :sup:`2`),
    * - frequency loop (sums, serial multiplier, normalization)
      - 1,520
    * - NCO, tables, correlator, step, weights, lead weights, pipeline and control
-     - 4,002
+     - 4,160
 
 Frequency loop
 ~~~~~~~~~~~~~~

@@ -263,6 +263,11 @@ response belongs to the testbench.
      - 4096
      - level and ratio loops running, B = 6, RF code manual, TILT 300, four channels with
        different sub-converter gains
+   * - loops_low_target
+     - 4096
+     - level and ratio loops pulled down to a target of 5, B = 6, RF code manual, TILT 0, the
+       same four sub-converter gains, so that the loop powers reach the lowest bits of the
+       logarithm
 
 Each case has three files:
 

@@ -314,7 +314,8 @@ Reference vectors
 The case ``loops_rf_manual`` (see the reference vectors of the datapath) checks the level and
 ratio loops bit-exactly: 16 blocks of 64 groups, loop shifts 1, starting from manual level 20,
 with input at about 100 rms and sub-converter gains of +0.8, -0.4, +0.3 and -0.6 dB. Its
-companion file lists the gains applied in every block. The RF loop with a tuner in the loop is
+companion file lists the gains applied in every block. The case ``loops_low_target`` runs the same loops
+with the target at 5, so that the powers and their logarithms fall to the lowest bits. The RF loop with a tuner in the loop is
 not bit-exact in a testbench because the tuner's response is the testbench's, so the testbench
 checks it against the settling figures above instead.
 

@@ -41,6 +41,17 @@ a multiframe, so any stale, repeated or mixed sample is a miss. The tone meter p
 output onto each applied tone with a Hann window over 3072 output samples (about 2048 core
 cycles), as the canceller section defines its depth figures.
 
+The canceller runs also compare every output sample with a bit-exact model of the cancellers
+and the output adder, written from the canceller section. The model is stepped once per core
+cycle from the valid pattern seen at out_valid (P1 lies six cycles ahead of it) and from the
+P5 samples of the datapath arithmetic, and it is loaded with the start frequency read from
+CANCELLER k FREQ. The cycle of assign_strobe is not visible at the ports. The testbench
+therefore finds the first output that differs from the uncancelled stream and starts one model
+for every strobe cycle of the first canceller from 28 to 10 cycles before that output and of
+the second up to 80 cycles after the first. A model is dropped at its first output that differs
+from out_data, and the check fails when none is left. It covers 13,333 core cycles (100 us)
+from the first changed output and runs only while at most two cancellers are assigned.
+
 The resync latency is counted in core clock edges from the lane clock edge that writes the last
 marker word of the first group into its buffer (the edge after the one that captures it) to the
 core clock edge that raises ``out_valid`` with the group's pair 0. Counted from this reference,
@@ -87,7 +98,8 @@ Runs
      - the strong tone at -45 dB and the weak tone at -40 dB in the meter windows ending 60, 100
        and 150 us after assignment, frequency words within 200 units of the tones from 100 us,
        no tone ever above its uncancelled level, and the limits again in the window ending
-       100 us after the resync. After that, CANCELLER k WEIGHT must give the amplitude of the
+       100 us after the resync. Every output sample for 100 us from the assignment equals the
+       canceller model. After that, CANCELLER k WEIGHT must give the amplitude of the
        assigned tone in e within 0.5 dB, at 0.39 e units per weight unit. With the tones off,
        WEIGHT must be below 8 e units when read 30 us later, the frequency word must not move
        in the 20 us before that read, and WEIGHT must read 0 while canceller_enable is 0
@@ -97,14 +109,17 @@ Runs
        1000 in e for two, 672 for three)
      - each tone at -40 dB in the windows ending 60, 100 and 150 us after assignment, frequency
        words within 200 units from 100 us, no tone ever above its uncancelled level, and the
-       limits again 100 us after a resync, then WEIGHT, decay and disable as in the canceller run
+       limits again 100 us after a resync, then WEIGHT, decay and disable as in the canceller run.
+       With one or two cancellers, the output for 100 us from the assignment against the
+       canceller model
      - DR-12
    * - canceller_crowded
      - Three tones four bins apart at bins 60.5, 64.5 and 68.5, whatever the canceller count
      - every assigned tone at -50 dB from 60 us to 150 us after assignment and from 60 to 90 us
        after a resync, frequency words within 160 units, and no tone, assigned or not, ever above
-       its uncancelled level. The specification gives no figure for more tones than cancellers,
-       so these limits are the bench's own and a miss is reported, not judged
+       its uncancelled level. With one or two cancellers, the output for 100 us from the
+       assignment against the canceller model. The CW canceller section gives these limits under
+       Verification figures
      - DR-12
    * - monitor
      - A tone midway between bins 100 and 101 (amplitude 200 at the input) and one at bin 200
@@ -131,14 +146,17 @@ Runs
      - DR-4
    * - apb
      - Accesses to every register and table region, unmapped addresses, accesses while the
-       core is in reset. lane_clk3 stops for exactly one multiframe (32 words), so the other
-       lanes overflow while lane 3 keeps its markers in step
+       core is in reset. With one skew and phase for all lanes, lane_clk3 stops for exactly one
+       multiframe (32 words), so the other lanes overflow while lane 3 keeps its markers in step.
+       The stop is repeated before the overflowed lanes are reset
      - reset values, stored bits, pslverr and zero prdata for unmapped addresses, read-only
        writes and absent cancellers, ERRORS write-one-to-clear after a lane word slip, pslverr
        within the access while the core is in reset and no write landing. After the stop,
-       STATUS.lane_overflow must be set for some of lanes 0 to 2 and clear for lane 3,
-       ERRORS[7:4] must match it and the block must realign. Clearing ERRORS leaves the live
-       flag set, and a reset of each overflowed lane clears it
+       STATUS.lane_overflow must be set for lanes 0 to 2 and clear for lane 3, ERRORS[7:4] must
+       match it and the block must realign. Clearing ERRORS leaves the live flag set. The second
+       stop can only be reported through the fill seen by the core, because the flags are
+       already set, and ERRORS[7:4] must again read 0111. A reset of each overflowed lane clears
+       the flags
      - DR-2
    * - resets
      - Each lane reset alone at 40 ns stepped through the lane period, core_rst_n alone at
@@ -154,8 +172,10 @@ Runs
        came 3 or more cycles before its end
      - DR-2, DR-3, R2-3, R2-4
    * - datapath
-     - The reference cases ``datapath_unity``, ``datapath_tilt``, ``datapath_saturate`` and
-       ``loops_rf_manual``, each started from a core reset as their own section prescribes
+     - The reference cases ``datapath_unity``, ``datapath_tilt``, ``datapath_saturate``,
+       ``loops_rf_manual`` and ``loops_low_target``, each started from a core reset as their
+       own section prescribes. The last runs the level and ratio loops down to an AGC_TARGET of
+       5, where the powers reach the lowest bits of the logarithm
      - every output sample of the case, CHANNEL_GAIN, CHANNEL_POWER and RF_STATUS after it
      -
    * - protocol
@@ -163,10 +183,13 @@ Runs
        word after the leading lane stored its marker, lane 2 reset at write pointer 11 just
        before a core edge, a core reset of one core period and again of 60 ns, and eight
        resyncs each requested right after the first group of the one before, then eight
-       written back to back
+       written back to back. Last, 16 capture cycles with scan_mode high and scan_en low, in
+       which core_clk and the lane clocks follow scan_clk edge for edge
      - sample-exact output and restart at a marker group after each case, the first group of
        the uneven release on the markers of the following multiframe, the hunt window closed
-       bit after it, no overflow error in ERRORS or STATUS
+       bit after it, no overflow error in ERRORS or STATUS. Across the capture cycles the stream
+       goes on without a gap or error, and at least one pair leaves during them, which shows
+       that the core and every lane domain take scan_clk
      - DR-1, DR-3
 
 Coverage
@@ -175,9 +198,8 @@ Coverage
 The twelve runs are measured together by the coverage check of the sign-off, which requires
 90% of the lines and 90% of the branches. One item is excluded. It is the default item of the
 peak search's state register, which only ever holds the seven named codes, because every
-transition and the reset load a named state. The check gives no figure while a run fails, and
-canceller_crowded fails. With that run left out in a scratch copy, the other eleven reach 97.0%
-of the lines (2,103 of 2,168) and 93.3% of the branches (981 of 1,051).
+transition and the reset load a named state. The last full run of the twelve reached 97.1% of
+the lines (2,148 of 2,212) and 93.0% of the branches (992 of 1,067).
 
 .. list-table:: Items that no run reaches within the time budget
    :header-rows: 1
@@ -220,6 +242,13 @@ lane 3 1 ns ahead and releases core_rst_n midway between the edge at which lane 
 and the edge at which lanes 0 to 2 take the same word. The first word stored by each lane is
 counted from the rule of the lane front end (the third lane edge after the release takes it), and
 the case fails unless lanes 0 to 2 store the marker first and lane 3 the word after it.
+
+The canceller model starts from the reset state of a canceller whose clock gate has stayed
+closed, so it runs only from the first assignment after a reset and ends before the resync. The
+capture cycles are run with core_clk and the lane clocks driven from the scan_clk edges,
+because the testbench samples out_valid on core_clk and presents lane words on the lane clocks.
+A zero-delay simulation cannot show the hold paths between the domains in capture, which the
+capture constraints cover.
 
 The tone meter produces back-to-back windows, so a depth figure is taken from the window whose
 end lies nearest to the stated time, at most half a window (about 7.7 us) away. The monitor
