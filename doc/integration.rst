@@ -116,7 +116,7 @@ The chip feeds the block by crossing these straps with its own horizontal TopMet
 
 Sign-off feeds each net only at these crossings, not along whole straps. A crossing counts where the whole chip strap lies on a block strap, which gives 252 VDD and 245 VSS feed points, and each point is a source of the block strap's width (6 x 6 um) at the crossing's centre, smaller than the TopVia2 array that a 10 um strap allows. scripts/power_sources.tcl finds the crossings in the routed database and writes them to signoff/power_sources.toml, which the sign-off configuration includes. ``make power-sources`` writes the file again after a change of the grid or the outline. TopMetal2 straps over the block must keep 5 um between lines wider than 5 um that run side by side for more than 50 um (the kit's TM2.bR rule), and the assumed plan leaves 40 um.
 
-The static IR drop limit is 3 % per rail for the block and the chip together, because the drops of the two levels add. The block's grid is designed for 2 % (24 mV) from the crossings, which leaves 1 % for the chip's own drop to them. The table below was measured by the sign-off power and IR checks on the first routed pass (run first-route), at the 44.85 mW of the sustained workload at the typical corner. On the second routed pass (run second-route, 45.11 mW) the drop at the assumed crossings is 0.095 % (1.14 mV).
+The static IR drop limit is 3 % per rail for the block and the chip together, because the drops of the two levels add. The block's grid is designed for 2 % (24 mV) from the crossings, which leaves 1 % for the chip's own drop to them. The table below was measured by the sign-off power and IR checks on the first routed pass (run first-route), at the 44.85 mW of the sustained workload at the typical corner. On the second routed pass (run second-route, 45.11 mW) the drop at the assumed crossings was 0.095 % (1.14 mV), and on the third (run third-route, 45.77 mW) it is 0.265 % (3.19 mV).
 
 .. list-table::
    :header-rows: 1

@@ -5,3 +5,6 @@ placement-1,2026-12-24,9d68808,placement and repair,-0.045,-0.118,not timed (no 
 placement-2,2026-12-24,913d49e,placement and repair,+0.010,-0.007,not timed (no tree),not routed,not routed,"37,628 instances, 57.5% of core","32,684 logic cells, 4,647 flops after the canceller's three-level reference"
 first-route,2026-12-24,913d49e,"routed, ECO, fill, GDS",-0.724 (scan_in); -0.246 core,-11.76,"func +0.043 fast; shift -2.092 slow",0 (global route),"0 router markers; KLayout DRC see record","40,612 cells, 61.5% of core","sign-off: 10 checks pass; slack, clocks, electrical fail; lvs, power, ir, size, structure, crossings pass"
 second-route,2026-12-24,c70f5a0,"routed, three ECO rounds, fill, GDS, full sign-off",+0.057 (slow),0.000,"func +0.050 fast; shift +0.021 fast",0 (global route),"0 router, DRC 0, LVS clean","40,900 cells, 61.7% of core","freeze netlist with commit a302661; sign-off passes every group but the crowded canceller run and the three checks that need it"
+third-route-a,2026-12-25,6717878,global route (detailed route stopped),-0.972 (global route),-124.588,"func +0.050 (global route)",0 (global route),not routed,"38,655 logic cells, 59.5% of core at floorplan","multiplying correlator with its sum in C1; the C1 path set the slack"
+third-route-b,2026-12-25,884e478,"routed, ECO stopped in round 3",+0.010 (flow extraction); -0.36 (sign-off extraction after round 2),,"func -0.085 fast before ECO",0 (global route),0 router,"38,471 logic cells, 59.8% of core at floorplan","delay cells on the histogram increment and a C1 product path; RSZ-0074 in round 3"
+third-route,2026-12-25,38d92c0,"routed, three ECO rounds, fill, GDS, full sign-off",+0.044 (slow),0.000,"func +0.050 fast; shift +0.035 fast",0 (global route),"0 router, DRC 0, LVS clean","48,042 cells, 65.9% of core","C1 in carry-save form, SRAM input hold at the pins; SIGNOFF PASS"

@@ -132,7 +132,7 @@ Once the tree is built and its nets are corrected, the clock port buffers are in
 1. SRAM clock pins moved early, as above.
 2. Slew, capacitance and fanout repair with a margin of 20% on slew and capacitance, then setup repair at the slow corner with a setup margin of 0.15 ns (tree_setup_margin in the flow settings).
 3. Chains of three or more rebuffer cells are removed (remove_rebuffer_chains in the flow settings), and setup is repaired again by sizing and pin swaps only.
-4. The flow-only lane input constraint is loaded (see Lane input hold), and hold is repaired with the slow and fast corners loaded and a margin of 0.05 ns. Every SRAM input is an endpoint here.
+4. The flow-only lane input constraint is loaded (see Lane input hold), and hold is repaired with the slow and fast corners loaded and a margin of 0.05 ns. Every SRAM input is an endpoint here. Each SRAM input pin short of the margin first gets a delay cell (sg13g2_dlygate4sd3_1) of its own, on a net of its own just outside the halo, for up to three rounds (repair_sram_input_hold in the flow settings). The general repair then finds those pins met. It had put its cells on the gates that the histogram's write data shares with the 32-bit increment, which cost the increment 1.3 ns of setup on the third routed pass. The same step runs ahead of the hold repair of the test modes, the global route and every ECO round. On the third pass it added 218 cells after the tree, 10 at the global route and 37 in the first ECO round.
 5. Setup is repaired once more by sizing and pin swaps only, which never removes a hold buffer, and hold is repaired again.
 
 The setup margin is needed because the flow's extraction is nominal, while sign-off times the slow corner with maximum RC. On the first routed pass that difference cost 0.25 ns on the histogram increment. Setup repair can string a dozen or more rebuffer cells along one side path, and such a chain then fails on its own delay. The chain is taken out again, and sizing alone repairs what is left.
@@ -295,7 +295,7 @@ With scan_en free, the test round times both the scan path and the functional pa
 
 Each round counts setup misses, hold misses, slew and capacitance violations and antenna nets. A setup miss whose path starts at an input port that already arrives after the required time cannot be repaired in the layout, and is listed in the stage report instead. When there is nothing to repair, the database is written unchanged. Otherwise:
 
-1. global_route -start_incremental, then repair of slew and capacitance with the 20% margin, setup in the func rounds, and hold with a margin of 0.05 ns.
+1. global_route -start_incremental, then repair of slew and capacitance with the 20% margin, setup in the func rounds by sizing and pin swaps only, the SRAM input delay cells and hold with a margin of 0.05 ns. Rebuffering on the routed database stopped a round of the third pass with RSZ-0074 (a global route that reached one of three pins), and the first round of that pass had inserted no buffer.
 2. Cells that existed before with an unchanged master are locked during legalization, so only new and resized cells move, and the placement is checked.
 3. The wires of every net on a new, resized or moved cell are removed, global_route -end_incremental routes them, and detailed routing completes them.
 4. While antenna violations remain, diodes are inserted and detailed routing runs again, for up to three rounds.

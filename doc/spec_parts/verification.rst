@@ -198,8 +198,8 @@ Coverage
 The twelve runs are measured together by the coverage check of the sign-off, which requires
 90% of the lines and 90% of the branches. One item is excluded. It is the default item of the
 peak search's state register, which only ever holds the seven named codes, because every
-transition and the reset load a named state. The last full run of the twelve reached 97.1% of
-the lines (2,148 of 2,212) and 93.0% of the branches (992 of 1,067).
+transition and the reset load a named state. The complete sign-off run of the third routed pass
+(commit 38d92c0) reached 97.1% of the lines (2,180 of 2,244) and 93.0% of the branches (996 of 1,071).
 
 .. list-table:: Items that no run reaches within the time budget
    :header-rows: 1
