@@ -174,6 +174,6 @@ Hand-off
      - runs/resync_latency.txt
      - release-to-output latency measured at the ports over 16 resyncs with random lane phases and skews
 
-Each Liberty view is written in an OpenROAD session that has only its own corner loaded, because with several corners loaded the fast view gets the slow clock-to-output, which hides hold misses at the chip level. The views are characterized with the functional constraints and the routed parasitics of their corner, but without set_driving_cell, because write_timing_model would add the clock port's driving cell to every arc. The chip applies its own drivers. The parasitics are the sign-off run's extraction when it is newer than the database, and otherwise an extraction with the flow's rules. The build reads every Liberty file back in a fresh session and fails unless the clock-to-output falls from the slow to the typical to the fast corner. On the second routed pass the largest clock-to-output at the lightest load is 3.66 ns (slow), 2.28 ns (typical) and 1.50 ns (fast).
+Each Liberty view is written in an OpenROAD session that has only its own corner loaded, because with several corners loaded the fast view gets the slow clock-to-output, which hides hold misses at the chip level. The views are characterized with the functional constraints and the routed parasitics of their corner, but without set_driving_cell, because write_timing_model would add the clock port's driving cell to every arc. The chip applies its own drivers. The parasitics are the sign-off run's extraction when it is newer than the database, and otherwise an extraction with the flow's rules. The build reads every Liberty file back in a fresh session and fails unless the clock-to-output falls from the slow to the typical to the fast corner. On the third routed pass the largest clock-to-output at the lightest load is 3.79 ns (slow), 2.37 ns (typical) and 1.59 ns (fast), against 3.66, 2.28 and 1.50 ns on the second.
 
 The block is not signed off until the sign-off run passes, and the README states the current status.
