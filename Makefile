@@ -43,6 +43,7 @@ signoff: signoff-views
 	    TREE_DB=$(FLOW_DIR)/6_final.odb FLOW_DIR=$(FLOW_DIR) $(SIGNOFF_SPEF) openroad -exit -no_init scripts/$$check.tcl > $(FLOW_DIR)/logs/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
 	    tail -3 $(FLOW_DIR)/logs/$$check.log; \
 	done; \
+	$$PYTHON_EXE -B scripts/worst_paths.py build/signoff/full/timing > $(FLOW_DIR)/reports/worst_paths.txt || { tail -1 $(FLOW_DIR)/reports/worst_paths.txt; status=1; }; \
 	$$PYTHON_EXE -B scripts/check_topmetal2.py $(FLOW_DIR)/6_final.gds || status=1; \
 	$$PYTHON_EXE -B scripts/check_antenna_strict.py check $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/antenna_strict || status=1; \
 	PLACED_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_init scripts/check_placed.tcl > $(FLOW_DIR)/logs/check_final.log 2>&1 || { echo "FAIL check_placed on the final layout"; status=1; }; \

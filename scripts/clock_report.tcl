@@ -112,6 +112,58 @@ foreach clock $clocks {
 }
 puts "limits: insertion $limit(insertion) ns, skew $limit(skew,core_clk) ns on core_clk and pclk, $limit(skew,lane) ns on lane clocks"
 
+# SRAM clock pins against the register mean
+set sram_names {}
+foreach pin $sram_pins {
+    if {![string match *BIST* [get_full_name $pin]]} { lappend sram_names [get_full_name $pin] }
+}
+foreach corner $corners {
+    set times {}
+    foreach name [array names arrival core_clk,$corner,*] {
+        if {[lindex [split $name ,] 2] ni $sram_names} { lappend times $arrival($name) }
+    }
+    set register_mean($corner) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+puts [format "%-62s %s" "SRAM clock pin, arrival minus register mean (ns)" [join [lmap corner $corners {format %8s $corner}] ""]]
+foreach name [lsort $sram_names] {
+    set row {}
+    foreach corner $corners {
+        if {![info exists arrival(core_clk,$corner,$name)]} {
+            puts "FAIL clock_report: no core_clk arrival at $name ($corner)"
+            incr failures
+            set row {}
+            break
+        }
+        lappend row [format %+8.3f [expr {$arrival(core_clk,$corner,$name) - $register_mean($corner)}]]
+    }
+    if {[llength $row]} { puts [format "%-62s %s" $name [join $row ""]] }
+}
+
+# delay cells, and the histogram write after the increment
+set sram_hold_cells 0
+set hold_cells 0
+foreach inst [$block getInsts] {
+    if {[string match sram_hold_* [$inst getName]]} { incr sram_hold_cells }
+    if {[string match hold* [$inst getName]] || [string match sram_hold_* [$inst getName]]} { incr hold_cells }
+}
+puts "hold cells: $hold_cells in all, $sram_hold_cells of them on SRAM pins"
+set increment_pins [get_pins -quiet {g_histogram*u_histogram_ram.u_sram/B_DIN*}]
+if {![llength $increment_pins]} {
+    puts "FAIL clock_report: no histogram SRAM write data pins found"
+    incr failures
+} else {
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -to $increment_pins -path_delay max -corner $corner -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            puts "FAIL clock_report: no timed path to the histogram write data ($corner)"
+            incr failures
+            continue
+        }
+        puts [format "histogram increment to write data, %s setup slack %.3f ns from %s" $corner \
+            [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+    }
+}
+
 # latest and earliest sinks of the core tree at the slow corner
 set ranked {}
 foreach name [array names arrival core_clk,slow,*] {

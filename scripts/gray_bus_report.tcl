@@ -17,6 +17,22 @@ set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(SPEF_SLOW)
 read_spef -corner fast $::env(SPEF_FAST)
 
+# late clock arrival at a register's clock pin, one corner
+proc clock_pin_arrival {pin corner} {
+    set found ""
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock prop\)} [$path tag] -> path_corner]} continue
+        if {$path_corner ne $corner} continue
+        set time [expr {[$path arrival] * 1e9}]
+        if {$found eq "" || $time > $found} { set found $time }
+    }
+    $paths finish
+    return $found
+}
+
 # first synchronizer stage of each bit, by bus
 set spread_limit 1.0
 set delay_limit 5.0
@@ -28,7 +44,7 @@ foreach lane {0 1 2 3} {
 
 set failures 0
 puts "spread: latest minus earliest arrival at the first stages, clock latency included"
-puts "delay: source register output to first stage, clock-to-output not included"
+puts "delay: source register clock pin to first stage, clock-to-output included"
 puts [format "%-30s %-5s %5s %10s %10s %10s" bus corner bits "spread ns" "delay ns" result]
 foreach {bus pattern} $buses {
     set pins {}
@@ -53,9 +69,17 @@ foreach {bus pattern} $buses {
                 incr failures
                 continue
             }
-            # path points start at the source register's output, so the delay leaves out its clock-to-output
+            # path points start at the source register's output, so the delay is taken from its clock pin
             set points [get_property $path points]
-            set launch [get_property [lindex $points 0] arrival]
+            set source [get_property [lindex $points 0] pin]
+            set clock_pin [[$source instance] find_pin CLK]
+            set launch ""
+            if {$clock_pin ne "NULL" && $clock_pin ne ""} { set launch [clock_pin_arrival $clock_pin $corner] }
+            if {$launch eq ""} {
+                puts "FAIL $bus $corner: no clock arrival at the source register of $pin"
+                incr failures
+                continue
+            }
             set arrival [get_property [lindex $points end] arrival]
             lappend arrivals $arrival
             set worst_delay [expr {max($worst_delay, $arrival - $launch)}]
