@@ -88,7 +88,7 @@ Findings on the plan
 Later findings
 ==============
 
-These cases were found in a second reading of the plan. Each one holds for the plan as written, and its fix is being carried into the design.
+These cases were found in a second reading of the plan. Each one holds for the plan as written, and its fix is now in the design and in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,49 @@ These cases were found in a second reading of the plan. Each one holds for the p
      - Medium
      - A capture-mode hold check at both corners with constraints of its own, and hold repair or capture masks at the crossing endpoints.
      - Capture hold check (scripts/capture_hold.tcl) at both corners after clock tree synthesis.
+
+CW canceller
+============
+
+The canceller with the multiplying correlator and the lead weights was reviewed against the model (model/cw_canceller.py), the RTL and the canceller section of the specification. The cases below were worked through in the bit-exact model at the default settings, with the valid pattern of the aligner, unless a row says otherwise. A free tone is measured with the model's Hann-windowed projection over the 2048 cycles that end 100 us after assignment, against the same projection of the input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CW-1
+     - The lead weights raise signals away from the canceller. With one canceller on a tone at bin 40.5, a free tone rises by 0.18 dB 4 bins above it, 0.42 dB 12 bins above and 0.55 to 0.62 dB 24 bins above, and falls by 0.39 dB 48 bins above. With three cancellers at bins 40.5, 44.5 and 48.5, a free tone 20 to 24 bins above the top one rises by about 2.1 dB and one 48 bins above falls by 1.4 dB. The loop is linear, so any signal at these offsets sees the same gain. Without the lead the rises are 0.57 dB at 4 bins, 0.15 dB at 24 bins and 0.33 dB for the three cancellers, so the lead helps only close to the canceller, and the statement that it removes the rise holds only there.
+     - Medium
+     - Open. The lead is to be reconsidered against this measurement, for example with fewer lead updates or a lead taken from smoothed updates, and the specification is to give the gain around assigned cancellers. The stability limit must be measured again after any change of the lead.
+     - Model run: free tone of 1000 at bin 64.5 with the canceller of a tone of 2000 at bin 40.5, +0.55 dB with LEAD_UPDATES = 4 and +0.15 dB with 0 (seed 3). Free tone at bin 70.5 with the three cancellers (700 each): +2.11 dB and +0.33 dB. The testbench case with two cancellers checks only a free tone 4 bins away.
+   * - CW-2
+     - The loop settings of the specification (CW canceller table) disagree with the canceller section and the model. The step row gives a stability limit of 0.032 for three cancellers, where the model gives 0.0616 with seven cycles and 0.0655 with six, and a limit of 0.032 would leave 1/32 a margin of 1.02. The weight loop row gives 32 pairs (0.32 us) from mu = 0.995 x 2\ :sup:`-5`, where the update law gives 0.610 x 2\ :sup:`-5`, 52 pairs and 0.52 us. The frequency loop row gives 18 to 39 times the weight loop where the section gives 11 to 24, and the depth row gives 55 to 72 dB where the model gives 49.8 to 66.4 dB.
+     - Low
+     - The four rows are to be taken from the canceller section.
+     - python3 model/cw_canceller.py depth (weak tone -49.8 dB at 60 us, best -66.4 dB). Stability limits of the model's stability_limit for three cancellers at bins 16, 20 and 24: 0.0616 with seven cycles, and 0.0655 with six at bin 0.3.
+   * - CW-3
+     - The monitor keeps the peak bins of assigned tones at least four bins apart, yet the starting frequency moves up to half a bin towards the larger neighbour and the frequency loop moves the NCO onto the tone. Tones at bins 100.49 and 103.51 have peak bins 100 and 104, so two cancellers can settle 3.02 bins apart, against the 4 bins on which the step derivation is based. The margin of 1/32 falls from 1.97 to 1.94, so the step stays stable.
+     - Low
+     - The step section is to give the spacing of the tones (about 3 bins) as well as that of the peak bins, and the margin at that spacing.
+     - stability_limit with seven cycles: 0.0607 for bins 16, 19 and 23 and for bins 16, 20 and 23, 0.0863 for two cancellers 3 bins apart at bin 0.3.
+   * - CW-4
+     - A tone clipped at P5 cannot be cancelled once its amplitude before clipping exceeds what the regenerator can reach before its own saturation (lead weight 2\ :sup:`24`, mantissa 127, about 12,800 in e units). A sine of 16,000 clipped to 14 bits holds a weight and a lead weight at the rail on 82 % of the cycles and leaves its fundamental 30.8 dB down at 150 us, and a sine of 40,000 (almost a square wave) leaves it 23.1 dB down. By the same arithmetic, a square wave at full ADC scale with the top channel gain is such a case. Nothing wraps, e and the regenerated samples stay within 14 bits and the frequency word stays within 15 units of the tone.
+     - Low
+     - The specification is to state the amplitude range of a cancelled tone and the depth beyond it. No change of the design is proposed, because the output stays bounded.
+     - Model run, one canceller assigned at bin 40 to a tone at bin 40.5: sine of 12,000 clipped, weights below the rail and -78.4 dB at 150 us. Sine of 16,000 clipped, -30.8 dB. Sine of 40,000 clipped, -23.1 dB. Recovery from the rail after the level falls was not run.
+
+The following were worked through without a fault.
+
+* Loop delay. In the RTL an e in the P6 register changes the C1 registers one cycle later, then C2, the weights and lead weights, C4 and C5, and is subtracted into P6 six cycles after it was there, as the specification states. The exponent is registered from the lead weights, so its path to C4 is seven stages. That is within the limit, and a stale exponent only clips the mantissa to 127, or drops one bit of it, for one cycle.
+* Step size. The model's stability limits were reproduced (0.0655 with six cycles and 0.0616 with seven for three cancellers 4 bins apart, margins 2.10 and 1.97). Sets placed at the top of the band, with the highest tone at bins 255.5 to 255.9, have limits of 0.0640 to 0.0675. The floating-point loop applies the table gain of the correlator and the lead weights w + 4d of the RTL. The bit-exact model agrees with it at steps forced below the register's floor: at 1/8 two and three cancellers run e to the rail while one converges, and at 1/16 and 1/32 three cancellers converge (e at 13 and 9 rms).
+* Resync. For one tone of 2000 (four seeds) and three tones of 700 (two seeds), with samples dropped at the resync, the weights and lead weights are zero in the cycle after the first pair reaches P2, the exponent returns to 0 a cycle later and the frequency word is kept. No 256-cycle window after the resync holds the tone above -12.2 dB of its input level, and the tone is at -57.1 dB or better 60 to 100 us later.
+* Reassignment. A converged canceller reassigned to another tone loads the start word in the next cycle, has zero weights, lead weights and regenerated samples for three cycles and makes no frequency correction for 2.5 us. This was repeated at 40 instants 5 cycles apart, which put the assignment into the idle, multiply, check and gain states of the frequency loop. The new tone is at -55.0 dB or better 60 and 100 us later.
+* Widths at full scale. The correlation reaches 819,200 against 21 bits, the shifted update 13,107,200 against 25 bits, a regenerator product 6,350 against 13 bits, the C5 sum 12,710 against 15 bits, the output adder 32,767 against 16 bits at three cancellers, a frequency loop sum 131,072 against 18 bits and dot 2\ :sup:`25` against 27 bits. Every weight, lead, regenerated sample and frequency correction saturates. A full-scale sine of 8191 is cancelled to -83.0 dB at 150 us.
+* Figures of the canceller section. The depth table is reproduced exactly by the model, and the largest harmonic of the table reference is harmonic 169 at 55.8 dB below the fundamental.
+
+The RTL was not simulated for these cases. The model is taken as bit-exact with it, and the widths above were read from the RTL.
