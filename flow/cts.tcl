@@ -164,9 +164,11 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 
 # early SRAM clocks
-# the latency balancer ends every SRAM clock pin behind a chain of delay buffers. Each pin is moved up its chain to
-# the last net that the clock still reaches no earlier than the earliest register, so that the SRAM inputs need
-# less hold and the reads gain time, while the skew stays within that of the registers.
+# the tree builder hangs the SRAM clock pins on a macro tree of their own, and its latency balancer ends each of them
+# behind delay buffers, so that the pins come late in the register window. Each pin is moved up its branch, through
+# delay and tree buffers alike, to the net whose arrival is nearest to that of the earliest register, so that the
+# SRAM inputs need less hold and the reads gain time, while the skew stays within that of the registers. On the third
+# routed pass the walk stopped at the first tree buffer, and histogram SRAMs 0 and 1 stayed at the late edge.
 estimate_parasitics -placement
 set block [ord::get_db_block]
 set earliest 1e9
@@ -177,24 +179,32 @@ set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[string match *_CLK [[$iterm getMTerm] getName]]} { lappend sram_clock_pins $iterm }
+        if {[string match *_CLK [[$iterm getMTerm] getName]] && ![string match *BIST* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend sram_clock_pins $iterm }
     }
+}
+proc tree_buffer {inst} {
+    expr {[string match delaybuf_* [$inst getName]] || [string match clkbuf_* [$inst getName]]}
 }
 set moved 0
 foreach iterm $sram_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set net [$iterm getNet]
     set target $net
+    set target_error [expr {abs([get_property $pin arrival_max_rise] - $earliest)}]
     while {1} {
         set driver NULL
         foreach candidate [$net getITerms] {
             if {[$candidate isOutputSignal]} { set driver $candidate }
         }
-        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} break
+        if {$driver eq "NULL" || ![tree_buffer [$driver getInst]]} break
         set input [[$driver getInst] findITerm A]
         set arrival [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise]
-        if {$arrival < $earliest} break
         set net [$input getNet]
-        set target $net
+        if {abs($arrival - $earliest) < $target_error} {
+            set target $net
+            set target_error [expr {abs($arrival - $earliest)}]
+        }
+        if {$arrival < $earliest} break
     }
     if {$target ne [$iterm getNet]} {
         $iterm disconnect
@@ -202,18 +212,23 @@ foreach iterm $sram_clock_pins {
         incr moved
     }
 }
-# delay buffers left without a load
+# tree and delay buffers left without a load
 set removed 1
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![string match delaybuf_* [$inst getName]]} continue
+        if {![tree_buffer $inst]} continue
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
         odb::dbInst_destroy $inst
         if {$output ne "NULL"} { odb::dbNet_destroy $output }
         incr removed
     }
+}
+estimate_parasitics -placement
+foreach iterm $sram_clock_pins {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "SRAM clock %s at %.3f ns" $name [get_property [get_pins $name] arrival_max_rise]]
 }
 puts "early SRAM clocks: $moved pins moved, earliest register [format %.3f $earliest] ns"
 
