@@ -152,7 +152,7 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
    * - CW-2
      - The loop settings of the specification (CW canceller table) disagree with the canceller section and the model. The step row gives a stability limit of 0.032 for three cancellers, where the model gives 0.0616 with seven cycles and 0.0655 with six, and a limit of 0.032 would leave 1/32 a margin of 1.02. The weight loop row gives 32 pairs (0.32 us) from mu = 0.995 x 2\ :sup:`-5`, where the update law gives 0.610 x 2\ :sup:`-5`, 52 pairs and 0.52 us. The frequency loop row gives 18 to 39 times the weight loop where the section gives 11 to 24, and the depth row gives 55 to 72 dB where the model gives 49.8 to 66.4 dB.
      - Low
-     - The four rows are to be taken from the canceller section.
+     - Fixed. The four rows of the loop settings now follow the canceller section (stability limit 0.062, 52 pairs, 11 to 24 times, 49.8 to 66.4 dB).
      - python3 model/cw_canceller.py depth (weak tone -49.8 dB at 60 us, best -66.4 dB). Stability limits of the model's stability_limit for three cancellers at bins 16, 20 and 24: 0.0616 with seven cycles, and 0.0655 with six at bin 0.3.
    * - CW-3
      - The monitor keeps the peak bins of assigned tones at least four bins apart, yet the starting frequency moves up to half a bin towards the larger neighbour and the frequency loop moves the NCO onto the tone. Tones at bins 100.49 and 103.51 have peak bins 100 and 104, so two cancellers can settle 3.02 bins apart, against the 4 bins on which the step derivation is based. The margin of 1/32 falls from 1.97 to 1.94, so the step stays stable.

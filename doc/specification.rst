@@ -260,21 +260,21 @@ The loop figures below are derived in the sections on the power loops, the CW ca
      - Derivation
    * - LMS step
      - 2\ :sup:`-5` = 0.031
-     - stability limit 0.032 for three cancellers 4 bins apart at the worst place in the band with a seven-cycle loop, so 1/16 is unstable and 1/32 is the largest power of two below the limit
+     - stability limit 0.062 for three cancellers 4 bins apart at the worst place in the band with a seven-cycle loop, so 1/16 is at the limit and 1/32 leaves a margin of 1.97
    * - weight loop time constant
-     - 32 pairs, 0.32 us
-     - mu = 0.995 x 2\ :sup:`-5` per pair at 100 M pairs/s
+     - 52 pairs, 0.52 us
+     - mu = 0.610 x 2\ :sup:`-5` per pair at 100 M pairs/s
    * - frequency loop gain
      - 0.098 to 0.196 per round
      - 2\ :sup:`-F` dot / 41,722 with F = 3 and dot normalized to 2\ :sup:`15` to 2\ :sup:`16`
    * - frequency loop time constant
      - 5.9 to 12.4 us
-     - rounds of 128 pairs (1.28 us), 18 to 39 times the weight loop
+     - rounds of 128 pairs (1.28 us), 11 to 24 times the weight loop
    * - frequency settling from half a bin
      - 33 to 66 us
      - 5.1 time constants to an error below 100 units (1.2 kHz)
    * - cancellation depth
-     - 55 to 72 dB
+     - 49.8 to 66.4 dB
      - bit-exact model, worst tone of four runs, one to three tones a quarter or half a bin off, 60 to 150 us after assignment
 
 .. list-table:: Spectrum monitor
