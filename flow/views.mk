@@ -1,23 +1,71 @@
 VIEWS_DIR = $(FLOW_DIR)/views
-VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_WORK = $(FLOW_DIR)/views_work
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift capture
+VIEW_THREADS ?= 1
+VIEW_DESIGN = polonaise_agc
+corner_name_slow = slow_1p08V_125C
+corner_name_typ = typ_1p20V_25C
+corner_name_fast = fast_1p32V_m40C
+
+# the extraction that the views take, by name; it must come from a sign-off run on this very database and GDS
 SIGNOFF_PARASITICS ?= $(FLOW_ROOT)/build/signoff/full/parasitics
-VIEW_RUN = SIGNOFF_PARASITICS=$(SIGNOFF_PARASITICS) $(OPENROAD_RUN) $(FLOW_ROOT)/flow/views.tcl
-VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/polonaise_agc_$(corner).lib)
+VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+VIEW_RUN = $(VIEW_ENV) openroad -exit -no_init -threads $(VIEW_THREADS)
+EXTRACTION = $(VIEWS_WORK)/extraction.txt
+
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_DESIGN)_$(corner_name_$(corner)).spef)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_DESIGN)_$(corner_name_$(corner)).lib)
+VIEW_TAGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner_name_$(corner))))
+VIEW_SDC = $(foreach tag,$(VIEW_TAGS),$(VIEWS_DIR)/$(VIEW_DESIGN)_$(tag).sdc)
+VIEW_READBACK = $(foreach tag,$(VIEW_TAGS),$(VIEWS_WORK)/$(tag).readback.ok)
+VIEW_LOAD = $(FLOW_ROOT)/flow/views_load.tcl
 
 .PHONY: views power-sources
 
-views: $(VIEWS_DIR)/polonaise_agc.lef $(VIEW_LIBS)
-	VIEW_STEP=check $(VIEW_RUN) > $(FLOW_DIR)/logs/views_check.log 2>&1 || { cat $(FLOW_DIR)/logs/views_check.log; exit 1; }
-	@grep -E "^(PASS|FAIL|slow|typ|fast) " $(FLOW_DIR)/logs/views_check.log
+views: $(VIEWS_DIR)/$(VIEW_DESIGN).gds $(VIEWS_DIR)/$(VIEW_DESIGN).lef $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_READBACK)
+	VIEW_STEP=check $(VIEW_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_WORK)/check.log 2>&1 || { cat $(VIEWS_WORK)/check.log; exit 1; }
+	@grep -E "^(PASS|FAIL|slow|typ|fast) " $(VIEWS_WORK)/check.log
+	@cat $(VIEW_READBACK)
 
-$(VIEWS_DIR)/polonaise_agc.lef: $(FLOW_DIR)/6_final.odb $(FLOW_ROOT)/flow/views.tcl
-	@mkdir -p $(FLOW_DIR)/logs
-	VIEW_STEP=abstract $(VIEW_RUN) > $(FLOW_DIR)/logs/views_abstract.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_abstract.log; exit 1; }
+# the database and GDS are taken as they stand and never rebuilt from here; their hashes tie them to the extraction
+$(EXTRACTION): FORCE
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(PYTHON) -B $(FLOW_ROOT)/scripts/check_extraction.py $(SIGNOFF_PARASITICS) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds \
+	    $(VIEW_DESIGN) $@
+
+$(VIEWS_DIR)/$(VIEW_DESIGN).gds: $(EXTRACTION)
+	cp $(FLOW_DIR)/6_final.gds $@
+
+$(VIEWS_DIR)/$(VIEW_DESIGN)_%.spef: $(EXTRACTION)
+	cp $(SIGNOFF_PARASITICS)/$*.spef $@
+
+$(VIEWS_DIR)/$(VIEW_DESIGN).lef $(VIEWS_DIR)/$(VIEW_DESIGN).v &: $(EXTRACTION) $(FLOW_ROOT)/flow/views.tcl
+	VIEW_STEP=abstract $(VIEW_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_WORK)/abstract.log 2>&1 || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
 
 # one session for each corner, because with several corners loaded the fast view gets the slow clock-to-output
-$(VIEWS_DIR)/polonaise_agc_%.lib: $(FLOW_DIR)/6_final.odb $(FLOW_ROOT)/flow/views.tcl $(FUNC_SDC) $(SETTINGS)
-	@mkdir -p $(FLOW_DIR)/logs
-	VIEW_STEP=$(firstword $(subst _, ,$*)) $(VIEW_RUN) > $(FLOW_DIR)/logs/views_$*.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/views_$*.log; exit 1; }
+define view_liberty
+$(VIEWS_DIR)/$(VIEW_DESIGN)_$(corner_name_$(1)).lib: $(VIEWS_DIR)/$(VIEW_DESIGN)_$(corner_name_$(1)).spef $(FLOW_ROOT)/flow/views.tcl $(FUNC_SDC) $(SETTINGS)
+	VIEW_STEP=$(1) $(VIEW_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_WORK)/liberty_$(1).log 2>&1 || { tail -20 $(VIEWS_WORK)/liberty_$(1).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_liberty,$(corner))))
+
+# plain SDC for each mode and corner, and its readback against the project's constraints
+# a readback that prints any warning fails, since an unmatched name in an SDC is only a warning to the timer.
+define view_sdc
+$(VIEWS_DIR)/$(VIEW_DESIGN)_$(1)_$(corner_name_$(2)).sdc: $(VIEWS_DIR)/$(VIEW_DESIGN).v $(VIEWS_DIR)/$(VIEW_DESIGN)_$(corner_name_$(2)).spef \
+        $(FLOW_ROOT)/constraints/$(1).sdc $(FLOW_ROOT)/flow/views_sdc.tcl $(VIEW_LOAD)
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $(VIEW_RUN) $(FLOW_ROOT)/flow/views_sdc.tcl > $(VIEWS_WORK)/sdc_$(1)_$(2).log 2>&1 \
+	    || { tail -20 $(VIEWS_WORK)/sdc_$(1)_$(2).log; exit 1; }
+
+$(VIEWS_WORK)/$(1)_$(corner_name_$(2)).readback.ok: $(VIEWS_DIR)/$(VIEW_DESIGN)_$(1)_$(corner_name_$(2)).sdc $(FLOW_ROOT)/flow/views_readback.tcl
+	@rm -f $$@
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $(VIEW_RUN) $(FLOW_ROOT)/flow/views_readback.tcl > $(VIEWS_WORK)/readback_$(1)_$(2).log 2>&1 \
+	    || { grep -E "^(FAIL|Error)" $(VIEWS_WORK)/readback_$(1)_$(2).log | head -20; exit 1; }
+	@if grep -E "WARNING|Warning" $(VIEWS_WORK)/readback_$(1)_$(2).log; then echo "FAIL $(1) $(2): the readback printed warnings"; exit 1; fi
+	@grep "^PASS" $(VIEWS_WORK)/readback_$(1)_$(2).log > $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
 # feed points for sign-off's IR check, at the assumed crossings with the chip's TopMetal2 straps
 power-sources: $(FLOW_DIR)/6_final.odb

@@ -4,10 +4,11 @@ if {![info exists ::env(VIEW_STEP)]} {
     exit 1
 }
 set step $::env(VIEW_STEP)
-set views_dir $flow_dir/views
+set views_dir $::env(VIEWS_DIR)
+set views_work $::env(VIEWS_WORK)
 set final_db $flow_dir/6_final.odb
 set design polonaise_agc
-file mkdir $views_dir
+file mkdir $views_dir $views_work
 
 # corners
 set corner_names(slow) slow_1p08V_125C
@@ -18,11 +19,33 @@ foreach sram $srams {
     lappend corner_libs(typ) $sram_dir/lib/${sram}_typ_1p20V_25C.lib
 }
 
-# abstract and netlist
+# abstract and netlists
 if {$step eq "abstract"} {
     read_db $final_db
     write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
     write_verilog $views_dir/$design.v
+    write_verilog -include_pwr_gnd $views_dir/$design.pg.v
+
+    # pin sides for the manual
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set stream [open $views_work/pins.txt w]
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set distances [list [expr {$x - [$die xMin]}] west [expr {[$die xMax] - $x}] east \
+                    [expr {$y - [$die yMin]}] south [expr {[$die yMax] - $y}] north]
+                set side [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+                puts $stream [format "%s %s %s %s %.2f %.2f" [$bterm getName] [$bterm getIoType] \
+                    [[$box getTechLayer] getName] $side [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            }
+        }
+    }
+    close $stream
     exit
 }
 
@@ -104,22 +127,8 @@ foreach lib $corner_libs($corner) {
 read_db $final_db
 source $platform_dir/setRC.tcl
 
-# parasitics
-# the sign-off run's extraction is taken when it is newer than the database, else the flow's rules extract afresh.
+# parasitics of the sign-off extraction, copied into the views once it was found to belong to this database
 set spef $views_dir/${design}_$corner_names($corner).spef
-set signoff_spef ""
-if {[info exists ::env(SIGNOFF_PARASITICS)]} {
-    set signoff_spef $::env(SIGNOFF_PARASITICS)/$corner_names($corner).spef
-}
-if {$signoff_spef ne "" && [file exists $signoff_spef] && [file mtime $signoff_spef] >= [file mtime $final_db]} {
-    puts "parasitics from $signoff_spef"
-    file copy -force $signoff_spef $spef
-} else {
-    puts "parasitics extracted with $platform_dir/rcx_patterns.rules"
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $spef
-}
 read_spef -corner $corner $spef
 
 # constraints
@@ -140,5 +149,18 @@ close $stream
 set ::clock_tree_built 1
 read_constraints $views_sdc
 set_propagated_clock [all_clocks]
+# loads set after the first read reach the timer only with a second one
+read_spef -corner $corner $spef
 
-write_timing_model -library_name ${design}_$corner_names($corner) -cell_name $design $views_dir/${design}_$corner_names($corner).lib
+set liberty $views_dir/${design}_$corner_names($corner).lib
+write_timing_model -library_name ${design}_$corner_names($corner) -cell_name $design $liberty.tmp
+
+# the mode goes into the file, because the shift and capture timing are not in it
+set stream [open $liberty.tmp]
+set text [read $stream]
+close $stream
+set stream [open $liberty w]
+puts $stream "/* $design at $corner_names($corner), functional mode: constraints/func.sdc with scan_mode and scan_en low */"
+puts -nonewline $stream $text
+close $stream
+file delete $liberty.tmp
