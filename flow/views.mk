@@ -20,10 +20,16 @@ VIEW_TAGS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode
 VIEW_SDC = $(foreach tag,$(VIEW_TAGS),$(VIEWS_DIR)/$(VIEW_DESIGN)_$(tag).sdc)
 VIEW_READBACK = $(foreach tag,$(VIEW_TAGS),$(VIEWS_WORK)/$(tag).readback.ok)
 VIEW_LOAD = $(FLOW_ROOT)/flow/views_load.tcl
+VIEW_SCAN = $(VIEWS_DIR)/$(VIEW_DESIGN)_scan.stil
+VIEW_SHIFT_PORTS = $(VIEWS_DIR)/$(VIEW_DESIGN)_shift_ports.txt
+VIEW_DOC = $(FLOW_ROOT)/doc/views
+# the pass that the views come from, named in the manual's generated tables
+VIEW_SOURCE ?= routed layout
 
 .PHONY: views power-sources
 
-views: $(VIEWS_DIR)/$(VIEW_DESIGN).gds $(VIEWS_DIR)/$(VIEW_DESIGN).lef $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_READBACK)
+views: $(VIEWS_DIR)/$(VIEW_DESIGN).gds $(VIEWS_DIR)/$(VIEW_DESIGN).lef $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC) $(VIEW_READBACK) \
+        $(VIEW_SCAN) $(VIEW_SHIFT_PORTS)
 	VIEW_STEP=check $(VIEW_RUN) $(FLOW_ROOT)/flow/views.tcl > $(VIEWS_WORK)/check.log 2>&1 || { cat $(VIEWS_WORK)/check.log; exit 1; }
 	@grep -E "^(PASS|FAIL|slow|typ|fast) " $(VIEWS_WORK)/check.log
 	@cat $(VIEW_READBACK)
@@ -66,6 +72,15 @@ $(VIEWS_WORK)/$(1)_$(corner_name_$(2)).readback.ok: $(VIEWS_DIR)/$(VIEW_DESIGN)_
 	@grep "^PASS" $(VIEWS_WORK)/readback_$(1)_$(2).log > $$@
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
+
+# scan description for test generation, from the routed netlist and checked against the stitching report
+$(VIEW_SCAN) $(VIEWS_WORK)/scan_chains.tsv &: $(VIEWS_DIR)/$(VIEW_DESIGN).v $(FLOW_DIR)/reports/scan_chains.rpt $(FLOW_ROOT)/scripts/scan_description.py
+	$(PYTHON) -B $(FLOW_ROOT)/scripts/scan_description.py $(VIEWS_DIR)/$(VIEW_DESIGN).v $(FLOW_DIR)/reports/scan_chains.rpt \
+	    $(VIEW_SCAN) $(VIEWS_WORK)/scan_chains.tsv
+
+# shift timing of the scan ports, and the manual's tables, from the views just checked
+$(VIEW_SHIFT_PORTS): $(VIEW_READBACK) $(VIEWS_WORK)/scan_chains.tsv $(FLOW_ROOT)/scripts/views_tables.py
+	$(PYTHON) -B $(FLOW_ROOT)/scripts/views_tables.py $(VIEWS_DIR) $(VIEWS_WORK) "$(VIEW_SOURCE)" $@ $(VIEW_DOC)
 
 # feed points for sign-off's IR check, at the assumed crossings with the chip's TopMetal2 straps
 power-sources: $(FLOW_DIR)/6_final.odb

@@ -46,6 +46,14 @@ proc write_slacks {file} {
     puts $stream [format "worst hold %.6f" [expr {[sta::worst_slack_cmd min] * 1e9}]]
     foreach port [lsort [lmap port [get_ports *] { get_full_name $port }]] {
         if {[get_property [get_ports $port] direction] ni {input output}} continue
+        # a port held by case analysis or without a load has no path, and the timer gives it a slack all the same
+        set pin [sta::get_port_pin_error port [get_ports $port]]
+        set net [get_nets -quiet $port]
+        if {[sta::pin_sim_logic_value $pin] in {0 1} || $net in {{} NULL}
+            || ![llength [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
+            puts $stream "port $port setup none hold none"
+            continue
+        }
         set setup [get_property [get_ports $port] slack_max]
         set hold [get_property [get_ports $port] slack_min]
         puts $stream "port $port setup $setup hold $hold"

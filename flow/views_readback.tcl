@@ -82,11 +82,13 @@ if {[dict keys [dict get $project port]] ne [dict keys [dict get $readback port]
                 incr failures
             }
         }
-        incr ports
+        if {[dict get $sides setup] ne "none"} {
+            incr ports
+        }
     }
 }
 if {$failures} {
     exit 1
 }
-puts [format "PASS %-28s worst setup %9.4f hold %7.4f ns as the project's constraints, %d ports within 1 ps" \
+puts [format "PASS %-28s worst setup %9.4f hold %7.4f ns as the project's constraints, %d timed ports within 1 ps" \
     $tag [dict get $readback worst setup] [dict get $readback worst hold] $ports]
