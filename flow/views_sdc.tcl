@@ -52,6 +52,8 @@ set stream [open $plain w]
 puts $stream "# written by flow/views_sdc.tcl from constraints/$mode.sdc, for $corner_names($corner) only"
 puts $stream "# port delays count from a register's clock arrival (late for -max, early for -min), which differs by corner,"
 puts $stream "# so each mode has one file per corner"
+# the project's constraints are in the kit's units, and a reader with other library units gets a warning here
+puts $stream "set_units -time ns -capacitance pF -resistance kOhm"
 set replaced 0
 foreach line [split $text "\n"] {
     regsub -all {\s+} [string trim $line] " " line
