@@ -8,7 +8,7 @@ corner_name_slow = slow_1p08V_125C
 corner_name_typ = typ_1p20V_25C
 corner_name_fast = fast_1p32V_m40C
 
-# the extraction that the views take, by name; it must come from a sign-off run on this very database and GDS
+# the named extraction that the views take, which must come from a sign-off run on this database and GDS
 SIGNOFF_PARASITICS ?= $(FLOW_ROOT)/build/signoff/full/parasitics
 VIEW_ENV = VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
 VIEW_RUN = $(VIEW_ENV) openroad -exit -no_init -threads $(VIEW_THREADS)
@@ -34,7 +34,7 @@ views: $(VIEWS_DIR)/$(VIEW_DESIGN).gds $(VIEWS_DIR)/$(VIEW_DESIGN).lef $(VIEW_LI
 	@grep -E "^(PASS|FAIL|slow|typ|fast) " $(VIEWS_WORK)/check.log
 	@cat $(VIEW_READBACK)
 
-# the database and GDS are taken as they stand and never rebuilt from here; their hashes tie them to the extraction
+# the database and GDS are taken as they stand and never rebuilt from here, and their hashes tie them to the extraction
 $(EXTRACTION): FORCE
 	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
 	$(PYTHON) -B $(FLOW_ROOT)/scripts/check_extraction.py $(SIGNOFF_PARASITICS) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.gds \
