@@ -167,7 +167,7 @@ with open(shift_table, "w") as stream:
     for chain in chains:
         stream.write(f"{chain[0]:>5}  {chain[1]:>6}  {chain[4]:>7}  {chain[5]}\n")
 
-# summary rows for the manual: the worst chain at each corner
+# summary rows for the manual, the worst chain at each corner
 shift_summary = []
 for short, _ in CORNERS:
     rows = [row for row in shift_rows if row[1] == short]
