@@ -3148,6 +3148,17 @@ module polonaise_agc_tb;
     end
   end
 
+  bit run_selected = 0;
+
+  task automatic end_run();
+    finished = 1;
+    $display("run %s ended at %0.0f ns, %0d output pairs, %0d APB accesses (%0d with pslverr)",
+             test_name, $realtime, output_pairs, apb_accesses, apb_errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d misses", test_name, errors);
+    $finish;
+  endtask
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -3159,27 +3170,39 @@ module polonaise_agc_tb;
     $display("run %s, core period %0.3f ns, canceller count %0d", test_name, core_period, CANCELLERS);
 
     case (test_name)
-      "workload": begin watchdog_ns = 800000.0; run_workload(); end
-      "resync": begin watchdog_ns = 300000.0; run_resync(); end
-      "agc_step": begin watchdog_ns = 600000.0; run_agc_step(); end
-      "canceller": begin watchdog_ns = 1500000.0; run_canceller(); end
-      "canceller_close": begin watchdog_ns = 1500000.0; run_canceller_close(); end
-      "canceller_crowded": begin watchdog_ns = 1500000.0; run_canceller_crowded(); end
-      "monitor": begin watchdog_ns = 1600000.0; run_monitor(); end
-      "histogram": begin watchdog_ns = 1200000.0; run_histogram(); end
-      "apb": begin watchdog_ns = 100000.0; run_apb(); end
-      "resets": begin watchdog_ns = 600000.0; run_resets(); end
-      "datapath": begin watchdog_ns = 300000.0; run_datapath(); end
-      "protocol": begin watchdog_ns = 200000.0; run_protocol(); end
-      default: fail($sformatf("unknown test %s", test_name));
+      "workload": watchdog_ns = 800000.0;
+      "resync": watchdog_ns = 300000.0;
+      "agc_step": watchdog_ns = 600000.0;
+      "canceller": watchdog_ns = 1500000.0;
+      "canceller_close": watchdog_ns = 1500000.0;
+      "canceller_crowded": watchdog_ns = 1500000.0;
+      "monitor": watchdog_ns = 1600000.0;
+      "histogram": watchdog_ns = 1200000.0;
+      "apb": watchdog_ns = 100000.0;
+      "resets": watchdog_ns = 600000.0;
+      "datapath": watchdog_ns = 300000.0;
+      "protocol": watchdog_ns = 200000.0;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        end_run();
+      end
     endcase
-
-    finished = 1;
-    $display("run %s ended at %0.0f ns, %0d output pairs, %0d APB accesses (%0d with pslverr)",
-             test_name, $realtime, output_pairs, apb_accesses, apb_errors);
-    if (errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL %s: %0d misses", test_name, errors);
-    $finish;
+    run_selected = 1;
   end
+
+  // Every run is its own process, because Verilator inlines every task into the process that calls it and one
+  // process holding all twelve runs made a single coroutine too large to compile in reasonable time.
+  initial begin wait (run_selected); if (test_name == "workload") begin run_workload(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "resync") begin run_resync(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "agc_step") begin run_agc_step(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "canceller") begin run_canceller(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "canceller_close") begin run_canceller_close(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "canceller_crowded") begin run_canceller_crowded(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "monitor") begin run_monitor(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "histogram") begin run_histogram(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "apb") begin run_apb(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "resets") begin run_resets(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "datapath") begin run_datapath(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "protocol") begin run_protocol(); end_run(); end end
 
 endmodule
