@@ -1963,6 +1963,72 @@ module polonaise_agc_tb;
     for (int k = 0; k < CANCELLERS; k++) expect_register(ADDR_CANCELLER + 16 * k + 4, '1, 32'h0, $sformatf("CANCELLER %0d WEIGHT while disabled", k));
   endtask
 
+  // clipped full-scale tone
+  // The phase is turned by half a cycle whenever the Q weight reads negative, which drives it to its upper limit.
+  // A half turn leaves the frequency loop idle, because its dot product is then negative.
+  task automatic clipped_tone_case();
+    logic [31:0] data;
+    logic [31:0] frequency;
+    int unit;
+    bit q_high;
+    current_case = "clipped tone";
+    tone_count = 1;
+    meter_count = 0;
+    tone_freq[0] = 80.3 / 512.0;
+    tone_amp[0] = 100.0;
+    tone_phase[0] = 6.2831853 * ureal();
+    noise_amp = 0.5;
+    release_resets();
+    apb_write(ADDR_CONTROL, CONTROL_CANCEL | CONTROL_MONITOR | CONTROL_HISTOGRAM);
+    apb_write(ADDR_AGC_CONFIG, 32'h7F0B_0238);
+
+    // threshold code 800, between the fundamental (about 850) and its third harmonic (about 750)
+    apb_write(ADDR_MONITOR_CONFIG, 32'h0080_0000 << 8);
+    #(64.0 * core_period);
+    read_gains();
+    for (int c = 0; c < 4; c++)
+      if (expected_gain[c] != gain_of_level(127))
+        fail($sformatf("CHANNEL_GAIN%0d reads %0d at manual level 127, %0d expected", c, expected_gain[c], gain_of_level(127)));
+
+    // aligned on the unclipped tone, because clipped samples repeat and could match a wrong marker group
+    scoreboard_exact(1);
+    wait_lock(5000.0, "clipped tone start");
+    regen_mode = 1;
+    history_on = 1;
+    regen_done = 0;
+    tone_amp[0] = 2000.0;
+
+    wait_assignments(1, $realtime + 800000.0);
+    unit = -1;
+    for (int k = 0; k < CANCELLERS; k++) if (assigned_tone[k] >= 0) unit = k;
+    if (unit < 0) begin
+      fail("no canceller assigned to the clipped tone");
+      regen_mode = 0;
+      history_on = 0;
+      check_exact = 0;
+      return;
+    end
+    fork
+      check_regeneration(13333);
+    join_none
+
+    q_high = 0;
+    for (int step = 0; step < 6; step++) begin
+      #(12000.0);
+      apb_read(ADDR_CANCELLER + 16 * unit + 4, data);
+      apb_read(ADDR_CANCELLER + 16 * unit, frequency);
+      $display("CLIPPED canceller %0d WEIGHT 0x%08h frequency word %0d", unit, data, frequency[23:0]);
+      if ($signed(data[15:0]) > 16'sh7000) q_high = 1;
+      if ($signed(data[15:0]) < 0) tone_phase[0] += 3.14159265;
+    end
+    if (!q_high) fail($sformatf("the Q weight of canceller %0d never came within 1/8 of its upper limit", unit));
+    wait (regen_done);
+    history_on = 0;
+    regen_mode = 0;
+    check_exact = 0;
+    current_case = "";
+  endtask
+
   // DR-13 and DR-5: quarter and half a bin off centre, then a resync
   task automatic run_canceller();
     real bin_list [4] = '{40.25, 150.5, 0.0, 0.0};
@@ -1970,6 +2036,7 @@ module polonaise_agc_tb;
     real limits [4] = '{-45.0, -40.0, 0.0, 0.0};
     real from [4] = '{60000.0, 60000.0, 0.0, 0.0};
     canceller_case(bin_list, amplitudes, 2, limits, from, 1, 1);
+    clipped_tone_case();
   endtask
 
   // DR-12: as many tones four bins apart as there are cancellers (1000 in e for two, 672 for three)
@@ -2134,6 +2201,7 @@ module polonaise_agc_tb;
     logic [31:0] frequency;
     bit weak_found;
     bit strong_found;
+    int strong_bin;
     tone_count = 2;
     tone_freq = '{100.5 / 512.0, 200.0 / 512.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
     tone_phase = '{1.0, 2.0, 0.0, 0.0, 0.0, 0.0, 0.0, 0.0};
@@ -2185,6 +2253,7 @@ module polonaise_agc_tb;
     // a tone counts as assigned when a start frequency lies within one bin of it, because the weak tone's peak can move to bin 201
     weak_found = 0;
     strong_found = 0;
+    strong_bin = -1;
     for (int k = 0; k < CANCELLERS; k++) begin
       apb_read(ADDR_CANCELLER + 16 * k + 8, status);
       apb_read(ADDR_CANCELLER + 16 * k, frequency);
@@ -2196,6 +2265,7 @@ module polonaise_agc_tb;
       end
       if (magnitude(real'(frequency[23:0]) - 3293184.0) <= 32768.0) begin
         strong_found = 1;
+        strong_bin = int'(status[15:8]);
         $display("MONITOR canceller %0d at bin %0d, start_freq %0d for the tone at 100.5 bins (%0d units off, limit 2048)", k,
                  status[15:8], frequency[23:0], int'(frequency[23:0]) - 3293184);
         if (magnitude(real'(frequency[23:0]) - 3293184.0) > 2048.0)
@@ -2209,8 +2279,12 @@ module polonaise_agc_tb;
     read_table(words, read_time);
     compare_table(words, read_time, first_table, 0.0, "readback after the first swap");
 
-    // weak tone off, threshold above the noise
+    // weak tone off, strong tone to its zone edge
+    // The second sweep is the first one searched in table 1, with back-to-back reads. A read that returns the next
+    // bin places the tone outside the zone, and the canceller is then not kept.
     tone_amp[1] = 0.0;
+    if (strong_bin >= 3) tone_freq[0] = real'(strong_bin - 3) / 512.0;
+    else fail($sformatf("strong tone at bin %0d after the first sweep, no zone edge below it", strong_bin));
     threshold = 1024;
     apb_write(ADDR_MONITOR_CONFIG, threshold << 8);
 
@@ -2238,7 +2312,7 @@ module polonaise_agc_tb;
     read_table(words, read_time);
     compare_table(words, read_time, monitor_completed, 0.0, "readback after the held swap");
     expected_assignment(monitor_completed, threshold);
-    check_assignment("after the second sweep, strong tone kept and weak tone gone");
+    check_assignment("after the second sweep, strong tone kept three bins down and weak tone gone");
     for (int k = 0; k < CANCELLERS; k++)
       if (CANCELLERS >= 2 && expected_peak[k] < 0) $display("MONITOR canceller %0d released", k);
   endtask
@@ -3173,7 +3247,7 @@ module polonaise_agc_tb;
       "workload": watchdog_ns = 800000.0;
       "resync": watchdog_ns = 300000.0;
       "agc_step": watchdog_ns = 600000.0;
-      "canceller": watchdog_ns = 1500000.0;
+      "canceller": watchdog_ns = 2000000.0;
       "canceller_close": watchdog_ns = 1500000.0;
       "canceller_crowded": watchdog_ns = 1500000.0;
       "monitor": watchdog_ns = 1600000.0;
