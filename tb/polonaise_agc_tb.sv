@@ -791,8 +791,8 @@ module polonaise_agc_tb;
   int apb_errors = 0;
   realtime apb_start_edge;
 
-  task automatic apb_access(input bit write, input int address, input logic [31:0] write_data,
-                            output logic [31:0] read_data, output bit error, output int result);
+  task automatic apb_transfer(input bit write, input int address, input logic [31:0] write_data,
+                              output logic [31:0] read_data, output bit error, output int result);
     int waits;
     read_data = '0;
     error = 0;
@@ -852,6 +852,34 @@ module polonaise_agc_tb;
         return;
       end
     end
+  endtask
+
+  // Transfers run in one process of their own and apb_access only hands them over. Verilator copies a task into
+  // every process that calls it, and a copy of the transfer at each access made the runs slow to compile.
+  bit apb_pending = 0;
+  bit apb_pending_write;
+  int apb_pending_address;
+  logic [31:0] apb_pending_data;
+  logic [31:0] apb_answer_data;
+  bit apb_answer_error;
+  int apb_answer_result;
+
+  initial forever begin
+    wait (apb_pending);
+    apb_transfer(apb_pending_write, apb_pending_address, apb_pending_data, apb_answer_data, apb_answer_error, apb_answer_result);
+    apb_pending = 0;
+  end
+
+  task automatic apb_access(input bit write, input int address, input logic [31:0] write_data,
+                            output logic [31:0] read_data, output bit error, output int result);
+    apb_pending_write = write;
+    apb_pending_address = address;
+    apb_pending_data = write_data;
+    apb_pending = 1;
+    wait (!apb_pending);
+    read_data = apb_answer_data;
+    error = apb_answer_error;
+    result = apb_answer_result;
   endtask
 
   task automatic apb_read(input int address, output logic [31:0] data);
