@@ -3,8 +3,9 @@ Verification
 
 The top-level testbench (module ``polonaise_agc_tb``) is written from this specification and
 drives the block at its ports only. It is built with Verilator (``--binary --timing``) and runs
-once per test, selected with ``+test=NAME``. A run prints ``MISS`` lines for every failed check
-and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog, and a run whose
+once per test, selected with ``+test=NAME``. Every run is its own initial process, which waits
+until the selection is made and does nothing when the name is not its own (see Build time). A
+run prints ``MISS`` lines for every failed check and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every run has a watchdog, and a run whose
 checks could not be made (a missing vector file, a model that did not complete, a stream that
 never started) fails.
 
@@ -25,8 +26,9 @@ stretching one low phase of each lane clock, so the word stream itself never ski
 The tuner model scales the input by 0.5 dB per code step of ``rf_gain_code`` around code 128
 and follows a code change with a first-order response of 0.5 us.
 
-The APB master drives its outputs 1 ns after a pclk edge and samples pready, prdata and
-pslverr 1 ns before the next edge. An access that waits more than 200 pclk cycles fails as
+The APB master is a process of its own, to which the runs hand their accesses one at a time.
+It drives its outputs 1 ns after a pclk edge and samples pready, prdata and pslverr 1 ns before
+the next edge. An access that waits more than 200 pclk cycles fails as
 hung. When presetn falls during an access, the master drops psel and abandons the transfer, as
 an APB3 master in the same reset domain would.
 
@@ -51,6 +53,27 @@ for every strobe cycle of the first canceller from 28 to 10 cycles before that o
 the second up to 80 cycles after the first. A model is dropped at its first output that differs
 from out_data, and the check fails when none is left. It covers 13,333 core cycles (100 us)
 from the first changed output and runs only while at most two cancellers are assigned.
+
+The canceller run ends with a clipped tone, which drives the weights into saturation. After a
+reset of the whole block, one tone at bin 80.3 is applied at amplitude 2000, which the
+converter clips to a near-square wave, and the manual level is set to 127 (gain 4054) with the
+AGC off. Its fundamental in P5 is about 10,200, and a regenerator with both lead weights at
+their limits returns only about 10,060, so the weights keep growing until they saturate. The
+monitor threshold is set to 2^23 (code 800), between the fundamental (about 850) and its third
+harmonic (about 750), so that only one canceller is assigned. The stream is aligned while the
+tone is still at amplitude 100, because clipped samples repeat and can match a wrong marker
+group. The output is then compared with the canceller model for 100 us from the first changed
+output. CANCELLER k WEIGHT is read every 12 us, six times, and whenever its Q half is negative
+the tone's phase is turned by half a cycle. A half turn makes the frequency loop's dot product
+negative, so the loop stays idle and the Q weight moves to its upper limit, where the lead
+weight saturates positive. The run fails unless the Q half reads above 0x7000 at least once.
+
+In the monitor run the strong tone is moved for the second sweep to the bin centre three bins
+below the peak bin of its canceller, the edge of the zone in which a canceller is kept. The
+second sweep is the first one that the peak search reads from table 1 (u_spectrum_ram1), and it
+reads that table back to back, one bin per cycle. A read that returns the next bin's data would
+place the peak one bin lower, outside the zone, and the canceller would be given a new tone
+instead of being kept.
 
 The resync latency is counted in core clock edges from the lane clock edge that writes the last
 marker word of the first group into its buffer (the edge after the one that captures it) to the
@@ -102,7 +125,8 @@ Runs
        canceller model. After that, CANCELLER k WEIGHT must give the amplitude of the
        assigned tone in e within 0.5 dB, at 0.39 e units per weight unit. With the tones off,
        WEIGHT must be below 8 e units when read 30 us later, the frequency word must not move
-       in the 20 us before that read, and WEIGHT must read 0 while canceller_enable is 0
+       in the 20 us before that read, and WEIGHT must read 0 while canceller_enable is 0.
+       The clipped tone follows (see Checks)
      - DR-5, DR-13
    * - canceller_close
      - As many tones four bins apart, half a bin off centre, as there are cancellers (amplitude
@@ -125,15 +149,16 @@ Runs
      - A tone midway between bins 100 and 101 (amplitude 200 at the input) and one at bin 200
        (6.32), 40 dB and 10 dB above the noise per bin (sigma 18.5 at the input, about 64 in
        power), with the threshold at 64 and a fixed noise seed. After the readback of the
-       first table, the weak tone is removed and the threshold raised to 1024 for the second
-       sweep
+       first table, the weak tone is removed, the strong tone is moved to the bin centre three
+       bins below the peak bin of its canceller, and the threshold is raised to 1024 for the
+       second sweep
      - the completed table of power codes word for word against the bench's dwell model (A = 0),
        the peak bin and start_freq of every canceller against the peak search rules, both
        tones assigned (a start_freq within 32,768 units of the tone), start_freq of the strong
        tone within 2048 units of 100.5 bins, readback across the
        first swap without hold_swap (sweep_count changes), held readback across the second
        sweep end (sweep_count and table unchanged), swap once hold_swap clears, the strong tone
-       kept and canceller 1 released after the second sweep
+       kept at the edge of its zone and canceller 1 released after the second sweep
      - DR-11, DR-14
    * - histogram
      - Repeated bins, alternating bins and random samples, then clipping on every channel.
@@ -200,6 +225,8 @@ The twelve runs are measured together by the coverage check of the sign-off, whi
 peak search's state register, which only ever holds the seven named codes, because every
 transition and the reset load a named state. The complete sign-off run of the third routed pass
 (commit 38d92c0) reached 97.1% of the lines (2,180 of 2,244) and 93.0% of the branches (996 of 1,071).
+With the clipped tone, the coverage check of the bench at commit 9051d3a reached 97.3% of the
+lines (2,183) and 93.8% of the branches (1,005).
 
 .. list-table:: Items that no run reaches within the time budget
    :header-rows: 1
@@ -209,9 +236,9 @@ transition and the reset load a named state. The complete sign-off run of the th
      - Reason
    * - Saturation of a histogram count at 2^32 - 1
      - about 86 s of traffic on one bin
-   * - Saturation of the canceller weights and of the regenerator
-     - needs a full-scale clipped tone assigned to a canceller, another sweep of 655 us
-   * - Negative limit of the frequency step, and a cross product at the top of its range
+   * - Saturation of the I weight and of the I lead weight
+     - the clipped tone takes only the Q weight to both of its limits
+   * - A cross product at the top of its range
      - needs a large frequency error
    * - Monitor averaging with A of 1 or more
      - a sweep takes 1.3 ms, so the monitor table is checked for A = 0 only
@@ -219,6 +246,88 @@ transition and the reset load a named state. The complete sign-off run of the th
      - needs another sweep
    * - 57 case items of the monitor offset table
      - each assignment uses one entry, and the runs make few assignments
+
+Mutants
+~~~~~~~
+
+The mutation check of the sign-off draws 30 mutants over all modules and 20 more in control
+logic, and requires 26 and 14 of them to be caught. Before the clipped tone and the zone edge
+were added, the twelve runs caught 27 of 30 and 18 of 20. The five survivors are answered as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Answer
+   * - 12, A_CLK of u_spectrum_ram1 inverted
+     - Caught by the monitor run (the assignment check after the second sweep finds bin 96 where
+       bin 100 is kept). The macro then takes each access on the falling edge after its inputs
+       change, half a cycle early, so its data is one cycle early at the capture register. A
+       single read is not affected, but in back-to-back reads each bin returns the data of the
+       next one
+   * - 26, sign select of lead_sum_q stuck at 1 in canceller 0
+     - Caught by the clipped tone in the canceller run. The model check fails 2,532 cycles after
+       the first changed output, once the Q lead weight saturates positive and the mutant loads
+       WEIGHT_MIN
+   * - 27, fits_q[4] stuck at 1 in the mantissa of canceller 1
+     - Cannot be caught. It changes the mantissa only while the exponent registered from the
+       lead weights of the cycle before is 4, which needs both in [-2^23, 2^23), and l_Q now lies
+       in [-2^24, -2^24 + 2^16). The update d is at most 409,600 in magnitude (2 x 50 x 8192 x
+       2^4 / 2^5), and l changes by 5 d(t) - 4 d(t-1) from one cycle to the next, by at most
+       3.7 x 10^6. The mutant needs a change of at least 8.3 x 10^6
+   * - 99, the clear of the search window at start, in the logic of found
+     - Equivalent. Every search ends with the flush step, which leaves middle_valid and
+       middle_power at 0, so the first step of the next scan sets found to 0 and loads the same
+       window as after a clear. Only found_up and found_gap differ in that step, and they are
+       used only together with found
+   * - 104, return_count without reset
+     - Equivalent. return_count is cleared at every start. Before the first start neither the
+       flush (which needs SCAN) nor the window (which needs a table read) reads it
+
+With the clipped tone and the zone edge the runs catch 29 of 30 and 18 of 20. The model check
+fails on mutant 26 and the assignment check on mutant 12. The Q limit check fails when the half
+turns are left out, and the gain check and the zone-edge guard fail on copies of the bench with
+a wrong expected gain and a peak bin below 3.
+
+Build time
+~~~~~~~~~~
+
+Verilator copies every task into each process that calls it. While one initial block selected
+and ran all twelve runs, the bench became one coroutine of 115,587 lines in an 8.2 MB C++ file,
+which took about 9 minutes to compile for each of the bench, mutant and coverage builds. Every
+run now has its own process, and the APB transfer runs in the master process instead of being
+copied into each caller, which had made 314 copies of it. The largest coroutine is then
+12,074 lines long. The twelve runs take 25.3 s of simulation together, 5.9 s of it in the
+canceller run with its clipped tone. The figures below were taken with the sign-off's own build commands
+(Verilator, then make with 4 jobs at -O1) on a machine shared with other jobs, so the compile
+times vary by about 30%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Build
+     - One process
+     - One process per run
+     - And the APB master
+   * - Verilator
+     - 10.2 s
+     - 6.1 s
+     - 3.4 s
+   * - make -j 4
+     - 531 s
+     - 78 s
+     - 38 s
+   * - Largest C++ file
+     - 8,180,218 bytes
+     - 1,675,324 bytes
+     - 1,296,847 bytes
+   * - Largest coroutine
+     - 115,587 lines
+     - 24,637 lines
+     - 12,074 lines
 
 Limits of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
