@@ -72,7 +72,7 @@ def scale(total, x):
 class Canceller:
     """One canceller. Call step() once per core clock cycle."""
 
-    IDLE, MULTIPLY, CHECK, NORMALIZE, GAIN, UPDATE = range(6)
+    IDLE, MULTIPLY, CHECK, NORMALIZE, GAIN, UPDATE, ALIGN = range(7)
 
     def __init__(self):
         self.enable_delayed = 0
@@ -98,6 +98,7 @@ class Canceller:
         self.late = (0, 0)
         self.state = self.IDLE
         self.loop_step = 0
+        self.align = 0
         self.product = 0
         self.dot = 0
         self.gain_count = 0
@@ -222,6 +223,16 @@ class Canceller:
         state = self.state
         if state == self.IDLE:
             if loop_start:
+                self.state = self.ALIGN
+                self.align = 0
+        elif state == self.ALIGN:
+            # the sums move up one bit per cycle while all four fit in 17 bits
+            sums = (*self.early, *self.late)
+            if self.align < 5 and all(-(1 << 16) <= value < 1 << 16 for value in sums):
+                self.early = (self.early[0] << 1, self.early[1] << 1)
+                self.late = (self.late[0] << 1, self.late[1] << 1)
+                self.align += 1
+            else:
                 self.state = self.MULTIPLY
                 self.loop_step = 0
                 self.product = 0
@@ -237,7 +248,7 @@ class Canceller:
                 self.state = self.CHECK
             self.loop_step += 1
         elif state == self.CHECK:
-            if self.dot < 32:
+            if self.dot < 32 << (2 * self.align):
                 self.state = self.IDLE
             else:
                 self.state = self.NORMALIZE
@@ -257,6 +268,10 @@ class Canceller:
                 self.gain_count -= 1
                 self.product >>= 1
             else:
+                # cross times 1.5, 1.25 or 1.125 by the band of the normalized dot
+                band = (self.dot >> 13) & 3
+                if band < 3:
+                    self.product += self.product >> (band + 1)
                 self.state = self.UPDATE
         else:
             self.state = self.IDLE
@@ -578,6 +593,13 @@ def report_crowded():
         rise = max(levels[t][free] for t in levels)
         text = ", ".join(f"{CROWDED_BINS[k]} {w:6.1f}" for k, w in zip(assigned, worst))
         print(f"  {name}: assigned {text}; free tone {rise:+.2f}; frequency error from 60 us {max(errors)}")
+    worst = -1e9
+    for seed in range(1, 9):
+        for _, assigned_bins, start_words in CROWDED_CASES:
+            levels, _ = crowded(assigned_bins, start_words, seed)
+            assigned = [CROWDED_BINS.index(b) for b in assigned_bins]
+            worst = max(worst, max(levels[t][k] for t in levels if t >= 60 for k in assigned))
+    print(f"  worst assigned tone of the three rows over seeds 1 to 8 (tone phases and noise): {worst:6.1f}")
 
 
 def main():

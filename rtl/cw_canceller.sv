@@ -26,6 +26,7 @@ module cw_canceller (
 
   typedef enum logic [2:0] {
     LOOP_IDLE,
+    LOOP_ALIGN,
     LOOP_MULTIPLY,
     LOOP_CHECK,
     LOOP_NORMALIZE,
@@ -95,7 +96,7 @@ module cw_canceller (
   logic [9:0]         phase_second;
   logic [23:0]        phase_next_pair;
   logic               loop_update;
-  logic signed [16:0] loop_delta;
+  logic signed [16:0] correction;
 
   assign phase_second = 10'((phase + freq) >> 14);
   assign phase_next_pair = phase + {freq[22:0], 1'b0};
@@ -111,7 +112,7 @@ module cw_canceller (
       if (assign_strobe) begin
         freq <= start_freq;
       end else if (loop_update) begin
-        freq <= freq + 24'(loop_delta);
+        freq <= freq + 24'(correction);
       end
     end
   end
@@ -603,6 +604,9 @@ module cw_canceller (
   logic signed [17:0] late_sum_q;
   loop_state_t        loop_state;
   logic [4:0]         loop_step;
+  logic [2:0]         align_count;
+  logic               sums_narrow;
+  logic               align_shift;
 
   assign weight_i_high = weight_i_full[WEIGHT_BITS-1:13];
   assign weight_q_high = weight_q_full[WEIGHT_BITS-1:13];
@@ -612,6 +616,11 @@ module cw_canceller (
   assign early_sum_q = ((update_count == 7'd0) ? 18'sd0 : early_q) + 18'(weight_q_high);
   assign late_sum_i = ((update_count == 7'd32) ? 18'sd0 : late_i) + 18'(weight_i_high);
   assign late_sum_q = ((update_count == 7'd32) ? 18'sd0 : late_q) + 18'(weight_q_high);
+
+  // alignment of the sums, one bit per cycle while all four fit in 17 bits,
+  // so that old and new keep up to five more bits of the averages
+  assign sums_narrow = (early_i[17] == early_i[16]) & (early_q[17] == early_q[16]) & (late_i[17] == late_i[16]) & (late_q[17] == late_q[16]);
+  assign align_shift = (loop_state == LOOP_ALIGN) & (align_count != 3'd5) & sums_narrow;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -632,18 +641,30 @@ module cw_canceller (
     end else if (clear_weights) begin
       update_count <= '0;
       loop_armed <= 1'b0;
-    end else if (average_now) begin
-      update_count <= update_count + 7'd1;
-      if (!update_count[6]) begin
+    end else begin
+      if (average_now) begin
+        update_count <= update_count + 7'd1;
+        if (update_count == 7'd127) begin
+          loop_armed <= 1'b1;
+        end
+      end
+
+      // alignment falls between updates 96 and 102, when neither sum is
+      // written, and takes the lower priority to keep the adders' paths as
+      // they were
+      if (average_now & !update_count[6]) begin
         early_i <= early_sum_i;
         early_q <= early_sum_q;
+      end else if (align_shift) begin
+        early_i <= early_i <<< 1;
+        early_q <= early_q <<< 1;
       end
-      if (late_window) begin
+      if (average_now & late_window) begin
         late_i <= late_sum_i;
         late_q <= late_sum_q;
-      end
-      if (update_count == 7'd127) begin
-        loop_armed <= 1'b1;
+      end else if (align_shift) begin
+        late_i <= late_i <<< 1;
+        late_q <= late_q <<< 1;
       end
     end
   end
@@ -651,8 +672,9 @@ module cw_canceller (
   // frequency loop arithmetic
   // dot (steps 0 to 12) and cross (steps 13 to 25) take one bit of new per
   // step, most significant first, and step k is added when loop_step is k + 1
-  // the averages are read in place, because neither is written for at least
-  // 32 updates after update 95
+  // the averages are read in place. Alignment and multiply end at most 33
+  // cycles after update 95, and early is written again at update 0, which is
+  // 33 updates and so at least 33 cycles later
   logic signed [12:0]          old_i;
   logic signed [12:0]          old_q;
   logic signed [12:0]          new_i;
@@ -676,6 +698,11 @@ module cw_canceller (
   logic signed [LOOP_BITS-1:0] dot_product;
   logic [3:0]                  gain_count;
   logic                        loop_start;
+  logic [LOOP_BITS-2:0]        dot_floor_mask;
+  logic                        dot_small;
+  logic                        dot_floor;
+  logic signed [LOOP_BITS-1:0] gain_boost;
+  logic signed [LOOP_BITS-1:0] boosted;
 
   assign old_i = early_i[17:5];
   assign old_q = early_q[17:5];
@@ -712,22 +739,58 @@ module cw_canceller (
   assign carry_b = bit_b & negate_b;
   assign accumulated = (product <<< 1) + term_a + term_b + LOOP_BITS'(carry_a) + LOOP_BITS'(carry_b);
 
+  // dot below 32 before the alignment, that is below 32 << 2 align_count
+  // the test is registered in every cycle, and dot holds still from step 13
+  // to the check
+  assign dot_floor_mask = {(LOOP_BITS-1){1'b1}} << (5 + 2 * align_count);
+  assign dot_small = dot_product[LOOP_BITS-1] || ((dot_product[LOOP_BITS-2:0] & dot_floor_mask) == '0);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      dot_floor <= 1'b0;
+    end else begin
+      dot_floor <= dot_small;
+    end
+  end
+
+  // a normalized dot below 5/8, 6/8 or 7/8 of 2^16 adds a half, a quarter or
+  // an eighth of cross, which keeps the loop gain between 3/4 of its top and the top
+  always_comb begin
+    case (dot_product[14:13])
+      2'd0: gain_boost = product >>> 1;
+      2'd1: gain_boost = product >>> 2;
+      2'd2: gain_boost = product >>> 3;
+      default: gain_boost = '0;
+    endcase
+  end
+
+  // the gain shifts leave cross below 2^23, so the boosted sum cannot overflow
+  assign boosted = product + gain_boost;
   assign loop_update = (loop_state == LOOP_UPDATE) & !clear_weights;
-  assign loop_delta = ((product >>> 15) == $signed({LOOP_BITS{product[LOOP_BITS-1]}})) ? 17'(product) : product[LOOP_BITS-1] ? -17'sd32768 : 17'sd32767;
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       loop_state <= LOOP_IDLE;
       loop_step <= '0;
+      align_count <= '0;
       product <= '0;
       dot_product <= '0;
       gain_count <= '0;
+      correction <= '0;
     end else if (clear_weights) begin
       loop_state <= LOOP_IDLE;
     end else begin
       case (loop_state)
         LOOP_IDLE: begin
           if (loop_start) begin
+            loop_state <= LOOP_ALIGN;
+            align_count <= '0;
+          end
+        end
+        LOOP_ALIGN: begin
+          if (align_shift) begin
+            align_count <= align_count + 3'd1;
+          end else begin
             loop_state <= LOOP_MULTIPLY;
             loop_step <= '0;
             product <= '0;
@@ -746,7 +809,7 @@ module cw_canceller (
           end
         end
         LOOP_CHECK: begin
-          if (dot_product[LOOP_BITS-1] || (dot_product[LOOP_BITS-2:5] == '0)) begin
+          if (dot_floor) begin
             loop_state <= LOOP_IDLE;
           end else begin
             loop_state <= LOOP_NORMALIZE;
@@ -773,6 +836,7 @@ module cw_canceller (
             gain_count <= gain_count - 4'd1;
             product <= product >>> 1;
           end else begin
+            correction <= ((boosted >>> 15) == $signed({LOOP_BITS{boosted[LOOP_BITS-1]}})) ? 17'(boosted) : boosted[LOOP_BITS-1] ? -17'sd32768 : 17'sd32767;
             loop_state <= LOOP_UPDATE;
           end
         end

@@ -1294,6 +1294,7 @@ module polonaise_agc_tb;
     localparam int NORMALIZE = 3;
     localparam int GAIN = 4;
     localparam int UPDATE = 5;
+    localparam int ALIGN = 6;
 
     bit enable_delayed = 0;
     int step_effective = 5;
@@ -1321,6 +1322,7 @@ module polonaise_agc_tb;
     longint late [2] = '{0, 0};
     int state = IDLE;
     int loop_step = 0;
+    int align = 0;
     longint product = 0;
     longint dot = 0;
     int gain_count = 0;
@@ -1405,6 +1407,19 @@ module polonaise_agc_tb;
       case (state)
         IDLE: begin
           if (loop_start) begin
+            state = ALIGN;
+            align = 0;
+          end
+        end
+        ALIGN: begin
+          if (align < 5 && early[0] >= -65536 && early[0] < 65536 && early[1] >= -65536 && early[1] < 65536 &&
+              late[0] >= -65536 && late[0] < 65536 && late[1] >= -65536 && late[1] < 65536) begin
+            early[0] = early[0] <<< 1;
+            early[1] = early[1] <<< 1;
+            late[0] = late[0] <<< 1;
+            late[1] = late[1] <<< 1;
+            align++;
+          end else begin
             state = MULTIPLY;
             loop_step = 0;
             product = 0;
@@ -1425,7 +1440,7 @@ module polonaise_agc_tb;
           end
           loop_step++;
         end
-        CHECK: state = dot < 32 ? IDLE : NORMALIZE;
+        CHECK: state = dot < (longint'(32) << (2 * align)) ? IDLE : NORMALIZE;
         NORMALIZE: begin
           if (dot >= 65536) begin
             dot = dot >>> 1;
@@ -1443,6 +1458,7 @@ module polonaise_agc_tb;
             gain_count--;
             product = product >>> 1;
           end else begin
+            if (dot[14:13] != 2'b11) product = product + (product >>> (dot[14:13] + 1));
             state = UPDATE;
           end
         end

@@ -123,7 +123,7 @@ The phases, and then the table values and their signs, travel with their pair in
 
 An e that is in the P6 register in cycle T changes the weights in cycle T+3, which are multiplied in C4 (T+4), regenerated in C5 (T+5) and subtracted into the P6 register in cycle T+6. The loop is therefore six register stages (C1, C2, C3, C4, C5 and P6) against the limit of seven.
 
-The longest paths are the multiply-accumulate of the frequency loop (27 bits), the correlator's carry-save reduction in C1 and its final adder ahead of the step shift in C2, the frequency word adder and the weight and lead adders, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder, the three-input lead adder and their saturation. The exponent is registered from the lead weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
+The longest paths are the multiply-accumulate of the frequency loop (27 bits), the correlator's carry-save reduction in C1 and its final adder ahead of the step shift in C2, the frequency loop's band adder and its saturation into the correction register, the frequency word adder and the weight and lead adders, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder, the three-input lead adder and their saturation. The exponent is registered from the lead weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
 
 Arithmetic
 ~~~~~~~~~~
@@ -160,7 +160,7 @@ Precision
 
 The correlator multiplies e by the table's own values of cos and sin, so its reference has no harmonics but those of the table's rounding, the largest of which (harmonic 169 of the 1,024-step phase) lies 55.8 dB below the fundamental. An earlier three-level reference (the sign, or zero where the magnitude is below one half) needed no multiplier, but kept harmonics 5, 7, 11 and 13 at 1/k of the fundamental, and with a tone that no canceller takes these left the assigned tones at -40 to -47 dB (see More tones than cancellers).
 
-The regenerator sets the residual floor. The 6-bit table rounds to within half a step of 50, a noise 42 dB below the tone, spread over the tone's harmonics. A 7-bit mantissa between 64 and 127 steps by 1/64 to 1/128 of the weight, and the LMS loop makes the mantissa toggle between neighbouring values so that its mean is exact. That toggling places noise close to the tone, 44 to 50 dB below it. The model measures the sum of everything the canceller leaves of the tone or adds, at all frequencies, as 39.0 dB below a tone of 2000 and 38.9 dB below a tone of 250 (``floor``, 150 us after assignment, worst of four runs). The first, 12-bit regenerator reached 58 dB and 49 dB in the same measurement, at more than three times the area.
+The regenerator sets the residual floor. The 6-bit table rounds to within half a step of 50, a noise 42 dB below the tone, spread over the tone's harmonics. A 7-bit mantissa between 64 and 127 steps by 1/64 to 1/128 of the weight, and the LMS loop makes the mantissa toggle between neighbouring values so that its mean is exact. That toggling places noise close to the tone, 44 to 50 dB below it. The model measures the sum of everything the canceller leaves of the tone or adds, at all frequencies, as 39.5 dB below a tone of 2000 and 38.8 dB below a tone of 250 (``floor``, 150 us after assignment, worst of four runs). The first, 12-bit regenerator reached 58 dB and 49 dB in the same measurement, at more than three times the area.
 
 .. list-table::
    :header-rows: 1
@@ -182,10 +182,10 @@ The regenerator sets the residual floor. The 6-bit table rounds to within half a
      - 7-bit mantissa x 6-bit table
      - floor 39 dB below the tone
    * - frequency loop averages
-     - w >>> 13 (12 bits), sums 18 bits
-     - keeps the weak tone's frequency error below 150 units
+     - w >>> 13 (12 bits), sums 18 bits, aligned by up to 5 bits before the multiply
+     - keeps the weak tone's frequency error below 100 units
 
-The canceller maps to 7,330 cells, 648 of them flip-flops (99,125 um\ :sup:`2`), in a flat synthesis of the unit alone with the IHP typical library and Yosys's default ABC script. The three-level correlator of the RTL freeze mapped to 4,713 cells (68,509 um\ :sup:`2`) in the same synthesis, against a plan of 4,650. The multiplying correlator and the lead weights add 2,617 cells: the carry-save reduction of the products and the adders in C2, the table values carried from P3 to P6 (72 flip-flops), the sums and carries in C1 (84 flip-flops in place of 32) and the two lead registers with their three-input adders (50 flip-flops). They were added after freeze because the three-level reference missed the depth limit with more tones than cancellers, and no smaller change met it (see More tones than cancellers). In the block's own synthesis the two cancellers grew the netlist from 32,708 to 39,615 logic cells. The parts below were found by removing each from the netlist of the freeze. The last row is the rest of the present canceller, taken as the difference.
+The canceller maps to 7,688 cells, 669 of them flip-flops (103,388 um\ :sup:`2`), in a flat synthesis of the unit alone with the IHP typical library and Yosys's default ABC script. The three-level correlator of the RTL freeze mapped to 4,713 cells (68,509 um\ :sup:`2`) in the same synthesis, against a plan of 4,650. The multiplying correlator and the lead weights add 2,617 cells: the carry-save reduction of the products and the adders in C2, the table values carried from P3 to P6 (72 flip-flops), the sums and carries in C1 (84 flip-flops in place of 32) and the two lead registers with their three-input adders (50 flip-flops). They were added after freeze because the three-level reference missed the depth limit with more tones than cancellers, and no smaller change met it (see More tones than cancellers). The alignment of the frequency loop's sums and the band factor of its gain add 358 cells, 21 of them flip-flops (the alignment count, the registered floor test of dot and the 17-bit correction). In the block's own synthesis the two cancellers grew the netlist from 32,708 to 39,615 logic cells before these 358 cells were added to each. The parts below were found by removing each from the netlist of the freeze, and the frequency loop row includes the 358 cells, taken from the two unit syntheses. The last row is the rest of the present canceller, taken as the difference.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +195,8 @@ The canceller maps to 7,330 cells, 648 of them flip-flops (99,125 um\ :sup:`2`),
      - Cells
    * - regenerator (exponent, mantissas, products, C5)
      - 1,650
-   * - frequency loop (sums, serial multiplier, normalization)
-     - 1,520
+   * - frequency loop (sums, alignment, serial multiplier, normalization, gain bands)
+     - 1,878
    * - NCO, tables, correlator, step, weights, lead weights, pipeline and control
      - 4,160
 
@@ -205,16 +205,18 @@ Frequency loop
 
 When the NCO is off the tone by df, the weight vector follows the tone and rotates by 4 pi df / 2^24 radians per pair (df in frequency word units). The frequency loop measures that rotation and adds it to f, so it integrates the rotation of the weights into the frequency word.
 
-The loop counts weight updates n modulo 128 from the last clear, one cycle after each update. It sums w_hi = w >>> 13 (12 bits) over two windows of 64 updates that are offset by 32 updates, early over n = 0 to 63 and late over n = 32 to 95, per component and from the values after each update. The sums reject the ripple that neighbouring tones put on the weights. Without them that ripple aliases into a constant bias, because the loop interval of 128 pairs is a whole number of beat periods for every spacing of a whole number of bins. The first 128 updates after a clear only fill the sums. From then on, at update 95 of each round, a serial multiplier computes, with old = early >>> 5 and new = late >>> 5 (13 bits each):
+The loop counts weight updates n modulo 128 from the last clear, one cycle after each update. It sums w_hi = w >>> 13 (12 bits) over two windows of 64 updates that are offset by 32 updates, early over n = 0 to 63 and late over n = 32 to 95, per component and from the values after each update. The sums reject the ripple that neighbouring tones put on the weights. Without them that ripple aliases into a constant bias, because the loop interval of 128 pairs is a whole number of beat periods for every spacing of a whole number of bins. The first 128 updates after a clear only fill the sums. From then on, at update 95 of each round, the four sums are aligned first. While all four fit in 17 bits and fewer than five shifts have been made, each is shifted left by one bit, one shift per cycle. With k shifts made, a serial multiplier then computes, with old = early >>> 5 and new = late >>> 5 (13 bits each):
 
 * dot = old_I new_I + old_Q new_Q
 * cross = old_Q new_I - old_I new_Q
 
-The multiplier takes one bit of new_I and new_Q per cycle, most significant first, and adds both terms of a sum in the same step, so dot and cross take 26 cycles and one more for the registered bit select. It reads the sums in place. This is safe because early is not written again before update 0 of the next round and late not before update 32, at least 32 updates and so at least 32 cycles later.
+The multiplier takes one bit of new_I and new_Q per cycle, most significant first, and adds both terms of a sum in the same step, so dot and cross take 26 cycles and one more for the registered bit select. It reads the sums in place. Alignment and multiply read them for at most 33 cycles after update 95. The next writes are at update 0 of the next round for early and at update 32 for late, at least 33 updates and so at least 33 cycles later, and a write takes effect at the end of its cycle.
 
-If dot < 32 the round ends without a change, because either the weights are too small to give an angle or they turned by more than 90 degrees. Otherwise dot and cross are shifted together, one bit per cycle (cross arithmetically), until 2^15 <= dot < 2^16. cross stops doubling once it reaches the top of its 27-bit range, which happens only for a turn close to 90 degrees. cross is then shifted right by F = max(freq_shift, s - 2) bits, and the frequency word becomes f + sat(cross, 16) modulo 2^24. A round takes at most about 60 cycles, which is less than the 128 cycles that 128 pairs need at the least.
+The alignment keeps up to five more bits of the averages in old and new. Without it, old and new of a tone of 672 in e units are about 215, and one step of either is a turn worth about 190 frequency units. The frequency word then wandered by up to 90 units with a tone 4 bins away (see More tones than cancellers).
 
-After normalization cross is dot tan(theta), where theta is the rotation between the two windows (32 pairs apart). The correction that would cancel the offset in one step is theta 2^24 / (4 pi 32) = 41,722 theta. The loop gain per round is therefore g = 2^-F dot / 41,722 with the normalized dot, between 0.785 x 2^-F and 1.571 x 2^-F. A tone above the NCO gives a positive cross, so f rises. The pull-in range is an offset of 2 bins (90 degrees in 32 pairs), and a single correction is limited to 32,767 units.
+If dot < 32 x 4^k, which is dot < 32 at the scale before the alignment, the round ends without a change, because either the weights are too small to give an angle or they turned by more than 90 degrees. Otherwise dot and cross are shifted together, one bit per cycle (cross arithmetically), until 2^15 <= dot < 2^16. cross stops doubling once it reaches the top of its 27-bit range, which happens only for a turn close to 90 degrees. cross is then shifted right by F = max(freq_shift, s - 2) bits. When the normalized dot lies below 5 x 2^13, 6 x 2^13 or 7 x 2^13, cross is raised by a half, a quarter or an eighth of itself (band factor b of 1.5, 1.25 or 1.125, otherwise 1). sat(cross, 16) is held in a 17-bit correction register, and in the next cycle the frequency word becomes f + correction modulo 2^24. A round takes at most about 70 cycles, which is less than the 128 cycles that 128 pairs need at the least.
+
+After normalization cross is dot tan(theta), where theta is the rotation between the two windows (32 pairs apart). The correction that would cancel the offset in one step is theta 2^24 / (4 pi 32) = 41,722 theta. The loop gain per round is therefore g = 2^-F b dot / 41,722 with the normalized dot. b dot lies between 3 x 2^14 and 2^16, so g lies between 1.178 x 2^-F and 1.571 x 2^-F. Without the band factor, g spans a factor of 2 (from 0.785 x 2^-F) with the level of the tone, and at its low end the loop is still settling in the window that ends 60 us after assignment in the case with more tones than cancellers. A tone above the NCO gives a positive cross, so f rises. The pull-in range is an offset of 2 bins (90 degrees in 32 pairs), and a single correction is limited to 32,767 units.
 
 .. list-table::
    :header-rows: 1
@@ -224,16 +226,16 @@ After normalization cross is dot tan(theta), where theta is the rotation between
      - Lowest gain
      - Highest gain
    * - Gain per round (128 pairs, 1.28 us)
-     - 0.098
+     - 0.147
      - 0.196
    * - Time constant
-     - 12.4 us
+     - 8.0 us
      - 5.9 us
    * - Ratio to the weight loop (0.52 us)
-     - 24
+     - 15
      - 11
 
-The floor F >= s - 2 keeps the frequency loop at least 11 times slower than the weight loop at every step setting. The first correction comes about 3 us after a clear (224 updates and the computation). From half a bin (16,384 units) the error falls below 100 units within 5.1 time constants, that is within about 33 to 66 us of the assignment. The weights of a tone of 250 in e units span only about 40 steps of w_hi, so the frequency word of a weak tone keeps a jitter of up to about 140 units (141 in the depth figures).
+The floor F >= s - 2 keeps the frequency loop at least 11 times slower than the weight loop at every step setting. The first correction comes about 3 us after a clear (224 updates and the computation). From half a bin (16,384 units) the error falls below 100 units within 5.1 time constants, that is within about 33 to 44 us of the assignment. The weights of a tone of 250 in e units span only about 40 steps of w_hi, and the alignment gives their sums five more bits. The frequency word of such a weak tone stays within 82 units of it from 100 us (see Cancellation depth).
 
 Clears and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -327,31 +329,31 @@ The depth was measured with the bit-exact model (``depth``) in the loop with the
      - 150 us
    * - one tone, half a bin off
      - 2000
-     - -58.4
-     - -62.7
-     - -62.4
+     - -61.1
+     - -63.9
+     - -72.0
    * - one tone, quarter of a bin off
      - 2000
      - -63.5
-     - -62.4
-     - -66.4
+     - -63.5
+     - -64.5
    * - one tone, half a bin off
      - 250
-     - -49.8
-     - -52.2
-     - -57.4
+     - -62.3
+     - -60.1
+     - -57.7
    * - two tones 4 bins apart, half a bin off
      - 1000 each
-     - -60.3
-     - -56.2
-     - -64.9
+     - -60.8
+     - -57.0
+     - -61.8
    * - three tones 4 bins apart, half a bin off
      - 700 each
-     - -53.0
-     - -54.2
-     - -52.0
+     - -58.8
+     - -56.0
+     - -55.7
 
-From 100 us on, the frequency word stays within 35 units of the tone for the tones of 2000, and within 141 units in every case. With the frequency loop held off (F = 15) a tone half a bin off leaves only 5.2 dB of cancellation, because the weights must chase a rotation of 0.0123 radians per pair.
+From 100 us on, the frequency word stays within 22 units of the tone for the tones of 2000, and within 82 units in every case. With the frequency loop held off (F = 15) a tone half a bin off leaves only 5.2 dB of cancellation, because the weights must chase a rotation of 0.0123 radians per pair.
 
 More tones than cancellers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -360,7 +362,7 @@ A tone that no canceller takes stays in e at full level, and every canceller cor
 
 The first is a harmonic of the reference that aliases onto the uncancelled tone. Harmonic k of a canceller at f bins lies at k f modulo 512 bins. When it falls on the uncancelled tone, the weights are biased by the harmonic's share of that tone, and the assigned tone is left at that level. Tones 4 bins apart around 512/m bins (m even) put harmonics m - 1 and m + 1 on the two neighbours: a canceller at 64.5 bins has its ninth harmonic at 68.5 bins and its seventh at 60.5 bins, and one at 60.5 bins has harmonic 145 at 68.5 bins. The three-level reference of the RTL freeze kept these at 1/k of the fundamental, and with the tones at 60.5, 64.5 and 68.5 bins it left the tone at 60.5 bins near -41 dB. The table reference has no harmonic above -55.8 dB (see Precision).
 
-The second is the beat between the uncancelled tone and the canceller, which the weights follow with part of its amplitude, and through the weights the frequency word. With the three-level reference the frequency words of two cancellers wandered by up to 180 units; with the table reference they stay within 63 units of their tones from 60 us after assignment (model, first row below; 84 units in the third row).
+The second is the beat between the uncancelled tone and the canceller, which the weights follow with part of its amplitude, and through the weights the frequency word. With the three-level reference the frequency words of two cancellers wandered by up to 180 units; with the table reference and the aligned frequency loop they stay within 33 units of their tones from 60 us after assignment (model, first row below; 51 units in the third row).
 
 The third is a rise of the uncancelled tone. The weight ripple regenerates a component at that tone's frequency, and through the delay of the loop it adds to the tone: by 0.7 dB with one canceller 4 bins away and 1.3 dB with a second canceller 8 bins away, without the lead weights. The lead weights regenerate the ripple in the phase it will have when it is subtracted, and the rise is gone.
 
@@ -374,21 +376,23 @@ The model gives the figures below for three tones 4 bins apart with two cancelle
      - Assigned tones
      - Uncancelled tone
    * - 60.5 and 64.5, 68.5 free, testbench start words
-     - -57.4 (60.5), -53.9 (64.5)
+     - -57.1 (60.5), -61.5 (64.5)
      - -0.03
    * - 60.5 and 64.5, 68.5 free
-     - -57.8 (60.5), -58.3 (64.5)
+     - -62.8 (60.5), -59.6 (64.5)
      - -0.01
    * - 64.5 and 68.5, 60.5 free
-     - -50.7 (64.5), -48.5 (68.5)
-     - -0.02
+     - -57.1 (64.5), -54.3 (68.5)
+     - -0.03
 
-With the tones at 64.5 and 68.5 bins assigned and the lower neighbour free, the tone at 68.5 bins stays 1.5 dB short of the -50 dB of the verification figures. The monitor assigns the strongest tones first, so which neighbour stays free follows the tones' levels. The testbench runs only the first order.
+The monitor assigns the strongest tones first, so which neighbour stays free follows the tones' levels, and the testbench runs both orders. In this case the depth of an assigned tone is set by its frequency error. An error of df units turns the weights by 4 pi df / 2^24 radians per pair, and the LMS loop follows that turn with a residual of the turn divided by mu, so 84 units leave the tone at about -49.6 dB. With each NCO held at its tone's own word and the frequency loop off, the model leaves the assigned tones at -59.8 dB or below in both orders. The reference's harmonics, the ripple of the lead weights and the step are therefore not what limits the case.
+
+Before the alignment of the sums and the band factor of the gain (see Frequency loop), the frequency words wandered by up to 90 units, and where the normalized dot was low the loop was still settling in the window ending 60 us after assignment. The third row then gave -50.7 dB (64.5) and -48.5 dB (68.5). Over eight runs of the three rows with other tone phases and noise, the worst assigned tone was -47.5 dB before these two changes and is -53.7 dB with them (last line of ``crowded``).
 
 Verification figures
 ~~~~~~~~~~~~~~~~~~~~
 
-The testbench measures the tone in out_data with the projection above, over the valid samples of 2048 core cycles, and compares it with the tone it applied (in out_data units, the e amplitude divided by 4). The canceller is assigned by the monitor in the testbench, so its seed is at least as close as the bin centre used here. Each limit of the cases with a canceller for every tone leaves at least 9.8 dB to the model's worst figure, for the AGC gain changes and the monitor's own timing in a full run. The case with more tones than cancellers has its own limit of -50 dB, 3.9 dB under the model's worst figure for the order that the testbench runs.
+The testbench measures the tone in out_data with the projection above, over the valid samples of 2048 core cycles, and compares it with the tone it applied (in out_data units, the e amplitude divided by 4). The canceller is assigned by the monitor in the testbench, so its seed is at least as close as the bin centre used here. Each limit of the cases with a canceller for every tone leaves at least 15.7 dB to the model's worst figure, for the AGC gain changes and the monitor's own timing in a full run. The case with more tones than cancellers has its own limit of -50 dB, which leaves 4.3 dB to the model's worst figure over both orders.
 
 .. list-table::
    :header-rows: 1
@@ -401,22 +405,22 @@ The testbench measures the tone in out_data with the projection above, over the 
    * - one tone, a quarter or a half bin off (2000)
      - 60, 100 and 150 us
      - -45 dB
-     - -58.4 dB
+     - -61.1 dB
    * - one tone, half a bin off (250)
      - 60, 100 and 150 us
      - -40 dB
-     - -49.8 dB
+     - -57.7 dB
    * - two tones 4 bins apart (1000)
      - 60, 100 and 150 us
      - -40 dB
-     - -56.2 dB
+     - -57.0 dB
    * - three tones 4 bins apart (700)
      - 60, 100 and 150 us
      - -40 dB
-     - -52.0 dB
+     - -55.7 dB
    * - three tones 4 bins apart, two cancellers (688, 672, 656)
-     - every window from 60 to 150 us, and from 60 to 90 us after a resync; the free tone at most 0.2 dB over its level
+     - every window from 60 to 150 us in both orders, and from 60 to 90 us after a resync in the first; the free tone at most 0.2 dB over its level
      - -50 dB
-     - -53.9 dB, free tone -0.03 dB
+     - -54.3 dB, free tone -0.03 dB
 
 The frequency word read through CANCELLER k FREQ must lie within 200 units (2.4 kHz) of the tone from 100 us on. After a resync or a reassignment of a converged canceller, the tone in out_data must never exceed its input level, and the limits above must hold again 100 us later.
