@@ -2002,13 +2002,55 @@ module polonaise_agc_tb;
     canceller_case(bin_list, amplitudes, CANCELLERS < 3 ? CANCELLERS : 3, limits, from, 1, CANCELLERS <= 2);
   endtask
 
-  // three tones four bins apart whatever the canceller count
+  // second order of the crowded case, from a new bring-up with the levels reversed
+  task automatic crowded_reversed(input real bin_list [4], input real limits [4], input real from [4]);
+    real amplitudes [4] = '{164.0, 168.0, 172.0, 0.0};
+    real applied [4];
+    realtime start;
+    realtime settled;
+    int wanted;
+    start_tones(bin_list, amplitudes, 3);
+    start = $realtime;
+    for (int t = 0; t < 4; t++) applied[t] = t < 3 ? amplitudes[t] * real'(expected_gain[t % 4]) / real'(UNITY_GAIN) : 1.0;
+
+    #(200000.0);
+    for (int t = 0; t < 3; t++) begin
+      real level;
+      level = peak_level(t, start + 50000.0, start + 200000.0);
+      $display("CANCEL reversed levels, tone %0d at bin %0.2f: applied %0.1f, measured %0.1f before assignment", t, bin_list[t], applied[t], level);
+      if (magnitude(db(level / applied[t])) > 0.5) fail($sformatf("tone %0d measures %0.1f before assignment, applied %0.1f", t, level, applied[t]));
+    end
+
+    wanted = CANCELLERS < 3 ? CANCELLERS : 3;
+    wait_assignments(wanted, start + 1500000.0);
+    settled = 0.0;
+    for (int k = 0; k < CANCELLERS; k++) begin
+      if (assigned_tone[k] < 0) continue;
+      if (assign_time[k] > settled) settled = assign_time[k];
+      if (CANCELLERS == 2 && assigned_tone[k] == 0) fail($sformatf("canceller %0d took tone 0, which the reversed levels leave free", k));
+    end
+    #(settled + 60000.0 - $realtime);
+    for (int k = 0; k < CANCELLERS; k++) check_frequency(k, 160.0);
+    #(settled + 150000.0 - $realtime);
+    for (int k = 0; k < CANCELLERS; k++) begin
+      check_frequency(k, 160.0);
+      if (assigned_tone[k] >= 0)
+        check_canceller(k, applied, limits[assigned_tone[k]], from[assigned_tone[k]], 150000.0, "levels reversed");
+    end
+    check_never_above(applied, start, $realtime, "levels reversed");
+  endtask
+
+  // three tones four bins apart whatever the canceller count, the strongest first at 60.5 and then at 68.5 bins
   task automatic run_canceller_crowded();
     real bin_list [4] = '{60.5, 64.5, 68.5, 0.0};
     real amplitudes [4] = '{172.0, 168.0, 164.0, 0.0};
     real limits [4] = '{-50.0, -50.0, -50.0, 0.0};
     real from [4] = '{60000.0, 60000.0, 60000.0, 0.0};
+    // two bring-ups do not fit the watchdog of the run selection, which is
+    // read after the first nanosecond, so the run sets its own before that
+    watchdog_ns = 2600000.0;
     canceller_case(bin_list, amplitudes, 3, limits, from, 0, 1);
+    crowded_reversed(bin_list, limits, from);
   endtask
 
   // peak search and interpolation applied to the model's completed table

@@ -114,12 +114,16 @@ Runs
        canceller model
      - DR-12
    * - canceller_crowded
-     - Three tones four bins apart at bins 60.5, 64.5 and 68.5, whatever the canceller count
-     - every assigned tone at -50 dB from 60 us to 150 us after assignment and from 60 to 90 us
-       after a resync, frequency words within 160 units, and no tone, assigned or not, ever above
-       its uncancelled level. With one or two cancellers, the output for 100 us from the
-       assignment against the canceller model. The CW canceller section gives these limits under
-       Verification figures
+     - Three tones four bins apart at bins 60.5, 64.5 and 68.5, whatever the canceller count, in
+       two bring-ups. The levels fall with frequency in the first (172, 168 and 164 in e) and
+       rise in the second (164, 168 and 172), so that two cancellers take 60.5 and 64.5 first
+       and 64.5 and 68.5 after that
+     - every assigned tone at -50 dB from 60 us to 150 us after assignment in both bring-ups and
+       from 60 to 90 us after a resync in the first, frequency words within 160 units, and no
+       tone, assigned or not, ever above its uncancelled level. With two cancellers the tone at
+       60.5 bins must stay free in the second bring-up. With one or two cancellers, the output
+       for 100 us from the first assignment against the canceller model. The CW canceller
+       section gives these limits under Verification figures
      - DR-12
    * - monitor
      - A tone midway between bins 100 and 101 (amplitude 200 at the input) and one at bin 200
