@@ -64,6 +64,17 @@ Changes after the freeze
        a C1 product path missed by 0.36 ns.
      - 39,615 logic cells (558,122 um2) and 4,924 flops; 638,877 um2 after scan replacement, 59.9% of the
        frozen core
+   * - 23f1164
+     - The canceller's frequency loop aligns its four window sums by up to five bits before the multiply,
+       and raises cross by a half, a quarter or an eighth of itself by the band of the normalized dot.
+       Reason: the model's crowded case with 64.5 and 68.5 bins assigned and 60.5 free, -48.5 dB against the
+       -50 dB of canceller_crowded (-47.5 dB at worst over eight seeds of the three rows of the model's
+       report), and the second order that canceller_crowded runs since 6ce649d. That bench order passes on the
+       RTL before the change as well (-59.7 and -56.8 dB), because the monitor starts both cancellers on
+       their tones' own words there.
+     - Not yet synthesized in the block. In a unit synthesis one canceller grows from 7,330 to 7,688 cells
+       and from 648 to 669 flops, about 9,100 um2 for the two after scan replacement, which would put the
+       floorplan at about 60.4% of the frozen core, over the 60% at which the floorplan stage stops
 
 The outline stays at 1,619.52 x 1,156.68 um. The floorplan stage first stopped above 58% of the frozen core,
 and stops above 60% since commit 6717878, whose correlator took the netlist past 58%.
