@@ -1322,6 +1322,7 @@ module polonaise_agc_tb;
     localparam int NORMALIZE = 3;
     localparam int GAIN = 4;
     localparam int UPDATE = 5;
+    localparam int ALIGN = 6;
 
     bit enable_delayed = 0;
     int step_effective = 5;
@@ -1349,6 +1350,7 @@ module polonaise_agc_tb;
     longint late [2] = '{0, 0};
     int state = IDLE;
     int loop_step = 0;
+    int align = 0;
     longint product = 0;
     longint dot = 0;
     int gain_count = 0;
@@ -1433,6 +1435,19 @@ module polonaise_agc_tb;
       case (state)
         IDLE: begin
           if (loop_start) begin
+            state = ALIGN;
+            align = 0;
+          end
+        end
+        ALIGN: begin
+          if (align < 5 && early[0] >= -65536 && early[0] < 65536 && early[1] >= -65536 && early[1] < 65536 &&
+              late[0] >= -65536 && late[0] < 65536 && late[1] >= -65536 && late[1] < 65536) begin
+            early[0] = early[0] <<< 1;
+            early[1] = early[1] <<< 1;
+            late[0] = late[0] <<< 1;
+            late[1] = late[1] <<< 1;
+            align++;
+          end else begin
             state = MULTIPLY;
             loop_step = 0;
             product = 0;
@@ -1453,7 +1468,7 @@ module polonaise_agc_tb;
           end
           loop_step++;
         end
-        CHECK: state = dot < 32 ? IDLE : NORMALIZE;
+        CHECK: state = dot < (longint'(32) << (2 * align)) ? IDLE : NORMALIZE;
         NORMALIZE: begin
           if (dot >= 65536) begin
             dot = dot >>> 1;
@@ -1471,6 +1486,7 @@ module polonaise_agc_tb;
             gain_count--;
             product = product >>> 1;
           end else begin
+            if (dot[14:13] != 2'b11) product = product + (product >>> (dot[14:13] + 1));
             state = UPDATE;
           end
         end
@@ -2081,13 +2097,55 @@ module polonaise_agc_tb;
     canceller_case(bin_list, amplitudes, CANCELLERS < 3 ? CANCELLERS : 3, limits, from, 1, CANCELLERS <= 2);
   endtask
 
-  // three tones four bins apart whatever the canceller count
+  // second order of the crowded case, from a new bring-up with the levels reversed
+  task automatic crowded_reversed(input real bin_list [4], input real limits [4], input real from [4]);
+    real amplitudes [4] = '{164.0, 168.0, 172.0, 0.0};
+    real applied [4];
+    realtime start;
+    realtime settled;
+    int wanted;
+    start_tones(bin_list, amplitudes, 3);
+    start = $realtime;
+    for (int t = 0; t < 4; t++) applied[t] = t < 3 ? amplitudes[t] * real'(expected_gain[t % 4]) / real'(UNITY_GAIN) : 1.0;
+
+    #(200000.0);
+    for (int t = 0; t < 3; t++) begin
+      real level;
+      level = peak_level(t, start + 50000.0, start + 200000.0);
+      $display("CANCEL reversed levels, tone %0d at bin %0.2f: applied %0.1f, measured %0.1f before assignment", t, bin_list[t], applied[t], level);
+      if (magnitude(db(level / applied[t])) > 0.5) fail($sformatf("tone %0d measures %0.1f before assignment, applied %0.1f", t, level, applied[t]));
+    end
+
+    wanted = CANCELLERS < 3 ? CANCELLERS : 3;
+    wait_assignments(wanted, start + 1500000.0);
+    settled = 0.0;
+    for (int k = 0; k < CANCELLERS; k++) begin
+      if (assigned_tone[k] < 0) continue;
+      if (assign_time[k] > settled) settled = assign_time[k];
+      if (CANCELLERS == 2 && assigned_tone[k] == 0) fail($sformatf("canceller %0d took tone 0, which the reversed levels leave free", k));
+    end
+    #(settled + 60000.0 - $realtime);
+    for (int k = 0; k < CANCELLERS; k++) check_frequency(k, 160.0);
+    #(settled + 150000.0 - $realtime);
+    for (int k = 0; k < CANCELLERS; k++) begin
+      check_frequency(k, 160.0);
+      if (assigned_tone[k] >= 0)
+        check_canceller(k, applied, limits[assigned_tone[k]], from[assigned_tone[k]], 150000.0, "levels reversed");
+    end
+    check_never_above(applied, start, $realtime, "levels reversed");
+  endtask
+
+  // three tones four bins apart whatever the canceller count, the strongest first at 60.5 and then at 68.5 bins
   task automatic run_canceller_crowded();
     real bin_list [4] = '{60.5, 64.5, 68.5, 0.0};
     real amplitudes [4] = '{172.0, 168.0, 164.0, 0.0};
     real limits [4] = '{-50.0, -50.0, -50.0, 0.0};
     real from [4] = '{60000.0, 60000.0, 60000.0, 0.0};
+    // two bring-ups do not fit the watchdog of the run selection, which is
+    // read after the first nanosecond, so the run sets its own before that
+    watchdog_ns = 2600000.0;
     canceller_case(bin_list, amplitudes, 3, limits, from, 0, 1);
+    crowded_reversed(bin_list, limits, from);
   endtask
 
   // peak search and interpolation applied to the model's completed table
