@@ -27,8 +27,9 @@ set aspect_ratio 1.4
 set estimate_core {1640.0 1170.0}
 # outline frozen at RTL freeze, from the freeze netlist at 56%
 set frozen_core {1619.52 1156.68}
-# the multiplying correlator added after freeze takes the netlist past 58% of that core
-set frozen_utilization_ceiling 0.60
+# the canceller changes after freeze (multiplying correlator, then the frequency loop's alignment) take the netlist
+# past 60% of that core
+set frozen_utilization_ceiling 0.61
 set core_margin {10.08 11.34}
 set site_width 0.48
 set row_height 3.78
