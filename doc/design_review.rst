@@ -157,12 +157,12 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
    * - CW-3
      - The monitor keeps the peak bins of assigned tones at least four bins apart, yet the starting frequency moves up to half a bin towards the larger neighbour and the frequency loop moves the NCO onto the tone. Tones at bins 100.49 and 103.51 have peak bins 100 and 104, so two cancellers can settle 3.02 bins apart, against the 4 bins on which the step derivation is based. The margin of 1/32 falls from 1.97 to 1.94, so the step stays stable.
      - Low
-     - The step section is to give the spacing of the tones (about 3 bins) as well as that of the peak bins, and the margin at that spacing.
+     - Fixed in the specification. The step section gives the spacing of the cancellers (3.02 bins) as well as that of the peak bins, and the margin of 1.94 at that spacing.
      - stability_limit with seven cycles: 0.0607 for bins 16, 19 and 23 and for bins 16, 20 and 23, 0.0863 for two cancellers 3 bins apart at bin 0.3.
    * - CW-4
      - A tone clipped at P5 cannot be cancelled once its amplitude before clipping exceeds what the regenerator can reach before its own saturation (lead weight 2\ :sup:`24`, mantissa 127, about 12,800 in e units). A sine of 16,000 clipped to 14 bits holds a weight and a lead weight at the rail on 82 % of the cycles and leaves its fundamental 30.8 dB down at 150 us, and a sine of 40,000 (almost a square wave) leaves it 23.1 dB down. By the same arithmetic, a square wave at full ADC scale with the top channel gain is such a case. Nothing wraps, e and the regenerated samples stay within 14 bits and the frequency word stays within 15 units of the tone.
      - Low
-     - The specification is to state the amplitude range of a cancelled tone and the depth beyond it. No change of the design is proposed, because the output stays bounded.
+     - Fixed in the specification, which states the amplitude range of a fully cancelled tone (about 12,800 in e units) and the depth beyond it. No change of the design was made, because the output stays bounded.
      - Model run, one canceller assigned at bin 40 to a tone at bin 40.5: sine of 12,000 clipped, weights below the rail and -78.4 dB at 150 us. Sine of 16,000 clipped, -30.8 dB. Sine of 40,000 clipped, -23.1 dB. Recovery from the rail after the level falls was not run.
 
 The following were worked through without a fault.
