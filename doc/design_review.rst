@@ -162,7 +162,7 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
    * - CW-4
      - A tone clipped at P5 cannot be cancelled once its amplitude before clipping exceeds what the regenerator can reach before its own saturation (lead weight 2\ :sup:`24`, mantissa 127, about 12,800 in e units). A sine of 16,000 clipped to 14 bits holds a weight and a lead weight at the rail on 82 % of the cycles and leaves its fundamental 30.8 dB down at 150 us, and a sine of 40,000 (almost a square wave) leaves it 23.1 dB down. By the same arithmetic, a square wave at full ADC scale with the top channel gain is such a case. Nothing wraps, e and the regenerated samples stay within 14 bits and the frequency word stays within 15 units of the tone.
      - Low
-     - Fixed in the specification, which states the amplitude range of a fully cancelled tone (about 12,800 in e units) and the depth beyond it. No change of the design was made, because the output stays bounded.
+     - Fixed in the specification, which states the amplitude range of a fully cancelled tone (about 12,800 in e units) and the depth beyond it, from the same run repeated on the model with the frequency-loop alignment (-73.1, -35.4 and -23.1 dB). No change of the design was made, because the output stays bounded.
      - Model run, one canceller assigned at bin 40 to a tone at bin 40.5: sine of 12,000 clipped, weights below the rail and -78.4 dB at 150 us. Sine of 16,000 clipped, -30.8 dB. Sine of 40,000 clipped, -23.1 dB. Recovery from the rail after the level falls was not run.
 
 The following were worked through without a fault.

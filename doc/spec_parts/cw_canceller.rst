@@ -153,7 +153,7 @@ In these terms the regenerated amplitude is u = (50/64) l / 2^10, and per pair t
 
 The lead weights are a prediction: after an update by d the loop's weights will move by about d again on each of the next updates, and the loop of six register stages (see Pipeline) spans about 4.5 updates at three valid pairs in four. Regenerating l = w + 4 d puts the regenerated tone about where the weights will be when it is subtracted. A tone that no canceller takes makes the weights ripple at the beat frequency. Without the lead, that ripple comes back through the delay of the loop in a phase that adds to the tone, by 0.7 to 1.3 dB (see More tones than cancellers); with it the rise is gone. The lead also lowers the stability limit of the step for close cancellers, which the step size section allows for.
 
-The exponent keeps the larger mantissa between 64 and 127 once the lead weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a lead weight grows past its range faster than the exponent follows, which happens in the first updates after a clear. The regenerator reaches about 12,800 in e units with a lead weight at 2^24 and a mantissa of 127, so that is the largest tone it cancels fully. A sine of 12,000 clipped at P5 is cancelled to -78.4 dB (model, 150 us after assignment). Beyond that range the weights stay at their limits, nothing wraps and the output stays within 14 bits, but the tone is only partly removed: a sine of 16,000 clipped to 14 bits is left 30.8 dB down, and one of 40,000 (nearly a square wave) 23.1 dB down.
+The exponent keeps the larger mantissa between 64 and 127 once the lead weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a lead weight grows past its range faster than the exponent follows, which happens in the first updates after a clear. The regenerator reaches about 12,800 in e units with a lead weight at 2^24 and a mantissa of 127, so that is the largest tone it cancels fully. A sine of 12,000 clipped at P5 is cancelled to -73.1 dB (model, one canceller, 150 us after assignment). Beyond that range the weights stay at their limits, nothing wraps and the output stays within 14 bits, but the tone is only partly removed: a sine of 16,000 clipped to 14 bits is left 35.4 dB down, and one of 40,000 (nearly a square wave) 23.1 dB down.
 
 Precision
 ~~~~~~~~~
