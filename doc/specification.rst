@@ -72,7 +72,7 @@ Unit list
      - core_clk
      - configuration and status registers, routing of table reads
 
-The number of cancellers is the package parameter CANCELLERS in polonaise_pkg. It is planned at 2, every unit elaborates for 1 to 3, and the value is fixed after the first synthesis. A canceller was planned at about 4,000 cells and is about 7,300 since the correlator change (see Outline), and the throughput does not depend on the count.
+The number of cancellers is the package parameter CANCELLERS in polonaise_pkg. It is planned at 2, every unit elaborates for 1 to 3, and the value is fixed after the first synthesis. A canceller was planned at about 4,000 cells and is about 7,700 since the changes after freeze (see Outline), and the throughput does not depend on the count.
 
 Every cell that is not plain logic sits behind a wrapper: spectrum_ram and histogram_ram for the SRAMs, clock_gate, clock_mux, sync_2ff and reset_sync.
 
@@ -341,7 +341,7 @@ At 1.4:1 the core is sqrt(1.91 / 1.4) = 1.17 mm high and 1.64 mm wide, so the es
 
 The freeze netlist has 4,647 flops and 0.5645 mm\ :sup:`2` of standard cells after scan replacement, so by the same rule the frozen core is 1,619.52 x 1,156.68 um (1.873 mm\ :sup:`2`) inside a die of 1,639.68 x 1,179.36 um. The Outline section of the floorplan gives the derivation.
 
-The plan of about 32,000 logic cells was low by a quarter. The present netlist has 39,615 logic cells (buffers and ties aside), 4,924 of them flops, and 0.639 mm\ :sup:`2` of standard cells after scan replacement, which fills 59.9 % of the frozen core. Nearly all of the difference lies in the cancellers. A canceller was planned at about 4,000 cells and mapped to 4,713 at freeze. The multiplying correlator and the lead weights, added after freeze (see the CW canceller section), bring it to 7,330 cells in a synthesis of the unit alone, and in the block's synthesis the two cancellers took the netlist from 32,708 to 39,615 cells. The rest of the block, at about 24,900 cells, is within 4 % of its plan. The corrected plan is therefore about 39,600 logic cells with two cancellers of about 7,300 cells each. By the rule above such a netlist would have asked for a core of 2.01 mm\ :sup:`2` at 56 %. The outline stays frozen, and the layout carries the higher utilization (see the Outline section of the floorplan).
+The plan of about 32,000 logic cells was low by a quarter. The present netlist has 39,923 logic cells (buffers and ties aside), 4,966 of them flops, and 0.646 mm\ :sup:`2` of standard cells after scan replacement, which fills 60.3 % of the frozen core. Nearly all of the difference lies in the cancellers. A canceller was planned at about 4,000 cells and mapped to 4,713 at freeze. The multiplying correlator, the lead weights and the alignment of the frequency loop's sums, all added after freeze (see the CW canceller section), bring it to 7,688 cells in a synthesis of the unit alone, and in the block's synthesis the two cancellers took the netlist from 32,708 to 39,923 cells. The rest of the block, at about 24,500 cells, is within 3 % of its plan. The corrected plan is therefore about 40,000 logic cells with two cancellers of about 7,700 cells each. By the rule above such a netlist would have asked for a core of 2.02 mm\ :sup:`2` at 56 %. The outline stays frozen, and the layout carries the higher utilization (see the Outline section of the floorplan).
 
 Units
 =====
