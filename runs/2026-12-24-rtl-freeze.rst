@@ -72,9 +72,9 @@ Changes after the freeze
        report), and the second order that canceller_crowded runs since 6ce649d. That bench order passes on the
        RTL before the change as well (-59.7 and -56.8 dB), because the monitor starts both cancellers on
        their tones' own words there.
-     - Not yet synthesized in the block. In a unit synthesis one canceller grows from 7,330 to 7,688 cells
-       and from 648 to 669 flops, about 9,100 um2 for the two after scan replacement, which would put the
-       floorplan at about 60.4% of the frozen core, over the 60% at which the floorplan stage stops
+     - 39,923 logic cells (564,678 um2) and 4,966 flops; 646,144 um2 after scan replacement, 60.3% of the
+       frozen core (unit synthesis of one canceller 7,688 cells and 669 flops, was 7,330 and 648)
 
 The outline stays at 1,619.52 x 1,156.68 um. The floorplan stage first stopped above 58% of the frozen core,
-and stops above 60% since commit 6717878, whose correlator took the netlist past 58%.
+stopped above 60% from commit 6717878, whose correlator took the netlist past 58%, and stops above 61% since
+commit d5a8b86, for the frequency loop's alignment.
