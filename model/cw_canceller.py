@@ -551,6 +551,7 @@ CROWDED_CASES = (
     ("60.5 and 64.5 assigned, 68.5 free, start words of the testbench", (60.5, 64.5), (1982208, 2114048)),
     ("60.5 and 64.5 assigned, 68.5 free, start words at the bin centres below", (60.5, 64.5), (60 * 32768, 64 * 32768)),
     ("64.5 and 68.5 assigned, 60.5 free, start words at the bin centres below", (64.5, 68.5), (64 * 32768, 68 * 32768)),
+    ("60.5 and 68.5 assigned, 64.5 free, start words at the bin centres below", (60.5, 68.5), (60 * 32768, 68 * 32768)),
 )
 
 
@@ -593,13 +594,17 @@ def report_crowded():
         rise = max(levels[t][free] for t in levels)
         text = ", ".join(f"{CROWDED_BINS[k]} {w:6.1f}" for k, w in zip(assigned, worst))
         print(f"  {name}: assigned {text}; free tone {rise:+.2f}; frequency error from 60 us {max(errors)}")
-    worst = -1e9
-    for seed in range(1, 9):
-        for _, assigned_bins, start_words in CROWDED_CASES:
+    print("worst of each row over seeds 1 to 8 (tone phases and noise):")
+    for name, assigned_bins, start_words in CROWDED_CASES:
+        worst = -1e9
+        rise = -1e9
+        for seed in range(1, 9):
             levels, _ = crowded(assigned_bins, start_words, seed)
             assigned = [CROWDED_BINS.index(b) for b in assigned_bins]
+            free = [k for k in range(3) if k not in assigned][0]
             worst = max(worst, max(levels[t][k] for t in levels if t >= 60 for k in assigned))
-    print(f"  worst assigned tone of the three rows over seeds 1 to 8 (tone phases and noise): {worst:6.1f}")
+            rise = max(rise, max(levels[t][free] for t in levels))
+        print(f"  {name}: assigned tones {worst:6.1f}, free tone {rise:+.2f}")
 
 
 def main():

@@ -384,15 +384,18 @@ The model gives the figures below for three tones 4 bins apart with two cancelle
    * - 64.5 and 68.5, 60.5 free
      - -57.1 (64.5), -54.3 (68.5)
      - -0.03
+   * - 60.5 and 68.5, 64.5 free
+     - -57.2 (60.5), -52.6 (68.5)
+     - +0.32
 
-The monitor assigns the strongest tones first, so which neighbour stays free follows the tones' levels, and the testbench runs both orders. In this case the depth of an assigned tone is set by its frequency error. An error of df units turns the weights by 4 pi df / 2^24 radians per pair, and the LMS loop follows that turn with a residual of the turn divided by mu, so 84 units leave the tone at about -49.6 dB. With each NCO held at its tone's own word and the frequency loop off, the model leaves the assigned tones at -59.8 dB or below in both orders. The reference's harmonics, the ripple of the lead weights and the step are therefore not what limits the case.
+The monitor assigns the strongest tones first, so which tone stays free follows the tones' levels, and the testbench runs the first two orders. When the middle tone is the weakest, the monitor assigns the outer pair and leaves the middle tone free between two cancellers 4 bins away. The lead weights remove the rise of a free tone beside one canceller only in part (see the design review, finding CW-1), and between two cancellers the rises add: the middle tone then rises by 0.32 dB (0.33 dB at worst over eight seeds), over the 0.2 dB of the verification figures. This order is a known miss of the present design, and the testbench does not run it. In this case the depth of an assigned tone is set by its frequency error. An error of df units turns the weights by 4 pi df / 2^24 radians per pair, and the LMS loop follows that turn with a residual of the turn divided by mu, so 84 units leave the tone at about -49.6 dB. With each NCO held at its tone's own word and the frequency loop off, the model leaves the assigned tones at -59.8 dB or below in both orders. The reference's harmonics, the ripple of the lead weights and the step are therefore not what limits the case.
 
-Before the alignment of the sums and the band factor of the gain (see Frequency loop), the frequency words wandered by up to 90 units, and where the normalized dot was low the loop was still settling in the window ending 60 us after assignment. The third row then gave -50.7 dB (64.5) and -48.5 dB (68.5). Over eight runs of the three rows with other tone phases and noise, the worst assigned tone was -47.5 dB before these two changes and is -53.7 dB with them (last line of ``crowded``).
+Before the alignment of the sums and the band factor of the gain (see Frequency loop), the frequency words wandered by up to 90 units, and where the normalized dot was low the loop was still settling in the window ending 60 us after assignment. The third row then gave -50.7 dB (64.5) and -48.5 dB (68.5). Over eight runs of the first three rows with other tone phases and noise, the worst assigned tone was -47.5 dB before these two changes and is -53.7 dB with them, and -50.7 dB in the fourth row (last lines of ``crowded``).
 
 Verification figures
 ~~~~~~~~~~~~~~~~~~~~
 
-The testbench measures the tone in out_data with the projection above, over the valid samples of 2048 core cycles, and compares it with the tone it applied (in out_data units, the e amplitude divided by 4). The canceller is assigned by the monitor in the testbench, so its seed is at least as close as the bin centre used here. Each limit of the cases with a canceller for every tone leaves at least 15.7 dB to the model's worst figure, for the AGC gain changes and the monitor's own timing in a full run. The case with more tones than cancellers has its own limit of -50 dB, which leaves 4.3 dB to the model's worst figure over both orders.
+The testbench measures the tone in out_data with the projection above, over the valid samples of 2048 core cycles, and compares it with the tone it applied (in out_data units, the e amplitude divided by 4). The canceller is assigned by the monitor in the testbench, so its seed is at least as close as the bin centre used here. Each limit of the cases with a canceller for every tone leaves at least 15.7 dB to the model's worst figure, for the AGC gain changes and the monitor's own timing in a full run. The case with more tones than cancellers has its own limit of -50 dB, which leaves 4.3 dB to the model's worst figure over the two orders that the testbench runs, and 2.6 dB in the fourth row.
 
 .. list-table::
    :header-rows: 1
