@@ -75,6 +75,26 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     } else {
         set members $own_core
     }
+    # a lockup latch never follows a synchronizer's first stage, because the latch would be a second load on its
+    # output. The last flop of each domain segment is swapped with the nearest one before it that is no first stage.
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+        set inst [lindex $members $index]
+        set domain [dict get $domain_of [$inst getName]]
+        if {$domain eq [dict get $domain_of [[lindex $members [expr {$index + 1}]] getName]]} continue
+        if {![first_stage $inst $domain_of]} continue
+        set swap [expr {$index - 1}]
+        while {$swap >= 0 && [dict get $domain_of [[lindex $members $swap] getName]] eq $domain
+               && [first_stage [lindex $members $swap] $domain_of]} {
+            incr swap -1
+        }
+        if {$swap < 0 || [dict get $domain_of [[lindex $members $swap] getName]] ne $domain} {
+            error "scan: a segment of chain $chain holds only synchronizer first stages"
+        }
+        set last [lindex $members $swap]
+        set members [lreplace $members $swap $swap $inst]
+        set members [lreplace $members $index $index $last]
+    }
+
     # a chain never ends on a synchronizer's first stage
     set index [expr {[llength $members] - 1}]
     while {$index >= 0 && [first_stage [lindex $members $index] $domain_of]} { incr index -1 }

@@ -297,6 +297,16 @@ proc chain_next {net} {
     return {none NULL}
 }
 set problems {}
+# a synchronizer's first stage takes its data from a port or another domain
+proc first_stage {inst domain} {
+    set data [[$inst findITerm D] getNet]
+    set driver [expr {$data eq "NULL" ? "NULL" : [net_driver $data]}]
+    set from_port [expr {$data ne "NULL" && [llength [$data getBTerms]]}]
+    set from_other [expr {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL" \
+        && [clock_source [[[$driver getInst] findITerm CLK] getNet]] ne $domain}]
+    expr {$from_port || $from_other || [string match *stage1* [$inst getName]]}
+}
+
 set seen 0
 set chains 0
 set lockups 0
@@ -314,6 +324,9 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
         }
         if {$kind eq "none"} break
         if {$kind eq "latch"} {
+            if {$last ne "NULL" && [first_stage $last $domain]} {
+                lappend problems "chain $chain has a lockup latch after the synchronizer stage [$last getName]"
+            }
             incr lockups
             set domain ""
             set net [[$next findITerm Q] getNet]
@@ -328,15 +341,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
         set net [[$next findITerm Q] getNet]
     }
     if {!$ended} { lappend problems "chain $chain does not reach scan_out\[$chain\]" }
-    if {$last ne "NULL"} {
-        set data [[$last findITerm D] getNet]
-        set driver [expr {$data eq "NULL" ? "NULL" : [net_driver $data]}]
-        set from_port [expr {$data ne "NULL" && [llength [$data getBTerms]]}]
-        set from_other [expr {$driver ne "NULL" && [[$driver getInst] findITerm CLK] ne "NULL" \
-            && [clock_source [[[$driver getInst] findITerm CLK] getNet]] ne $domain}]
-        if {$from_port || $from_other || [string match *stage1* [$last getName]]} {
-            lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
-        }
+    if {$last ne "NULL" && [first_stage $last $domain]} {
+        lappend problems "chain $chain ends on the synchronizer stage [$last getName]"
     }
     incr seen $length
     incr chains
