@@ -20,7 +20,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 test-modes: $(FLOW_DIR)/4_2_capture.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_5_eco_final.odb
+eco: $(FLOW_DIR)/5_6_eco_close.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -109,7 +109,14 @@ $(eval $(call eco_round,5_3_eco,5_2_route,func))
 $(eval $(call eco_round,5_4_eco_test,5_3_eco,test))
 $(eval $(call eco_round,5_5_eco_final,5_4_eco_test,func))
 
-$(eval $(call input_hashes,6_final,$(FLOW_DIR)/5_5_eco_final.odb $(FLOW_ROOT)/flow/finish.tcl $(SETTINGS),))
+# closing round: the scan enable tree and useful skew at clock gates, with sign-off's extraction of the last round
+$(call signoff_parasitics,5_5_eco_final)
+$(eval $(call input_hashes,5_6_eco_close,$(FLOW_DIR)/5_5_eco_final.odb $(FLOW_DIR)/5_5_eco_final_parasitics/report.json $(FLOW_ROOT)/flow/eco_close.tcl $(FLOW_ROOT)/flow/post_tree_constraints.tcl $(SETTINGS) $(FUNC_SDC),))
+$(FLOW_DIR)/5_6_eco_close.odb: $(FLOW_DIR)/5_6_eco_close.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/eco_close.tcl > $(FLOW_DIR)/logs/5_6_eco_close.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/5_6_eco_close.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/5_6_eco_close.rpt
+
+$(eval $(call input_hashes,6_final,$(FLOW_DIR)/5_6_eco_close.odb $(FLOW_ROOT)/flow/finish.tcl $(SETTINGS),))
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
 	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/finish.tcl > $(FLOW_DIR)/logs/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final.log; exit 1; }
 
