@@ -110,7 +110,7 @@ $(eval $(call eco_round,5_4_eco_test,5_3_eco,test))
 $(eval $(call eco_round,5_5_eco_final,5_4_eco_test,func))
 
 # closing round: the scan enable tree and useful skew at clock gates, with sign-off's extraction of the last round
-$(call signoff_parasitics,5_5_eco_final)
+$(eval $(call signoff_parasitics,5_5_eco_final))
 $(eval $(call input_hashes,5_6_eco_close,$(FLOW_DIR)/5_5_eco_final.odb $(FLOW_DIR)/5_5_eco_final_parasitics/report.json $(FLOW_ROOT)/flow/eco_close.tcl $(FLOW_ROOT)/flow/post_tree_constraints.tcl $(SETTINGS) $(FUNC_SDC),))
 $(FLOW_DIR)/5_6_eco_close.odb: $(FLOW_DIR)/5_6_eco_close.inputs
 	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/eco_close.tcl > $(FLOW_DIR)/logs/5_6_eco_close.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/5_6_eco_close.log; exit 1; }
