@@ -29,9 +29,9 @@ global_route -start_incremental
 # scan enable tree
 # case analysis holds scan_en constant in func, and repair skips constant nets. The test round repairs the tree with
 # scan_en free, but the diodes of the later antenna repairs load it again (1.71 ns on a sg13g2_buf_1 in the closing
-# build), so it is repaired here once more, freed, with half the slew limit as margin.
+# build), so it is repaired here once more, freed.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 50 -cap_margin $cap_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 
 # useful skew at clock gates
@@ -46,6 +46,7 @@ proc gated_pins {gate} {
     while {[llength $nets]} {
         set net [lindex $nets 0]
         set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} continue
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
