@@ -293,6 +293,8 @@ The ECO runs in three rounds, each of which loads the database before it togethe
 
 With scan_en free, the test round times both the scan path and the functional path of every flop against scan_clk, which covers shift and capture in one session. It also reaches the scan enable tree, which case analysis hides from repair in func.
 
+A closing round (5_6_eco_close, flow/eco_close.tcl) follows the three, with sign-off's extraction of 5_5_eco_final.odb. The diodes of the later antenna repairs can load the scan enable tree again after the test round, so the closing round repairs slew and capacitance once more with scan_en and scan_mode freed. It then applies useful skew at clock gates. The tree builder hangs the clock gates on the macro tree, and some gated groups are clocked 0.3 to 0.4 ns ahead of the registers that feed them. For every gate whose gated registers miss 0.1 ns of setup slack, a sg13g2_buf_4 goes ahead of the gate's clock pin, at most three of them, as long as the paths launched by the group keep 0.3 ns and the hold into the group and at the gate's enable keeps 0.15 ns. Setup sizing, the SRAM input delay cells, hold repair, legalization and rerouting follow as in the other rounds. In the closing pass it put two buffers ahead of each of the three gates of the power loops (u_gain_push_gate, u_power_high_gate and u_power_low_gate), whose groups had read -0.040, -0.077 and -0.060 ns of setup slack with sign-off's extraction. The first buffer of each gained 0.11 ns. The complete sign-off run of the pass read +0.004 ns as the worst setup slack of the block, on a path of the histogram increment.
+
 Each round counts setup misses, hold misses, slew and capacitance violations and antenna nets. A setup miss whose path starts at an input port that already arrives after the required time cannot be repaired in the layout, and is listed in the stage report instead. When there is nothing to repair, the database is written unchanged. Otherwise:
 
 1. global_route -start_incremental, then repair of slew and capacitance with the 20% margin, setup in the func rounds by sizing and pin swaps only, the SRAM input delay cells and hold with a margin of 0.05 ns. Rebuffering on the routed database stopped a round of the third pass with RSZ-0074 (a global route that reached one of three pins), and the first round of that pass had inserted no buffer.
