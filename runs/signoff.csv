@@ -4,16 +4,16 @@ polonaise_agc,bench_output_msps,200
 polonaise_agc,bench_resync_latency_cycles,12
 polonaise_agc,bench_workload_window_end_ns,700630
 polonaise_agc,bench_workload_window_start_ns,670630
-polonaise_agc,cell_area_um2,756442
+polonaise_agc,cell_area_um2,756516
 polonaise_agc,core_area_um2,1.87327e+06
 polonaise_agc,die_area_um2,1.93377e+06
 polonaise_agc,excepted_endpoints,1274
 polonaise_agc,exceptions,14
-polonaise_agc,hold_slack_ns,0.028039
+polonaise_agc,hold_slack_ns,0.040512
 polonaise_agc,max_delays_ns,5
 polonaise_agc,period_ns,7.5
 polonaise_agc,power_mw,44.8252
-polonaise_agc,setup_slack_ns,0.002975
+polonaise_agc,setup_slack_ns,0.004526
 polonaise_agc,synth_cells,50537
 polonaise_agc,timed_endpoints,25679
-polonaise_agc,wire_length_um,2.2077e+06
+polonaise_agc,wire_length_um,2.21116e+06
