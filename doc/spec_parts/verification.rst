@@ -227,8 +227,8 @@ Coverage
 The twelve runs are measured together by the coverage check of the sign-off, which requires
 90% of the lines and 90% of the branches. One item is excluded. It is the default item of the
 peak search's state register, which only ever holds the seven named codes, because every
-transition and the reset load a named state. The complete sign-off run of the third routed pass
-(commit 38d92c0) reached 97.1% of the lines (2,180 of 2,244) and 93.0% of the branches (996 of 1,071).
+transition and the reset load a named state. The complete sign-off run of the closing pass
+(commit 1849678) reached 97.1% of the lines (2,205 of 2,270) and 93.8% of the branches (1,016 of 1,083).
 With the clipped tone, the coverage check of the bench at commit 9051d3a reached 97.3% of the
 lines (2,183) and 93.8% of the branches (1,005).
 
@@ -294,6 +294,13 @@ With the clipped tone and the zone edge the runs catch 29 of 30 and 18 of 20. Th
 fails on mutant 26 and the assignment check on mutant 12. The Q limit check fails when the half
 turns are left out, and the gain check and the zone-edge guard fail on copies of the bench with
 a wrong expected gain and a peak bin below 3.
+
+The frequency loop's alignment (commit 23f1164) changed the text of the canceller, and with it the
+numbering and part of the draw. In the complete sign-off run of the closing pass (commit 1849678) the
+runs catch 29 of 30 and 17 of 20. The survivors are fits_q[4] (now 28) and the two peak-search mutants
+above (now 97 and 102), with the answers given, and a new control mutant, 101: the condition
+'product[LOOP_BITS-1] == product[LOOP_BITS-2]' of the frequency loop's normalizing shift stuck at 0,
+so that the loop never normalizes. No test catches it yet, and it stands as a miss of this release.
 
 Build time
 ~~~~~~~~~~
