@@ -8,3 +8,7 @@ second-route,2026-12-24,c70f5a0,"routed, three ECO rounds, fill, GDS, full sign-
 third-route-a,2026-12-25,6717878,global route (detailed route stopped),-0.972 (global route),-124.588,"func +0.050 (global route)",0 (global route),not routed,"38,655 logic cells, 59.5% of core at floorplan","multiplying correlator with its sum in C1; the C1 path set the slack"
 third-route-b,2026-12-25,884e478,"routed, ECO stopped in round 3",+0.010 (flow extraction); -0.36 (sign-off extraction after round 2),,"func -0.085 fast before ECO",0 (global route),0 router,"38,471 logic cells, 59.8% of core at floorplan","delay cells on the histogram increment and a C1 product path; RSZ-0074 in round 3"
 third-route,2026-12-25,38d92c0,"routed, three ECO rounds, fill, GDS, full sign-off",+0.044 (slow),0.000,"func +0.050 fast; shift +0.035 fast",0 (global route),"0 router, DRC 0, LVS clean","48,042 cells, 65.9% of core","C1 in carry-save form, SRAM input hold at the pins; SIGNOFF PASS"
+closing-1,2026-12-25,d5a8b86,"routed, three ECO rounds, GDS, full sign-off",+0.003 (slow),0.000,"func +0.051 fast; shift +0.028 slow",0 (global route),"0 router, DRC 0, LVS clean","48,418 cells, 66.2% of core","SIGNOFF FAIL on crossings: a lockup latch after a synchronizer's first stage"
+closing-2,2026-12-25,8ecaeaa,"routed, three ECO rounds, GDS, sign-off stopped in DRC",-0.077 (slow),-0.371,"func +0.049",0 (global route),0 router,"756,340 um2 of cells, 66.2% of core","failed slack (power loops behind a clock gate) and electrical (scan enable tree slew 1.71 ns)"
+closing,2026-12-25,1849678,"routed, four ECO rounds, fill, GDS, full sign-off",+0.005 (slow),0.000,"func +0.041 fast; shift +0.041 fast",0 (global route),"0 router, DRC 0, LVS clean","48,441 cells, 66.2% of core","closing ECO round with useful skew at three clock gates; SIGNOFF PASS"
+release-1.0,2026-12-25,1849678,"second build from empty, make signoff, make views, release run",+0.005 (slow),0.000,"func +0.041 fast; shift +0.041 fast",0 (global route),"0 router, DRC 0, LVS clean","48,441 cells, 66.2% of core","same database as the closing pass; SIGNOFF PASS with --release, nothing pending"
