@@ -5,6 +5,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/polonaise_agc.toml
 
 -include flow/flow.mk
+-include eco/eco.mk
 
 .PHONY: help cases model bench mutants coverage early ci signoff records docs picture layout-picture
 
