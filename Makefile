@@ -34,25 +34,38 @@ early: place
 
 ci: bench mutants coverage ci-place early
 
-# the whole sign-off run, then the project's own checks on the final layout; every one is run, and the target fails if any fails
-SIGNOFF_SPEF = SPEF_SLOW=build/signoff/full/parasitics/slow_1p08V_125C.spef SPEF_FAST=build/signoff/full/parasitics/fast_1p32V_m40C.spef
-
-signoff: signoff-views
+# the whole sign-off run of each level, then the project's own checks on its final layout; every one is run, and the
+# target fails if any fails. Release 1.0 is rebuilt as released and must give its database to the byte.
+RELEASE_1_0_ODB_SHA256 = c444314a56dcc77e
+define level_checks
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(1) --out $(2) $(SIGNOFF_FLAGS) || status=1; \
 	for check in clock_report lane_input_hold capture_hold gray_bus_report; do \
-	    TREE_DB=$(FLOW_DIR)/6_final.odb FLOW_DIR=$(FLOW_DIR) $(SIGNOFF_SPEF) openroad -exit -no_init scripts/$$check.tcl > $(FLOW_DIR)/logs/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
-	    tail -3 $(FLOW_DIR)/logs/$$check.log; \
+	    TREE_DB=$(3)/6_final.odb FLOW_DIR=$(3) SPEF_SLOW=$(2)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(2)/parasitics/fast_1p32V_m40C.spef \
+	        openroad -exit -no_init scripts/$$$$check.tcl > $(3)/logs/$$$$check.log 2>&1 || { echo "FAIL $$$$check"; status=1; }; \
+	    tail -3 $(3)/logs/$$$$check.log; \
 	done; \
-	$$PYTHON_EXE -B scripts/worst_paths.py build/signoff/full/timing > $(FLOW_DIR)/reports/worst_paths.txt || { tail -1 $(FLOW_DIR)/reports/worst_paths.txt; status=1; }; \
-	$$PYTHON_EXE -B scripts/check_topmetal2.py $(FLOW_DIR)/6_final.gds || status=1; \
-	$$PYTHON_EXE -B scripts/check_antenna_strict.py check $(FLOW_DIR)/6_final.gds $(FLOW_DIR)/antenna_strict || status=1; \
-	PLACED_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_init scripts/check_placed.tcl > $(FLOW_DIR)/logs/check_final.log 2>&1 || { echo "FAIL check_placed on the final layout"; status=1; }; \
-	grep -E "^(PASS|FAIL) (utilization|scan_chains|check_placed)" $(FLOW_DIR)/logs/check_final.log; \
-	echo "read_db $(FLOW_DIR)/6_final.odb; write_verilog $(FLOW_DIR)/6_final.v" | openroad -exit -no_init > $(FLOW_DIR)/logs/final_netlist.log 2>&1 || status=1; \
-	bash scripts/reset_x.sh $(FLOW_DIR)/6_final.v || status=1; \
-	bash scripts/scan_shift.sh $(FLOW_DIR)/6_final.v $(FLOW_DIR)/reports/scan_chains.rpt || status=1; \
-	exit $$status
+	$$$$PYTHON_EXE -B scripts/worst_paths.py $(2)/timing > $(3)/reports/worst_paths.txt || { tail -1 $(3)/reports/worst_paths.txt; status=1; }; \
+	$$$$PYTHON_EXE -B scripts/check_topmetal2.py $(3)/6_final.gds || status=1; \
+	$$$$PYTHON_EXE -B scripts/check_antenna_strict.py check $(3)/6_final.gds $(3)/antenna_strict || status=1; \
+	PLACED_DB=$(3)/6_final.odb openroad -exit -no_init scripts/check_placed.tcl > $(3)/logs/check_final.log 2>&1 || { echo "FAIL check_placed on the final layout"; status=1; }; \
+	grep -E "^(PASS|FAIL) (utilization|scan_chains|check_placed)" $(3)/logs/check_final.log; \
+	echo "read_db $(3)/6_final.odb; write_verilog $(3)/6_final.v" | openroad -exit -no_init > $(3)/logs/final_netlist.log 2>&1 || status=1; \
+	bash scripts/reset_x.sh $(3)/6_final.v || status=1; \
+	bash scripts/scan_shift.sh $(3)/6_final.v $(3)/reports/scan_chains.rpt || status=1; \
+	exit $$$$status
+endef
+
+.PHONY: signoff-release signoff-eco1
+signoff: signoff-release signoff-eco1
+
+signoff-release: signoff-views
+	@sha256sum $(FLOW_DIR)/6_final.odb | grep -q "^$(RELEASE_1_0_ODB_SHA256)" \
+	    && echo "PASS release 1.0 database $(RELEASE_1_0_ODB_SHA256)" || { echo "FAIL release 1.0 database differs: $$(sha256sum $(FLOW_DIR)/6_final.odb)"; exit 1; }
+	$(call level_checks,$(SIGNOFF_CONFIG),build/signoff/full,$(FLOW_DIR))
+
+signoff-eco1: eco1
+	$(call level_checks,$(ECO_CONFIG),build/signoff/eco1,$(ECO_FLOW_DIR))
 
 # the committed records of the last make signoff: Gray-bus report, resync latency and worst paths
 SIGNOFF_DIR ?= build/signoff/full
