@@ -29,11 +29,28 @@ TABLE_SHIFT = 6
 LEAD_UPDATES = 4
 SAMPLE_HZ = 200e6
 
+# lead weights of release 1.0 (w + 5 d) or 1.1 (w + 4 d + S / 2, smoothed)
+LEAD_RULES = ("release_1_0", "smoothed")
+LEAD_RULE = "release_1_0"
+SMOOTH_BITS = 24
+SMOOTH_SHIFT = 3
+
+
+def set_lead_rule(rule):
+    global LEAD_RULE
+    assert rule in LEAD_RULES, rule
+    LEAD_RULE = rule
+
 
 def saturate(value, bits):
     high = (1 << (bits - 1)) - 1
     low = -(1 << (bits - 1))
     return max(low, min(high, value))
+
+
+def wrap(value, bits):
+    half = 1 << (bits - 1)
+    return ((value + half) & ((1 << bits) - 1)) - half
 
 
 def sine_cosine(phase):
@@ -73,6 +90,7 @@ class Canceller:
     """One canceller. Call step() once per core clock cycle."""
 
     IDLE, MULTIPLY, CHECK, NORMALIZE, GAIN, UPDATE, ALIGN = range(7)
+    RECORD = False
 
     def __init__(self):
         self.enable_delayed = 0
@@ -88,6 +106,7 @@ class Canceller:
         self.c2 = (0, 0, 0)
         self.weight = [0, 0]
         self.lead = [0, 0]
+        self.smooth = [0, 0]
         self.c4 = (0, 0, 0, 0, 0)
         self.exponent = 0
         self.clear_delayed = 0
@@ -102,6 +121,11 @@ class Canceller:
         self.product = 0
         self.dot = 0
         self.gain_count = 0
+
+        # widths seen, not hardware
+        self.lead_peak = 0
+        self.smooth_peak = 0
+        self.smooth_wraps = 0
 
     def high(self, component):
         return self.weight[component] >> HIGH_SHIFT
@@ -197,15 +221,33 @@ class Canceller:
         if clear_weights:
             self.weight = [0, 0]
             self.lead = [0, 0]
-        elif weight_update:
-            self.lead = [saturate(self.weight[0] + (1 + LEAD_UPDATES) * c2_i, WEIGHT_BITS),
-                         saturate(self.weight[1] + (1 + LEAD_UPDATES) * c2_q, WEIGHT_BITS)]
+            self.smooth = [0, 0]
+        elif weight_update and LEAD_RULE == "smoothed":
+            # the lead reads S from before this update
+            update = (c2_i, c2_q)
+            lead_sums = [self.weight[k] + 4 * update[k] + (self.smooth[k] >> 1) for k in range(2)]
+            smooth_sums = [self.smooth[k] + update[k] - (self.smooth[k] >> SMOOTH_SHIFT) for k in range(2)]
+            self.lead = [saturate(value, WEIGHT_BITS) for value in lead_sums]
+            self.smooth = [wrap(value, SMOOTH_BITS) for value in smooth_sums]
             self.weight = [next_i, next_q]
+            if self.RECORD:
+                self.record(lead_sums, smooth_sums)
+        elif weight_update:
+            lead_sums = [self.weight[0] + (1 + LEAD_UPDATES) * c2_i, self.weight[1] + (1 + LEAD_UPDATES) * c2_q]
+            self.lead = [saturate(lead_sums[0], WEIGHT_BITS), saturate(lead_sums[1], WEIGHT_BITS)]
+            self.weight = [next_i, next_q]
+            if self.RECORD:
+                self.record(lead_sums, (0, 0))
         self.c4 = c4_next
         self.exponent = exponent_next
         self.clear_delayed = int(clear_all)
         self.regen = regen_next
         self.average_pending = int(weight_update)
+
+    def record(self, lead_sums, smooth_sums):
+        self.lead_peak = max(self.lead_peak, abs(lead_sums[0]), abs(lead_sums[1]))
+        self.smooth_peak = max(self.smooth_peak, abs(smooth_sums[0]), abs(smooth_sums[1]))
+        self.smooth_wraps += sum(wrap(value, SMOOTH_BITS) != value for value in smooth_sums)
 
     def average(self, high_i, high_q):
         count = self.count
@@ -303,11 +345,16 @@ def valid_pattern(cycles, seed=1):
     return valid, pair, first
 
 
-def tone_input(valid, tones, noise=0.0, seed=2):
-    """y0, y1 at P5 for each cycle. tones: list of (frequency Hz, amplitude, phase)."""
+def tone_input(valid, tones, noise=0.0, seed=2, sample0=None):
+    """y0, y1 at P5 for each cycle. tones: list of (frequency Hz, amplitude, phase).
+
+    sample0 gives the index of sample 0 of each cycle's pair where samples
+    were dropped, otherwise the valid pairs are numbered without a gap.
+    """
     rng = np.random.default_rng(seed)
-    index = np.cumsum(valid) - valid
-    sample0 = 2 * index
+    if sample0 is None:
+        index = np.cumsum(valid) - valid
+        sample0 = 2 * index
     y0 = np.zeros(len(valid))
     y1 = np.zeros(len(valid))
     for frequency, amplitude, phase in tones:
@@ -322,12 +369,13 @@ def tone_input(valid, tones, noise=0.0, seed=2):
     return y0, y1
 
 
-def simulate(valid, first, y0, y1, controls, step_shift=5, freq_shift=3):
+def simulate(valid, first, y0, y1, controls, step_shift=5, freq_shift=3, watch=None):
     """Run the cancellers with the output adder.
 
     valid, first: P1 flags per cycle. y0, y1: the same pairs' P5 samples,
     given on the P1 cycle. controls: one function per canceller,
-    cycle -> (enable, assign_strobe, start_freq).
+    cycle -> (enable, assign_strobe, start_freq). watch, if given, is
+    called as watch(t, cancellers) after the cancellers' step of cycle t.
     Returns per cycle the P6 valid, e0, e1 and each canceller's frequency word.
     """
     cycles = len(valid)
@@ -349,6 +397,8 @@ def simulate(valid, first, y0, y1, controls, step_shift=5, freq_shift=3):
             enable, strobe, start = control(t)
             canceller.step(enable, strobe, start, step_shift, freq_shift,
                            int(valid[t]), int(first[t] and valid[t]), p6[0], p6[1], p6[2])
+        if watch is not None:
+            watch(t, cancellers)
         delay = [(int(valid[t]), int(y0[t]), int(y1[t]))] + delay[:-1]
         p6 = p6_next
     return out_valid, out_e0, out_e1, freq
@@ -389,8 +439,8 @@ def loop_growth(mu, frequencies, loop_cycles, cycles=24000, seed=3):
 
     The weights start from random values and evolve under the update law of
     the hardware (correlation with the table's cosine and sine, 50/64 of a
-    unit, regenerator gain of 50/64 per weight unit, regenerator weights
-    LEAD_UPDATES updates ahead) with a step of mu per pair and an update seen
+    unit, regenerator gain of 50/64 per weight unit, lead weights of
+    LEAD_RULE) with a step of mu per pair and an update seen
     in P6 exactly loop_cycles after the e that produced it. Negative means
     stable.
     """
@@ -399,6 +449,8 @@ def loop_growth(mu, frequencies, loop_cycles, cycles=24000, seed=3):
     count = len(frequencies)
     weights = rng.normal(0, 1, (count, 2))
     last = np.zeros((count, 2))
+    smooth = np.zeros((count, 2))
+    held = np.zeros((count, 2))
     pending = [np.zeros((count, 2)) for _ in range(loop_cycles)]
     omega = np.array([2 * math.pi * f / SAMPLE_HZ for f in frequencies])
     sample = 0
@@ -407,13 +459,20 @@ def loop_growth(mu, frequencies, loop_cycles, cycles=24000, seed=3):
         arriving = pending[t % loop_cycles]
         if np.any(arriving):
             last = arriving
+            if LEAD_RULE == "smoothed":
+                # smooth is S / 8, so S >>> 1 is 4 smooth
+                held = 3 * arriving + 4 * smooth
+                smooth = smooth + (arriving - smooth) / 2 ** SMOOTH_SHIFT
         weights = weights + arriving
         pending[t % loop_cycles] = np.zeros((count, 2))
         if valid[t]:
             n = np.array([sample, sample + 1], dtype=float)
             cos = np.cos(np.outer(omega, n))
             sin = np.sin(np.outer(omega, n))
-            lead = weights + LEAD_UPDATES * last
+            if LEAD_RULE == "smoothed":
+                lead = weights + held
+            else:
+                lead = weights + LEAD_UPDATES * last
             regen = lead[:, 0:1] * cos + lead[:, 1:2] * sin
             e = -regen.sum(axis=0)
             cos_reference = cos * 50 / 64
@@ -422,10 +481,15 @@ def loop_growth(mu, frequencies, loop_cycles, cycles=24000, seed=3):
             pending[t % loop_cycles] = update
             sample += 2
         if t % 1000 == 999:
-            norm = math.sqrt(np.sum(weights ** 2) + np.sum(last ** 2) + sum(np.sum(p ** 2) for p in pending))
+            energy = np.sum(weights ** 2) + np.sum(last ** 2) + sum(np.sum(p ** 2) for p in pending)
+            if LEAD_RULE == "smoothed":
+                energy += np.sum(smooth ** 2)
+            norm = math.sqrt(energy)
             norms.append(20 * math.log10(norm))
             weights = weights / norm
             last = last / norm
+            smooth = smooth / norm
+            held = held / norm
             pending = [p / norm for p in pending]
     return float(np.mean(norms[len(norms) // 4:]))
 
@@ -445,18 +509,22 @@ STABILITY_BASES = (0.3, 2, 4, 6, 8, 10, 16, 30, 64, 128, 200, 236, 242, 246)
 
 
 def stability_job(job):
-    count, loop_cycles, base = job
-    frequencies = [(base + 4 * k) * BIN_HZ for k in range(count)]
-    return job, stability_limit(frequencies, loop_cycles)
+    count, loop_cycles, base, gaps = job
+    offsets = [0]
+    for k in range(1, count):
+        offsets.append(offsets[-1] + gaps[(k - 1) % len(gaps)])
+    frequencies = [(base + offset) * BIN_HZ for offset in offsets]
+    return (count, loop_cycles, base), stability_limit(frequencies, loop_cycles)
 
 
-def report_stability(processes=2):
+def report_stability(processes=2, gaps=(4,)):
     from multiprocessing import Pool
-    jobs = [(count, loop_cycles, base) for count in (1, 2, 3) for loop_cycles in (6, 7)
+    jobs = [(count, loop_cycles, base, gaps) for count in (1, 2, 3) for loop_cycles in (6, 7)
             for base in STABILITY_BASES]
-    with Pool(processes) as pool:
+    with Pool(processes, initializer=set_lead_rule, initargs=(LEAD_RULE,)) as pool:
         results = dict(pool.map(stability_job, jobs))
-    print("stability limit of the step per pair, cancellers 4 bins apart,")
+    spacing = " and ".join(f"{gap:g}" for gap in gaps)
+    print(f"stability limit of the step per pair, cancellers {spacing} bins apart,")
     print("lowest tone at each of the bins " + ", ".join(str(b) for b in STABILITY_BASES))
     for count in (1, 2, 3):
         for loop_cycles in (6, 7):
@@ -607,18 +675,237 @@ def report_crowded():
         print(f"  {name}: assigned tones {worst:6.1f}, free tone {rise:+.2f}")
 
 
+RIPPLE_ONE = (4, 8, 12, 16, 20, 24, 28, 32, 40, 48, 64, 96, 128, 180)
+RIPPLE_THREE = (12, 16, 20, 24, 28, 32, 40, 48)
+
+
+def probe_rise(canceller_bins, amplitude, probe_bin, seed=3, time_us=100):
+    """Level of a free tone of 1000 in e against its level in the input, in dB.
+
+    The cancellers are assigned at cycle 100 at the bin centres below their
+    tones, and both levels are taken over the 2048 cycles that end time_us
+    after the assignment.
+    """
+    stop = 100 + int(time_us / 7.5e-3)
+    valid, _, first = valid_pattern(stop + 1, seed)
+    rng = np.random.default_rng(seed)
+    tones = [(b * BIN_HZ, amplitude, rng.uniform(0, 2 * math.pi)) for b in canceller_bins]
+    tones.append((probe_bin * BIN_HZ, 1000, rng.uniform(0, 2 * math.pi)))
+    y0, y1 = tone_input(valid, tones, 4 / math.sqrt(12), seed + 100)
+    controls = [assigned_at(100, math.floor(b) * BIN_HZ) for b in canceller_bins]
+    out_valid, e0, e1, _ = simulate(valid, first, y0, y1, controls)
+    output = tone_level(out_valid, e0, e1, probe_bin * BIN_HZ, stop - 2048, stop)
+    # e of the pair in P6 at cycle t is the P1 pair of cycle t - 5
+    source = tone_level(valid, y0, y1, probe_bin * BIN_HZ, stop - 2053, stop - 5)
+    return 20 * math.log10(output / source)
+
+
+def report_ripple():
+    print("rise of a free tone of 1000 beside assigned cancellers, dB against the input, seed 3,")
+    print("window ending 100 us after assignment")
+    rises = [probe_rise([40.5], 2000, 40.5 + offset) for offset in RIPPLE_ONE]
+    print("  one canceller, tone of 2000 at bin 40.5, free tone this many bins above:")
+    print("    " + "  ".join(f"{k} {r:+.2f}" for k, r in zip(RIPPLE_ONE, rises)))
+    rises = [probe_rise([40.5, 44.5, 48.5], 700, 48.5 + offset) for offset in RIPPLE_THREE]
+    print("  three cancellers, tones of 700 at bins 40.5, 44.5 and 48.5, free tone this many bins above 48.5:")
+    print("    " + "  ".join(f"{k} {r:+.2f}" for k, r in zip(RIPPLE_THREE, rises)))
+
+
+CLIPPED_CASES = (
+    ("sine of 12000 at bin 40.5, canceller at 40", 40.5, 12000),
+    ("sine of 16000 at bin 40.5, canceller at 40", 40.5, 16000),
+    ("sine of 40000 at bin 40.5, canceller at 40", 40.5, 40000),
+    ("sine of 40000 at bin 80.3, canceller at 80", 80.3, 40000),
+)
+
+
+def clipped(tone_bin, amplitude, seed, time_us=150):
+    """One canceller on a sine clipped to 14 bits at P5.
+
+    Returns the fundamental left in e against the clipped input's, in dB,
+    over the 2048 cycles ending time_us after assignment, the share of
+    cycles from 20 us on with a weight and with a lead weight at a rail
+    (either sign), the largest lead sum and S before saturation, the number
+    of S values that would not fit SMOOTH_BITS, the largest e and the
+    frequency error from 100 us.
+    """
+    stop = 100 + int(time_us / 7.5e-3)
+    valid, _, first = valid_pattern(stop + 1, seed)
+    rng = np.random.default_rng(seed)
+    tone = [(tone_bin * BIN_HZ, amplitude, rng.uniform(0, 2 * math.pi))]
+    y0, y1 = tone_input(valid, tone, 4 / math.sqrt(12), seed + 100)
+    controls = [assigned_at(100, math.floor(tone_bin) * BIN_HZ)]
+    rail = 1 << (WEIGHT_BITS - 1)
+    counts = {"cycles": 0, "weight": 0, "lead": 0, "lead high": 0, "lead low": 0}
+    settled = 100 + int(20 / 7.5e-3)
+
+    def watch(t, cancellers):
+        if t < settled:
+            return
+        canceller = cancellers[0]
+        counts["cycles"] += 1
+        counts["weight"] += any(w in (rail - 1, -rail) for w in canceller.weight)
+        counts["lead"] += any(w in (rail - 1, -rail) for w in canceller.lead)
+        counts["lead high"] += any(w == rail - 1 for w in canceller.lead)
+        counts["lead low"] += any(w == -rail for w in canceller.lead)
+        watch.canceller = canceller
+
+    Canceller.RECORD = True
+    try:
+        out_valid, e0, e1, freq = simulate(valid, first, y0, y1, controls, watch=watch)
+    finally:
+        Canceller.RECORD = False
+    output = tone_level(out_valid, e0, e1, tone_bin * BIN_HZ, stop - 2048, stop)
+    source = tone_level(valid, y0, y1, tone_bin * BIN_HZ, stop - 2053, stop - 5)
+    canceller = watch.canceller
+    error = int(np.max(np.abs(freq[0, 100 + int(100 / 7.5e-3):] - freq_word(tone_bin * BIN_HZ))))
+    return {"depth": 20 * math.log10(output / source),
+            "weight": counts["weight"] / counts["cycles"], "lead": counts["lead"] / counts["cycles"],
+            "lead high": counts["lead high"], "lead low": counts["lead low"],
+            "lead sum": canceller.lead_peak, "smooth": canceller.smooth_peak,
+            "wraps": canceller.smooth_wraps,
+            "e": int(max(np.max(np.abs(e0)), np.max(np.abs(e1)))), "error": error}
+
+
+def report_clipped(seeds=4):
+    print(f"one canceller on a sine clipped to 14 bits, lead rule {LEAD_RULE}, seeds 1 to {seeds}:")
+    print("fundamental left in e at 150 us against the clipped input (worst seed), cycles from 20 us")
+    print("with a weight or a lead weight at a rail (largest share), largest lead sum and S before")
+    print(f"saturation (limits {1 << (WEIGHT_BITS - 1)} and {1 << (SMOOTH_BITS - 1)}), values of S that would wrap,")
+    print("largest e and frequency error from 100 us")
+    wraps = 0
+    for name, tone_bin, amplitude in CLIPPED_CASES:
+        runs = [clipped(tone_bin, amplitude, seed) for seed in range(1, seeds + 1)]
+        wraps += sum(run["wraps"] for run in runs)
+        high = sum(run["lead high"] > 0 for run in runs)
+        low = sum(run["lead low"] > 0 for run in runs)
+        print(f"  {name}: {max(run['depth'] for run in runs):6.1f} dB, "
+              f"weight at a rail {max(run['weight'] for run in runs):4.0%}, "
+              f"lead {max(run['lead'] for run in runs):4.0%} (high in {high}, low in {low} runs), "
+              f"lead sum {max(run['lead sum'] for run in runs)}, S {max(run['smooth'] for run in runs)}, "
+              f"wraps {sum(run['wraps'] for run in runs)}, "
+              f"e {max(run['e'] for run in runs)}, error {max(run['error'] for run in runs)}")
+    if wraps:
+        print(f"FAIL: S left its {SMOOTH_BITS} bits {wraps} times")
+    else:
+        print(f"S stayed within its {SMOOTH_BITS} bits")
+    return wraps == 0
+
+
+CLEAR_EVENTS = ("assignment", "clear", "resync")
+
+
+def clear_run(event, seed, instant_us=100, after_us=100):
+    """A converged canceller on a tone of 2000 at bin 40.5, then one event.
+
+    assignment: a strobe moves the canceller to a tone of 1000 at bin 60.5
+    (start word at bin 60). clear: enable is low for 8 cycles. resync: no
+    pair is released for 40 cycles, the samples of that time are lost and
+    the next group carries p1_first. Returns S before the event (largest
+    magnitude over its last 1000 cycles), the weights, lead weights and S
+    after the clearing cycle, the time from the event until a 256-cycle
+    window first holds the tone 40 dB below its input level, the highest
+    such window, and the levels 60 and 100 us after the event.
+    """
+    event_cycle = 100 + int(instant_us / 7.5e-3)
+    cycles = event_cycle + int(after_us / 7.5e-3) + 1
+    valid, pair, first = valid_pattern(cycles, seed)
+    sample0 = 2 * (np.cumsum(valid) - valid)
+    clear_cycle = event_cycle
+    if event == "resync":
+        while not valid[event_cycle] or pair[event_cycle]:
+            event_cycle += 1
+        resume = event_cycle + 40
+        while not valid[resume] or pair[resume]:
+            resume += 1
+        valid[event_cycle:resume] = 0
+        first[resume] = 1
+        clear_cycle = resume + 1
+    rng = np.random.default_rng(seed)
+    tones = [(40.5 * BIN_HZ, 2000, rng.uniform(0, 2 * math.pi))]
+    measured = 40.5
+    if event == "assignment":
+        tones.append((60.5 * BIN_HZ, 1000, rng.uniform(0, 2 * math.pi)))
+        measured = 60.5
+    y0, y1 = tone_input(valid, tones, 4 / math.sqrt(12), seed + 100, sample0)
+    first_word = freq_word(40 * BIN_HZ)
+    second_word = freq_word(60 * BIN_HZ)
+
+    def control(t):
+        if event == "assignment":
+            return (int(t >= 100), int(t in (100, event_cycle)), second_word if t >= event_cycle else first_word)
+        if event == "clear":
+            return (int(t >= 100 and not event_cycle <= t < event_cycle + 8), int(t == 100), first_word)
+        return (int(t >= 100), int(t == 100), first_word)
+
+    seen = {"before": 0}
+
+    def watch(t, cancellers):
+        canceller = cancellers[0]
+        if event_cycle - 1000 <= t < event_cycle:
+            seen["before"] = max(seen["before"], *(abs(s) for s in canceller.smooth))
+        if t == clear_cycle:
+            seen["after"] = (tuple(canceller.weight), tuple(canceller.lead), tuple(canceller.smooth))
+
+    out_valid, e0, e1, _ = simulate(valid, first, y0, y1, [control], watch=watch)
+    frequency = measured * BIN_HZ
+
+    def level(stop, length):
+        output = tone_level(out_valid, e0, e1, frequency, stop - length, stop)
+        source = tone_level(valid, y0, y1, frequency, stop - length - 5, stop - 5)
+        return 20 * math.log10(output / source)
+
+    windows = [(stop, level(stop, 256)) for stop in range(clear_cycle + 256 + 5, cycles, 64)]
+    settle = next(((stop - event_cycle) * 7.5e-3 for stop, value in windows if value < -40), float("inf"))
+    highest = max(value for _, value in windows)
+    late = [level(event_cycle + int(time_us / 7.5e-3), 2048) for time_us in (60, after_us)]
+    return seen["before"], seen["after"], settle, highest, late
+
+
+def report_clears(seeds=4):
+    print(f"one converged canceller cleared 100 us after assignment, lead rule {LEAD_RULE}, seeds 1 to {seeds}:")
+    print("largest S over the 1000 cycles before the event (smallest and largest seed), weights, lead")
+    print("weights and S after the clearing cycle (any seed non-zero is shown), time to the first")
+    print("256-cycle window 40 dB down and highest such window (worst seed), 2048-cycle levels 60 and")
+    print("100 us after the event (worst seed)")
+    for event in CLEAR_EVENTS:
+        runs = [clear_run(event, seed) for seed in range(1, seeds + 1)]
+        before = [run[0] for run in runs]
+        after = [run[1] for run in runs]
+        state = next((a for a in after if any(any(v) for v in a)), after[0])
+        weights, leads, smooth = state
+        print(f"  {event}: S before {min(before)} to {max(before)}, after: weights {weights}, lead {leads}, "
+              f"S {smooth}; 40 dB down after {max(run[2] for run in runs):.2f} us, "
+              f"highest window {max(run[3] for run in runs):+.1f} dB; "
+              f"60 us {max(run[4][0] for run in runs):6.1f}, 100 us {max(run[4][1] for run in runs):6.1f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("what", choices=["stability", "depth", "floor", "crowded", "all"])
+    parser.add_argument("what", choices=["stability", "depth", "floor", "crowded", "ripple", "clipped",
+                                         "clears", "all"])
+    parser.add_argument("--lead", choices=LEAD_RULES, default="release_1_0",
+                        help="lead rule of the regenerator (release_1_0 or smoothed)")
+    parser.add_argument("--gaps", default="4",
+                        help="stability: bins between neighbouring cancellers, comma separated, repeated")
+    parser.add_argument("--processes", type=int, default=2, help="stability: worker processes")
     args = parser.parse_args()
+    set_lead_rule(args.lead)
+    gaps = tuple(float(text) if "." in text else int(text) for text in args.gaps.split(","))
     if args.what in ("stability", "all"):
-        report_stability()
+        report_stability(args.processes, gaps)
     if args.what in ("depth", "all"):
         report_depth()
     if args.what in ("floor", "all"):
         report_floor()
     if args.what in ("crowded", "all"):
         report_crowded()
+    if args.what == "ripple":
+        report_ripple()
+    if args.what == "clipped" and not report_clipped():
+        sys.exit(1)
+    if args.what == "clears":
+        report_clears()
 
 
 if __name__ == "__main__":
