@@ -868,16 +868,24 @@ def report_clears(seeds=4):
     print("weights and S after the clearing cycle (any seed non-zero is shown), time to the first")
     print("256-cycle window 40 dB down and highest such window (worst seed), 2048-cycle levels 60 and")
     print("100 us after the event (worst seed)")
+    left = []
     for event in CLEAR_EVENTS:
         runs = [clear_run(event, seed) for seed in range(1, seeds + 1)]
         before = [run[0] for run in runs]
         after = [run[1] for run in runs]
-        state = next((a for a in after if any(any(v) for v in a)), after[0])
+        state = next((result for result in after if any(any(value) for value in result)), after[0])
         weights, leads, smooth = state
+        if any(any(value) for value in state):
+            left.append(event)
         print(f"  {event}: S before {min(before)} to {max(before)}, after: weights {weights}, lead {leads}, "
               f"S {smooth}; 40 dB down after {max(run[2] for run in runs):.2f} us, "
               f"highest window {max(run[3] for run in runs):+.1f} dB; "
               f"60 us {max(run[4][0] for run in runs):6.1f}, 100 us {max(run[4][1] for run in runs):6.1f}")
+    if left:
+        print("FAIL: state left after the clear of " + ", ".join(left))
+    else:
+        print("weights, lead weights and S were zero after every clear")
+    return not left
 
 
 def main():
@@ -904,8 +912,8 @@ def main():
         report_ripple()
     if args.what == "clipped" and not report_clipped():
         sys.exit(1)
-    if args.what == "clears":
-        report_clears()
+    if args.what == "clears" and not report_clears():
+        sys.exit(1)
 
 
 if __name__ == "__main__":
