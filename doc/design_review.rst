@@ -147,8 +147,8 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
    * - CW-1
      - The lead weights raise signals away from the canceller. With one canceller on a tone at bin 40.5, a free tone rises by 0.18 dB 4 bins above it, 0.42 dB 12 bins above and 0.55 to 0.62 dB 24 bins above, and falls by 0.39 dB 48 bins above. With three cancellers at bins 40.5, 44.5 and 48.5, a free tone 20 to 24 bins above the top one rises by about 2.1 dB and one 48 bins above falls by 1.4 dB. The loop is linear, so any signal at these offsets sees the same gain. Without the lead the rises are 0.57 dB at 4 bins, 0.15 dB at 24 bins and 0.33 dB for the three cancellers, so the lead helps only close to the canceller, and the statement that it removes the rise holds only there.
      - Medium
-     - Open in release 1.0. A study on modified copies of the bit-exact model (not kept in the repository) compared six lead rules over the four crowded rows (seeds 1 to 8) and the probe sweeps. Fewer lead updates lower the far ripple and raise the free middle tone (+0.61 dB with 3 d, +1.50 dB without a lead), more lead (5 d) holds the middle tone but raises the ripple and cuts the stability margin to 1.68, and no rule lowered the ripple well below the present +0.63 dB (one canceller) and +2.13 dB (three). A lead of w + 4 d + S / 2, with S a smoothed copy of the updates, meets the crowded figures (free tone +0.14 dB, assigned tones -55.5 dB, margin 2.05) for 48 more flops a canceller, but leaves the ripple as it is, and was not taken into this release. The specification is to give the gain around assigned cancellers, and the stability limit must be measured again after any change of the lead.
-     - Model run: free tone of 1000 at bin 64.5 with the canceller of a tone of 2000 at bin 40.5, +0.55 dB with LEAD_UPDATES = 4 and +0.15 dB with 0 (seed 3). Free tone at bin 70.5 with the three cancellers (700 each): +2.11 dB and +0.33 dB. The testbench case with two cancellers checks only a free tone 4 bins away. The one-canceller sweep repeated on the model with the frequency-loop alignment gives the same rises within 0.03 dB (+0.60 dB at 24 bins). In the crowded case with the outer pair assigned, the free middle tone between two cancellers rises by 0.32 dB, over the 0.2 dB of the verification figures (python3 model/cw_canceller.py crowded, fourth row).
+     - The ripple is open in releases 1.0 and 1.1. The crowded case is fixed in release 1.1 by the lead weights of the specification (CW canceller, Lead weights of release 1.1), l = sat(w + 4 d + (S >>> 1), 25) with S = S + d - (S >>> 3) in 24 bits, cleared with the weights. A study on modified copies of the bit-exact model compared six lead rules over the four crowded rows (seeds 1 to 8) and the probe sweeps. Fewer lead updates lower the far ripple and raise the free middle tone (+0.61 dB with 3 d, +1.50 dB without a lead), more lead (5 d) holds the middle tone but raises the ripple and cuts the stability margin to 1.68, and no rule lowered the ripple well below that of release 1.0. The rule of release 1.1 holds the middle tone to +0.14 dB and the assigned tones to -55.5 dB or below. The study gave its stability limit only at four places (0.0640 at bin 0.3, a margin of 2.05). The full sweep of the model gives 0.0567 at bins 10 and 236 for three cancellers with seven cycles, so the margin of 1/32 is 1.81, and 2.03 with the six-cycle loop that is built. The ripple keeps its size and moves closer to the canceller. The specification is to give the gain around assigned cancellers.
+     - Model run: free tone of 1000 at bin 64.5 with the canceller of a tone of 2000 at bin 40.5, +0.55 dB with LEAD_UPDATES = 4 and +0.15 dB with 0 (seed 3). Free tone at bin 70.5 with the three cancellers (700 each): +2.11 dB and +0.33 dB. The testbench case with two cancellers checks only a free tone 4 bins away. The one-canceller sweep repeated on the model with the frequency-loop alignment gives the same rises within 0.03 dB (+0.60 dB at 24 bins). In the crowded case with the outer pair assigned, the free middle tone between two cancellers rises by 0.32 dB, over the 0.2 dB of the verification figures (python3 model/cw_canceller.py crowded, fourth row). Release 1.1 in the model: python3 model/cw_canceller.py crowded --lead smoothed gives -55.5 dB and +0.14 dB in the fourth row over seeds 1 to 8. The sweeps of python3 model/cw_canceller.py ripple (seed 3, window ending 100 us after assignment, against the input) give one canceller +0.17 dB at 4 bins, +0.59 dB at 24 bins and -0.36 dB at 48 bins in release 1.0, and -0.09 dB, +0.69 dB at 16 bins and -0.34 dB with --lead smoothed. Three cancellers give +2.11 dB at 24 bins and -1.45 dB at 48 bins, and +2.02 dB at 16 bins and -1.14 dB. Stability from python3 model/cw_canceller.py stability --lead smoothed, with --gaps 3.02 and --gaps 3.02,4 for the closer spacings. No RTL of release 1.1 was simulated.
    * - CW-2
      - The loop settings of the specification (CW canceller table) disagree with the canceller section and the model. The step row gives a stability limit of 0.032 for three cancellers, where the model gives 0.0616 with seven cycles and 0.0655 with six, and a limit of 0.032 would leave 1/32 a margin of 1.02. The weight loop row gives 32 pairs (0.32 us) from mu = 0.995 x 2\ :sup:`-5`, where the update law gives 0.610 x 2\ :sup:`-5`, 52 pairs and 0.52 us. The frequency loop row gives 18 to 39 times the weight loop where the section gives 11 to 24, and the depth row gives 55 to 72 dB where the model gives 49.8 to 66.4 dB.
      - Low

@@ -260,7 +260,7 @@ The loop figures below are derived in the sections on the power loops, the CW ca
      - Derivation
    * - LMS step
      - 2\ :sup:`-5` = 0.031
-     - stability limit 0.062 for three cancellers 4 bins apart at the worst place in the band with a seven-cycle loop, so 1/16 is at the limit and 1/32 leaves a margin of 1.97
+     - stability limit 0.062 for three cancellers 4 bins apart at the worst place in the band with a seven-cycle loop, so 1/16 is at the limit and 1/32 leaves a margin of 1.97 in release 1.0. The lead weights of release 1.1 lower the limit to 0.057 and the margin to 1.81
    * - weight loop time constant
      - 52 pairs, 0.52 us
      - mu = 0.610 x 2\ :sup:`-5` per pair at 100 M pairs/s
