@@ -7,10 +7,10 @@ SIGNOFF_CONFIG := signoff/polonaise_agc.toml
 -include flow/flow.mk
 -include eco/eco.mk
 
-.PHONY: help cases model bench mutants coverage early ci signoff records docs picture layout-picture
+.PHONY: help cases model bench mutants coverage early ci ci-release ci-eco1 eco1-bench eco1-mutants eco1-early signoff records docs picture layout-picture
 
 help:
-	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff records views power-sources docs"
+	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff records views power-sources docs eco-copy eco-synth eco1"
 
 # bench vectors from the reference model
 cases:
@@ -32,7 +32,23 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
 
-ci: bench mutants coverage ci-place early
+# both levels side by side; the ECO level has no routed database in CI, so its constraints are read on its
+# resynthesized netlist
+ci:
+	$(MAKE) --no-print-directory --output-sync=target -j4 ci-release ci-eco1
+
+ci-release: bench mutants coverage ci-place early
+
+ci-eco1: eco1-bench eco1-mutants eco1-early
+
+eco1-bench: eco-copy
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench
+
+eco1-mutants: eco-copy
+	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco1-mutants
+
+eco1-early: eco-synth
+	signoff run $(ECO_CONFIG) --early $(ECO_DIR)/synth/1_2_yosys.v --out build/signoff/eco1-early
 
 # the whole sign-off run of each level, then the project's own checks on its final layout; every one is run, and the
 # target fails if any fails. Release 1.0 is rebuilt as released and must give its database to the byte.

@@ -355,6 +355,8 @@ proc lock_released {} {
     }
     return $locked
 }
+# a site of padding each side spreads the new cells, which all start round their cones' centres
+set_placement_padding -instances [get_cells eco1_*] -left 1 -right 1
 set locked [lock_released]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
@@ -391,14 +393,10 @@ dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-# global routes with the capacities of release 1.0's routing stage, for guides round the new nets
+# global routes of the unrouted nets
 # the incremental global router of this OpenROAD version stopped with a segmentation fault after 25 minutes of maze
-# routing on this patch, so the guides are made again for every net, and the detailed router keeps the wires of
-# the nets that are not touched.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# routing on this patch. A plain global route routes only the nets without wires and counts the wires of the others
+# as used, so it takes no capacity adjustment (with those of release 1.0 it overflowed by 69 gcells).
 set_macro_extension 1
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/7_1_patch_congestion.rpt -verbose
 detailed_route -droute_end_iter 64 -output_drc $flow_dir/reports/7_1_patch_drc.rpt -verbose 1
