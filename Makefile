@@ -7,7 +7,7 @@ SIGNOFF_CONFIG := signoff/polonaise_agc.toml
 -include flow/flow.mk
 -include eco/eco.mk
 
-.PHONY: help cases model bench mutants coverage early ci ci-release ci-eco1 eco1-bench eco1-mutants eco1-early signoff records docs picture layout-picture
+.PHONY: help cases model bench mutants coverage early ci ci-release ci-eco1 eco1-bench eco1-mutants eco1-early eco1-reason signoff records docs picture layout-picture
 
 help:
 	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff records views power-sources docs eco-copy eco-synth eco1"
@@ -46,6 +46,15 @@ eco1-bench: eco-copy
 
 eco1-mutants: eco-copy
 	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco1-mutants
+
+# the ECO's reason: the patched bench's crowded run on release 1.0's RTL, which must miss on the outer pair
+eco1-reason: eco-copy
+	$(PYTHON) -B eco/design_copy.py design.json build/eco1 --bench-only --tests canceller_crowded > build/eco1/reason.json
+	sed -e 's|^design = .*|design = "build/eco1/reason.json"|' $(ECO_CONFIG) > build/eco1/reason.toml
+	signoff run build/eco1/reason.toml --only design,bench --out build/signoff/eco1-reason > build/eco1/reason.log 2>&1; \
+	grep -h "outer pair" build/signoff/eco1-reason/bench/*.log; \
+	if grep -q "^SIGNOFF FAIL" build/eco1/reason.log && grep -qh "MISS.*outer pair" build/signoff/eco1-reason/bench/*.log; \
+	then echo "PASS eco1-reason: release 1.0 misses the outer pair"; else echo "FAIL eco1-reason: release 1.0 does not miss the outer pair"; exit 1; fi
 
 eco1-early: eco-synth
 	signoff run $(ECO_CONFIG) --early $(ECO_DIR)/synth/1_2_yosys.v --out build/signoff/eco1-early

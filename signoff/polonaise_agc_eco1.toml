@@ -14,6 +14,35 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["eco1_*", "g_canceller*.smooth_*", "FILLER_*"]
 reason = "the patch's cells and registers (eco1_* and the smoothing registers), the repair and antenna cells of its rounds and the fill around them are new; the cells of the released lead-weight cones are removed"
 
+# the ECO's own bounds, from the size of the patch (eco/cone_patch.py on the two netlists) before its first run
+# cells added: 2,566 gates and 96 registers of the new cones, and up to half as many again for ties, leaf
+# buffers, drive and hold repair and antenna diodes
+[[goal]]
+figure = "cells_added"
+max = 4000
+
+# cells removed: the 1,046 cells of the released lead-weight cones and their antenna diodes, with half again
+[[goal]]
+figure = "cells_removed"
+max = 1600
+
+# cells resized: the repair rounds size cells on the paths through the new cones, at most one cell in five of the
+# new cones
+[[goal]]
+figure = "cells_resized"
+max = 550
+
+# cells moved: only new and resized cells are placed again, so no more than those resized
+[[goal]]
+figure = "cells_moved"
+max = 550
+
+# nets rerouted: the 3,055 nets of the patch's cells and twice as many again for the repair rounds and the
+# neighbours that the detailed router moves
+[[goal]]
+figure = "nets_rerouted"
+max = 9200
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
