@@ -164,6 +164,26 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
      - Low
      - Fixed in the specification, which states the amplitude range of a fully cancelled tone (about 12,800 in e units) and the depth beyond it, from the same run repeated on the model with the frequency-loop alignment (-73.1, -35.4 and -23.1 dB). No change of the design was made, because the output stays bounded.
      - Model run, one canceller assigned at bin 40 to a tone at bin 40.5: sine of 12,000 clipped, weights below the rail and -78.4 dB at 150 us. Sine of 16,000 clipped, -30.8 dB. Sine of 40,000 clipped, -23.1 dB. Recovery from the rail after the level falls was not run.
+   * - CW-5
+     - A canceller built with the lead rule of release 1.0 meets every verification figure that the specification gives for release 1.1, so the testbench cannot show that the change is in. Their release 1.0 column gives -61.1, -57.7, -57.0 and -55.7 dB against limits of -45 and -40 dB, and -54.3 dB with the free tone at -0.03 dB against -50 dB and 0.2 dB. The order that release 1.1 was made for, with 60.5 and 68.5 assigned and 64.5 free, is not one of the cases, and the canceller section still says that the testbench does not run it. In that order the free tone rises by 0.32 dB in release 1.0 (0.33 dB over eight seeds) and by 0.14 dB in release 1.1.
+     - Medium
+     - The three-tone row of the verification figures is to include the outer-pair order for release 1.1, with the assigned tones at -50 dB and the free tone at most 0.2 dB over its level. The model leaves 5.5 dB and 0.06 dB to these limits, and the free tone has the smaller margin.
+     - python3 model/cw_canceller.py crowded and crowded --lead smoothed, fourth row: +0.32 and +0.14 dB with seed 1, +0.33 and +0.14 dB over seeds 1 to 8, assigned tones -50.7 and -55.5 dB. The testbench's crowded case with the outer pair assigned, which must fail with the lead rule of release 1.0.
+   * - CW-6
+     - Four canceller rows of the loop settings disagree with the canceller section and the model. The frequency loop gain is given as 0.098 to 0.196 per round, its time constant as 5.9 to 12.4 us, its ratio to the weight loop as 11 to 24 and the settling from half a bin as 33 to 66 us, which are the figures of the loop without its band factor. With the band factor the section gives 0.147 to 0.196, 5.9 to 8.0 us, 11 to 15 and 33 to 44 us. The depth row gives 49.8 to 66.4 dB, where the depth tables and the model give 55.7 to 72.0 dB in release 1.0 and 55.8 to 72.1 dB in release 1.1.
+     - Low
+     - The four rows are to follow the canceller section, with the depth of both releases.
+     - python3 model/cw_canceller.py depth and depth --lead smoothed: worst -55.7 and -55.8 dB (three tones), best -72.0 and -72.1 dB (one tone of 2000 at 150 us). Gain g = 2\ :sup:`-F` b dot / 41,722 with b dot from 3 x 2\ :sup:`14` to 2\ :sup:`16` and F = 3.
+   * - CW-7
+     - The canceller section gives two sets of figures for the same clipped tones in release 1.0. The text on the regenerator's range gives -73.1 dB for a sine of 12,000 and 35.4 dB down for one of 16,000, while the table of release 1.1 gives -70.1 and -30.6 dB for release 1.0 from the same runs. The model gives the table's figures as the worst of four seeds (12,000 at -93.3, -70.1, -82.7 and -75.8 dB, 16,000 at -35.3, -35.4, -30.6 and -68.1 dB). Release 1.1 leaves the sine of 12,000 at -66.1 dB, 7 dB above the figure of the text.
+     - Low
+     - The text on the regenerator's range is to give the worst of four seeds for both releases (-70.1 and -66.1 dB at 12,000, -30.6 dB at 16,000, -23.1 and -23.3 dB at 40,000). No change of the design, because the output stays bounded and S never wraps.
+     - python3 model/cw_canceller.py clipped and clipped --lead smoothed, which reproduce the table of release 1.1 exactly. Seeds 1 to 4 one by one through the model's clipped().
+   * - CW-8
+     - The stability limits of release 1.1 are taken at 14 places in the band, and the worst sets for three cancellers with seven cycles lie between them. With 3.02 bins between the cancellers and the lowest tone at bin 11, 11.5, 12 or 238, the limit is 0.0550, a margin of 1.76 for 1/32, against the stated 0.0558 and 1.79. At 4 bins it is 0.0562 with the lowest tone at bin 10.5, 11, 237 or 237.5 (margin 1.80 against 1.81), and with six cycles 0.0631 at bin 13 (2.02 against 2.03). The worst sets therefore do not have their lowest tone at bin 10 or 236 as the step section states.
+     - Low
+     - The limits and margins of release 1.1 are to come from a sweep at every bin, with half bins between bins 8 and 14 and between bins 234 and 240. The step stays 1/32, which is stable with a margin of 1.76 at the closest set.
+     - stability_limit with --lead smoothed for three cancellers 4 bins apart with seven cycles at bin 0.3 and every bin from 1 to 247 (worst 0.0562 at bins 11 and 237, 0.0567 at bins 10 and 236). The spacings 4, 3.02, 3.02 and 4, and 4 and 3.02 with six and seven cycles at bins 8 to 13 and 236 to 238, in half bins from 10 to 12 and from 236 to 238. python3 model/cw_canceller.py stability --lead smoothed --processes 3 reproduces the stated limits at the 14 places.
 
 The following were worked through without a fault.
 
@@ -174,4 +194,12 @@ The following were worked through without a fault.
 * Widths at full scale. The correlation reaches 819,200 against 21 bits, the shifted update 13,107,200 against 25 bits, a regenerator product 6,350 against 13 bits, the C5 sum 12,710 against 15 bits, the output adder 32,767 against 16 bits at three cancellers, a frequency loop sum 131,072 against 18 bits and dot 2\ :sup:`25` against 27 bits. Every weight, lead, regenerated sample and frequency correction saturates. A full-scale sine of 8191 is cancelled to -83.0 dB at 150 us.
 * Figures of the canceller section. The depth table is reproduced exactly by the model, and the largest harmonic of the table reference is harmonic 169 at 55.8 dB below the fundamental.
 
-The RTL was not simulated for these cases. The model is taken as bit-exact with it, and the widths above were read from the RTL.
+The lead weights of release 1.1 were worked through in the same way, and the following held.
+
+* Width of S. With d at 2\ :sup:`20` - 1 or at -2\ :sup:`20` on every update, or alternating between them, S reaches 8,388,600 and -8,388,601 and never wraps, and every S within 100 of either end stays within 24 bits after either extreme update. With the largest d that e can give (409,600) S settles at 3,276,800 or -3,276,793, inside the stated bound. The lead sum stays below 2\ :sup:`24` + 2\ :sup:`23`, well inside the 27-bit adder, and its saturation to 25 bits is unchanged. The patch forms S + d - (S >>> 3) in 25 bits and keeps the low 24, which is exact because the sum fits.
+* Rounding of S. With d = 0 a negative S decays to zero (S = -1 gives -1 - (-1) = 0), but a positive S stops between 1 and 7, because 7 >>> 3 is 0. The lead then sits up to 3 above the weight, less than a thousandth of a mantissa step. In the model a converged canceller whose tone is switched off without noise ends with S at 7 or 0, e at zero and no limit cycle (three seeds).
+* Clears. The patch clears S under rst_n and under clear_weights, which covers assign_strobe, enable low (in the cycle in which the gate stays open after enable falls) and the first pair after a resync, so S is cleared exactly where the weights and lead weights are. The first update after a clear gives a lead of 4 d, against 5 d in release 1.0. python3 model/cw_canceller.py clears --lead smoothed gives zero weights, lead weights and S after every clear and the stated 28.8, 3.9 and 4.2 us.
+* Loop delay. S and the lead adder read only the C2 register and their own registers, so the loop keeps its six register stages.
+* Figures. The crowded, depth, floor, clipped, clears and ripple commands with --lead smoothed reproduce the figures of release 1.1 in the canceller section and in CW-1, and the verification figures of release 1.1 follow from them.
+
+The RTL was not simulated for these cases. The model is taken as bit-exact with it, and the widths above were read from the RTL. The RTL of release 1.1 was not simulated either, and its patch was read against the model's smoothed rule.
