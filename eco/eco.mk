@@ -47,6 +47,14 @@ $(ECO_FLOW_DIR)/7_1_patch.odb: $(ECO_DIR)/7_1_patch.inputs
 	    > $(ECO_FLOW_DIR)/logs/7_1_patch.log 2>&1 || { tail -20 $(ECO_FLOW_DIR)/logs/7_1_patch.log; exit 1; }
 	@cat $(ECO_FLOW_DIR)/reports/7_1_patch.rpt
 
+# the committed except list of the ECO level's [frozen] table must name exactly the cells that the patch removed
+$(ECO_DIR)/frozen_except.ok: $(ECO_FLOW_DIR)/7_1_patch.odb $(FLOW_ROOT)/eco/frozen_except.py $(FLOW_ROOT)/signoff/polonaise_agc_eco1_frozen.toml
+	$(PYTHON) -B $(FLOW_ROOT)/eco/frozen_except.py $(ECO_FLOW_DIR)/reports/removed_cells.txt > $(ECO_DIR)/frozen_except.toml
+	cmp -s $(ECO_DIR)/frozen_except.toml $(FLOW_ROOT)/signoff/polonaise_agc_eco1_frozen.toml \
+	    || { echo "FAIL the committed except list differs from the cells that the patch removed"; \
+	         diff $(ECO_DIR)/frozen_except.toml $(FLOW_ROOT)/signoff/polonaise_agc_eco1_frozen.toml | head; exit 1; }
+	touch $@
+
 # repair rounds of release 1.0's ECO stages, each against sign-off's extraction of the database before it
 define eco1_round
 $(ECO_FLOW_DIR)/$(2)_parasitics/report.json: $(ECO_FLOW_DIR)/$(2).odb
@@ -83,4 +91,4 @@ $(ECO_FLOW_DIR)/6_final.gds: $(ECO_DIR)/6_final_gds.inputs
 	@grep -E "ERROR|All LEF cells|No orphan" $(ECO_FLOW_DIR)/logs/6_gds.log
 
 # the files that the ECO level's configuration names
-eco1: $(ECO_DIR)/copy.done $(ECO_DIR)/synth/1_2_yosys.v $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds
+eco1: $(ECO_DIR)/copy.done $(ECO_DIR)/synth/1_2_yosys.v $(ECO_DIR)/frozen_except.ok $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/6_final.gds

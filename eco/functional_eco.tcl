@@ -177,6 +177,9 @@ while {[llength $released_nets]} {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }
 puts "eco: cones connected, [llength $removed_cells] cells removed"
+set removed_list [open $flow_dir/reports/removed_cells.txt w]
+puts $removed_list [join [lsort $removed_cells] \n]
+close $removed_list
 puts $report "removed [llength $removed_cells] cells of the released cones and their diodes"
 
 # first places: the mean of the placed cells on each cell's nets, a few rounds for cells that see only new ones

@@ -1,4 +1,4 @@
-include = ["signoff/polonaise_agc_eco1.limits.toml", "signoff/power_sources.toml", "signoff/coverage.toml"]
+include = ["signoff/polonaise_agc_eco1.limits.toml", "signoff/power_sources.toml", "signoff/coverage.toml", "signoff/polonaise_agc_eco1_frozen.toml"]
 # the patched copy of the RTL and the bench that make eco-copy writes
 design = "build/eco1/design.json"
 
@@ -11,8 +11,7 @@ gds = "build/eco1/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco1_*", "g_canceller*.smooth_*", "FILLER_*"]
-reason = "the patch's cells and registers (eco1_* and the smoothing registers), the repair and antenna cells of its rounds and the fill around them are new; the cells of the released lead-weight cones are removed"
+reason = "the patch's cells and registers (eco1_* and the smoothing registers) are new, and the cells of the released lead-weight cones and their antenna diodes are removed, all listed in the generated except list"
 
 # the ECO's own bounds, from the size of the patch (eco/cone_patch.py on the two netlists) before its first run
 # cells added: 2,566 gates and 96 registers of the new cones, and up to half as many again for ties, leaf
