@@ -167,23 +167,23 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
    * - CW-5
      - A canceller built with the lead rule of release 1.0 meets every verification figure that the specification gives for release 1.1, so the testbench cannot show that the change is in. Their release 1.0 column gives -61.1, -57.7, -57.0 and -55.7 dB against limits of -45 and -40 dB, and -54.3 dB with the free tone at -0.03 dB against -50 dB and 0.2 dB. The order that release 1.1 was made for, with 60.5 and 68.5 assigned and 64.5 free, is not one of the cases, and the canceller section still says that the testbench does not run it. In that order the free tone rises by 0.32 dB in release 1.0 (0.33 dB over eight seeds) and by 0.14 dB in release 1.1.
      - Medium
-     - The three-tone row of the verification figures is to include the outer-pair order for release 1.1, with the assigned tones at -50 dB and the free tone at most 0.2 dB over its level. The model leaves 5.5 dB and 0.06 dB to these limits, and the free tone has the smaller margin.
-     - python3 model/cw_canceller.py crowded and crowded --lead smoothed, fourth row: +0.32 and +0.14 dB with seed 1, +0.33 and +0.14 dB over seeds 1 to 8, assigned tones -50.7 and -55.5 dB. The testbench's crowded case with the outer pair assigned, which must fail with the lead rule of release 1.0.
+     - Fixed. The verification figures have a row for the outer pair with the assigned tones at -50 dB and the free tone at most 0.2 dB over its level, with the model figures of both releases (release 1.0 misses the free tone limit) and the testbench figures of release 1.1. The canceller section says that the testbench of release 1.1 runs this order and that of release 1.0 does not. The model leaves 5.5 dB and 0.06 dB to these limits in release 1.1, and the free tone has the smaller margin.
+     - Bench run canceller_crowded of release 1.1, whose third bring-up (levels 172, 156 and 168) assigns the outer pair: -55.0 and -66.3 dB, free tone +0.12 dB. make eco1-reason, the same run on the RTL of release 1.0: -50.8 and -58.5 dB and a free tone of +0.31 dB, a miss. python3 model/cw_canceller.py crowded and crowded --lead smoothed, fourth row: +0.32 and +0.14 dB with seed 1, +0.33 and +0.14 dB over seeds 1 to 8, assigned tones -52.6 and -55.5 dB with seed 1 and -50.7 and -55.5 dB over seeds 1 to 8.
    * - CW-6
      - Four canceller rows of the loop settings disagree with the canceller section and the model. The frequency loop gain is given as 0.098 to 0.196 per round, its time constant as 5.9 to 12.4 us, its ratio to the weight loop as 11 to 24 and the settling from half a bin as 33 to 66 us, which are the figures of the loop without its band factor. With the band factor the section gives 0.147 to 0.196, 5.9 to 8.0 us, 11 to 15 and 33 to 44 us. The depth row gives 49.8 to 66.4 dB, where the depth tables and the model give 55.7 to 72.0 dB in release 1.0 and 55.8 to 72.1 dB in release 1.1.
      - Low
-     - The four rows are to follow the canceller section, with the depth of both releases.
+     - Fixed. The four rows follow the canceller section (0.147 to 0.196 per round, 5.9 to 8.0 us, 11 to 15 times the weight loop, 33 to 44 us), and the depth row gives 55.7 to 72.0 dB for release 1.0 and 55.8 to 72.1 dB for release 1.1.
      - python3 model/cw_canceller.py depth and depth --lead smoothed: worst -55.7 and -55.8 dB (three tones), best -72.0 and -72.1 dB (one tone of 2000 at 150 us). Gain g = 2\ :sup:`-F` b dot / 41,722 with b dot from 3 x 2\ :sup:`14` to 2\ :sup:`16` and F = 3.
    * - CW-7
      - The canceller section gives two sets of figures for the same clipped tones in release 1.0. The text on the regenerator's range gives -73.1 dB for a sine of 12,000 and 35.4 dB down for one of 16,000, while the table of release 1.1 gives -70.1 and -30.6 dB for release 1.0 from the same runs. The model gives the table's figures as the worst of four seeds (12,000 at -93.3, -70.1, -82.7 and -75.8 dB, 16,000 at -35.3, -35.4, -30.6 and -68.1 dB). Release 1.1 leaves the sine of 12,000 at -66.1 dB, 7 dB above the figure of the text.
      - Low
-     - The text on the regenerator's range is to give the worst of four seeds for both releases (-70.1 and -66.1 dB at 12,000, -30.6 dB at 16,000, -23.1 and -23.3 dB at 40,000). No change of the design, because the output stays bounded and S never wraps.
-     - python3 model/cw_canceller.py clipped and clipped --lead smoothed, which reproduce the table of release 1.1 exactly. Seeds 1 to 4 one by one through the model's clipped().
+     - Fixed. The text on the regenerator's range gives no figures of its own and refers to the table of release 1.1, which states that each figure is the worst of four seeds (-70.1 and -66.1 dB at 12,000, -30.6 dB at 16,000, -23.1 and -23.3 dB at 40,000) and gives the spread of single seeds in release 1.0. No change of the design, because the output stays bounded and S never wraps.
+     - python3 model/cw_canceller.py clipped and clipped --lead smoothed, which reproduce the table of release 1.1 exactly. Seeds 1 to 4 one by one through the model's clipped(): at 12,000 release 1.1 gives -66.1, -78.5, -76.8 and -71.6 dB, and at 16,000 -31.1, -30.6, -35.5 and -42.7 dB.
    * - CW-8
      - The stability limits of release 1.1 are taken at 14 places in the band, and the worst sets for three cancellers with seven cycles lie between them. With 3.02 bins between the cancellers and the lowest tone at bin 11, 11.5, 12 or 238, the limit is 0.0550, a margin of 1.76 for 1/32, against the stated 0.0558 and 1.79. At 4 bins it is 0.0562 with the lowest tone at bin 10.5, 11, 237 or 237.5 (margin 1.80 against 1.81), and with six cycles 0.0631 at bin 13 (2.02 against 2.03). The worst sets therefore do not have their lowest tone at bin 10 or 236 as the step section states.
      - Low
-     - The limits and margins of release 1.1 are to come from a sweep at every bin, with half bins between bins 8 and 14 and between bins 234 and 240. The step stays 1/32, which is stable with a margin of 1.76 at the closest set.
-     - stability_limit with --lead smoothed for three cancellers 4 bins apart with seven cycles at bin 0.3 and every bin from 1 to 247 (worst 0.0562 at bins 11 and 237, 0.0567 at bins 10 and 236). The spacings 4, 3.02, 3.02 and 4, and 4 and 3.02 with six and seven cycles at bins 8 to 13 and 236 to 238, in half bins from 10 to 12 and from 236 to 238. python3 model/cw_canceller.py stability --lead smoothed --processes 3 reproduces the stated limits at the 14 places.
+     - Fixed, except that only three cancellers 4 bins apart with seven cycles were swept at every bin. The step section says that the model's stability command takes 14 places unless its new --bins option lists others. The release 1.1 columns of its table give the lowest of the 14 places and of a sweep in half bins from bin 8 to 14 and from 236 to 238 for every row. The worst sets and margins are stated as found (1.80 and 2.02 at 4 bins, 1.76 and 1.99 at 3.02 bins). The same sweep lowers two cancellers with seven cycles to 0.0818 at 4 bins and 0.0811 at 3.02 bins, with the lowest tone at bin 12 to 13.5, so two cancellers keep 2.60 in place of the stated 2.66. The step stays 1/32, which is stable with a margin of 1.76 at the closest set.
+     - python3 model/cw_canceller.py stability --lead smoothed --processes 3 with --gaps 4, 3.02, 3.02,4 and 4,3.02 and --bins 8 to 14 and 236 to 238 in half bins: three cancellers with seven cycles 0.0562 at bins 10.5, 11, 237 and 237.5 (4 bins), 0.0550 at bins 11, 11.5, 12 and 238 (3.02 bins) and 0.0558 (either mixed order), with six cycles 0.0631 at bins 13 to 14 (4 bins) and 0.0621 (3.02 bins and 4 then 3.02 bins). The same sweep of release 1.0 at 4 bins gives nothing below its stated limits (0.0616 at bin 14 with seven cycles). stability_limit with --lead smoothed for three cancellers 4 bins apart with seven cycles at bin 0.3 and every bin from 1 to 247 (worst 0.0562 at bins 11 and 237, 0.0567 at bins 10 and 236). The spacings 4, 3.02, 3.02 and 4, and 4 and 3.02 with six and seven cycles at bins 8 to 13 and 236 to 238, in half bins from 10 to 12 and from 236 to 238. python3 model/cw_canceller.py stability --lead smoothed --processes 3 reproduces the stated limits at the 14 places.
 
 The following were worked through without a fault.
 
@@ -202,4 +202,4 @@ The lead weights of release 1.1 were worked through in the same way, and the fol
 * Loop delay. S and the lead adder read only the C2 register and their own registers, so the loop keeps its six register stages.
 * Figures. The crowded, depth, floor, clipped, clears and ripple commands with --lead smoothed reproduce the figures of release 1.1 in the canceller section and in CW-1, and the verification figures of release 1.1 follow from them.
 
-The RTL was not simulated for these cases. The model is taken as bit-exact with it, and the widths above were read from the RTL. The RTL of release 1.1 was not simulated either, and its patch was read against the model's smoothed rule.
+The RTL was not simulated for these cases. The model is taken as bit-exact with it, and the widths above were read from the RTL. The RTL of release 1.1 was not simulated for these cases either, and its patch was read against the model's smoothed rule. Its testbench's canceller_crowded run is the covering run of CW-5.

@@ -260,21 +260,21 @@ The loop figures below are derived in the sections on the power loops, the CW ca
      - Derivation
    * - LMS step
      - 2\ :sup:`-5` = 0.031
-     - stability limit 0.062 for three cancellers 4 bins apart at the worst place in the band with a seven-cycle loop, so 1/16 is at the limit and 1/32 leaves a margin of 1.97 in release 1.0. The lead weights of release 1.1 lower the limit to 0.057 and the margin to 1.81
+     - stability limit 0.062 for three cancellers 4 bins apart at the worst place found with a seven-cycle loop, so 1/16 is at the limit and 1/32 leaves a margin of 1.97 in release 1.0. The lead weights of release 1.1 lower the limit to 0.056 and the margin to 1.80, and to 0.055 and 1.76 with 3.02 bins between the cancellers
    * - weight loop time constant
      - 52 pairs, 0.52 us
      - mu = 0.610 x 2\ :sup:`-5` per pair at 100 M pairs/s
    * - frequency loop gain
-     - 0.098 to 0.196 per round
-     - 2\ :sup:`-F` dot / 41,722 with F = 3 and dot normalized to 2\ :sup:`15` to 2\ :sup:`16`
+     - 0.147 to 0.196 per round
+     - 2\ :sup:`-F` b dot / 41,722 with F = 3, where the band factor b and the normalized dot give b dot from 3 x 2\ :sup:`14` to 2\ :sup:`16`
    * - frequency loop time constant
-     - 5.9 to 12.4 us
-     - rounds of 128 pairs (1.28 us), 11 to 24 times the weight loop
+     - 5.9 to 8.0 us
+     - rounds of 128 pairs (1.28 us), 11 to 15 times the weight loop
    * - frequency settling from half a bin
-     - 33 to 66 us
-     - 5.1 time constants to an error below 100 units (1.2 kHz)
+     - 33 to 44 us
+     - first correction about 3 us after assignment, then 5.1 time constants to an error below 100 units (1.2 kHz)
    * - cancellation depth
-     - 49.8 to 66.4 dB
+     - 55.7 to 72.0 dB, 55.8 to 72.1 dB in release 1.1
      - bit-exact model, worst tone of four runs, one to three tones a quarter or half a bin off, 60 to 150 us after assignment
 
 .. list-table:: Spectrum monitor

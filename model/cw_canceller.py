@@ -517,23 +517,25 @@ def stability_job(job):
     return (count, loop_cycles, base), stability_limit(frequencies, loop_cycles)
 
 
-def report_stability(processes=2, gaps=(4,)):
+def report_stability(processes=2, gaps=(4,), bases=STABILITY_BASES):
     from multiprocessing import Pool
     jobs = [(count, loop_cycles, base, gaps) for count in (1, 2, 3) for loop_cycles in (6, 7)
-            for base in STABILITY_BASES]
+            for base in bases]
     with Pool(processes, initializer=set_lead_rule, initargs=(LEAD_RULE,)) as pool:
         results = dict(pool.map(stability_job, jobs))
     spacing = " and ".join(f"{gap:g}" for gap in gaps)
     print(f"stability limit of the step per pair, cancellers {spacing} bins apart,")
-    print("lowest tone at each of the bins " + ", ".join(str(b) for b in STABILITY_BASES))
+    print("lowest tone at each of the bins " + ", ".join(f"{b:g}" for b in bases))
     for count in (1, 2, 3):
         for loop_cycles in (6, 7):
-            limits = {base: results[(count, loop_cycles, base)] for base in STABILITY_BASES}
-            worst = min(limits, key=limits.get)
-            middle = min(v for b, v in limits.items() if 16 <= b <= 236)
-            print(f"  {count} canceller(s), loop {loop_cycles} cycles: worst {limits[worst]:.4f} "
-                  f"(lowest tone at bin {worst}), bins 16 to 236 {middle:.4f}, "
-                  f"margin of 1/32 {limits[worst] / 0.03125:.2f}, of 1/16 {limits[worst] / 0.0625:.2f}")
+            limits = {base: results[(count, loop_cycles, base)] for base in bases}
+            worst = min(limits.values())
+            places = ", ".join(f"{b:g}" for b, v in limits.items() if v == worst)
+            middle = [v for b, v in limits.items() if 16 <= b <= 236]
+            middle_text = f"bins 16 to 236 {min(middle):.4f}, " if middle else ""
+            print(f"  {count} canceller(s), loop {loop_cycles} cycles: worst {worst:.4f} "
+                  f"(lowest tone at bin {places}), {middle_text}"
+                  f"margin of 1/32 {worst / 0.03125:.2f}, of 1/16 {worst / 0.0625:.2f}")
 
 
 def tone_depth(tone_bins, start_bins, amplitude, times_us, seed, step_shift=5, freq_shift=3):
@@ -896,12 +898,15 @@ def main():
                         help="lead rule of the regenerator (release_1_0 or smoothed)")
     parser.add_argument("--gaps", default="4",
                         help="stability: bins between neighbouring cancellers, comma separated, repeated")
+    parser.add_argument("--bins", default=None,
+                        help="stability: lowest tone at these bins, comma separated, in place of the 14 default places")
     parser.add_argument("--processes", type=int, default=2, help="stability: worker processes")
     args = parser.parse_args()
     set_lead_rule(args.lead)
     gaps = tuple(float(text) if "." in text else int(text) for text in args.gaps.split(","))
     if args.what in ("stability", "all"):
-        report_stability(args.processes, gaps)
+        bases = STABILITY_BASES if args.bins is None else tuple(float(text) for text in args.bins.split(","))
+        report_stability(args.processes, gaps, bases)
     if args.what in ("depth", "all"):
         report_depth()
     if args.what in ("floor", "all"):

@@ -153,7 +153,7 @@ In these terms the regenerated amplitude is u = (50/64) l / 2^10, and per pair t
 
 The lead weights are a prediction: after an update by d the loop's weights will move by about d again on each of the next updates, and the loop of six register stages (see Pipeline) spans about 4.5 updates at three valid pairs in four. Release 1.0 regenerates l = w + 4 d, which puts the regenerated tone about where the weights will be when it is subtracted. A tone that no canceller takes makes the weights ripple at the beat frequency. Without the lead, that ripple comes back through the delay of the loop in a phase that adds to the tone, by 0.7 to 1.3 dB (see More tones than cancellers); with it the rise is gone. The lead also lowers the stability limit of the step for close cancellers, which the step size section allows for.
 
-The exponent keeps the larger mantissa between 64 and 127 once the lead weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a lead weight grows past its range faster than the exponent follows, which happens in the first updates after a clear. The regenerator reaches about 12,800 in e units with a lead weight at 2^24 and a mantissa of 127, so that is the largest tone it cancels fully. A sine of 12,000 clipped at P5 is cancelled to -73.1 dB (model, one canceller, 150 us after assignment). Beyond that range the weights stay at their limits, nothing wraps and the output stays within 14 bits, but the tone is only partly removed: a sine of 16,000 clipped to 14 bits is left 35.4 dB down, and one of 40,000 (nearly a square wave) 23.1 dB down.
+The exponent keeps the larger mantissa between 64 and 127 once the lead weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a lead weight grows past its range faster than the exponent follows, which happens in the first updates after a clear. The regenerator reaches about 12,800 in e units with a lead weight at 2^24 and a mantissa of 127, so that is the largest tone it cancels fully. Beyond that range the weights stay at their limits, nothing wraps and the output stays within 14 bits, but the tone is only partly removed. The table under Lead weights of release 1.1 gives the depth of sines of 12,000, 16,000 and 40,000 clipped at P5 (nearly a square wave at 40,000) for both releases.
 
 Lead weights of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -180,7 +180,7 @@ S cannot overflow, so it has no saturation. S - (S >>> 3) never falls as S rises
 
 The lead adder still has three inputs (w, 4 d and S >>> 1 in place of w, d and 4 d), and S has a three-input adder of its own beside the weight adder, so the loop keeps its six register stages. The two S registers add 48 flip-flops to a canceller. The cell counts under Precision are those of release 1.0.
 
-The model gives the following for release 1.1 against release 1.0 in the same runs. A clipped tone is applied to one canceller (``clipped``, worst of four seeds, the fundamental left at 150 us against that of the clipped input). A converged canceller is cleared 100 us after its assignment (``clears``, worst of four seeds, a tone of 2000 at bin 40.5, after a reassignment a tone of 1000 at bin 60.5).
+The model gives the following for release 1.1 against release 1.0 in the same runs. A clipped tone is applied to one canceller (``clipped``), and the fundamental left in e 150 us after assignment is given against that of the clipped input. Each figure is the worst of four seeds (valid pattern, tone phase and noise), because single seeds spread widely. In release 1.0 the four seeds leave the sine of 12,000 between -93.3 and -70.1 dB and the sine of 16,000 between -68.1 and -30.6 dB. A converged canceller is cleared 100 us after its assignment (``clears``, worst of four seeds, a tone of 2000 at bin 40.5, after a reassignment a tone of 1000 at bin 60.5).
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +345,7 @@ The reset value of CANCEL_CONFIG is therefore 0x0000_0035. CANCELLER k FREQ read
 Step size
 ~~~~~~~~~
 
-Cancellers close in frequency disturb each other through the delay of the loop, so the largest stable step falls as cancellers are added. Near 0 Hz and near 100 MHz a tone also meets its own image, which doubles the effective step for part of every beat period. The step was chosen with the floating-point loop in model/cw_canceller.py (``stability``). It applies the update law above (correlation with cos and sin at 50/64 of a unit, a regenerator gain of 50/64 per weight unit and the lead weights of the release, ``--lead`` in the model) with a free step mu and an update seen in P6 a fixed number of cycles after its e, on the irregular valid pattern of the aligner, with no input and random starting weights. The stability limit is the step at which the weights stop decaying. The cancellers are placed 4 bins (1.5625 MHz) apart, which is the closest spacing the monitor assigns, with the lowest of them at bin 0.3, 2, 4, 6, 8, 10, 16, 30, 64, 128, 200, 236, 242 and 246 in turn.
+Cancellers close in frequency disturb each other through the delay of the loop, so the largest stable step falls as cancellers are added. Near 0 Hz and near 100 MHz a tone also meets its own image, which doubles the effective step for part of every beat period. The step was chosen with the floating-point loop in model/cw_canceller.py (``stability``). It applies the update law above (correlation with cos and sin at 50/64 of a unit, a regenerator gain of 50/64 per weight unit and the lead weights of the release, ``--lead`` in the model) with a free step mu and an update seen in P6 a fixed number of cycles after its e, on the irregular valid pattern of the aligner, with no input and random starting weights. The stability limit is the step at which the weights stop decaying. The cancellers are placed 4 bins (1.5625 MHz) apart, which is the closest spacing the monitor assigns, with the lowest of them at bin 0.3, 2, 4, 6, 8, 10, 16, 30, 64, 128, 200, 236, 242 and 246 in turn. ``stability`` takes only these 14 places unless ``--bins`` lists others, and the worst sets can lie between them.
 
 .. list-table::
    :header-rows: 1
@@ -374,7 +374,7 @@ Cancellers close in frequency disturb each other through the delay of the loop, 
 
 The worst set is mostly the one whose lowest tone lies at bin 0.3, where that tone meets its own image; for three cancellers with a seven-cycle loop the sets from bin 16 up are as bad. A step of 1/16 is at the limit for three cancellers (margin 0.99 with seven cycles and 1.05 with six). The step is therefore 1/32 (step_shift = 5), which is stable for three cancellers at the minimum spacing with a seven-cycle loop anywhere in the band. Its margin is 1.97 at the worst set with seven cycles and 2.10 with the six-cycle loop that is built. The minimum spacing holds between peak bins. The interpolated start word moves a canceller up to half a bin towards the larger neighbour, and the frequency loop then takes it onto the tone, so two tones with peak bins 4 apart can hold cancellers 3.02 bins apart (tones at bins 100.49 and 103.51). The stability limit for three cancellers with a seven-cycle loop is 0.0607 at that spacing, and 1/32 keeps a margin of 1.94. The three-level correlator without lead weights of the RTL freeze had a margin of 1.37 in the same measurement. Larger steps cannot be programmed. A step of 1/16 would halve the weight time constant only, which is not needed, because the frequency loop sets the acquisition time.
 
-The lead weights of release 1.1 lower the limit for three cancellers with a seven-cycle loop, and the table below gives the limits of both releases from the same measurement. The spacing of 3.02 and 4 bins is the closest set of three that the monitor can give, and 3.02 bins between both pairs is a bound below it.
+The lead weights of release 1.1 lower the limits of two and three cancellers with a seven-cycle loop, and the table below gives the limits of both releases. The spacing of 3.02 and 4 bins is the closest set of three that the monitor can give, and 3.02 bins between both pairs is a bound below it. The release 1.0 columns are taken at the 14 places. The release 1.1 columns are the lowest of the 14 places and of a finer sweep, with the lowest tone in half bins from bin 8 to 14 and from 236 to 238 for every row, and for three cancellers 4 bins apart with seven cycles also at every bin from 1 to 247 (see the design review, finding CW-8). The same half-bin sweep at 4 bins gives nothing below the release 1.0 figures.
 
 .. list-table::
    :header-rows: 1
@@ -394,29 +394,29 @@ The lead weights of release 1.1 lower the limit for three cancellers with a seve
      - 0.0889
      - 0.0889
      - 0.0924
-     - 0.0849
+     - 0.0818
    * - 3, 4 bins
      - 0.0655
      - 0.0616
-     - 0.0635
-     - 0.0567
+     - 0.0631
+     - 0.0562
    * - 2, 3.02 bins
      - 0.0869
      - 0.0863
      - 0.0917
-     - 0.0830
+     - 0.0811
    * - 3, 3.02 and 4 bins, either order
      - 0.0631
      - 0.0607
-     - 0.0626
+     - 0.0621
      - 0.0558
    * - 3, 3.02 bins
      - 0.0616
      - 0.0598
      - 0.0621
-     - 0.0558
+     - 0.0550
 
-For release 1.1 the worst three-canceller sets with seven cycles have their lowest tone at bin 10 or at bin 236 (0.0640 at bin 0.3). The step of 1/32 therefore keeps a margin of 2.03 with the six-cycle loop that is built and 1.81 with seven at 4 bins, and 1.99 and 1.79 at 3.02 bins. One and two cancellers keep margins of 2.66 or more. The step stays 1/32 in release 1.1.
+For release 1.1 the worst three-canceller sets lie between the 14 places. With seven cycles their lowest tone is at bin 10.5, 11, 237 or 237.5 at 4 bins and at bin 11, 11.5, 12 or 238 at 3.02 bins. With six cycles and 4 bins it is at bin 13 to 14. The step of 1/32 therefore keeps a margin of 2.02 with the six-cycle loop that is built and 1.80 with seven at 4 bins, and 1.99 and 1.76 at 3.02 bins. Two cancellers keep 2.60 or more and one canceller 5.12 or more. Only the row of three cancellers 4 bins apart with seven cycles was swept at every bin, and the other rows of release 1.1 hold at the places swept. The step stays 1/32 in release 1.1.
 
 Cancellation depth
 ~~~~~~~~~~~~~~~~~~
@@ -530,7 +530,7 @@ The model gives the figures below for release 1.0 with three tones 4 bins apart 
      - -57.2 (60.5), -52.6 (68.5)
      - +0.32
 
-The monitor assigns the strongest tones first, so which tone stays free follows the tones' levels, and the testbench runs the first two orders. When the middle tone is the weakest, the monitor assigns the outer pair and leaves the middle tone free between two cancellers 4 bins away. The lead weights remove the rise of a free tone beside one canceller only in part (see the design review, finding CW-1), and between two cancellers the rises add: the middle tone then rises by 0.32 dB (0.33 dB at worst over eight seeds), over the 0.2 dB of the verification figures. This order is a known miss of release 1.0, and the testbench does not run it. Release 1.1 meets both figures in this order (see the table below). In this case the depth of an assigned tone is set by its frequency error. An error of df units turns the weights by 4 pi df / 2^24 radians per pair, and the LMS loop follows that turn with a residual of the turn divided by mu, so 84 units leave the tone at about -49.6 dB. With each NCO held at its tone's own word and the frequency loop off, the model leaves the assigned tones at -59.8 dB or below in both orders. The reference's harmonics, the ripple of the lead weights and the step are therefore not what limits the case.
+The monitor assigns the strongest tones first, so which tone stays free follows the tones' levels. When the middle tone is the weakest, the monitor assigns the outer pair and leaves the middle tone free between two cancellers 4 bins away. The lead weights remove the rise of a free tone beside one canceller only in part (see the design review, finding CW-1), and between two cancellers the rises add. The middle tone of release 1.0 then rises by more than the 0.2 dB of the verification figures, which is a known miss. Release 1.1 meets both limits in this order (see the table below). The testbench of release 1.0 runs the first two orders only, and that of release 1.1 runs all three (see Verification figures). In this case the depth of an assigned tone is set by its frequency error. An error of df units turns the weights by 4 pi df / 2^24 radians per pair, and the LMS loop follows that turn with a residual of the turn divided by mu, so 84 units leave the tone at about -49.6 dB. With each NCO held at its tone's own word and the frequency loop off, the model leaves the assigned tones at -59.8 dB or below in both orders. The reference's harmonics, the ripple of the lead weights and the step are therefore not what limits the case.
 
 Before the alignment of the sums and the band factor of the gain (see Frequency loop), the frequency words wandered by up to 90 units, and where the normalized dot was low the loop was still settling in the window ending 60 us after assignment. The third row then gave -50.7 dB (64.5) and -48.5 dB (68.5). Over eight runs of the first three rows with other tone phases and noise, the worst assigned tone was -47.5 dB before these two changes and is -53.7 dB with them, and -50.7 dB in the fourth row (last lines of ``crowded``).
 
@@ -569,7 +569,9 @@ The lead weights of release 1.1 hold the free tone below the 0.2 dB of the verif
 Verification figures
 ~~~~~~~~~~~~~~~~~~~~
 
-The testbench measures the tone in out_data with the projection above, over the valid samples of 2048 core cycles, and compares it with the tone it applied (in out_data units, the e amplitude divided by 4). The canceller is assigned by the monitor in the testbench, so its seed is at least as close as the bin centre used here. Each limit of the cases with a canceller for every tone leaves at least 15.7 dB to the model's worst figure (15.8 dB in release 1.1), for the AGC gain changes and the monitor's own timing in a full run. The case with more tones than cancellers has its own limit of -50 dB, which leaves 4.3 dB to the model's worst figure over the two orders that the testbench runs, and 2.6 dB in the fourth row. Release 1.1 leaves 7.5 dB over the two orders and 5.5 dB in the fourth row, where its free tone rises by 0.14 dB at most.
+The testbench measures the tone in out_data with the projection above, over the valid samples of 2048 core cycles, and compares it with the tone it applied (in out_data units, the e amplitude divided by 4). The canceller is assigned by the monitor in the testbench, so its seed is at least as close as the bin centre used here. Each limit of the cases with a canceller for every tone leaves at least 15.7 dB to the model's worst figure (15.8 dB in release 1.1), for the AGC gain changes and the monitor's own timing in a full run.
+
+The cases with more tones than cancellers have limits of their own, -50 dB for the assigned tones and a rise of at most 0.2 dB for the free tone. Their model figures are from the first run of ``crowded`` (seed 1), and the worst of eight runs is in the table under More tones than cancellers. Over the first two orders release 1.0 leaves 4.3 dB to the limit and release 1.1 leaves 7.5 dB. With the outer pair assigned, release 1.1 leaves 5.5 dB and 0.06 dB, and the free tone of release 1.0 misses its limit.
 
 .. list-table::
    :header-rows: 1
@@ -600,10 +602,42 @@ The testbench measures the tone in out_data with the projection above, over the 
      - -40 dB
      - -55.7 dB
      - -55.8 dB
-   * - three tones 4 bins apart, two cancellers (688, 672, 656)
-     - every window from 60 to 150 us in both orders, and from 60 to 90 us after a resync in the first; the free tone at most 0.2 dB over its level
-     - -50 dB
+   * - three tones 4 bins apart, two cancellers, 68.5 or 60.5 free (688, 672, 656)
+     - every window from 60 to 150 us in both orders, and from 60 to 90 us after a resync in the first
+     - -50 dB, free tone 0.2 dB
      - -54.3 dB, free tone -0.03 dB
      - -57.5 dB, free tone -0.10 dB
+   * - three tones 4 bins apart, two cancellers on the outer pair, 64.5 free (688, 672, 656)
+     - every window from 60 to 150 us
+     - -50 dB, free tone 0.2 dB
+     - -52.6 dB, free tone +0.32 dB (miss)
+     - -55.5 dB, free tone +0.14 dB
+
+The testbench's canceller_crowded run gives the following in release 1.1, with the tone levels that the run sets. The same testbench on the RTL of release 1.0 misses the outer pair (``make eco1-reason``), and the testbench of release 1.0 does not run it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Order, tone levels
+     - Assigned tones
+     - Free tone
+     - After a resync
+   * - 60.5 and 64.5 assigned, 68.5 free (172, 168, 164)
+     - -63.2 and -60.7 dB
+     - 0.00 dB
+     - -63.6 and -67.3 dB, free tone -0.15 dB
+   * - 64.5 and 68.5 assigned, 60.5 free (164, 168, 172)
+     - -57.9 and -60.2 dB
+     - 0.00 dB
+     -
+   * - outer pair assigned, 64.5 free (172, 156, 168)
+     - -55.0 and -66.3 dB
+     - +0.12 dB
+     -
+   * - outer pair on the RTL of release 1.0
+     - -50.8 and -58.5 dB
+     - +0.31 dB (miss)
+     -
 
 The frequency word read through CANCELLER k FREQ must lie within 200 units (2.4 kHz) of the tone from 100 us on. After a resync or a reassignment of a converged canceller, the tone in out_data must never exceed its input level, and the limits above must hold again 100 us later.
