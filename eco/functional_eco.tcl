@@ -344,7 +344,9 @@ dict for {unit members} $groups {
     puts $report "scan: [llength $members] registers of $unit ahead of [$anchor getName]"
 }
 
-# legal places for the new cells only
+# places for the new cells only
+# the released cells are fixed and the placer spreads the new ones from their first places, since cones that were
+# only legalized round their centres ran their adders through 100 um hops (-17 ns at the slow corner)
 proc lock_released {} {
     global before block
     set locked {}
@@ -358,9 +360,8 @@ proc lock_released {} {
     }
     return $locked
 }
-# a site of padding each side spreads the new cells, which all start round their cones' centres
-set_placement_padding -instances [get_cells eco1_*] -left 1 -right 1
 set locked [lock_released]
+global_placement -skip_initial_place -density 0.7 -pad_left 1 -pad_right 1
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 
@@ -471,6 +472,8 @@ close $chain_report
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 3 -format end > $flow_dir/reports/7_1_patch_timing.rpt
+report_checks -path_delay max -through [get_pins -hierarchical *smooth_*/D] -format full -digits 3 >> $flow_dir/reports/7_1_patch_timing.rpt
+puts $report "worst setup slack with placement estimates [format %.3f [sta::worst_slack_cmd max]] ns"
 close $report
 
 write_db $flow_dir/7_1_patch.odb
