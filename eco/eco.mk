@@ -33,6 +33,9 @@ $(ECO_DIR)/synth/1_2_yosys.v: $(ECO_DIR)/copy.done FORCE
 ECO_CHANGED = g_canceller[[]*[]].g_used.u_cw_canceller.lead_*
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+# the netlist of release 1.0 comes with its synthesis database
+$(FLOW_DIR)/1_2_yosys.v: $(FLOW_DIR)/1_synth.odb ;
+
 $(eval $(call eco_inputs,patch,$(FLOW_DIR)/1_2_yosys.v $(ECO_DIR)/synth/1_2_yosys.v $(FLOW_ROOT)/eco/cone_patch.py,$(ECO_CHANGED)))
 $(ECO_FLOW_DIR)/patch.tcl: $(ECO_DIR)/patch.inputs
 	$(PYTHON) -B $(FLOW_ROOT)/eco/cone_patch.py $(FLOW_DIR)/1_2_yosys.v $(ECO_DIR)/synth/1_2_yosys.v $@ \
