@@ -51,10 +51,12 @@ $(ECO_FLOW_DIR)/7_1_patch.odb: $(ECO_DIR)/7_1_patch.inputs
 	@cat $(ECO_FLOW_DIR)/reports/7_1_patch.rpt
 
 # the committed except list of the ECO level's [frozen] table must name exactly the cells that the patch removed
-$(ECO_DIR)/frozen_except.ok: $(ECO_FLOW_DIR)/7_1_patch.odb $(FLOW_ROOT)/eco/frozen_except.py $(FLOW_ROOT)/signoff/polonaise_agc_eco1_frozen.toml
-	$(PYTHON) -B $(FLOW_ROOT)/eco/frozen_except.py $(ECO_FLOW_DIR)/reports/removed_cells.txt > $(ECO_DIR)/frozen_except.toml
+# and the released cells that the rounds moved
+$(ECO_DIR)/frozen_except.ok: $(ECO_FLOW_DIR)/6_final.odb $(FLOW_ROOT)/eco/frozen_except.py $(FLOW_ROOT)/signoff/polonaise_agc_eco1_frozen.toml
+	$(PYTHON) -B $(FLOW_ROOT)/eco/frozen_except.py $(ECO_FLOW_DIR)/reports/removed_cells.txt $(FLOW_DIR)/6_final.def \
+	    $(ECO_FLOW_DIR)/6_final.def > $(ECO_DIR)/frozen_except.toml
 	cmp -s $(ECO_DIR)/frozen_except.toml $(FLOW_ROOT)/signoff/polonaise_agc_eco1_frozen.toml \
-	    || { echo "FAIL the committed except list differs from the cells that the patch removed"; \
+	    || { echo "FAIL the committed except list differs from the cells that the ECO removed and moved"; \
 	         diff $(ECO_DIR)/frozen_except.toml $(FLOW_ROOT)/signoff/polonaise_agc_eco1_frozen.toml | head; exit 1; }
 	touch $@
 

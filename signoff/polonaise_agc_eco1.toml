@@ -11,7 +11,7 @@ gds = "build/eco1/flow/6_final.gds"
 [frozen]
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the patch's cells and registers (eco1_* and the smoothing registers) are new, and the cells of the released lead-weight cones and their antenna diodes are removed, all listed in the generated except list"
+reason = "the patch's cells and registers (eco1_* and the smoothing registers) are new, the cells of the released lead-weight cones and their antenna diodes are removed, and five released cells that the repair rounds resized were moved by the legalizer, all listed in the generated except list"
 
 # the ECO's own bounds, from the size of the patch (eco/cone_patch.py on the two netlists) before its first run
 # cells added: 2,566 gates and 96 registers of the new cones, and up to half as many again for ties, leaf
