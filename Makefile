@@ -67,18 +67,18 @@ define level_checks
 	signoff run $(1) --out $(2) $(SIGNOFF_FLAGS) || status=1; \
 	for check in clock_report lane_input_hold capture_hold gray_bus_report; do \
 	    TREE_DB=$(3)/6_final.odb FLOW_DIR=$(3) SPEF_SLOW=$(2)/parasitics/slow_1p08V_125C.spef SPEF_FAST=$(2)/parasitics/fast_1p32V_m40C.spef \
-	        openroad -exit -no_init scripts/$$$$check.tcl > $(3)/logs/$$$$check.log 2>&1 || { echo "FAIL $$$$check"; status=1; }; \
-	    tail -3 $(3)/logs/$$$$check.log; \
+	        openroad -exit -no_init scripts/$$check.tcl > $(3)/logs/$$check.log 2>&1 || { echo "FAIL $$check"; status=1; }; \
+	    tail -3 $(3)/logs/$$check.log; \
 	done; \
-	$$$$PYTHON_EXE -B scripts/worst_paths.py $(2)/timing > $(3)/reports/worst_paths.txt || { tail -1 $(3)/reports/worst_paths.txt; status=1; }; \
-	$$$$PYTHON_EXE -B scripts/check_topmetal2.py $(3)/6_final.gds || status=1; \
-	$$$$PYTHON_EXE -B scripts/check_antenna_strict.py check $(3)/6_final.gds $(3)/antenna_strict || status=1; \
+	$$PYTHON_EXE -B scripts/worst_paths.py $(2)/timing > $(3)/reports/worst_paths.txt || { tail -1 $(3)/reports/worst_paths.txt; status=1; }; \
+	$$PYTHON_EXE -B scripts/check_topmetal2.py $(3)/6_final.gds || status=1; \
+	$$PYTHON_EXE -B scripts/check_antenna_strict.py check $(3)/6_final.gds $(3)/antenna_strict || status=1; \
 	PLACED_DB=$(3)/6_final.odb openroad -exit -no_init scripts/check_placed.tcl > $(3)/logs/check_final.log 2>&1 || { echo "FAIL check_placed on the final layout"; status=1; }; \
 	grep -E "^(PASS|FAIL) (utilization|scan_chains|check_placed)" $(3)/logs/check_final.log; \
 	echo "read_db $(3)/6_final.odb; write_verilog $(3)/6_final.v" | openroad -exit -no_init > $(3)/logs/final_netlist.log 2>&1 || status=1; \
 	bash scripts/reset_x.sh $(3)/6_final.v || status=1; \
 	bash scripts/scan_shift.sh $(3)/6_final.v $(3)/reports/scan_chains.rpt || status=1; \
-	exit $$$$status
+	exit $$status
 endef
 
 .PHONY: signoff-release signoff-eco1
