@@ -98,7 +98,7 @@ records-eco1:
 # hand-off views of release 1.1, from the ECO level's layout and its sign-off extraction
 .PHONY: views-eco1 records-eco1
 views-eco1:
-	$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_PARASITICS=$(FLOW_ROOT)/build/signoff/eco1/parasitics \
+	$(MAKE) --no-print-directory -f flow/flow.mk views PYTHON=$(PYTHON) FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_PARASITICS=$(FLOW_ROOT)/build/signoff/eco1/parasitics \
 	    VIEW_DOC=$(FLOW_ROOT)/doc/views_1_1 VIEW_SOURCE="routed layout of release 1.1"
 
 # the committed records of the last make signoff: Gray-bus report, resync latency and worst paths

@@ -31,8 +31,14 @@ if not os.path.isfile(report_file):
 with open(report_file) as stream:
     report = json.load(stream)
 recorded = {name: value for name, value in report.get("inputs", {}).items() if name.endswith(".odb")}
+
+# an ECO level's run also records its frozen start, so the judged database is the one at the given path
+if len(recorded) > 1:
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    recorded = {name: value for name, value in recorded.items()
+                if os.path.realpath(os.path.join(root, name)) == os.path.realpath(database)}
 if len(recorded) != 1:
-    fail(f"{report_file} records {len(recorded)} databases, expected one")
+    fail(f"{report_file} records {len(recorded)} databases at {database}, expected one")
 (recorded_name, recorded_hash), = recorded.items()
 if not os.path.isfile(database):
     fail(f"{database} is missing")
