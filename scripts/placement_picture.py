@@ -6,6 +6,7 @@ import numpy as np
 
 # unit of each instance, from its hierarchical name
 UNITS = [
+    ("eco1_", (255, 0, 0)),
     ("g_lane", (230, 120, 40)),
     ("u_lane_aligner", (200, 60, 60)),
     ("g_histogram", (60, 140, 200)),
