@@ -261,6 +261,7 @@ module polonaise_agc_tb;
   real tone_freq [8];
   real tone_amp [8];
   real tone_phase [8];
+  longint tone_from [8] = '{default: 0};
   real noise_amp = 0.0;
   real input_level_db = 0.0;
   real channel_mismatch_db [4] = '{0.0, 0.0, 0.0, 0.0};
@@ -322,7 +323,7 @@ module polonaise_agc_tb;
       default: begin
         value = 0.0;
         for (int i = 0; i < tone_count; i++)
-          value += tone_amp[i] * $cos(2.0 * 3.14159265358979 * tone_freq[i] * real'(n) + tone_phase[i]);
+          if (n >= tone_from[i]) value += tone_amp[i] * $cos(2.0 * 3.14159265358979 * tone_freq[i] * real'(n) + tone_phase[i]);
         value += noise_amp * noise_at(n);
         value *= 10.0 ** ((input_level_db + channel_mismatch_db[int'(n % 4)]) / 20.0);
         if (tuner_on) value *= 10.0 ** (tuner_db / 20.0);
@@ -1355,6 +1356,14 @@ module polonaise_agc_tb;
     longint dot = 0;
     int gain_count = 0;
 
+    // sample index of the pair behind each update, and upward normalizations of the dot
+    longint c1_index = -1;
+    longint c2_index = -1;
+    longint weight_index = -1;
+    longint averaged_index = -1;
+    int averaged_count = 0;
+    int raised = 0;
+
     function new();
       foreach (tables[i, j]) tables[i][j] = 0;
     endfunction
@@ -1475,6 +1484,7 @@ module polonaise_agc_tb;
             product = product >>> 1;
           end else if (dot < 32768) begin
             dot = dot <<< 1;
+            raised++;
             if (product >= -(longint'(1) << 25) && product < (longint'(1) << 25)) product = product <<< 1;
           end else begin
             state = GAIN;
@@ -1496,7 +1506,7 @@ module polonaise_agc_tb;
 
     function void step(input bit enable, input bit assign_strobe, input longint start_freq, input int step_shift,
                        input int freq_shift, input bit p1_valid, input bit p1_first, input bit p6_valid,
-                       input int p6_e0, input int p6_e1);
+                       input int p6_e0, input int p6_e1, input longint p6_index);
       int step_now;
       int gain_shift;
       bit clear_all;
@@ -1595,7 +1605,11 @@ module polonaise_agc_tb;
         armed = 0;
         state = IDLE;
       end else begin
-        if (average_now) average(high_i, high_q);
+        if (average_now) begin
+          averaged_index = weight_index;
+          averaged_count = count;
+          average(high_i, high_q);
+        end
         run_loop(loop_start, gain_shift);
       end
 
@@ -1612,11 +1626,14 @@ module polonaise_agc_tb;
         weight = '{0, 0};
         lead = '{0, 0};
       end else if (weight_update) begin
+        weight_index = c2_index;
         lead[0] = clamp(weight[0] + 5 * c2[0], 25);
         lead[1] = clamp(weight[1] + 5 * c2[1], 25);
         weight = next_weight;
       end
       p2 = p2_next;
+      c2_index = c1_index;
+      c1_index = p6_index;
       c1_valid = c1_valid_next;
       c1 = c1_next;
       c2_valid = c2_valid_next;
@@ -1635,7 +1652,11 @@ module polonaise_agc_tb;
     longint assign_at [3];
     bit p6_valid;
     int p6_e [2];
+    longint p6_index;
   endclass
+
+  // the units of the first surviving candidate, for cases that aim at the loop's update count
+  canceller_model regen_unit [3];
 
 
   // the strobe cycles are not seen at the ports, so one model runs for every pair of strobe cycles that fits
@@ -1693,6 +1714,7 @@ module polonaise_agc_tb;
     slot = int'((t + 1) % HISTORY);
     foreach (candidates[c]) begin
       candidates[c].p6_valid = history_valid[slot];
+      candidates[c].p6_index = history_index[slot];
       for (int s = 0; s < 2; s++) candidates[c].p6_e[s] = history_valid[slot] ? expected_p5(history_index[slot] + s) : 0;
     end
     $display("REGEN first change at %0d cycles before the assignment was read, %0d candidates", history_cycle - first_change,
@@ -1727,12 +1749,14 @@ module polonaise_agc_tb;
         foreach (units[i])
           candidate.unit[units[i]].step(t >= candidate.assign_at[units[i]], t == candidate.assign_at[units[i]],
                                         longint'(assign_word[units[i]]), 5, 3, history_valid[int'((t + 6) % HISTORY)], 0,
-                                        candidate.p6_valid, candidate.p6_e[0], candidate.p6_e[1]);
+                                        candidate.p6_valid, candidate.p6_e[0], candidate.p6_e[1], candidate.p6_index);
         candidate.p6_valid = next_valid;
         candidate.p6_e = next_e;
+        candidate.p6_index = history_index[slot];
         survivors.push_back(candidate);
       end
       candidates = survivors;
+      if (candidates.size() > 0) foreach (units[i]) regen_unit[units[i]] = candidates[0].unit[units[i]];
       t++;
     end
     if (candidates.size() == 0)
@@ -2095,6 +2119,81 @@ module polonaise_agc_tb;
       limits = '{-45.0, 0.0, 0.0, 0.0};
     end
     canceller_case(bin_list, amplitudes, CANCELLERS < 3 ? CANCELLERS : 3, limits, from, 1, CANCELLERS <= 2);
+    returning_tone_case();
+  endtask
+
+  // strong tone back from silence, its first update the last one of the early sum
+  // that one update keeps the early average so small that the loop's dot product is normalized upwards with cross.
+  // the first pair of the tone is aimed from the update count of the bench model, and the tone comes back near full
+  // scale so that the sums stop aligning at three bits
+  task automatic returning_tone_case();
+    int unit;
+    int raised;
+    longint latest;
+    longint start_index;
+    current_case = "returning tone";
+    unit = CANCELLERS >= 2 ? 1 : 0;
+    tone_count = unit + 1;
+    meter_count = 0;
+
+    // the weaker tone goes to the last canceller
+    tone_freq[0] = 30.5 / 512.0;
+    tone_amp[0] = 300.0;
+    tone_freq[unit] = 64.5 / 512.0;
+    tone_amp[unit] = 150.0;
+    for (int t = 0; t <= unit; t++) begin
+      tone_phase[t] = 6.2831853 * ureal();
+      tone_from[t] = 0;
+    end
+    noise_amp = 0.5;
+    release_resets();
+    apb_write(ADDR_CONTROL, CONTROL_CANCEL | CONTROL_MONITOR | CONTROL_HISTOGRAM);
+    apb_write(ADDR_AGC_CONFIG, 32'h7F0B_0238);
+    apb_write(ADDR_MONITOR_CONFIG, monitor_threshold << 8);
+    apb_write(ADDR_TILT, 0);
+    #(64.0 * core_period);
+    read_gains();
+    scoreboard_exact(1);
+    wait_lock(5000.0, "returning tone start");
+    regen_mode = 1;
+    history_on = 1;
+    regen_done = 0;
+    regen_unit = '{default: null};
+
+    wait_assignments(unit + 1, $realtime + 800000.0);
+    if (assigned_tone[unit] != unit)
+      fail($sformatf("canceller %0d took tone %0d, the returning tone is %0d", unit, assigned_tone[unit], unit));
+    fork
+      check_regeneration(16000);
+    join_none
+
+    // silence freezes every weight below one unit of the sums
+    noise_amp = 0.0;
+    for (int t = 0; t <= unit; t++) tone_amp[t] = 0.0;
+    for (int r = 0; r < 6; r++) begin
+      #(12000.0);
+      if (regen_unit[unit] == null) break;
+      raised = regen_unit[unit].raised;
+      latest = 0;
+      for (int lane = 0; lane < 4; lane++)
+        if (4 * longint'(lane_word[lane]) + lane > latest) latest = 4 * longint'(lane_word[lane]) + lane;
+      start_index = regen_unit[unit].averaged_index + 2 * longint'((63 - regen_unit[unit].averaged_count + 128) % 128);
+      while (start_index <= latest + 64) start_index += 256;
+      tone_from[unit] = start_index;
+      tone_phase[unit] = 6.2831853 * ureal();
+      tone_amp[unit] = 505.0;
+      #(4000.0);
+      tone_amp[unit] = 0.0;
+      $display("RETURN %0d: tone %0d back from sample %0d, canceller %0d normalized its dot upwards %0d times", r, unit,
+               start_index, unit, regen_unit[unit].raised - raised);
+    end
+    wait (regen_done);
+    if (regen_unit[unit] == null || regen_unit[unit].raised == 0)
+      fail($sformatf("returning tone: the frequency loop of canceller %0d never normalized its dot upwards", unit));
+    history_on = 0;
+    regen_mode = 0;
+    check_exact = 0;
+    current_case = "";
   endtask
 
   // second order of the crowded case, from a new bring-up with the levels reversed
@@ -3334,7 +3433,7 @@ module polonaise_agc_tb;
       "resync": watchdog_ns = 300000.0;
       "agc_step": watchdog_ns = 600000.0;
       "canceller": watchdog_ns = 2000000.0;
-      "canceller_close": watchdog_ns = 1500000.0;
+      "canceller_close": watchdog_ns = 2200000.0;
       "canceller_crowded": watchdog_ns = 1500000.0;
       "monitor": watchdog_ns = 1600000.0;
       "histogram": watchdog_ns = 1200000.0;
