@@ -1,6 +1,6 @@
 --- a/tb/polonaise_agc_tb.sv
 +++ b/tb/polonaise_agc_tb.sv
-@@ -1339,6 +1339,7 @@
+@@ -1340,6 +1340,7 @@
      longint c2 [2] = '{0, 0};
      longint weight [2] = '{0, 0};
      longint lead [2] = '{0, 0};
@@ -8,12 +8,13 @@
      int c4_exponent = 0;
      longint c4 [4] = '{0, 0, 0, 0};
      int exponent = 0;
-@@ -1611,9 +1612,12 @@
+@@ -1625,10 +1626,13 @@
        if (clear_weights) begin
          weight = '{0, 0};
          lead = '{0, 0};
 +        smooth = '{0, 0};
        end else if (weight_update) begin
+         weight_index = c2_index;
 -        lead[0] = clamp(weight[0] + 5 * c2[0], 25);
 -        lead[1] = clamp(weight[1] + 5 * c2[1], 25);
 +        for (int i = 0; i < 2; i++) begin
@@ -23,7 +24,7 @@
          weight = next_weight;
        end
        p2 = p2_next;
-@@ -1857,8 +1861,12 @@
+@@ -1881,8 +1885,12 @@
  
    task automatic check_never_above(input real applied [4], input realtime from, input realtime to, input string where);
      real peak;
@@ -36,8 +37,8 @@
        if (db(peak / applied[t]) > 0.2)
          fail($sformatf("%s: tone %0d reaches %0.2f dB over its uncancelled level", where, t, db(peak / applied[t])));
      end
-@@ -2097,9 +2105,9 @@
-     canceller_case(bin_list, amplitudes, CANCELLERS < 3 ? CANCELLERS : 3, limits, from, 1, CANCELLERS <= 2);
+@@ -2196,9 +2204,9 @@
+     current_case = "";
    endtask
  
 -  // second order of the crowded case, from a new bring-up with the levels reversed
@@ -49,7 +50,7 @@
      real applied [4];
      realtime start;
      realtime settled;
-@@ -2112,7 +2120,7 @@
+@@ -2211,7 +2219,7 @@
      for (int t = 0; t < 3; t++) begin
        real level;
        level = peak_level(t, start + 50000.0, start + 200000.0);
@@ -58,7 +59,7 @@
        if (magnitude(db(level / applied[t])) > 0.5) fail($sformatf("tone %0d measures %0.1f before assignment, applied %0.1f", t, level, applied[t]));
      end
  
-@@ -2122,7 +2130,8 @@
+@@ -2221,7 +2229,8 @@
      for (int k = 0; k < CANCELLERS; k++) begin
        if (assigned_tone[k] < 0) continue;
        if (assign_time[k] > settled) settled = assign_time[k];
@@ -68,7 +69,7 @@
      end
      #(settled + 60000.0 - $realtime);
      for (int k = 0; k < CANCELLERS; k++) check_frequency(k, 160.0);
-@@ -2130,22 +2139,26 @@
+@@ -2229,22 +2238,26 @@
      for (int k = 0; k < CANCELLERS; k++) begin
        check_frequency(k, 160.0);
        if (assigned_tone[k] >= 0)
