@@ -68,6 +68,21 @@ the tone's phase is turned by half a cycle. A half turn makes the frequency loop
 negative, so the loop stays idle and the Q weight moves to its upper limit, where the lead
 weight saturates positive. The run fails unless the Q half reads above 0x7000 at least once.
 
+The canceller_close run ends with a returning tone, which makes the frequency loop of canceller 1
+normalize its dot product upwards. After a reset of the whole block, tones at bin 30.5 (amplitude
+300 at the input) and bin 64.5 (150) are assigned with the manual level at 127, so that canceller 1
+takes the weaker one. Both tones and the noise are then switched off, and after 12 us every weight
+lies below one unit of the loop's sums. The tone at bin 64.5 then comes back at amplitude 505
+(about 8,000 in P5) for 4 us, six times. Each time it starts at the sample whose pair gives the last
+update of the early sum (update 63), which the testbench takes from the update count of the
+canceller model and the sample index of the pair behind its latest update. The early sum then holds
+one update against 33 in the late sum, so the dot product lies below 2^15 but above its floor, and
+the loop doubles dot and cross together before the gain shifts. At any other update the dot product
+is either above 2^15 or below the floor. The output is compared with the canceller model for
+16,000 core cycles (120 us) from the first changed output, and the case fails unless the model of
+canceller 1 has normalized its dot product upwards at least once. With its own bring-up and
+first sweep, the case adds 0.78 ms of simulated time and about 3 s to the run.
+
 In the monitor run the strong tone is moved for the second sweep to the bin centre three bins
 below the peak bin of its canceller, the edge of the zone in which a canceller is kept. The
 second sweep is the first one that the peak search reads from table 1 (u_spectrum_ram1), and it
@@ -135,7 +150,7 @@ Runs
        words within 200 units from 100 us, no tone ever above its uncancelled level, and the
        limits again 100 us after a resync, then WEIGHT, decay and disable as in the canceller run.
        With one or two cancellers, the output for 100 us from the assignment against the
-       canceller model
+       canceller model. The returning tone follows (see Checks)
      - DR-12
    * - canceller_crowded
      - Three tones four bins apart at bins 60.5, 64.5 and 68.5, whatever the canceller count, in
@@ -301,6 +316,97 @@ runs catch 29 of 30 and 17 of 20. The survivors are fits_q[4] (now 28) and the t
 above (now 97 and 102), with the answers given, and a new control mutant, 101: the condition
 'product[LOOP_BITS-1] == product[LOOP_BITS-2]' of the frequency loop's normalizing shift stuck at 0,
 so that the loop never normalizes. No test catches it yet, and it stands as a miss of this release.
+
+After release 1.0 the four survivors are answered as follows, with the RTL unchanged. On the
+bench with the returning tone, the sign-off's mutant check catches 29 of 30 and 18 of 20
+(96.7% and 90%) from the same draw. Mutants 28, 97 and 102 still survive there, because that
+check does not read the proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Answer
+   * - 101, the condition of the doubling of cross stuck at 0 in canceller 1
+     - Caught by the returning tone in the canceller_close run. At the first return the mutant
+       adds a smaller correction to the frequency word than the model, and the model check fails
+       2,050 cycles after the first changed output of that bring-up
+   * - 97, the clear of the search window at start
+     - Proved equivalent (see Formal checks)
+   * - 102, return_count without reset
+     - Proved equivalent (see Formal checks)
+   * - 28, fits_q[4] stuck at 1 in the mantissa of canceller 1
+     - Proved unreachable (see Formal checks)
+
+Formal checks
+~~~~~~~~~~~~~
+
+``make formal`` (formal/formal.mk) runs the proofs below and writes its results under
+build/formal. It fails when a proof fails or ends undecided, and also when mutant 11 of the peak
+search (bit 0 of ~taken stuck at 0 in the free mask), which the canceller_close run catches, is
+not found different from the original. Every mutant is made at proof time from the released RTL,
+97 and 11 with patches and 102 by tying off the asynchronous load of return_count in the
+netlist, as the sign-off's mutant does.
+
+The peak search alone is not equivalent to mutant 97, because a table read that returned in IDLE
+would tell the two apart. The equivalence proofs therefore take the spectrum monitor as the
+environment of the peak search. The dwell, the sweep position and the
+swap are cut out and become inputs, and the SRAMs and clock gates are black boxes whose outputs
+are inputs, so the proofs hold for every sequence these could give. Every flop starts at its reset
+value, which is zero throughout the monitor. eqy matches the registers that hold the same value
+in both designs, leaves the state, the read tags and the scan window unmatched, and proves each
+partition with the signal correspondence and PDR of abc.
+
+Mutant 97 keeps the window of the last scan when a search starts, and its proof has two parts. A
+k-induction proof shows that in the mutant middle_power and middle_valid are zero whenever a
+search starts, because every table read returns before the scan ends. The mutant is therefore
+unchanged when those two registers are cleared again at a start
+(formal/peak_search_97_clears.patch), and eqy proves that version equivalent to the original. left_power still keeps its old value,
+which reaches only found_up and found_gap in the first step of the next scan, where found is zero.
+Against the plain mutant, eqy finds counterexamples in the partitions that read middle_valid,
+because the read counts are matched there and free, and only the counts show that the window is
+empty at a start.
+
+The regenerator proof runs on cw_canceller alone with free inputs, from a reset and in
+multiclock mode, with the clock gate replaced by the latch behaviour of sg13g2_slgcp_1. It shows
+by k-induction that the exponent is never 4 while l_Q lies in [-2^24, -2^24 + 2^16), the only
+case in which fits_q[4] decides the mantissa. The helper properties bound the update d by 2^19
+(the correlation stays below 2^20 and the step shift is at least 5), the lead l - w by 4 d and
+the change of l_Q from one cycle to the next by 9 x 2^19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 16 14
+
+   * - Check
+     - Method
+     - Result
+     - Time
+   * - formal/peak_search_97.eqy
+     - eqy, 58 partitions
+     - equivalent
+     - 34 s
+   * - formal/peak_search_102.eqy
+     - eqy, 57 partitions
+     - equivalent
+     - 36 s
+   * - formal/peak_search_start.sby
+     - smtbmc with z3, k-induction of depth 4
+     - proved
+     - 2 s
+   * - formal/regenerator_fits.sby
+     - smtbmc with z3, multiclock, k-induction of depth 8
+     - proved
+     - 10 s
+   * - formal/peak_search_11.eqy
+     - eqy, 58 partitions
+     - not equivalent, as required
+     - 53 s
+
+The target takes 2 min 35 s with four jobs on a shared machine. The two sby proofs fail in their
+first step on bad copies of the RTL, one that sets middle_valid at a start and one whose lead and
+exponent reset to -2^24 and 4.
 
 Build time
 ~~~~~~~~~~
