@@ -6,11 +6,12 @@ SIGNOFF_CONFIG := signoff/polonaise_agc.toml
 
 -include flow/flow.mk
 -include eco/eco.mk
+include formal/formal.mk
 
 .PHONY: help cases model bench mutants coverage early ci ci-release ci-eco1 eco1-bench eco1-mutants eco1-early eco1-reason signoff records docs picture layout-picture
 
 help:
-	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff records views power-sources docs eco-copy eco-synth eco1"
+	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff records views power-sources docs eco-copy eco-synth eco1 formal"
 
 # bench vectors from the reference model
 cases:

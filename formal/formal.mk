@@ -9,9 +9,9 @@ formal:
 	rm -rf build/formal
 	mkdir -p build/formal/peak_search_97 build/formal/peak_search_102 build/formal/peak_search_11 build/formal/peak_search_start build/formal/regenerator_fits
 	ln -sfn $(PDK_ROOT)/ihp-sg13g2/libs.ref build/formal/pdk
-	patch -s -o build/formal/peak_search_97/mutant.sv rtl/monitor_peak_search.sv formal/peak_search_97.patch
-	patch -s -o build/formal/peak_search_97/monitor_peak_search.sv build/formal/peak_search_97/mutant.sv formal/peak_search_97_clears.patch
-	patch -s -o build/formal/peak_search_11/monitor_peak_search.sv rtl/monitor_peak_search.sv formal/peak_search_11.patch
+	patch -s -o - rtl/monitor_peak_search.sv formal/peak_search_97.patch > build/formal/peak_search_97/mutant.sv
+	patch -s -o - build/formal/peak_search_97/mutant.sv formal/peak_search_97_clears.patch > build/formal/peak_search_97/monitor_peak_search.sv
+	patch -s -o - rtl/monitor_peak_search.sv formal/peak_search_11.patch > build/formal/peak_search_11/monitor_peak_search.sv
 	status=0; \
 	for proof in peak_search_97 peak_search_102; do \
 	    start=$$SECONDS; \

@@ -12,3 +12,4 @@ closing-1,2026-12-25,d5a8b86,"routed, three ECO rounds, GDS, full sign-off",+0.0
 closing-2,2026-12-25,8ecaeaa,"routed, three ECO rounds, GDS, sign-off stopped in DRC",-0.077 (slow),-0.371,"func +0.049",0 (global route),0 router,"756,340 um2 of cells, 66.2% of core","failed slack (power loops behind a clock gate) and electrical (scan enable tree slew 1.71 ns)"
 closing,2026-12-25,1849678,"routed, four ECO rounds, fill, GDS, full sign-off",+0.005 (slow),0.000,"func +0.041 fast; shift +0.041 fast",0 (global route),"0 router, DRC 0, LVS clean","48,441 cells, 66.2% of core","closing ECO round with useful skew at three clock gates; SIGNOFF PASS"
 release-1.0,2026-12-25,1849678,"second build from empty, make signoff, make views, release run",+0.005 (slow),0.000,"func +0.041 fast; shift +0.041 fast",0 (global route),"0 router, DRC 0, LVS clean","48,441 cells, 66.2% of core","same database as the closing pass; SIGNOFF PASS with --release, nothing pending"
+eco1-development,2026-12-25,6d8688c,"release 1.0 database, ECO patch stage, three ECO rounds, fill, GDS, full sign-off of the ECO level",+0.005 (slow),0.000,"func +0.052 fast; shift +0.052 fast",0 (global route),"0 router, DRC 0, LVS clean","50,211 cells, 67.5% of core","functional ECO of the lead weights on a copy of the release 1.0 build; 2,813 cells added, 1,046 removed"

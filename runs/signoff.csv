@@ -17,3 +17,21 @@ polonaise_agc,setup_slack_ns,0.004526
 polonaise_agc,synth_cells,50537
 polonaise_agc,timed_endpoints,25679
 polonaise_agc,wire_length_um,2.21116e+06
+polonaise_agc_eco1,bench_agc_settle_us,55
+polonaise_agc_eco1,bench_output_msps,200
+polonaise_agc_eco1,bench_resync_latency_cycles,12
+polonaise_agc_eco1,bench_workload_window_end_ns,700630
+polonaise_agc_eco1,bench_workload_window_start_ns,670630
+polonaise_agc_eco1,cell_area_um2,779842
+polonaise_agc_eco1,core_area_um2,1.87327e+06
+polonaise_agc_eco1,die_area_um2,1.93377e+06
+polonaise_agc_eco1,excepted_endpoints,1274
+polonaise_agc_eco1,exceptions,14
+polonaise_agc_eco1,hold_slack_ns,0.052042
+polonaise_agc_eco1,max_delays_ns,5
+polonaise_agc_eco1,period_ns,7.5
+polonaise_agc_eco1,power_mw,45.0002
+polonaise_agc_eco1,setup_slack_ns,0.004779
+polonaise_agc_eco1,synth_cells,85504
+polonaise_agc_eco1,timed_endpoints,26159
+polonaise_agc_eco1,wire_length_um,2.28889e+06
