@@ -184,6 +184,11 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
      - Low
      - Fixed, except that only three cancellers 4 bins apart with seven cycles were swept at every bin. The step section says that the model's stability command takes 14 places unless its new --bins option lists others. The release 1.1 columns of its table give the lowest of the 14 places and of a sweep in half bins from bin 8 to 14 and from 236 to 238 for every row. The worst sets and margins are stated as found (1.80 and 2.02 at 4 bins, 1.76 and 1.99 at 3.02 bins). The same sweep lowers two cancellers with seven cycles to 0.0818 at 4 bins and 0.0811 at 3.02 bins, with the lowest tone at bin 12 to 13.5, so two cancellers keep 2.60 in place of the stated 2.66. The step stays 1/32, which is stable with a margin of 1.76 at the closest set.
      - python3 model/cw_canceller.py stability --lead smoothed --processes 3 with --gaps 4, 3.02, 3.02,4 and 4,3.02 and --bins 8 to 14 and 236 to 238 in half bins: three cancellers with seven cycles 0.0562 at bins 10.5, 11, 237 and 237.5 (4 bins), 0.0550 at bins 11, 11.5, 12 and 238 (3.02 bins) and 0.0558 (either mixed order), with six cycles 0.0631 at bins 13 to 14 (4 bins) and 0.0621 (3.02 bins and 4 then 3.02 bins). The same sweep of release 1.0 at 4 bins gives nothing below its stated limits (0.0616 at bin 14 with seven cycles). stability_limit with --lead smoothed for three cancellers 4 bins apart with seven cycles at bin 0.3 and every bin from 1 to 247 (worst 0.0562 at bins 11 and 237, 0.0567 at bins 10 and 236). The spacings 4, 3.02, 3.02 and 4, and 4 and 3.02 with six and seven cycles at bins 8 to 13 and 236 to 238, in half bins from 10 to 12 and from 236 to 238. python3 model/cw_canceller.py stability --lead smoothed --processes 3 reproduces the stated limits at the 14 places.
+   * - CW-9
+     - Tones exactly four bins apart and half a bin off centre, as in the testbench's canceller_close and canceller_crowded runs (60.5, 64.5 and 68.5 bins), put equal power codes within one step into both bins next to each tone, so the noise picks each peak. Where the peaks fall three bins apart (61 and 64, or 65 and 68) the three-bin exclusion skips the second, and a canceller takes the wrong tone, a noise peak or none. Over seeds 1 to 8, canceller_close misses with seeds 3, 4 and 6 on release 1.0's RTL, canceller_crowded misses with seeds 2 and 4 on release 1.0 and with seed 4 on release 1.1, and the outer pair order of release 1.1 passes every seed. The RTL follows the specification's assignment spacing of at least 4 bins between assigned peaks, so tones four bins apart are both assigned only when their peaks are too.
+     - Low
+     - Open. The testbench keeps its tones at half a bin, so its verdict in these runs depends on the seed, and sign-off runs the default seed, with which both runs pass. Tones at 60.45 and 64.45 bins gave peaks at 60 and 64 and passed canceller_close for seeds 1 to 8 in a trial copy of the testbench, which is not merged.
+     - Testbench runs of canceller_close and canceller_crowded with +seed=1 to 8 on both releases' RTL, built with sign-off's Verilator options, with a bound probe that prints the peak bins.
 
 The following were worked through without a fault.
 
