@@ -517,17 +517,17 @@ def stability_job(job):
     return (count, loop_cycles, base), stability_limit(frequencies, loop_cycles)
 
 
-def report_stability(processes=2, gaps=(4,), bases=STABILITY_BASES):
+def report_stability(processes=2, gaps=(4,), bases=STABILITY_BASES, counts=(1, 2, 3), loops=(6, 7)):
     from multiprocessing import Pool
-    jobs = [(count, loop_cycles, base, gaps) for count in (1, 2, 3) for loop_cycles in (6, 7)
+    jobs = [(count, loop_cycles, base, gaps) for count in counts for loop_cycles in loops
             for base in bases]
     with Pool(processes, initializer=set_lead_rule, initargs=(LEAD_RULE,)) as pool:
         results = dict(pool.map(stability_job, jobs))
     spacing = " and ".join(f"{gap:g}" for gap in gaps)
     print(f"stability limit of the step per pair, cancellers {spacing} bins apart,")
     print("lowest tone at each of the bins " + ", ".join(f"{b:g}" for b in bases))
-    for count in (1, 2, 3):
-        for loop_cycles in (6, 7):
+    for count in counts:
+        for loop_cycles in loops:
             limits = {base: results[(count, loop_cycles, base)] for base in bases}
             worst = min(limits.values())
             places = ", ".join(f"{b:g}" for b, v in limits.items() if v == worst)
@@ -901,12 +901,15 @@ def main():
     parser.add_argument("--bins", default=None,
                         help="stability: lowest tone at these bins, comma separated, in place of the 14 default places")
     parser.add_argument("--processes", type=int, default=2, help="stability: worker processes")
+    parser.add_argument("--counts", default="1,2,3", help="stability: canceller counts, comma separated")
+    parser.add_argument("--loops", default="6,7", help="stability: loop delays in cycles, comma separated")
     args = parser.parse_args()
     set_lead_rule(args.lead)
     gaps = tuple(float(text) if "." in text else int(text) for text in args.gaps.split(","))
     if args.what in ("stability", "all"):
         bases = STABILITY_BASES if args.bins is None else tuple(float(text) for text in args.bins.split(","))
-        report_stability(args.processes, gaps, bases)
+        report_stability(args.processes, gaps, bases, tuple(int(text) for text in args.counts.split(",")),
+                         tuple(int(text) for text in args.loops.split(",")))
     if args.what in ("depth", "all"):
         report_depth()
     if args.what in ("floor", "all"):

@@ -4,6 +4,7 @@
 The values come from spectrum_monitor.py, which the bit-exact model also uses.
 """
 
+import argparse
 import pathlib
 import sys
 
@@ -65,13 +66,31 @@ def offset_table():
     return "\n".join(lines)
 
 
+def partner_table():
+    lines = [
+        GENERATED,
+        "module monitor_partner_table (",
+        "  input  logic [5:0] gap,",
+        "  output logic [5:0] partner",
+        ");",
+        "",
+    ]
+    lines += case_body("gap", "partner", 6, 6, spectrum_monitor.PARTNER)
+    lines += ["", "endmodule", ""]
+    return "\n".join(lines)
+
+
 def main():
-    root = pathlib.Path(__file__).resolve().parent.parent / "rtl"
-    if len(sys.argv) > 1:
-        root = pathlib.Path(sys.argv[1])
-    (root / "monitor_nco_table.sv").write_text(nco_table())
-    (root / "hann_table.sv").write_text(hann_table())
-    (root / "monitor_offset_table.sv").write_text(offset_table())
+    parser = argparse.ArgumentParser()
+    parser.add_argument("root", nargs="?", default=pathlib.Path(__file__).resolve().parent.parent / "rtl", type=pathlib.Path)
+    parser.add_argument("--partner", action="store_true",
+                        help="release 1.2: also the partner table of the interpolated spacing rule")
+    args = parser.parse_args()
+    (args.root / "monitor_nco_table.sv").write_text(nco_table())
+    (args.root / "hann_table.sv").write_text(hann_table())
+    (args.root / "monitor_offset_table.sv").write_text(offset_table())
+    if args.partner:
+        (args.root / "monitor_partner_table.sv").write_text(partner_table())
 
 
 if __name__ == "__main__":

@@ -10,6 +10,11 @@ GAP_LIMIT = 63
 MANTISSA_BITS = 5
 SUM_BITS = 34
 ZONE = 3
+WORD_BITS = 24
+BIN_WORD = 1 << 15
+# release 1.2: a peak three bins away stays apart when the start words are this far apart (3.75 bins)
+APART = 480 << 8
+SPACING_RULES = ("peak_bin", "interpolated")
 
 
 def round_half_up(value):
@@ -38,8 +43,19 @@ def offset_entries():
     return entries
 
 
+def partner_entries():
+    """Release 1.2: one more than the largest code gap of a peak three bins further out, its interpolation pointing
+    the other way, whose start word lies 3.75 bins or more from that of a peak with this gap; 0 where none can."""
+    entries = []
+    for gap in range(GAP_LIMIT + 1):
+        partners = [other for other in range(GAP_LIMIT + 1) if OFFSET[gap] + OFFSET[other] >= (APART >> 8) - ZONE * 128]
+        entries.append(max(partners) + 1 if partners else 0)
+    return entries
+
+
 SINE = sine_entries()
 OFFSET = offset_entries()
+PARTNER = partner_entries()
 
 
 def level(negative, code):
@@ -138,14 +154,34 @@ def sweep_tables(stream, exponent=0):
 
 # peak search
 
-def near(a, b):
-    return abs(a - b) <= ZONE
+def start_word(bin_index, gap, up):
+    delta = OFFSET[gap] << 8
+    base = bin_index << 15
+    return (base + delta if up else base - delta) % (1 << WORD_BITS)
 
 
-def peak_search(table, threshold, cancellers, assigned, peak_bins):
-    """One pass over a completed table of codes. assigned/peak_bins: the state before the pass.
-    Returns (assigned, peak_bins, start_freqs, strobes) where start_freqs holds the new word
-    for every strobed canceller and None elsewhere."""
+def word_distance(a, b):
+    difference = (a - b) % (1 << WORD_BITS)
+    return min(difference, (1 << WORD_BITS) - difference)
+
+
+def near(a, b, word_a=None, word_b=None, rule="peak_bin"):
+    """Peak bins within the zone. Under the interpolated rule, peaks exactly three bins apart whose
+    start words lie 3.75 bins or more apart are not near; closer peaks cannot lie that far apart."""
+    if abs(a - b) > ZONE:
+        return False
+    if rule == "interpolated":
+        return word_distance(word_a, word_b) < APART
+    return True
+
+
+def peak_search(table, threshold, cancellers, assigned, peak_bins, start_words=None, rule="peak_bin"):
+    """One pass over a completed table of codes. assigned/peak_bins/start_words: the state before the
+    pass (start_words only for the interpolated rule). Returns (assigned, peak_bins, start_freqs,
+    strobes) where start_freqs holds the new word for every strobed canceller and None elsewhere."""
+    assert rule in SPACING_RULES, rule
+    if start_words is None:
+        start_words = [0] * cancellers
     limit = power_code(threshold << 2)
     kept = [False] * cancellers
     candidates = []
@@ -155,16 +191,17 @@ def peak_search(table, threshold, cancellers, assigned, peak_bins):
         middle = table[i]
         if not (middle > limit and middle > left and middle >= right):
             continue
+        up = right > left
+        gap = min(GAP_LIMIT, middle - (right if up else left))
+        word = start_word(i, gap, up)
         zone_hit = False
         for k in range(cancellers):
-            if assigned[k] and near(i, peak_bins[k]):
+            if assigned[k] and near(i, peak_bins[k], word, start_words[k], rule):
                 kept[k] = True
                 zone_hit = True
         if zone_hit:
             continue
-        up = right > left
-        gap = min(GAP_LIMIT, middle - (right if up else left))
-        candidates.append((middle, i, gap, up))
+        candidates.append((middle, i, word))
     candidates.sort(key=lambda c: (-c[0], c[1]))
     candidates = candidates[:max(1, 3 * cancellers - 2)]
 
@@ -174,17 +211,15 @@ def peak_search(table, threshold, cancellers, assigned, peak_bins):
     strobes = [False] * cancellers
     taken = [False] * cancellers
     picked = []
-    for _, bin_index, gap, up in candidates:
-        if any(near(bin_index, b) for b in picked):
+    for _, bin_index, word in candidates:
+        if any(near(bin_index, b, word, w, rule) for b, w in picked):
             continue
         free = [k for k in range(cancellers) if not kept[k] and not taken[k]]
         if not free:
             break
         k = free[0]
-        picked.append(bin_index)
-        delta = OFFSET[gap] << 8
-        base = bin_index << 15
-        freqs[k] = (base + delta if up else base - delta) % (1 << 24)
+        picked.append((bin_index, word))
+        freqs[k] = word
         new_assigned[k] = True
         new_bins[k] = bin_index
         strobes[k] = True
