@@ -185,10 +185,10 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
      - Fixed, except that only three cancellers 4 bins apart with seven cycles were swept at every bin. The step section says that the model's stability command takes 14 places unless its new --bins option lists others. The release 1.1 columns of its table give the lowest of the 14 places and of a sweep in half bins from bin 8 to 14 and from 236 to 238 for every row. The worst sets and margins are stated as found (1.80 and 2.02 at 4 bins, 1.76 and 1.99 at 3.02 bins). The same sweep lowers two cancellers with seven cycles to 0.0818 at 4 bins and 0.0811 at 3.02 bins, with the lowest tone at bin 12 to 13.5, so two cancellers keep 2.60 in place of the stated 2.66. The step stays 1/32, which is stable with a margin of 1.76 at the closest set.
      - python3 model/cw_canceller.py stability --lead smoothed --processes 3 with --gaps 4, 3.02, 3.02,4 and 4,3.02 and --bins 8 to 14 and 236 to 238 in half bins: three cancellers with seven cycles 0.0562 at bins 10.5, 11, 237 and 237.5 (4 bins), 0.0550 at bins 11, 11.5, 12 and 238 (3.02 bins) and 0.0558 (either mixed order), with six cycles 0.0631 at bins 13 to 14 (4 bins) and 0.0621 (3.02 bins and 4 then 3.02 bins). The same sweep of release 1.0 at 4 bins gives nothing below its stated limits (0.0616 at bin 14 with seven cycles). stability_limit with --lead smoothed for three cancellers 4 bins apart with seven cycles at bin 0.3 and every bin from 1 to 247 (worst 0.0562 at bins 11 and 237, 0.0567 at bins 10 and 236). The spacings 4, 3.02, 3.02 and 4, and 4 and 3.02 with six and seven cycles at bins 8 to 13 and 236 to 238, in half bins from 10 to 12 and from 236 to 238. python3 model/cw_canceller.py stability --lead smoothed --processes 3 reproduces the stated limits at the 14 places.
    * - CW-9
-     - Tones exactly four bins apart and half a bin off centre, as in the testbench's canceller_close and canceller_crowded runs (60.5, 64.5 and 68.5 bins), put equal power codes within one step into both bins next to each tone, so the noise picks each peak. Where the peaks fall three bins apart (61 and 64, or 65 and 68) the three-bin exclusion skips the second, and a canceller takes the wrong tone, a noise peak or none. Over seeds 1 to 8, canceller_close misses with seeds 3, 4 and 6 on release 1.0's RTL, canceller_crowded misses with seeds 2 and 4 on release 1.0 and with seed 4 on release 1.1, and the outer pair order of release 1.1 passes every seed. The RTL follows the specification's assignment spacing of at least 4 bins between assigned peaks, so tones four bins apart are both assigned only when their peaks are too.
-     - Low
-     - Open. The testbench keeps its tones at half a bin, so its verdict in these runs depends on the seed, and sign-off runs the default seed, with which both runs pass. Tones at 60.45 and 64.45 bins gave peaks at 60 and 64 and passed canceller_close for seeds 1 to 8 in a trial copy of the testbench, which is not merged.
-     - Testbench runs of canceller_close and canceller_crowded with +seed=1 to 8 on both releases' RTL, built with sign-off's Verilator options, with a bound probe that prints the peak bins.
+     - Tones exactly four bins apart and half a bin off centre, as in the testbench's canceller_close and canceller_crowded runs (60.5, 64.5 and 68.5 bins), put equal power codes within one step into both bins next to each tone, so the noise picks each peak. Where the peaks fall three bins apart (61 and 64, or 65 and 68) the three-bin exclusion skips the second, and a canceller takes the wrong tone, a noise peak or none. Over seeds 1 to 8, canceller_close misses with seeds 3, 4 and 6 on release 1.0's RTL, canceller_crowded misses with seeds 2 and 4 on release 1.0 and with seed 4 on release 1.1, and the outer pair order of release 1.1 passes every seed. The RTL follows the specification's assignment spacing of at least 4 bins between assigned peaks, so tones four bins apart are both assigned only when their peaks are too. The specification's own verification case sits on that edge, and its verdict depends on the seed.
+     - High
+     - Open in releases 1.0 and 1.1. Fixed in release 1.2, which applies the spacing to the interpolated start words as well (specification, Spectrum monitor, Assignment spacing of release 1.2). The tones stay at 60.5, 64.5 and 68.5 bins.
+     - Release 1.2's testbench runs canceller_close and canceller_crowded at seeds 1 to 8, one run each (make eco2-seeds), and all 16 pass on release 1.2. On release 1.1's RTL the same runs miss in canceller_close seeds 3, 4 and 6 and canceller_crowded seed 4 (make eco2-reason). The level's own bench runs canceller_close at seed 4. model/monitor_spacing.py gives the same result in the model for two and three tones at offsets of 0 to 7/8 bin.
 
 The following were worked through without a fault.
 
@@ -208,3 +208,53 @@ The lead weights of release 1.1 were worked through in the same way, and the fol
 * Figures. The crowded, depth, floor, clipped, clears and ripple commands with --lead smoothed reproduce the figures of release 1.1 in the canceller section and in CW-1, and the verification figures of release 1.1 follow from them.
 
 The RTL was not simulated for these cases. The model is taken as bit-exact with it, and the widths above were read from the RTL. The RTL of release 1.1 was not simulated for these cases either, and its patch was read against the model's smoothed rule. Its testbench's canceller_crowded run is the covering run of CW-5.
+
+Assignment spacing of release 1.2
+=================================
+
+The spacing rule of release 1.2 was reviewed against the requirements and the revised monitor and canceller sections of the specification (Peak search, Assignment spacing of release 1.2, Interpolation, Step size). The cases were worked through in the bit-exact monitor model with the testbench's stimulus at unity gain, unless a row says otherwise. The scripts and their outputs are in model/review_1_2, run from that folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - CW-10
+     - In the monitor case of the verification section (a tone of 200 LSB at 100.5 bins, 40 dB above the noise per bin, a tone of 6.32 LSB at bin 200, threshold at the noise, A = 0, two cancellers), a noise peak three bins from the strong tone's peak bin can pass the 3.75-bin test. In one table bins 95 to 102 read 32, 262, 280, 261, 446, 597, 597 and 451. Bin 97 interpolates down with gap 18 to 96.648 bins, the strong tone peaks at bin 100 with gap 0 at 100.5 bins, the words lie 3.852 bins apart, and bin 97's code of 280 beats the weak tone's 277, so release 1.2 assigns 100.5 and 96.648 bins where release 1.1 assigns 100.5 and 200.203.
+     - Low
+     - Not fixed in the RTL. The tone at 100.5 bins supplies half a bin of the 0.75 bin, so a noise peak needs only its neighbour within 31 codes. The monitor section gives the rate, and the testbench's monitor case keeps its fixed stimulus. A further condition that releases a peak three bins away only when its code lies within about 200 codes of the zone owner's gave release 1.1's result on all ten tables that differ and kept both crowded orders assigned on 32 of 32 seeds in the model, but it was not carried to the RTL.
+     - case3_mc.py 60: 200 of 120,000 first sweeps have such a peak and 10 assign differently, 4 of them losing the weak tone only under release 1.2. case3_screen_a1.py 0 20 and 1 20: 42 and 7 in 20,000 sweeps at A = 0 and 1. replay.py and level_variant.py on the saved tables. The sweep after such an assignment was not simulated.
+   * - CW-11
+     - The margin of the rule for two tones four bins apart depends on their level above the noise. With tones at 60.5 and 64.5 bins, noise 18.5 LSB and threshold 64, the sweeps whose peaks fall three bins apart give start words below 3.75 bins in 16 of 1,055 cases at 25 dB above the noise per bin (down to 3.641 bins) and in 141 of 1,003 at 20 dB, and the second tone is then excluded as in release 1.1.
+     - Low
+     - Fixed in the text. The monitor section states the level range, with no pair closer than 3.828 bins at 30, 35 and 40 dB. The edge stays at 3.75 bins, because a lower edge lets more noise peaks through (CW-10).
+     - weak_pair.py: 4,000 sweeps at each of 40, 35, 30, 25 and 20 dB.
+   * - CW-12
+     - The revised text contradicted release 1.2 in places. It said that peaks three bins apart are kept or picked "at most" 3.75 bins apart, the unchanged peak search steps said that kept and picked tones are at least four bins apart, and the figures table gave "at least 4 bins" with no condition.
+     - Low
+     - Fixed. Steps 2 and 4 name the zone of each release, the text says "at least 3.75 bins", and the figures table gives peak bins at least 4 apart or 3 apart with start words at least 3.75 bins apart.
+     - Reading of the revised sections.
+   * - CW-13
+     - "Start words differ by less than 3.75 bins (modulo 2^24)" did not say which way round to measure. Peak bin 100 interpolating up with gap 0 gives 3,293,184 and bin 97 interpolating up with gap 63 gives 3,178,496, which lie 114,688 (3.5 bins) apart and so within the zone, but (97 - 100) mod 2^24 read unsigned gives 16,662,528 and puts bin 97 outside.
+     - Low
+     - Fixed. The distance is the magnitude of the difference taken as a signed 24-bit number, as the model's word_distance computes it.
+     - Arithmetic above, and case4.py.
+   * - CW-14
+     - The verification section of the monitor did not name the model's new arguments, whose defaults reproduce release 1.1. Called as the section described, peak_search assigns the crowded orders correctly on 22 and 14 of 32 seeds, against 32 of 32 with the rule of release 1.2. The text also named rtl/monitor_partner_table.sv, which exists only in release 1.2's RTL patch.
+     - Low
+     - Fixed. The section names rule="interpolated" and start_words, and the partner table is named as the one that release 1.2's patch adds.
+     - Reading of the model and the revised sections, and the crowded orders at seeds 1 to 32 under both rules.
+
+The following were worked through without a fault.
+
+* Tones four bins apart. With offsets of 0 to 7/8 bin in eighths and seeds 1 to 8, two tones of 250 LSB and three of 168 LSB with two cancellers, and three of 168 LSB with three cancellers, every tone is assigned within one bin in every sweep, with no canceller on a noise peak or beside a tone and none shared. The pairs that peak three bins apart have start words 3.961 to 3.992 bins apart. Release 1.1's rule misses at offset 4/8 only (model/monitor_spacing.py, PASS).
+* A strong tone alone. A peak three bins away passes only when the tone lies at least a quarter bin off its peak bin, away from that peak, and the Hann leakage two bins out is then about 10 dB above that three bins out. 140,000 tables of single tones from 40 to 511 LSB at unity gain and of 500 LSB at a gain of 16 (P5 = 8000) gave no peak three bins away closer than 3.75 bins in start word terms, with at most 3.328 bins (case2_screen.py).
+* The kept tone of the monitor case. Moved to the bin centre three bins below its peak bin, the tone lies 2.484 to 3.516 bins from the canceller's word, and its canceller is kept without a strobe in 64 of 64 cases under both rules (seeds 1 to 32, two cancellers).
+* Equivalences. The partner form and the start-word form agree in all 29,163,520 combinations of peak bins up to three apart, gaps and directions, peak bins at most two apart lie at most 3.000 bins apart, and 60,000 random tables (one to three cancellers, edge bins, threshold 0) give the same assignment from the model and the partner form, with a list of 3 CANCELLERS - 2 candidates equal to an unlimited list (case4.py). Bin 0 interpolating down with gap 0 and bin 3 interpolating up with gap 31 lie 122,880 apart across the wrap, outside the zone, as partner(0) = 32 gives.
+* Closest spacing and step. Tones 3.0 bins apart at bin centres 20 to 30 dB above the noise were never both assigned in 12,000 sweeps (at most 3.664 bins, close_pair.py), so release 1.2 gives no spacing below 3.02 bins. Three cancellers 3.02 bins apart with seven cycles give 0.0550 at bin 11, 0.0550 or more at bins 10.75 to 12.5 and 238 to 239.5, 0.0575 or more at the half bins from 16.5 to 235.5 and 0.0589 or more at the band edges, and with six cycles 0.0626 or more at the places tried, so 1/32 keeps margins of 1.76 and 2.00.
+
+The RTL and the testbench were not run for these cases in the review. The two-canceller stability rows were not rerun.

@@ -300,8 +300,8 @@ The loop figures below are derived in the sections on the power loops, the CW ca
      - 10 bits, 0.094 dB per step
      - 32 log\ :sub:`2` of the power, 5 mantissa bits per octave of 3.01 dB, within 0.26 dB, spanning 31 octaves (93 dB)
    * - assignment spacing
-     - at least 4 bins
-     - three bins excluded on either side of each assigned tone
+     - peak bins at least 4 apart, in release 1.2 also 3 apart with start words at least 3.75 bins apart
+     - three bins excluded on either side of each assigned tone's peak bin. In release 1.2 a peak three bins away is excluded only when the start words lie less than 3.75 bins apart, so tones four bins apart at half-bin offsets are both assigned
 
 Outline
 -------

@@ -418,6 +418,8 @@ The lead weights of release 1.1 lower the limits of two and three cancellers wit
 
 For release 1.1 the worst three-canceller sets lie between the 14 places. With seven cycles their lowest tone is at bin 10.5, 11, 237 or 237.5 at 4 bins and at bin 11, 11.5, 12 or 238 at 3.02 bins. With six cycles and 4 bins it is at bin 13 to 14. The step of 1/32 therefore keeps a margin of 2.02 with the six-cycle loop that is built and 1.80 with seven at 4 bins, and 1.99 and 1.76 at 3.02 bins. Two cancellers keep 2.60 or more and one canceller 5.12 or more. Only the row of three cancellers 4 bins apart with seven cycles was swept at every bin, and the other rows of release 1.1 hold at the places swept. The step stays 1/32 in release 1.1.
 
+Release 1.2 changes the monitor's assignment spacing and leaves the canceller as in release 1.1 (see Assignment spacing of release 1.2 in the spectrum monitor section). Peak bins three apart are assigned only with start words at least 3.75 bins apart, so the closest pair of cancellers is still the one with peak bins four apart and start words interpolated inwards, and the spacing of 3.02 bins between the tones stays the closest. With the lead weights of release 1.1, the limits at 3.02 bins are 0.1782 and 0.1602 for one canceller, 0.0917 and 0.0811 for two, and 0.0621 and 0.0550 for three, with the six-cycle loop that is built and with seven (the 14 places and the half-bin sweeps above). The row of three cancellers 3.02 bins apart with seven cycles was also swept at every bin from 1 to 247, where the worst sets lie at bins 11, 12, 238 and 239 with 0.0550 and no set from bin 16 to 236 falls below 0.0567. The step of 1/32 therefore stays stable for three cancellers at that spacing with a seven-cycle loop anywhere in the band, with a margin of 1.76, and 1.99 with six cycles at the places swept.
+
 Cancellation depth
 ~~~~~~~~~~~~~~~~~~
 
