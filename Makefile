@@ -6,12 +6,13 @@ SIGNOFF_CONFIG := signoff/polonaise_agc.toml
 
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/bench.mk
 include formal/formal.mk
 
-.PHONY: help cases model bench mutants coverage early ci ci-release ci-eco1 eco1-bench eco1-mutants eco1-early eco1-reason signoff records docs picture layout-picture
+.PHONY: help cases model bench mutants coverage early ci ci-release ci-eco1 ci-eco2 eco1-bench eco1-mutants eco1-early eco1-reason eco2-early monitor-spacing signoff records docs picture layout-picture
 
 help:
-	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff records views power-sources docs eco-copy eco-synth eco1 formal"
+	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff records views power-sources docs eco-copy eco-synth eco1 eco2-copy eco2-synth eco2 views-eco1 views-eco2 records-eco1 records-eco2 formal"
 
 # bench vectors from the reference model
 cases:
@@ -33,14 +34,23 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
 
-# both levels side by side; the ECO level has no routed database in CI, so its constraints are read on its
-# resynthesized netlist
+# the three levels side by side; the ECO levels have no routed database in CI, so their constraints are read on
+# their resynthesized netlists
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j4 ci-release ci-eco1
+	$(MAKE) --no-print-directory --output-sync=target -j4 ci-release ci-eco1 ci-eco2
 
 ci-release: bench mutants coverage ci-place early
 
 ci-eco1: eco1-bench eco1-mutants eco1-early
+
+ci-eco2: eco2-bench eco2-seeds eco2-mutants eco2-early
+
+eco2-early: eco2-synth
+	signoff run $(ECO2_CONFIG) --early $(ECO2_DIR)/synth/1_2_yosys.v --out build/signoff/eco2-early
+
+# the spacing rules of the peak search in the monitor model
+monitor-spacing:
+	$(PYTHON) -B model/monitor_spacing.py --processes 4
 
 eco1-bench: eco-copy
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench
@@ -61,8 +71,9 @@ eco1-early: eco-synth
 	signoff run $(ECO_CONFIG) --early $(ECO_DIR)/synth/1_2_yosys.v --out build/signoff/eco1-early
 
 # the whole sign-off run of each level, then the project's own checks on its final layout; every one is run, and the
-# target fails if any fails. Release 1.0 is rebuilt as released and must give its database to the byte.
+# target fails if any fails. Releases 1.0 and 1.1 are rebuilt as released and must give their databases to the byte.
 RELEASE_1_0_ODB_SHA256 = c444314a56dcc77e
+RELEASE_1_1_ODB_SHA256 = 762ae8e2ec9705158de3ba865dd57d1c7a285b75c44666f6b4e93deac3ff55bc
 define level_checks
 	status=0; \
 	signoff run $(1) --out $(2) $(SIGNOFF_FLAGS) || status=1; \
@@ -82,8 +93,10 @@ define level_checks
 	exit $$status
 endef
 
-.PHONY: signoff-release signoff-eco1
-signoff: signoff-release signoff-eco1
+# the three levels; release 1.2's ECO starts from release 1.1's database as soon as it is built, so under make -j2 it
+# runs beside the sign-off runs of the levels before it
+.PHONY: signoff-release signoff-eco1 signoff-eco2
+signoff: signoff-release signoff-eco1 signoff-eco2
 
 signoff-release: signoff-views
 	@sha256sum $(FLOW_DIR)/6_final.odb | grep -q "^$(RELEASE_1_0_ODB_SHA256)" \
@@ -91,16 +104,33 @@ signoff-release: signoff-views
 	$(call level_checks,$(SIGNOFF_CONFIG),build/signoff/full,$(FLOW_DIR))
 
 signoff-eco1: eco1
+	@sha256sum $(ECO_FLOW_DIR)/6_final.odb | grep -q "^$(RELEASE_1_1_ODB_SHA256)" \
+	    && echo "PASS release 1.1 database $(RELEASE_1_1_ODB_SHA256)" || { echo "FAIL release 1.1 database differs: $$(sha256sum $(ECO_FLOW_DIR)/6_final.odb)"; exit 1; }
 	$(call level_checks,$(ECO_CONFIG),build/signoff/eco1,$(ECO_FLOW_DIR))
+
+# release 1.2 adds its seed runs and a bench run from a random register start, which sign-off's bench does not make
+signoff-eco2: eco2
+	level=0; \
+	( $(call level_checks,$(ECO2_CONFIG),build/signoff/eco2,$(ECO2_FLOW_DIR)) ) || level=1; \
+	$(MAKE) --no-print-directory eco2-seeds || { echo "FAIL eco2-seeds"; level=1; }; \
+	$(MAKE) --no-print-directory random-start-eco2 || { echo "FAIL random-start-eco2"; level=1; }; \
+	exit $$level
 
 records-eco1:
 	$(MAKE) --no-print-directory records FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_DIR=build/signoff/eco1 RECORD_DIR=runs/release_1_1
 
-# hand-off views of release 1.1, from the ECO level's layout and its sign-off extraction
-.PHONY: views-eco1 records-eco1
+records-eco2:
+	$(MAKE) --no-print-directory records FLOW_DIR=$(ECO2_FLOW_DIR) SIGNOFF_DIR=build/signoff/eco2 RECORD_DIR=runs/release_1_2
+
+# hand-off views of releases 1.1 and 1.2, from each ECO level's layout and its sign-off extraction
+.PHONY: views-eco1 records-eco1 views-eco2 records-eco2
 views-eco1:
 	$(MAKE) --no-print-directory -f flow/flow.mk views PYTHON=$(PYTHON) FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_PARASITICS=$(FLOW_ROOT)/build/signoff/eco1/parasitics \
 	    VIEW_DOC=$(FLOW_ROOT)/doc/views_1_1 VIEW_SOURCE="routed layout of release 1.1"
+
+views-eco2:
+	$(MAKE) --no-print-directory -f flow/flow.mk views PYTHON=$(PYTHON) FLOW_DIR=$(ECO2_FLOW_DIR) SIGNOFF_PARASITICS=$(FLOW_ROOT)/build/signoff/eco2/parasitics \
+	    VIEW_DOC=$(FLOW_ROOT)/doc/views_1_2 VIEW_SOURCE="routed layout of release 1.2"
 
 # the committed records of the last make signoff: Gray-bus report, resync latency and worst paths
 SIGNOFF_DIR ?= build/signoff/full

@@ -11,6 +11,15 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the level: the prefix of its new cells and nets, the pattern whose first group is the unit that a new register
+# belongs to (its clock leaves and its scan anchor are taken within that unit), the name after the unit that a
+# register must start with to anchor the unit's new registers in its scan chain, and the pins that the patch's timing
+# report goes through
+set prefix $::env(ECO_PREFIX)
+set unit_pattern $::env(ECO_UNIT)
+set anchor_name $::env(ECO_ANCHOR)
+set report_through $::env(ECO_REPORT_THROUGH)
+
 set patch_registers {}
 set patch_gates {}
 set patch_connections {}
@@ -56,20 +65,20 @@ foreach entry $patch_registers {
     lassign $entry name master
     set inst [odb::dbInst_create $block [$db findMaster $scan_twin($master)] [db_name $name]]
     dict set new_registers $name $inst
-    [$inst findITerm Q] connect [patch_net eco1_q_[llength [dict keys $new_registers]]]
+    [$inst findITerm Q] connect [patch_net ${prefix}_q_[llength [dict keys $new_registers]]]
 }
 
 # sources of the cone inputs
 set ties 0
 proc source_net {source} {
-    global new_registers block db ties new_cells
+    global new_registers block db ties new_cells prefix
     lassign [split $source :] kind name
     switch $kind {
         net { return [patch_net $name] }
         const {
             set master [expr {$name ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-            set tie [odb::dbInst_create $block [$db findMaster $master] eco1_tie_$ties]
-            set net [odb::dbNet_create $block eco1_tie_net_$ties]
+            set tie [odb::dbInst_create $block [$db findMaster $master] ${prefix}_tie_$ties]
+            set net [odb::dbNet_create $block ${prefix}_tie_net_$ties]
             incr ties
             foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { $iterm connect $net } }
             lappend new_cells $tie
@@ -108,7 +117,7 @@ set index 0
 set pending {}
 foreach entry $patch_gates {
     lassign $entry master inputs outputs
-    set inst [odb::dbInst_create $block [$db findMaster $master] eco1_cell_$index]
+    set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_cell_$index]
     incr index
     foreach {pin net} $outputs { [$inst findITerm $pin] connect [patch_net $net] }
     lappend pending $inst $inputs
@@ -177,6 +186,20 @@ while {[llength $released_nets]} {
     if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
 }
 puts "eco: cones connected, [llength $removed_cells] cells removed"
+
+# new cells that nothing reads: none are expected (release 1.1's patch left the copy of its new registers' reset
+# gating, eco1_cell_708)
+set unread {}
+foreach inst $new_cells {
+    set read 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[llength [[$iterm getNet] getBTerms]]} { set read 1 }
+        foreach other [[$iterm getNet] getITerms] { if {[$other isInputSignal]} { set read 1 } }
+    }
+    if {!$read} { lappend unread [$inst getName] }
+}
+puts $report [string trimright "new cells without a load [llength $unread] [lrange $unread 0 9]"]
 set removed_list [open $flow_dir/reports/removed_cells.txt w]
 puts $removed_list [join [lsort $removed_cells] \n]
 close $removed_list
@@ -241,8 +264,13 @@ proc net_driver {net} {
 set leaf_buffers 0
 set joined 0
 set created_leaves {}
+proc unit_of {name} {
+    global unit_pattern
+    if {![regexp $unit_pattern $name -> unit]} { error "eco: new register $name is in no unit of $unit_pattern" }
+    return $unit
+}
 foreach {name inst} $new_registers {
-    regexp {^(.*u_cw_canceller)\.} $name -> unit
+    set unit [unit_of $name]
     set here [cell_center $inst]
     set leaves {}
     foreach like [dict get $patch_like $name CLK] {
@@ -272,8 +300,8 @@ foreach {name inst} $new_registers {
     }
     if {$best eq "NULL" || $best_distance > $reach} {
         if {$parent eq "NULL"} { error "eco: no leaf or parent net of $name has room" }
-        set buffer [odb::dbInst_create $block $template eco1_clkbuf_leaf_$leaf_buffers]
-        set best [odb::dbNet_create $block eco1_clknet_leaf_$leaf_buffers]
+        set buffer [odb::dbInst_create $block $template ${prefix}_clkbuf_leaf_$leaf_buffers]
+        set best [odb::dbNet_create $block ${prefix}_clknet_leaf_$leaf_buffers]
         $best setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm X] connect $best
@@ -304,21 +332,24 @@ foreach {name inst} $new_registers {
 }
 puts $report "new registers on released leaf nets $joined, on new leaf buffers [expr {[llength [dict keys $new_registers]] - $joined}] ($leaf_buffers buffers)"
 
-# scan: each canceller's new registers go into its chain ahead of one of its lead registers, nearest first
+# scan: each unit's new registers go into its chain ahead of the first released register of the unit whose name
+# continues with the anchor name and that is on a chain, nearest first (release 1.1: each canceller's new registers
+# ahead of one of its lead registers)
 set groups {}
 foreach {name inst} $new_registers {
-    regexp {^(.*u_cw_canceller)\.} $name -> unit
-    dict lappend groups $unit $inst
+    dict lappend groups [unit_of $name] $inst
 }
+set new_instances [dict values $new_registers]
 dict for {unit members} $groups {
     set anchor NULL
     foreach inst [$block getInsts] {
-        if {[string first "[db_name $unit].lead_i" [$inst getName]] == 0 && [$inst findITerm SCD] ne "NULL"} {
+        if {[string first "[db_name $unit]$anchor_name" [$inst getName]] == 0 && [$inst findITerm SCD] ne "NULL"
+            && [[$inst findITerm SCD] getNet] ne "NULL" && [lsearch -exact $new_instances $inst] < 0} {
             set anchor $inst
             break
         }
     }
-    if {$anchor eq "NULL"} { error "eco: no lead register of $unit on a scan chain" }
+    if {$anchor eq "NULL"} { error "eco: no register $unit$anchor_name* on a scan chain" }
     set next [$anchor findITerm SCD]
     set previous [$next getNet]
     set here [cell_center [net_driver $previous]]
@@ -472,7 +503,7 @@ close $chain_report
 
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 3 -format end > $flow_dir/reports/7_1_patch_timing.rpt
-report_checks -path_delay max -through [get_pins -hierarchical *smooth_*/D] -format full -digits 3 >> $flow_dir/reports/7_1_patch_timing.rpt
+report_checks -path_delay max -through [get_pins -hierarchical $report_through] -format full -digits 3 >> $flow_dir/reports/7_1_patch_timing.rpt
 puts $report "worst setup slack with placement estimates [format %.3f [sta::worst_slack_cmd max]] ns"
 close $report
 
