@@ -23,61 +23,37 @@ def case_body(selector, target, width, index_width, values):
     return lines
 
 
-def nco_table():
+def table_module(name, selector, index_width, target, width, values):
+    ranges = [f"[{index_width - 1}:0]", f"[{width - 1}:0]"]
+    pad = max(map(len, ranges))
     lines = [
         GENERATED,
-        "module monitor_nco_table (",
-        "  input  logic [6:0] index,",
-        "  output logic [5:0] code",
+        f"module {name} (",
+        f"  input  logic {ranges[0]:<{pad}} {selector},",
+        f"  output logic {ranges[1]:<{pad}} {target}",
         ");",
         "",
     ]
-    lines += case_body("index", "code", 6, 7, spectrum_monitor.SINE)
+    lines += case_body(selector, target, width, index_width, values)
     lines += ["", "endmodule", ""]
     return "\n".join(lines)
+
+
+def nco_table():
+    return table_module("monitor_nco_table", "index", 7, "code", 6, spectrum_monitor.SINE)
 
 
 def hann_table():
     pairs = [(spectrum_monitor.SINE[2 * m + 1] << 6) | spectrum_monitor.SINE[2 * m] for m in range(64)]
-    lines = [
-        GENERATED,
-        "module hann_table (",
-        "  input  logic [5:0]  index,",
-        "  output logic [11:0] codes",
-        ");",
-        "",
-    ]
-    lines += case_body("index", "codes", 12, 6, pairs)
-    lines += ["", "endmodule", ""]
-    return "\n".join(lines)
+    return table_module("hann_table", "index", 6, "codes", 12, pairs)
 
 
 def offset_table():
-    lines = [
-        GENERATED,
-        "module monitor_offset_table (",
-        "  input  logic [5:0] gap,",
-        "  output logic [6:0] offset",
-        ");",
-        "",
-    ]
-    lines += case_body("gap", "offset", 7, 6, spectrum_monitor.OFFSET)
-    lines += ["", "endmodule", ""]
-    return "\n".join(lines)
+    return table_module("monitor_offset_table", "gap", 6, "offset", 7, spectrum_monitor.OFFSET)
 
 
 def partner_table():
-    lines = [
-        GENERATED,
-        "module monitor_partner_table (",
-        "  input  logic [5:0] gap,",
-        "  output logic [5:0] partner",
-        ");",
-        "",
-    ]
-    lines += case_body("gap", "partner", 6, 6, spectrum_monitor.PARTNER)
-    lines += ["", "endmodule", ""]
-    return "\n".join(lines)
+    return table_module("monitor_partner_table", "gap", 6, "partner", 6, spectrum_monitor.PARTNER)
 
 
 def main():
