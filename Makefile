@@ -93,7 +93,7 @@ define level_checks
 	exit $$status
 endef
 
-# the three levels; release 1.2's ECO starts from release 1.1's database as soon as it is built, so under make -j2 it
+# the three levels; release 1.2's ECO starts from release 1.1's database as soon as it is built, so under make -j3 it
 # runs beside the sign-off runs of the levels before it
 .PHONY: signoff-release signoff-eco1 signoff-eco2
 signoff: signoff-release signoff-eco1 signoff-eco2

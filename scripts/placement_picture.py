@@ -6,7 +6,6 @@ import numpy as np
 
 # unit of each instance, from its hierarchical name
 UNITS = [
-    ("eco1_", (255, 0, 0)),
     ("g_lane", (230, 120, 40)),
     ("u_lane_aligner", (200, 60, 60)),
     ("g_histogram", (60, 140, 200)),
@@ -24,7 +23,14 @@ MACRO = (70, 70, 90)
 SCALE = 0.5
 
 
+# the ECO's cells, in red: the name prefixes given as a third argument, comma-separated (default: release 1.1's)
+HIGHLIGHT = (255, 0, 0)
+highlights = tuple(sys.argv[3].split(",")) if len(sys.argv) > 3 else ("eco1_",)
+
+
 def colour(name):
+    if name.startswith(highlights):
+        return HIGHLIGHT
     for prefix, rgb in UNITS:
         if name.startswith(prefix):
             return rgb
