@@ -300,6 +300,11 @@ constraints, 185 timed ports within 1 ps, and the STIL file gives 8 chains, 5,07
 the stitching report does. The recorded figures of releases 1.0 and 1.1 equalled runs/signoff.csv as committed,
 and the third level's rows were added to it. make printed no FAIL line.
 
+The project's new checks were each seen to fail on a bad input: ``make signoff-eco1`` with a wrong
+RELEASE_1_1_ODB_SHA256 printed ``FAIL release 1.1 database differs`` and stopped, ``make eco2-reason`` with
+canceller_crowded seed 4 left out of ECO2_MISSES failed on the unexpected miss, scripts/random_start.sh fails on
+release 1.1's RTL (48 of 96 runs), and model/monitor_spacing.py's self-check fails on a corrupted partner table.
+
 Stages
 ------
 
