@@ -116,6 +116,25 @@ signoff-eco2: eco2
 	$(MAKE) --no-print-directory random-start-eco2 || { echo "FAIL random-start-eco2"; level=1; }; \
 	exit $$level
 
+# release 1.2 rebuilt as released: its commit checked out in a work tree under build/, its own make signoff (which
+# rebuilds releases 1.0 and 1.1 to their SHA-256 and signs off all three levels) and make views-eco2 run there, and its
+# final database compared with release 1.2's SHA-256. LOCK_DIR, when given, is placed where signoff lock looks for the
+# locked limits beside the work tree, so that the old levels' lock checks run.
+RELEASE_1_2_COMMIT = 46215a4
+RELEASE_1_2_ODB_SHA256 = 2965548e3612d2464aa79fe574d37e8da2eee6e1c21eb7d27cfd4319a203c0d0
+RELEASE_1_2_TREE = build/release-1.2/src
+.PHONY: release-1.2
+release-1.2:
+	rm -rf build/release-1.2; git worktree prune; mkdir -p build/release-1.2
+	git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)
+	if [ -n "$(LOCK_DIR)" ]; then mkdir -p build/release-1.2/shared && cp -r $(LOCK_DIR) build/release-1.2/shared/lock; fi
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) -j3 signoff SIGNOFF_FLAGS=
+	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) -j4 views-eco2
+	@sha256sum $(RELEASE_1_2_TREE)/build/eco2/flow/6_final.odb | grep -q "^$(RELEASE_1_2_ODB_SHA256)" \
+	    && echo "PASS release 1.2 database $(RELEASE_1_2_ODB_SHA256)" \
+	    || { echo "FAIL release 1.2 database differs: $$(sha256sum $(RELEASE_1_2_TREE)/build/eco2/flow/6_final.odb)"; exit 1; }
+	git -C $(RELEASE_1_2_TREE) status --short doc/views_1_2
+
 records-eco1:
 	$(MAKE) --no-print-directory records FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_DIR=build/signoff/eco1 RECORD_DIR=runs/release_1_1
 
