@@ -128,8 +128,8 @@ release-1.2:
 	rm -rf build/release-1.2; git worktree prune; mkdir -p build/release-1.2
 	git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)
 	if [ -n "$(LOCK_DIR)" ]; then mkdir -p build/release-1.2/shared && cp -r $(LOCK_DIR) build/release-1.2/shared/lock; fi
-	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) -j3 signoff SIGNOFF_FLAGS=
-	$(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) -j4 views-eco2
+	env -u FLOW_DIR -u CORE_SOURCE -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) -j3 signoff SIGNOFF_FLAGS=
+	env -u FLOW_DIR -u CORE_SOURCE -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) -j4 views-eco2
 	@sha256sum $(RELEASE_1_2_TREE)/build/eco2/flow/6_final.odb | grep -q "^$(RELEASE_1_2_ODB_SHA256)" \
 	    && echo "PASS release 1.2 database $(RELEASE_1_2_ODB_SHA256)" \
 	    || { echo "FAIL release 1.2 database differs: $$(sha256sum $(RELEASE_1_2_TREE)/build/eco2/flow/6_final.odb)"; exit 1; }
