@@ -107,9 +107,25 @@ module monitor_peak_search
     near = ($signed(difference) <= 9'sd3) & ($signed(difference) >= -9'sd3);
   endfunction
 
+  // Peaks exactly three bins apart whose interpolations point away from each other are two tones when their start
+  // words lie 3.75 bins or more apart. A tone at a half bin peaks in either neighbour, so tones four bins apart can
+  // peak three bins apart. The partner entry of the other peak is one more than the largest code gap at which this
+  // peak's start word is that far out.
+  function automatic logic apart(input logic [7:0] this_bin, input logic [5:0] this_gap, input logic this_up,
+                                 input logic [7:0] other_bin, input logic other_up, input logic [5:0] other_partner);
+    logic [8:0] difference;
+    difference = {1'b0, this_bin} - {1'b0, other_bin};
+    apart = (this_gap < other_partner)
+          & (((difference == 9'd3) & this_up & ~other_up) | ((difference == 9'h1FD) & ~this_up & other_up));
+  endfunction
+
+  logic       peak_up [CANCELLERS];
+  logic [5:0] peak_partner [CANCELLERS];
+
   always_comb begin
     for (int k = 0; k < CANCELLERS; k++) begin
-      zone_hit[k] = assigned[k] & near(found_bin, peak_bin[k]);
+      zone_hit[k] = assigned[k] & near(found_bin, peak_bin[k])
+                  & ~apart(found_bin, found_gap, found_up, peak_bin[k], peak_up[k], peak_partner[k]);
     end
   end
 
@@ -173,6 +189,7 @@ module monitor_peak_search
   logic                  entry_up;
   logic                  picked [CANDIDATES];
   logic                  conflict;
+  logic [5:0]            candidate_partner [CANDIDATES];
   logic [CANCELLERS-1:0] taken;
   logic [CANCELLERS-1:0] free;
   logic [1:0]            first_free;
@@ -194,10 +211,18 @@ module monitor_peak_search
       end
     end
     for (int i = 0; i < CANDIDATES; i++) begin
-      if (picked[i] & near(candidate_bin[i], entry_bin)) begin
+      if (picked[i] & near(candidate_bin[i], entry_bin)
+          & ~apart(entry_bin, entry_gap, entry_up, candidate_bin[i], candidate_up[i], candidate_partner[i])) begin
         conflict = 1'b1;
       end
     end
+  end
+
+  for (genvar i = 0; i < CANDIDATES; i++) begin : g_candidate_partner
+    monitor_partner_table u_partner_table (
+      .gap    (candidate_gap[i]),
+      .partner(candidate_partner[i])
+    );
   end
 
   always_comb begin
@@ -220,12 +245,18 @@ module monitor_peak_search
   logic        target_up;
   logic [1:0]  target;
   logic [6:0]  offset;
+  logic [5:0]  partner;
   logic [23:0] base_word;
   logic [23:0] offset_word;
 
   monitor_offset_table u_offset_table (
     .gap   (target_gap),
     .offset(offset)
+  );
+
+  monitor_partner_table u_partner_table (
+    .gap    (target_gap),
+    .partner(partner)
   );
 
   assign base_word = {1'b0, target_bin, 15'd0};
@@ -256,6 +287,8 @@ module monitor_peak_search
         assign_strobe[k] <= 1'b0;
         start_freq[k] <= '0;
         peak_bin[k] <= '0;
+        peak_up[k] <= 1'b0;
+        peak_partner[k] <= '0;
       end
     end else begin
       for (int k = 0; k < CANCELLERS; k++) begin
@@ -338,6 +371,8 @@ module monitor_peak_search
               assigned[k] <= 1'b1;
               assign_strobe[k] <= 1'b1;
               peak_bin[k] <= target_bin;
+              peak_up[k] <= target_up;
+              peak_partner[k] <= partner;
               start_freq[k] <= target_up ? (base_word + offset_word) : (base_word - offset_word);
             end
           end

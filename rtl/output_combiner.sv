@@ -93,15 +93,21 @@ module output_combiner
   endfunction
 
   // latency and first-group alignment
+  // The checks start at the first reset, because a reset synchronizer that starts at 1 lets them see
+  // registers that no reset has set yet.
+  logic checks_on = 1'b0;
+
+  always_ff @(negedge rst_n) checks_on <= 1'b1;
+
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) p5_valid |=> p6_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !p5_valid |=> !p6_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) p6_valid |=> out_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !p6_valid |=> !out_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) p5_first |=> p6_first);
-  assert property (@(posedge clk) disable iff (!rst_n) !p5_first |=> !p6_first);
-  assert property (@(posedge clk) disable iff (!rst_n) p5_first |-> p5_valid && !p5_pair);
-  assert property (@(posedge clk) disable iff (!rst_n) p6_first |-> p6_valid && !p6_pair);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) p5_valid |=> p6_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !p5_valid |=> !p6_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) p6_valid |=> out_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !p6_valid |=> !out_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) p5_first |=> p6_first);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !p5_first |=> !p6_first);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) p5_first |-> p5_valid && !p5_pair);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) p6_first |-> p6_valid && !p6_pair);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

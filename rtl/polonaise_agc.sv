@@ -589,6 +589,13 @@ module polonaise_agc
     end
   end
 
-  release_to_output : assert property (@(posedge core_clk_m) disable iff (!core_rst_sync_n) out_valid == release_history[6]);
+  // The check starts at the first reset, because a reset synchronizer that starts at 1 lets it see registers that
+  // no reset has set yet.
+  logic checks_on = 1'b0;
+
+  always_ff @(negedge core_rst_sync_n) checks_on <= 1'b1;
+
+  release_to_output : assert property (@(posedge core_clk_m) disable iff (!core_rst_sync_n || !checks_on)
+                                       out_valid == release_history[6]);
 
 endmodule

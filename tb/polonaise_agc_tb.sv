@@ -1340,6 +1340,7 @@ module polonaise_agc_tb;
     longint c2 [2] = '{0, 0};
     longint weight [2] = '{0, 0};
     longint lead [2] = '{0, 0};
+    longint smooth [2] = '{0, 0};
     int c4_exponent = 0;
     longint c4 [4] = '{0, 0, 0, 0};
     int exponent = 0;
@@ -1625,10 +1626,13 @@ module polonaise_agc_tb;
       if (clear_weights) begin
         weight = '{0, 0};
         lead = '{0, 0};
+        smooth = '{0, 0};
       end else if (weight_update) begin
         weight_index = c2_index;
-        lead[0] = clamp(weight[0] + 5 * c2[0], 25);
-        lead[1] = clamp(weight[1] + 5 * c2[1], 25);
+        for (int i = 0; i < 2; i++) begin
+          lead[i] = clamp(weight[i] + 4 * c2[i] + (smooth[i] >>> 1), 25);
+          smooth[i] = smooth[i] + c2[i] - (smooth[i] >>> 3);
+        end
         weight = next_weight;
       end
       p2 = p2_next;
@@ -1881,8 +1885,12 @@ module polonaise_agc_tb;
 
   task automatic check_never_above(input real applied [4], input realtime from, input realtime to, input string where);
     real peak;
+    bit free;
     for (int t = 0; t < tone_count; t++) begin
       peak = peak_level(t, from, to);
+      free = 1;
+      for (int k = 0; k < CANCELLERS; k++) if (assigned_tone[k] == t) free = 0;
+      if (free) $display("CANCEL %s free tone %0d: highest %0.2f dB over its level, limit 0.20 dB", where, t, db(peak / applied[t]));
       if (db(peak / applied[t]) > 0.2)
         fail($sformatf("%s: tone %0d reaches %0.2f dB over its uncancelled level", where, t, db(peak / applied[t])));
     end
@@ -2196,9 +2204,9 @@ module polonaise_agc_tb;
     current_case = "";
   endtask
 
-  // second order of the crowded case, from a new bring-up with the levels reversed
-  task automatic crowded_reversed(input real bin_list [4], input real limits [4], input real from [4]);
-    real amplitudes [4] = '{164.0, 168.0, 172.0, 0.0};
+  // a further order of the crowded case from a new bring-up, with the levels chosen to leave free_tone unassigned
+  task automatic crowded_order(input real bin_list [4], input real amplitudes [4], input int free_tone, input real limits [4],
+                               input real from [4], input string where);
     real applied [4];
     realtime start;
     realtime settled;
@@ -2211,7 +2219,7 @@ module polonaise_agc_tb;
     for (int t = 0; t < 3; t++) begin
       real level;
       level = peak_level(t, start + 50000.0, start + 200000.0);
-      $display("CANCEL reversed levels, tone %0d at bin %0.2f: applied %0.1f, measured %0.1f before assignment", t, bin_list[t], applied[t], level);
+      $display("CANCEL %s, tone %0d at bin %0.2f: applied %0.1f, measured %0.1f before assignment", where, t, bin_list[t], applied[t], level);
       if (magnitude(db(level / applied[t])) > 0.5) fail($sformatf("tone %0d measures %0.1f before assignment, applied %0.1f", t, level, applied[t]));
     end
 
@@ -2221,7 +2229,8 @@ module polonaise_agc_tb;
     for (int k = 0; k < CANCELLERS; k++) begin
       if (assigned_tone[k] < 0) continue;
       if (assign_time[k] > settled) settled = assign_time[k];
-      if (CANCELLERS == 2 && assigned_tone[k] == 0) fail($sformatf("canceller %0d took tone 0, which the reversed levels leave free", k));
+      if (CANCELLERS == 2 && assigned_tone[k] == free_tone)
+        fail($sformatf("%s: canceller %0d took tone %0d, which must stay free", where, k, free_tone));
     end
     #(settled + 60000.0 - $realtime);
     for (int k = 0; k < CANCELLERS; k++) check_frequency(k, 160.0);
@@ -2229,22 +2238,26 @@ module polonaise_agc_tb;
     for (int k = 0; k < CANCELLERS; k++) begin
       check_frequency(k, 160.0);
       if (assigned_tone[k] >= 0)
-        check_canceller(k, applied, limits[assigned_tone[k]], from[assigned_tone[k]], 150000.0, "levels reversed");
+        check_canceller(k, applied, limits[assigned_tone[k]], from[assigned_tone[k]], 150000.0, where);
     end
-    check_never_above(applied, start, $realtime, "levels reversed");
+    check_never_above(applied, start, $realtime, where);
   endtask
 
-  // three tones four bins apart whatever the canceller count, the strongest first at 60.5 and then at 68.5 bins
+  // three tones four bins apart whatever the canceller count, the strongest first at 60.5, then at 68.5 bins,
+  // then the weakest in the middle
   task automatic run_canceller_crowded();
     real bin_list [4] = '{60.5, 64.5, 68.5, 0.0};
     real amplitudes [4] = '{172.0, 168.0, 164.0, 0.0};
     real limits [4] = '{-50.0, -50.0, -50.0, 0.0};
     real from [4] = '{60000.0, 60000.0, 60000.0, 0.0};
-    // two bring-ups do not fit the watchdog of the run selection, which is
+    // three bring-ups do not fit the watchdog of the run selection, which is
     // read after the first nanosecond, so the run sets its own before that
-    watchdog_ns = 2600000.0;
+    watchdog_ns = 3400000.0;
     canceller_case(bin_list, amplitudes, 3, limits, from, 0, 1);
-    crowded_reversed(bin_list, limits, from);
+    crowded_order(bin_list, '{164.0, 168.0, 172.0, 0.0}, 0, limits, from, "levels reversed");
+    // The middle tone is set 0.6 dB below the weaker outer tone, because a power code can be 0.26 dB off and a
+    // step of 0.2 dB can let the monitor give the middle tone a canceller.
+    crowded_order(bin_list, '{172.0, 156.0, 168.0, 0.0}, 1, limits, from, "outer pair");
   endtask
 
   // peak search and interpolation applied to the model's completed table
@@ -2268,15 +2281,36 @@ module polonaise_agc_tb;
     return offset < 0 ? 0 : offset;
   endfunction
 
+  // start word of a qualifying bin, between it and its larger neighbour
+  function automatic int start_word(input longint power_table [256], input int bin);
+    int neighbour;
+    int gap;
+    neighbour = table_power(power_table, bin + 1) > table_power(power_table, bin - 1) ? bin + 1 : bin - 1;
+    gap = int'(power_table[bin] - table_power(power_table, neighbour));
+    if (gap > 63) gap = 63;
+    return (bin * 32768 + (neighbour > bin ? 1 : -1) * offset_entry(gap) * 256) & 32'h00FF_FFFF;
+  endfunction
+
+  // Peaks within three bins are one tone unless their start words lie 3.75 bins (480 << 8) or more apart, which
+  // only peaks exactly three bins apart can reach. Start words are compared modulo 2^24.
+  function automatic bit near_peak(input int bin, input int word, input int other_bin, input int other_word);
+    int distance;
+    if (bin - other_bin > 3 || other_bin - bin > 3) return 0;
+    distance = (word - other_word) & 32'h00FF_FFFF;
+    if (distance > 32'h0080_0000) distance = 32'h0100_0000 - distance;
+    return distance < (480 << 8);
+  endfunction
+
   // takes the assignment before the search from expected_peak and expected_start
   task automatic expected_assignment(input longint power_table [256], input int threshold);
     int threshold_code;
     bit kept [3];
     bit given [3];
     int candidate [$];
+    int candidate_word [$];
     int picked [$];
-    int neighbour;
-    int gap;
+    int picked_word [$];
+    int word;
     int place;
     bit near;
     threshold_code = power_code(4 * longint'(threshold));
@@ -2289,9 +2323,10 @@ module polonaise_agc_tb;
     for (int bin = 0; bin < 256; bin++) begin
       if (!(power_table[bin] > longint'(threshold_code) && power_table[bin] > table_power(power_table, bin - 1)
             && power_table[bin] >= table_power(power_table, bin + 1))) continue;
+      word = start_word(power_table, bin);
       near = 0;
       for (int k = 0; k < CANCELLERS; k++)
-        if (expected_peak[k] >= 0 && bin - expected_peak[k] <= 3 && expected_peak[k] - bin <= 3) begin
+        if (expected_peak[k] >= 0 && near_peak(bin, word, expected_peak[k], expected_start[k])) begin
           kept[k] = 1;
           near = 1;
         end
@@ -2300,7 +2335,11 @@ module polonaise_agc_tb;
       for (int c = candidate.size() - 1; c >= 0; c--)
         if (power_table[bin] > power_table[candidate[c]]) place = c;
       candidate.insert(place, bin);
-      if (candidate.size() > 3 * CANCELLERS - 2) void'(candidate.pop_back());
+      candidate_word.insert(place, word);
+      if (candidate.size() > 3 * CANCELLERS - 2) begin
+        void'(candidate.pop_back());
+        void'(candidate_word.pop_back());
+      end
     end
 
     // walk from the strongest candidate
@@ -2308,19 +2347,17 @@ module polonaise_agc_tb;
       int free;
       near = 0;
       foreach (picked[p])
-        if (candidate[c] - picked[p] <= 3 && picked[p] - candidate[c] <= 3) near = 1;
+        if (near_peak(candidate[c], candidate_word[c], picked[p], picked_word[p])) near = 1;
       if (near) continue;
       free = -1;
       for (int k = CANCELLERS - 1; k >= 0; k--)
         if (!kept[k] && !given[k]) free = k;
       if (free < 0) break;
       picked.push_back(candidate[c]);
+      picked_word.push_back(candidate_word[c]);
       given[free] = 1;
       expected_peak[free] = candidate[c];
-      neighbour = table_power(power_table, candidate[c] + 1) > table_power(power_table, candidate[c] - 1) ? candidate[c] + 1 : candidate[c] - 1;
-      gap = int'(power_table[candidate[c]] - table_power(power_table, neighbour));
-      if (gap > 63) gap = 63;
-      expected_start[free] = (candidate[c] * 32768 + (neighbour > candidate[c] ? 1 : -1) * offset_entry(gap) * 256) & 32'h00FF_FFFF;
+      expected_start[free] = candidate_word[c];
     end
     for (int k = 0; k < 3; k++)
       if (k >= CANCELLERS || (!kept[k] && !given[k])) begin
