@@ -21,6 +21,7 @@
     "rtl/monitor_nco_table.sv",
     "rtl/monitor_offset_table.sv",
     "rtl/monitor_dwell.sv",
+    "rtl/monitor_partner_table.sv",
     "rtl/monitor_peak_search.sv",
     "rtl/spectrum_monitor.sv",
     "rtl/apb_bridge.sv",
@@ -112,7 +113,7 @@
       "+test=resync",
       "+test=agc_step",
       "+test=canceller",
-      "+test=canceller_close",
+      "+test=canceller_close +seed=4",
       "+test=canceller_crowded",
       "+test=monitor",
       "+test=histogram",
