@@ -9,7 +9,7 @@ SIGNOFF_CONFIG := signoff/polonaise_agc.toml
 -include eco/bench.mk
 include formal/formal.mk
 
-.PHONY: help cases model bench mutants coverage early ci ci-release ci-eco1 ci-eco2 eco1-bench eco1-mutants eco1-early eco1-reason eco2-early monitor-spacing signoff records docs picture layout-picture
+.PHONY: help cases model bench mutants coverage early ci ci-release ci-eco1 ci-eco2 eco1-bench eco1-mutants eco1-early eco1-reason eco2-early monitor-spacing signoff records docs picture layout-picture pins
 
 help:
 	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff records views power-sources docs eco-copy eco-synth eco1 eco2-copy eco2-synth eco2 views-eco1 views-eco2 records-eco1 records-eco2 formal"
@@ -150,6 +150,10 @@ views-eco1:
 views-eco2:
 	$(MAKE) --no-print-directory -f flow/flow.mk views PYTHON=$(PYTHON) FLOW_DIR=$(ECO2_FLOW_DIR) SIGNOFF_PARASITICS=$(FLOW_ROOT)/build/signoff/eco2/parasitics \
 	    VIEW_DOC=$(FLOW_ROOT)/doc/views_1_2 VIEW_SOURCE="routed layout of release 1.2"
+
+# die and pins of the final layout against release 1.2's, for a drop-in release
+pins:
+	PIN_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_pins.tcl
 
 # the committed records of the last make signoff: Gray-bus report, resync latency and worst paths
 SIGNOFF_DIR ?= build/signoff/full
