@@ -6,13 +6,12 @@ SIGNOFF_CONFIG := signoff/polonaise_agc.toml
 
 -include flow/flow.mk
 -include eco/eco.mk
--include eco/bench.mk
 include formal/formal.mk
 
-.PHONY: help cases model bench mutants coverage early ci ci-release ci-eco1 ci-eco2 eco1-bench eco1-mutants eco1-early eco1-reason eco2-early monitor-spacing signoff records docs picture layout-picture pins
+.PHONY: help cases model bench seeds random-start mutants coverage early ci ci-release monitor-spacing signoff records docs picture layout-picture pins release-1.2
 
 help:
-	@echo "targets: cases model bench mutants coverage synth floorplan place early check-placed ci signoff records views power-sources docs eco-copy eco-synth eco1 eco2-copy eco2-synth eco2 views-eco1 views-eco2 records-eco1 records-eco2 formal"
+	@echo "targets: cases model bench seeds random-start mutants coverage synth floorplan place early check-placed ci signoff pins records views power-sources docs formal release-1.2"
 
 # bench vectors from the reference model
 cases:
@@ -34,46 +33,39 @@ coverage:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/3_place.odb --out build/signoff/early
 
-# the three levels side by side; the ECO levels have no routed database in CI, so their constraints are read on
-# their resynthesized netlists
 ci:
-	$(MAKE) --no-print-directory --output-sync=target -j4 ci-release ci-eco1 ci-eco2
+	$(MAKE) --no-print-directory --output-sync=target -j4 ci-release
 
-ci-release: bench mutants coverage ci-place early
-
-ci-eco1: eco1-bench eco1-mutants eco1-early
-
-ci-eco2: eco2-bench eco2-seeds eco2-mutants eco2-early
-
-eco2-early: eco2-synth
-	signoff run $(ECO2_CONFIG) --early $(ECO2_DIR)/synth/1_2_yosys.v --out build/signoff/eco2-early
+ci-release: bench seeds random-start mutants coverage ci-place early
 
 # the spacing rules of the peak search in the monitor model
 monitor-spacing:
 	$(PYTHON) -B model/monitor_spacing.py --processes 4
 
-eco1-bench: eco-copy
-	signoff run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco1-bench
+# canceller_close and canceller_crowded at seeds 1 to 8, one run each. A bench holds twelve runs at most, so each
+# test's eight runs are judged on a design file of their own.
+SEED_RUNS = tests/seed_runs.txt
+SEED_TESTS = canceller_close canceller_crowded
+SEED_DIR = build/seeds
+seeds:
+	mkdir -p $(SEED_DIR)
+	status=0; \
+	for test in $(SEED_TESTS); do \
+	    grep -- "+test=$$test " $(SEED_RUNS) > $(SEED_DIR)/$$test.txt || status=1; \
+	    $(PYTHON) -B -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	        design["bench"]["plusargs"] = open(sys.argv[2]).read().split(chr(10))[:-1]; json.dump(design, sys.stdout, indent=2)' \
+	        design.json $(SEED_DIR)/$$test.txt > $(SEED_DIR)/$$test.json || status=1; \
+	    sed -e "s|^design = .*|design = \"$(SEED_DIR)/$$test.json\"|" $(SIGNOFF_CONFIG) > $(SEED_DIR)/$$test.toml; \
+	    signoff run $(SEED_DIR)/$$test.toml --only design,bench --out build/signoff/seeds-$$test || status=1; \
+	done; \
+	exit $$status
 
-eco1-mutants: eco-copy
-	signoff run $(ECO_CONFIG) --only mutants --out build/signoff/eco1-mutants
+# the bench's runs from a random register start, which sign-off's bench does not make
+random-start:
+	bash scripts/random_start.sh design.json build/random_start
 
-# the ECO's reason: the patched bench's crowded run on release 1.0's RTL, which must miss on the outer pair
-eco1-reason: eco-copy
-	$(PYTHON) -B eco/design_copy.py design.json build/eco1 --bench-only --tests canceller_crowded > build/eco1/reason.json
-	sed -e 's|^design = .*|design = "build/eco1/reason.json"|' $(ECO_CONFIG) > build/eco1/reason.toml
-	signoff run build/eco1/reason.toml --only design,bench --out build/signoff/eco1-reason > build/eco1/reason.log 2>&1; \
-	grep -h "outer pair" build/signoff/eco1-reason/bench/*.log; \
-	if grep -q "^SIGNOFF FAIL" build/eco1/reason.log && grep -qh "MISS.*outer pair" build/signoff/eco1-reason/bench/*.log; \
-	then echo "PASS eco1-reason: release 1.0 misses the outer pair"; else echo "FAIL eco1-reason: release 1.0 does not miss the outer pair"; exit 1; fi
-
-eco1-early: eco-synth
-	signoff run $(ECO_CONFIG) --early $(ECO_DIR)/synth/1_2_yosys.v --out build/signoff/eco1-early
-
-# the whole sign-off run of each level, then the project's own checks on its final layout; every one is run, and the
-# target fails if any fails. Releases 1.0 and 1.1 are rebuilt as released and must give their databases to the byte.
-RELEASE_1_0_ODB_SHA256 = c444314a56dcc77e
-RELEASE_1_1_ODB_SHA256 = 762ae8e2ec9705158de3ba865dd57d1c7a285b75c44666f6b4e93deac3ff55bc
+# the whole sign-off run, then the project's own checks on the final layout, the seed runs and the random-start runs;
+# every one is run, and the target fails if any fails
 define level_checks
 	status=0; \
 	signoff run $(1) --out $(2) $(SIGNOFF_FLAGS) || status=1; \
@@ -90,31 +82,19 @@ define level_checks
 	echo "read_db $(3)/6_final.odb; write_verilog $(3)/6_final.v" | openroad -exit -no_init > $(3)/logs/final_netlist.log 2>&1 || status=1; \
 	bash scripts/reset_x.sh $(3)/6_final.v || status=1; \
 	bash scripts/scan_shift.sh $(3)/6_final.v $(3)/reports/scan_chains.rpt || status=1; \
+	PIN_DB=$(3)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_pins.tcl || status=1; \
 	exit $$status
 endef
 
-# the three levels; release 1.2's ECO starts from release 1.1's database as soon as it is built, so under make -j3 it
-# runs beside the sign-off runs of the levels before it
-.PHONY: signoff-release signoff-eco1 signoff-eco2
-signoff: signoff-release signoff-eco1 signoff-eco2
+.PHONY: signoff-release
+signoff: signoff-release
 
 signoff-release: signoff-views
-	@sha256sum $(FLOW_DIR)/6_final.odb | grep -q "^$(RELEASE_1_0_ODB_SHA256)" \
-	    && echo "PASS release 1.0 database $(RELEASE_1_0_ODB_SHA256)" || { echo "FAIL release 1.0 database differs: $$(sha256sum $(FLOW_DIR)/6_final.odb)"; exit 1; }
-	$(call level_checks,$(SIGNOFF_CONFIG),build/signoff/full,$(FLOW_DIR))
-
-signoff-eco1: eco1
-	@sha256sum $(ECO_FLOW_DIR)/6_final.odb | grep -q "^$(RELEASE_1_1_ODB_SHA256)" \
-	    && echo "PASS release 1.1 database $(RELEASE_1_1_ODB_SHA256)" || { echo "FAIL release 1.1 database differs: $$(sha256sum $(ECO_FLOW_DIR)/6_final.odb)"; exit 1; }
-	$(call level_checks,$(ECO_CONFIG),build/signoff/eco1,$(ECO_FLOW_DIR))
-
-# release 1.2 adds its seed runs and a bench run from a random register start, which sign-off's bench does not make
-signoff-eco2: eco2
-	level=0; \
-	( $(call level_checks,$(ECO2_CONFIG),build/signoff/eco2,$(ECO2_FLOW_DIR)) ) || level=1; \
-	$(MAKE) --no-print-directory eco2-seeds || { echo "FAIL eco2-seeds"; level=1; }; \
-	$(MAKE) --no-print-directory random-start-eco2 || { echo "FAIL random-start-eco2"; level=1; }; \
-	exit $$level
+	status=0; \
+	( $(call level_checks,$(SIGNOFF_CONFIG),build/signoff/full,$(FLOW_DIR)) ) || status=1; \
+	$(MAKE) --no-print-directory seeds || { echo "FAIL seeds"; status=1; }; \
+	$(MAKE) --no-print-directory random-start || { echo "FAIL random-start"; status=1; }; \
+	exit $$status
 
 # release 1.2 rebuilt as released: its commit checked out in a work tree under build/, its own make signoff (which
 # rebuilds releases 1.0 and 1.1 to their SHA-256 and signs off all three levels) and make views-eco2 run there, and its
@@ -134,22 +114,6 @@ release-1.2:
 	    && echo "PASS release 1.2 database $(RELEASE_1_2_ODB_SHA256)" \
 	    || { echo "FAIL release 1.2 database differs: $$(sha256sum $(RELEASE_1_2_TREE)/build/eco2/flow/6_final.odb)"; exit 1; }
 	git -C $(RELEASE_1_2_TREE) status --short doc/views_1_2
-
-records-eco1:
-	$(MAKE) --no-print-directory records FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_DIR=build/signoff/eco1 RECORD_DIR=runs/release_1_1
-
-records-eco2:
-	$(MAKE) --no-print-directory records FLOW_DIR=$(ECO2_FLOW_DIR) SIGNOFF_DIR=build/signoff/eco2 RECORD_DIR=runs/release_1_2
-
-# hand-off views of releases 1.1 and 1.2, from each ECO level's layout and its sign-off extraction
-.PHONY: views-eco1 records-eco1 views-eco2 records-eco2
-views-eco1:
-	$(MAKE) --no-print-directory -f flow/flow.mk views PYTHON=$(PYTHON) FLOW_DIR=$(ECO_FLOW_DIR) SIGNOFF_PARASITICS=$(FLOW_ROOT)/build/signoff/eco1/parasitics \
-	    VIEW_DOC=$(FLOW_ROOT)/doc/views_1_1 VIEW_SOURCE="routed layout of release 1.1"
-
-views-eco2:
-	$(MAKE) --no-print-directory -f flow/flow.mk views PYTHON=$(PYTHON) FLOW_DIR=$(ECO2_FLOW_DIR) SIGNOFF_PARASITICS=$(FLOW_ROOT)/build/signoff/eco2/parasitics \
-	    VIEW_DOC=$(FLOW_ROOT)/doc/views_1_2 VIEW_SOURCE="routed layout of release 1.2"
 
 # die and pins of the final layout against release 1.2's, for a drop-in release
 pins:

@@ -1,81 +1,21 @@
-# Functional ECO levels. A level applies its patch set to a copy of rtl/ and tb/, resynthesizes the copy with release
-# 1.0's settings, copies the data cones of the changed registers from that netlist into the routed database that it
-# starts from, removes the dead gates, places only the new cells, routes the new nets, and runs release 1.0's ECO
+# Functional ECO levels. A level applies its patch set to a copy of rtl/ and tb/, resynthesizes the copy with the released
+# settings, copies the data cones of the changed registers from that netlist into the routed database that it
+# starts from, removes the dead gates, places only the new cells, routes the new nets, and runs the flow's ECO
 # rounds, fill and GDS. One set of rules and scripts serves every level; a level is its ECO<n>_ variables and one
 # call of eco_level at the end.
 
-# level 1, release 1.1: the cancellers' lead weights, on release 1.0's routed database
-ECO_DIR ?= $(FLOW_ROOT)/build/eco1
-ECO_FLOW_DIR = $(ECO_DIR)/flow
-ECO_CONFIG := signoff/polonaise_agc_eco1.toml
-ECO1_DIR = $(ECO_DIR)
-ECO1_CONFIG = $(ECO_CONFIG)
-ECO1_FROZEN = signoff/polonaise_agc_eco1_frozen.toml
-# the start: a routed database, and the netlist that its cells are read from (release 1.0's synthesized netlist, whose
-# cells the routed database still holds under their names)
-ECO1_START = $(FLOW_DIR)/6_final.odb
-ECO1_START_NETLIST = $(FLOW_DIR)/1_2_yosys.v
-ECO1_START_FLAGS =
-# release 1.1's patch also copied the clock and reset gating of its new registers, which the patch stage leaves
-# without a load (eco1_cell_708 in its database); level 1 keeps doing so to rebuild its released database
-ECO1_CONE_FLAGS = --copy-clock-reset
-# the patches, in the order applied, as shell patterns
-ECO1_PATCHES = $(FLOW_ROOT)/eco/*.patch
-# make variables of the resynthesis beyond release 1.0's settings
-ECO1_SYNTH_FLAGS =
-# the lead registers are the ones whose assignment the patch changes; every register that it adds is taken as well
-ECO1_CHANGED = g_canceller[[]*[]].g_used.u_cw_canceller.lead_*
-# registers whose support differs between the netlists and reaches registers of these patterns are changed as well
-ECO1_CHANGED_SUPPORT =
-# the names of the patch's cells and nets start with the prefix; a new register's clock leaves and scan anchor are
-# taken in its unit, the first group of ECO1_UNIT (a Tcl pattern), and each unit's new registers go into its scan chain
-# ahead of the first of its registers on a chain whose name continues with ECO1_ANCHOR
-ECO1_PREFIX = eco1
-ECO1_UNIT = ^(.*u_cw_canceller)\.
-ECO1_ANCHOR = .lead_i
-ECO1_REPORT_THROUGH = *smooth_*/D
-# the generated except list of the level's [frozen] table: the patch's own cells, then the cells removed and moved
-ECO1_NEW_CELLS = eco1_* g_canceller*.smooth_*
-ECO1_CONES = the released lead-weight cones
-
-# level 2, release 1.2: the monitor's assignment spacing, on release 1.1's routed database
-ECO2_DIR ?= $(FLOW_ROOT)/build/eco2
-ECO2_FLOW_DIR = $(ECO2_DIR)/flow
-ECO2_CONFIG := signoff/polonaise_agc_eco2.toml
-ECO2_FROZEN = signoff/polonaise_agc_eco2_frozen.toml
-# the start is release 1.1's routed database, whose cells are read from the netlist written from it, since its peak
-# search cells come from release 1.0's synthesis as the repair rounds left them
-ECO2_START = $(ECO1_DIR)/flow/6_final.odb
-ECO2_START_NETLIST = $(ECO2_DIR)/start.v
-ECO2_START_FLAGS = --start-layout
-ECO2_CONE_FLAGS =
-# release 1.1's patches as they are, then release 1.2's (its bench patch when it is there)
-ECO2_PATCHES = $(FLOW_ROOT)/eco/*.patch $(FLOW_ROOT)/eco/release_1_2/*.patch
-# ABC chooses the slow library's wire-load model by the area that it has just mapped, and the model's boundary lies
-# between release 1.0's area (314,914, model "50k") and the patched RTL's; the resynthesis takes a copy of the slow
-# Liberty whose selection gives release 1.0's model at every area, and logs ABC's output in full to show the model used
-ECO2_WIRE_LOAD = 50k
-ECO2_LIBERTY = $(ECO2_DIR)/synth/liberty/sg13g2_stdcell_slow_1p08V_125C_wire_load_$(ECO2_WIRE_LOAD).lib
-ECO2_SYNTH_FLAGS = LIB_FILES="$(ECO2_LIBERTY) $(ECO_SRAM_LIBERTY)" YOSYS_FLAGS="-v 3 -l $(ECO2_DIR)/synth/logs/1_2_yosys_full.log"
-# the peak search's registers whose next state the patch changes: the zone test feeds the candidate list's insert
-# and kept, and the walk's conflict test feeds picked, the state, the walk index and the target registers; peak_up
-# and peak_partner are added. Synthesis leaves target[0]'s register and output without a name (target[1]'s is named
-# by its output net), so registers whose support differs and reaches into the peak search are taken as well.
-ECO2_CHANGED = $(foreach register,candidate_* kept* picked* state* walk_index* target*,u_spectrum_monitor.u_monitor_peak_search.$(register))
-ECO2_CHANGED_SUPPORT = u_spectrum_monitor.u_monitor_peak_search.*
-ECO2_PREFIX = eco2
-ECO2_UNIT = ^(u_spectrum_monitor\.u_monitor_peak_search)\.
-ECO2_ANCHOR = .
-ECO2_REPORT_THROUGH = *u_monitor_peak_search.*/D
-ECO2_NEW_CELLS = eco2_* u_spectrum_monitor.u_monitor_peak_search.peak_up* u_spectrum_monitor.u_monitor_peak_search.peak_partner*
-ECO2_CONES = the released peak-search cones
-# the bench and mutant runs of level 2 take this configuration (its bench patch is eco/release_1_2/bench.patch)
-ECO2_BENCH_CONFIG = $(ECO2_CONFIG)
-# the level's bench: release 1.1's runs with canceller_close at seed 4, where release 1.1 misses; the 16 seed runs of
-# canceller_close and canceller_crowded are judged by make eco2-seeds, because a bench holds twelve runs at most
-ECO2_RUNS = $(FLOW_ROOT)/eco/release_1_2/bench_runs.txt
-
-ECO_LEVELS = 1 2
+# A level names its inputs in ECO<n>_ variables and is added to ECO_LEVELS; releases 1.1 and 1.2 were levels 1 and 2
+# on release 1.0's layout (commit 46215a4 holds their definitions, patches and sign-off configurations). A level on
+# release 2.0 sets:
+#   ECO<n>_DIR, ECO<n>_CONFIG, ECO<n>_FROZEN     build folder, sign-off configuration and its [frozen] table
+#   ECO<n>_START, ECO<n>_START_NETLIST           the routed database it starts from and the netlist its cells are read from
+#   ECO<n>_START_FLAGS, ECO<n>_CONE_FLAGS        --start-layout when that netlist is written from the database
+#   ECO<n>_PATCHES                               patch files (shell patterns) applied to copies of rtl/ and tb/
+#   ECO<n>_SYNTH_FLAGS                           make variables of the resynthesis beyond the released settings
+#   ECO<n>_CHANGED, ECO<n>_CHANGED_SUPPORT       registers whose cones are replaced
+#   ECO<n>_PREFIX, ECO<n>_UNIT, ECO<n>_ANCHOR    names of the patch's cells, their unit and scan anchor
+#   ECO<n>_REPORT_THROUGH, ECO<n>_NEW_CELLS, ECO<n>_CONES, ECO<n>_RUNS
+ECO_LEVELS =
 
 ECO_SRAM_LIBERTY = $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
 ECO_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ECO_SRAM_LIBERTY)
@@ -86,12 +26,9 @@ eco_patches = $(foreach pattern,$(ECO$(1)_PATCHES),$(sort $(wildcard $(pattern))
 eco_new_rtl = $(filter-out $(patsubst $(FLOW_ROOT)/%,%,$(wildcard $(FLOW_ROOT)/rtl/*.sv)),$(if $(call eco_patches,$(1)),$(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.sv\).*|\1|p' $(call eco_patches,$(1)))))
 # the copy's RTL for resynthesis: the package, then release 1.0's files and those that the patches add, by name
 eco_rtl = $(ECO$(1)_DIR)/rtl/polonaise_pkg.sv $(filter-out %/polonaise_pkg.sv,$(sort $(patsubst $(FLOW_ROOT)/rtl/%,$(ECO$(1)_DIR)/rtl/%,$(wildcard $(FLOW_ROOT)/rtl/*.sv)) $(addprefix $(ECO$(1)_DIR)/,$(call eco_new_rtl,$(1)))))
-ECO_RTL = $(call eco_rtl,1)
-ECO2_RTL = $(call eco_rtl,2)
 
-.PHONY: eco-copy eco-synth eco1 eco1-copy eco1-synth eco2 eco2-copy eco2-synth
 
-# the netlist of release 1.0 comes with its synthesis database
+# the netlist of the main level comes with its synthesis database
 $(FLOW_DIR)/1_2_yosys.v: $(FLOW_DIR)/1_synth.odb ;
 
 # a stage's inputs by content, as in the flow's own stages: level, stage, files, text
@@ -192,20 +129,5 @@ eco$(1)-copy: $(ECO$(1)_DIR)/copy.done
 eco$(1)-synth: $(ECO$(1)_DIR)/synth/1_2_yosys.v
 endef
 
-# the slow Liberty of level 2's resynthesis: every row of the wire-load selection gives the pinned model
-$(ECO2_LIBERTY): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-	@mkdir -p $(dir $@)
-	sed -E 's/^(\s*wire_load_from_area\s*\([^,]+,[^,]+,\s*)[^) ]+(\s*\).*)$$/\1$(ECO2_WIRE_LOAD)\2/' $< > $@
-	@grep -E "wire_load_from_area" $@ | sort -u | awk '{ print "pinned: " $$0 }' | head -3
-
-# the netlist of release 1.1's routed database, which level 2's cones are read against
-$(ECO2_START_NETLIST): $(ECO2_START)
-	@mkdir -p $(ECO2_DIR)/flow/logs
-	echo "read_db $<; write_verilog $@" | openroad -exit -no_init > $(ECO2_DIR)/flow/logs/start_netlist.log 2>&1 \
-	    || { tail -5 $(ECO2_DIR)/flow/logs/start_netlist.log; exit 1; }
-
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 
-# release 1.1's names of its targets
-eco-copy: eco1-copy
-eco-synth: eco1-synth
