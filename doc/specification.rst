@@ -143,7 +143,7 @@ Cycle R is the core cycle in which the aligner loads a group into its release re
      - R+7
      - round and saturate to 12 bits into out_data0, out_data1 and out_valid
 
-Pair 0 leaves at R+7 and pair 1 at R+8. The limit is 10 cycles, so two cycles are spare. An assertion in the RTL checks that every valid at P1 reaches out_valid exactly six cycles later.
+Pair 0 leaves at R+7 and pair 1 at R+8. The limit is 10 cycles, so two cycles are spare. An assertion in the RTL checks, from the first reset on, that every valid at P1 reaches out_valid exactly six cycles later.
 
 The canceller loop runs from the P6 register through C1 to C5 and back into the P6 register, six register stages against the limit of seven.
 
@@ -260,7 +260,7 @@ The loop figures below are derived in the sections on the power loops, the CW ca
      - Derivation
    * - LMS step
      - 2\ :sup:`-5` = 0.031
-     - stability limit 0.062 for three cancellers 4 bins apart at the worst place found with a seven-cycle loop, so 1/16 is at the limit and 1/32 leaves a margin of 1.97 in release 1.0. The lead weights of release 1.1 lower the limit to 0.056 and the margin to 1.80, and to 0.055 and 1.76 with 3.02 bins between the cancellers
+     - stability limit 0.056 for three cancellers 4 bins apart at the worst place found with a seven-cycle loop, so 1/32 leaves a margin of 1.80, and 0.055 and 1.76 with 3.02 bins between the cancellers. With the lead weights of release 1.0 the limit was 0.062, so 1/16 was at the limit and 1/32 left a margin of 1.97
    * - weight loop time constant
      - 52 pairs, 0.52 us
      - mu = 0.610 x 2\ :sup:`-5` per pair at 100 M pairs/s
@@ -274,7 +274,7 @@ The loop figures below are derived in the sections on the power loops, the CW ca
      - 33 to 44 us
      - first correction about 3 us after assignment, then 5.1 time constants to an error below 100 units (1.2 kHz)
    * - cancellation depth
-     - 55.7 to 72.0 dB, 55.8 to 72.1 dB in release 1.1
+     - 55.8 to 72.1 dB, 55.7 to 72.0 dB in release 1.0
      - bit-exact model, worst tone of four runs, one to three tones a quarter or half a bin off, 60 to 150 us after assignment
 
 .. list-table:: Spectrum monitor
@@ -300,8 +300,8 @@ The loop figures below are derived in the sections on the power loops, the CW ca
      - 10 bits, 0.094 dB per step
      - 32 log\ :sub:`2` of the power, 5 mantissa bits per octave of 3.01 dB, within 0.26 dB, spanning 31 octaves (93 dB)
    * - assignment spacing
-     - peak bins at least 4 apart, in release 1.2 also 3 apart with start words at least 3.75 bins apart
-     - three bins excluded on either side of each assigned tone's peak bin. In release 1.2 a peak three bins away is excluded only when the start words lie less than 3.75 bins apart, so tones four bins apart at half-bin offsets are both assigned
+     - peak bins at least 4 apart, or 3 apart with start words at least 3.75 bins apart
+     - three bins excluded on either side of each assigned tone's peak bin, a peak three bins away only when the start words lie less than 3.75 bins apart, so tones four bins apart at half-bin offsets are both assigned. Releases 1.0 and 1.1 assigned peak bins at least four apart
 
 Outline
 -------

@@ -29,9 +29,9 @@ TABLE_SHIFT = 6
 LEAD_UPDATES = 4
 SAMPLE_HZ = 200e6
 
-# lead weights of release 1.0 (w + 5 d) or 1.1 (w + 4 d + S / 2, smoothed)
-LEAD_RULES = ("release_1_0", "smoothed")
-LEAD_RULE = "release_1_0"
+# lead weights w + 4 d + S / 2 (smoothed, from release 1.1 on) or w + 5 d (release 1.0)
+LEAD_RULES = ("smoothed", "release_1_0")
+LEAD_RULE = "smoothed"
 SMOOTH_BITS = 24
 SMOOTH_SHIFT = 3
 
@@ -894,8 +894,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("what", choices=["stability", "depth", "floor", "crowded", "ripple", "clipped",
                                          "clears", "all"])
-    parser.add_argument("--lead", choices=LEAD_RULES, default="release_1_0",
-                        help="lead rule of the regenerator (release_1_0 or smoothed)")
+    parser.add_argument("--lead", choices=LEAD_RULES, default="smoothed",
+                        help="lead rule of the regenerator (smoothed or release_1_0)")
     parser.add_argument("--gaps", default="4",
                         help="stability: bins between neighbouring cancellers, comma separated, repeated")
     parser.add_argument("--bins", default=None,

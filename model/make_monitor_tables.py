@@ -59,13 +59,13 @@ def partner_table():
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("root", nargs="?", default=pathlib.Path(__file__).resolve().parent.parent / "rtl", type=pathlib.Path)
-    parser.add_argument("--partner", action="store_true",
-                        help="release 1.2: also the partner table of the interpolated spacing rule")
+    parser.add_argument("--no-partner", action="store_true",
+                        help="leave out the partner table, which releases 1.0 and 1.1 do not have")
     args = parser.parse_args()
     (args.root / "monitor_nco_table.sv").write_text(nco_table())
     (args.root / "hann_table.sv").write_text(hann_table())
     (args.root / "monitor_offset_table.sv").write_text(offset_table())
-    if args.partner:
+    if not args.no_partner:
         (args.root / "monitor_partner_table.sv").write_text(partner_table())
 
 

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Assignment of tones four bins apart under the released and the interpolated spacing rule.
+"""Assignment of tones four bins apart under the peak-bin spacing rule of releases 1.0 and 1.1 and the interpolated
+rule of release 1.2.
 
 Runs the bit-exact sweep and peak search of spectrum_monitor.py on the P5 samples that the testbench's
 tone stimulus gives at unity channel gain, sweep after sweep with the assignment carried over.

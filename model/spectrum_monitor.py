@@ -12,8 +12,9 @@ SUM_BITS = 34
 ZONE = 3
 WORD_BITS = 24
 BIN_WORD = 1 << 15
-# release 1.2: a peak three bins away stays apart when the start words are this far apart (3.75 bins)
+# a peak three bins away stays apart when the start words are this far apart (3.75 bins)
 APART = 480 << 8
+# peak_bin of releases 1.0 and 1.1, interpolated from release 1.2 on
 SPACING_RULES = ("peak_bin", "interpolated")
 
 
@@ -44,7 +45,7 @@ def offset_entries():
 
 
 def partner_entries():
-    """Release 1.2: one more than the largest code gap of a peak three bins further out, its interpolation pointing
+    """One more than the largest code gap of a peak three bins further out, its interpolation pointing
     the other way, whose start word lies 3.75 bins or more from that of a peak with this gap; 0 where none can."""
     entries = []
     for gap in range(GAP_LIMIT + 1):
@@ -165,7 +166,7 @@ def word_distance(a, b):
     return min(difference, (1 << WORD_BITS) - difference)
 
 
-def near(a, b, word_a=None, word_b=None, rule="peak_bin"):
+def near(a, b, word_a=None, word_b=None, rule="interpolated"):
     """Peak bins within the zone. Under the interpolated rule, peaks exactly three bins apart whose
     start words lie 3.75 bins or more apart are not near; closer peaks cannot lie that far apart."""
     if abs(a - b) > ZONE:
@@ -175,7 +176,7 @@ def near(a, b, word_a=None, word_b=None, rule="peak_bin"):
     return True
 
 
-def peak_search(table, threshold, cancellers, assigned, peak_bins, start_words=None, rule="peak_bin"):
+def peak_search(table, threshold, cancellers, assigned, peak_bins, start_words=None, rule="interpolated"):
     """One pass over a completed table of codes. assigned/peak_bins/start_words: the state before the
     pass (start_words only for the interpolated rule). Returns (assigned, peak_bins, start_freqs,
     strobes) where start_freqs holds the new word for every strobed canceller and None elsewhere."""

@@ -3,7 +3,7 @@ CW canceller
 
 Each canceller removes one CW tone from the stream. Its NCO runs at the tone's frequency. A correlator measures the part of the tone that is left in the error signal e after the output adder, an LMS update integrates that measurement into a complex weight, and a regenerator turns the weight back into a copy of the tone, which the output adder subtracts in P6. A slower frequency loop moves the NCO onto the tone by watching the weight rotate. The block holds CANCELLERS instances (u_cw_canceller[k]), and all of them share the same e and the same P1 flags. The monitor assigns each instance its tone and starting frequency.
 
-The correlator multiplies e by the same 6-bit table values of cos and sin that the regenerator uses, the regenerator multiplies a 7-bit mantissa of each weight by a 6-bit table value, and the frequency loop uses one serial multiplier. The regenerator takes lead weights, which run ahead of the loop's weights and so make up for the delay of the loop. Release 1.1 is a functional ECO of release 1.0 that changes only the rule of the lead weights (see Lead weights of release 1.1). The LMS loop averages out what these narrow operands leave, so the tone at its own frequency is cancelled by about 50 dB or more (see Cancellation depth), also when a tone that no canceller takes lies 4 bins away (see More tones than cancellers). The regenerator's rounding sets a broadband residual floor of about 39 dB below the tone.
+The correlator multiplies e by the same 6-bit table values of cos and sin that the regenerator uses, the regenerator multiplies a 7-bit mantissa of each weight by a 6-bit table value, and the frequency loop uses one serial multiplier. The regenerator takes lead weights, which run ahead of the loop's weights and so make up for the delay of the loop (see Lead weights). The LMS loop averages out what these narrow operands leave, so the tone at its own frequency is cancelled by about 50 dB or more (see Cancellation depth), also when a tone that no canceller takes lies 4 bins away (see More tones than cancellers). The regenerator's rounding sets a broadband residual floor of about 39 dB below the tone.
 
 Ports
 ~~~~~
@@ -123,7 +123,7 @@ The phases, and then the table values and their signs, travel with their pair in
 
 An e that is in the P6 register in cycle T changes the weights in cycle T+3, which are multiplied in C4 (T+4), regenerated in C5 (T+5) and subtracted into the P6 register in cycle T+6. The loop is therefore six register stages (C1, C2, C3, C4, C5 and P6) against the limit of seven.
 
-The longest paths are the multiply-accumulate of the frequency loop (27 bits), the correlator's carry-save reduction in C1 and its final adder ahead of the step shift in C2, the frequency loop's band adder and its saturation into the correction register, the frequency word adder and the weight and lead adders, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder, the three-input lead adder and their saturation, and in release 1.1 the three-input adder of S, which needs no saturation. The exponent is registered from the lead weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
+The longest paths are the multiply-accumulate of the frequency loop (27 bits), the correlator's carry-save reduction in C1 and its final adder ahead of the step shift in C2, the frequency loop's band adder and its saturation into the correction register, the frequency word adder and the weight and lead adders, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder, the three-input lead adder and their saturation, and the three-input adder of S, which needs no saturation. The exponent is registered from the lead weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
 
 Arithmetic
 ~~~~~~~~~~
@@ -141,7 +141,7 @@ All operations use round(x, k) = (x + 2^(k-1)) >>> k and sat(x, n), the saturati
    * - C2
      - the sum and the carry added, then d_I = (c_I << 4) >>> s and d_Q likewise (21 bits), which is (c_I << 10) >>> (s + 6), because the table's amplitude of 50 counts as 64
    * - C3
-     - w_I = sat(w_I + d_I, 25) and, in release 1.0, l_I = sat(w_I + 5 d_I, 25) from the weight before the update, w_Q and l_Q likewise, only for a valid pair; l = w + 4 d after the update. Release 1.1 forms l from S (see Lead weights of release 1.1)
+     - w_I = sat(w_I + d_I, 25), and the lead weight l_I and its smoothing register S_I as given under Lead weights, from the weight and S before the update, the Q components likewise, only for a valid pair
    * - exponent
      - x = the smallest k in 0 to 4 for which both lead weights lie in [-2^(19+k), 2^(19+k)), otherwise 5, registered every cycle
    * - C4
@@ -151,14 +151,14 @@ All operations use round(x, k) = (x + 2^(k-1)) >>> k and sat(x, n), the saturati
 
 In these terms the regenerated amplitude is u = (50/64) l / 2^10, and per pair the correlation averages 50 times the residual amplitude of the tone (25 for each sample), which d scales to 800 / 2^s. The loop therefore moves u toward the tone by the fraction mu = (50/64) 800 / 2^10 x 2^-s = 0.610 x 2^-s of the error on every valid pair. With the default s = 5 its time constant is 52 pairs (0.52 us). The step and frequency shifts are registered on the free-running clock before use.
 
-The lead weights are a prediction: after an update by d the loop's weights will move by about d again on each of the next updates, and the loop of six register stages (see Pipeline) spans about 4.5 updates at three valid pairs in four. Release 1.0 regenerates l = w + 4 d, which puts the regenerated tone about where the weights will be when it is subtracted. A tone that no canceller takes makes the weights ripple at the beat frequency. Without the lead, that ripple comes back through the delay of the loop in a phase that adds to the tone, by 0.7 to 1.3 dB (see More tones than cancellers); with it the rise is gone. The lead also lowers the stability limit of the step for close cancellers, which the step size section allows for.
+The lead weights are a prediction: after an update by d the loop's weights will move by about d again on each of the next updates, and the loop of six register stages (see Pipeline) spans about 4.5 updates at three valid pairs in four. A lead of about four updates puts the regenerated tone about where the weights will be when it is subtracted. A tone that no canceller takes makes the weights ripple at the beat frequency. Without the lead, that ripple comes back through the delay of the loop in a phase that adds to the tone, by 0.7 to 1.3 dB (see More tones than cancellers); with it the rise is gone. The lead also lowers the stability limit of the step for close cancellers, which the step size section allows for.
 
-The exponent keeps the larger mantissa between 64 and 127 once the lead weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a lead weight grows past its range faster than the exponent follows, which happens in the first updates after a clear. The regenerator reaches about 12,800 in e units with a lead weight at 2^24 and a mantissa of 127, so that is the largest tone it cancels fully. Beyond that range the weights stay at their limits, nothing wraps and the output stays within 14 bits, but the tone is only partly removed. The table under Lead weights of release 1.1 gives the depth of sines of 12,000, 16,000 and 40,000 clipped at P5 (nearly a square wave at 40,000) for both releases.
+The exponent keeps the larger mantissa between 64 and 127 once the lead weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a lead weight grows past its range faster than the exponent follows, which happens in the first updates after a clear. The regenerator reaches about 12,800 in e units with a lead weight at 2^24 and a mantissa of 127, so that is the largest tone it cancels fully. Beyond that range the weights stay at their limits, nothing wraps and the output stays within 14 bits, but the tone is only partly removed. The table under Lead weights gives the depth of sines of 12,000, 16,000 and 40,000 clipped at P5 (nearly a square wave at 40,000) for releases 1.0 and 1.1.
 
-Lead weights of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Lead weights
+~~~~~~~~~~~~
 
-Release 1.1 keeps the loop of release 1.0 and changes the lead weights only. Each component has a smoothing register S, which holds eight times a one-pole average of the updates d with a time constant of about eight updates. The lead then adds three updates of the latest d and four of that average, in place of the four updates of d of release 1.0. Between two cancellers 4 bins apart the free middle tone rises by 0.14 dB instead of 0.33 dB (see More tones than cancellers).
+Each component has a smoothing register S, which holds eight times a one-pole average of the updates d with a time constant of about eight updates. The lead adds three updates of the latest d and four of that average to the weight. Between two cancellers 4 bins apart the free middle tone rises by 0.14 dB (see More tones than cancellers). Release 1.0 had no S and led by four updates of the latest d (l_I = sat(w_I + 5 d_I, 25) from the weight before the update), and there the free tone rose by 0.33 dB. Release 1.2 has the canceller of release 1.1, so the figures given for release 1.1 in this section are those of the design.
 
 .. list-table::
    :header-rows: 1
@@ -174,13 +174,13 @@ Release 1.1 keeps the loop of release 1.0 and changes the lead weights only. Eac
      - 25 bits, signed
      - l_I = sat(w_I + 4 d_I + (S_I >>> 1), 25) from the weight and S before the update, l_Q likewise; l = w + 3 d + S / 2 after the update
 
-S is cleared by rst_n and in every cycle in which the weights are cleared (assign_strobe, enable low and the first pair after a resync, see Clears and clock gating), so the lead starts from zero as in release 1.0. The weights, the exponent, the regenerator and the frequency loop are those of release 1.0.
+S is cleared by rst_n and in every cycle in which the weights are cleared (assign_strobe, enable low and the first pair after a resync, see Clears and clock gating), so the lead starts from zero.
 
-S cannot overflow, so it has no saturation. S - (S >>> 3) never falls as S rises, and d is a 21-bit signed value. From S = 2^23 - 1 the next S is therefore at most 2^23 - 2^20 + 2^20 - 1 = 2^23 - 1, and from S = -2^23 it is at least -2^23 + 2^20 - 2^20 = -2^23, so S stays within 24 bits for every d. With e of 14 bits, abs(T) <= 50 and s >= 5, abs(d) is at most 409,600, which keeps abs(S) at or below 8 x 409,600 + 7 = 3,276,807. The lead sum is at most 2^24 + 2^22 + 2^22 in magnitude. It fits the 27-bit lead adder of release 1.0, whose saturation to 25 bits is kept.
+S cannot overflow, so it has no saturation. S - (S >>> 3) never falls as S rises, and d is a 21-bit signed value. From S = 2^23 - 1 the next S is therefore at most 2^23 - 2^20 + 2^20 - 1 = 2^23 - 1, and from S = -2^23 it is at least -2^23 + 2^20 - 2^20 = -2^23, so S stays within 24 bits for every d. With e of 14 bits, abs(T) <= 50 and s >= 5, abs(d) is at most 409,600, which keeps abs(S) at or below 8 x 409,600 + 7 = 3,276,807. The lead sum is at most 2^24 + 2^22 + 2^22 in magnitude. It fits the 27-bit lead adder, which saturates to 25 bits.
 
-The lead adder still has three inputs (w, 4 d and S >>> 1 in place of w, d and 4 d), and S has a three-input adder of its own beside the weight adder, so the loop keeps its six register stages. The two S registers add 48 flip-flops to a canceller. The cell counts under Precision are those of release 1.0.
+The lead adder has three inputs (w, 4 d and S >>> 1, where release 1.0 added w, d and 4 d), and S has a three-input adder of its own beside the weight adder, so the loop keeps its six register stages. The two S registers take 48 flip-flops in each canceller. The cell counts under Precision are those of release 1.0.
 
-The model gives the following for release 1.1 against release 1.0 in the same runs. A clipped tone is applied to one canceller (``clipped``), and the fundamental left in e 150 us after assignment is given against that of the clipped input. Each figure is the worst of four seeds (valid pattern, tone phase and noise), because single seeds spread widely. In release 1.0 the four seeds leave the sine of 12,000 between -93.3 and -70.1 dB and the sine of 16,000 between -68.1 and -30.6 dB. A converged canceller is cleared 100 us after its assignment (``clears``, worst of four seeds, a tone of 2000 at bin 40.5, after a reassignment a tone of 1000 at bin 60.5).
+The model gives the following for release 1.1 against release 1.0 in the same runs. A clipped tone is applied to one canceller (``clipped``), and the fundamental left in e 150 us after assignment is given against that of the clipped input. Each figure is the worst of four seeds (valid pattern, tone phase and noise), because single seeds spread widely. In release 1.0 the four seeds leave the sine of 12,000 between -93.3 and -70.1 dB and the sine of 16,000 between -68.1 and -30.6 dB. A converged canceller is cleared 100 us after its assignment (``clears``, worst of four seeds, a tone of 2000 at bin 40.5, after a reassignment a tone of 1000 at bin 60.5). Both commands give release 1.0 with ``--lead release_1_0``.
 
 .. list-table::
    :header-rows: 1
@@ -214,14 +214,14 @@ The model gives the following for release 1.1 against release 1.0 in the same ru
      - 4.2 us
      - 4.2 us
 
-Beyond the cancellable range the weights and the lead weights of release 1.1 stay at their limits, positive or negative with the tone's phase, as in release 1.0, and the output stays within 14 bits. The weights, the lead weights and S read zero in the cycle after each clear.
+Beyond the cancellable range the weights and the lead weights stay at their limits, positive or negative with the tone's phase, and the output stays within 14 bits. The weights, the lead weights and S read zero in the cycle after each clear.
 
 Precision
 ~~~~~~~~~
 
 The correlator multiplies e by the table's own values of cos and sin, so its reference has no harmonics but those of the table's rounding, the largest of which (harmonic 169 of the 1,024-step phase) lies 55.8 dB below the fundamental. An earlier three-level reference (the sign, or zero where the magnitude is below one half) needed no multiplier, but kept harmonics 5, 7, 11 and 13 at 1/k of the fundamental, and with a tone that no canceller takes these left the assigned tones at -40 to -47 dB (see More tones than cancellers).
 
-The regenerator sets the residual floor. The 6-bit table rounds to within half a step of 50, a noise 42 dB below the tone, spread over the tone's harmonics. A 7-bit mantissa between 64 and 127 steps by 1/64 to 1/128 of the weight, and the LMS loop makes the mantissa toggle between neighbouring values so that its mean is exact. That toggling places noise close to the tone, 44 to 50 dB below it. The model measures the sum of everything the canceller leaves of the tone or adds, at all frequencies, as 39.5 dB below a tone of 2000 and 38.8 dB below a tone of 250 (``floor``, 150 us after assignment, worst of four runs), and as 39.2 dB and 38.7 dB with the lead weights of release 1.1. The first, 12-bit regenerator reached 58 dB and 49 dB in the same measurement, at more than three times the area.
+The regenerator sets the residual floor. The 6-bit table rounds to within half a step of 50, a noise 42 dB below the tone, spread over the tone's harmonics. A 7-bit mantissa between 64 and 127 steps by 1/64 to 1/128 of the weight, and the LMS loop makes the mantissa toggle between neighbouring values so that its mean is exact. That toggling places noise close to the tone, 44 to 50 dB below it. The model measures the sum of everything the canceller leaves of the tone or adds, at all frequencies, as 39.2 dB below a tone of 2000 and 38.7 dB below a tone of 250 (``floor``, 150 us after assignment, worst of four runs), and as 39.5 dB and 38.8 dB with the lead weights of release 1.0 (``floor --lead release_1_0``). The first, 12-bit regenerator reached 58 dB and 49 dB in the same measurement, at more than three times the area.
 
 .. list-table::
    :header-rows: 1
@@ -345,13 +345,13 @@ The reset value of CANCEL_CONFIG is therefore 0x0000_0035. CANCELLER k FREQ read
 Step size
 ~~~~~~~~~
 
-Cancellers close in frequency disturb each other through the delay of the loop, so the largest stable step falls as cancellers are added. Near 0 Hz and near 100 MHz a tone also meets its own image, which doubles the effective step for part of every beat period. The step was chosen with the floating-point loop in model/cw_canceller.py (``stability``). It applies the update law above (correlation with cos and sin at 50/64 of a unit, a regenerator gain of 50/64 per weight unit and the lead weights of the release, ``--lead`` in the model) with a free step mu and an update seen in P6 a fixed number of cycles after its e, on the irregular valid pattern of the aligner, with no input and random starting weights. The stability limit is the step at which the weights stop decaying. The cancellers are placed 4 bins (1.5625 MHz) apart, which is the closest spacing the monitor assigns, with the lowest of them at bin 0.3, 2, 4, 6, 8, 10, 16, 30, 64, 128, 200, 236, 242 and 246 in turn. ``stability`` takes only these 14 places unless ``--bins`` lists others, and the worst sets can lie between them.
+Cancellers close in frequency disturb each other through the delay of the loop, so the largest stable step falls as cancellers are added. Near 0 Hz and near 100 MHz a tone also meets its own image, which doubles the effective step for part of every beat period. The step was chosen with the floating-point loop in model/cw_canceller.py (``stability``). It applies the update law above (correlation with cos and sin at 50/64 of a unit, a regenerator gain of 50/64 per weight unit and the lead weights, ``--lead release_1_0`` for those of release 1.0) with a free step mu and an update seen in P6 a fixed number of cycles after its e, on the irregular valid pattern of the aligner, with no input and random starting weights. The stability limit is the step at which the weights stop decaying. The step was chosen for release 1.0, whose limits the first table gives. The cancellers are placed 4 bins (1.5625 MHz) apart, which is the closest spacing the monitor assigns, with the lowest of them at bin 0.3, 2, 4, 6, 8, 10, 16, 30, 64, 128, 200, 236, 242 and 246 in turn. ``stability`` takes only these 14 places unless ``--bins`` lists others, and the worst sets can lie between them.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 20 20 20 18
 
-   * - Cancellers 4 bins apart
+   * - Cancellers 4 bins apart, release 1.0
      - Worst, 6 cycles
      - Worst, 7 cycles
      - Bins 16 to 236, 7 cycles
@@ -374,7 +374,7 @@ Cancellers close in frequency disturb each other through the delay of the loop, 
 
 The worst set is mostly the one whose lowest tone lies at bin 0.3, where that tone meets its own image; for three cancellers with a seven-cycle loop the sets from bin 16 up are as bad. A step of 1/16 is at the limit for three cancellers (margin 0.99 with seven cycles and 1.05 with six). The step is therefore 1/32 (step_shift = 5), which is stable for three cancellers at the minimum spacing with a seven-cycle loop anywhere in the band. Its margin is 1.97 at the worst set with seven cycles and 2.10 with the six-cycle loop that is built. The minimum spacing holds between peak bins. The interpolated start word moves a canceller up to half a bin towards the larger neighbour, and the frequency loop then takes it onto the tone, so two tones with peak bins 4 apart can hold cancellers 3.02 bins apart (tones at bins 100.49 and 103.51). The stability limit for three cancellers with a seven-cycle loop is 0.0607 at that spacing, and 1/32 keeps a margin of 1.94. The three-level correlator without lead weights of the RTL freeze had a margin of 1.37 in the same measurement. Larger steps cannot be programmed. A step of 1/16 would halve the weight time constant only, which is not needed, because the frequency loop sets the acquisition time.
 
-The lead weights of release 1.1 lower the limits of two and three cancellers with a seven-cycle loop, and the table below gives the limits of both releases. The spacing of 3.02 and 4 bins is the closest set of three that the monitor can give, and 3.02 bins between both pairs is a bound below it. The release 1.0 columns are taken at the 14 places. The release 1.1 columns are the lowest of the 14 places and of a finer sweep, with the lowest tone in half bins from bin 8 to 14 and from 236 to 238 for every row, and for three cancellers 4 bins apart with seven cycles also at every bin from 1 to 247 (see the design review, finding CW-8). The same half-bin sweep at 4 bins gives nothing below the release 1.0 figures.
+The smoothed lead weights lower the limits of two and three cancellers with a seven-cycle loop, and the table below gives the limits of both lead rules. The spacing of 3.02 and 4 bins is the closest set of three that the monitor can give, and 3.02 bins between both pairs is a bound below it. The release 1.0 columns are taken at the 14 places. The release 1.1 columns are the lowest of the 14 places and of a finer sweep, with the lowest tone in half bins from bin 8 to 14 and from 236 to 238 for every row, and for three cancellers 4 bins apart with seven cycles also at every bin from 1 to 247 (see the design review, finding CW-8). The same half-bin sweep at 4 bins gives nothing below the release 1.0 figures.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +416,9 @@ The lead weights of release 1.1 lower the limits of two and three cancellers wit
      - 0.0621
      - 0.0550
 
-For release 1.1 the worst three-canceller sets lie between the 14 places. With seven cycles their lowest tone is at bin 10.5, 11, 237 or 237.5 at 4 bins and at bin 11, 11.5, 12 or 238 at 3.02 bins. With six cycles and 4 bins it is at bin 13 to 14. The step of 1/32 therefore keeps a margin of 2.02 with the six-cycle loop that is built and 1.80 with seven at 4 bins, and 1.99 and 1.76 at 3.02 bins. Two cancellers keep 2.60 or more and one canceller 5.12 or more. Only the row of three cancellers 4 bins apart with seven cycles was swept at every bin, and the other rows of release 1.1 hold at the places swept. The step stays 1/32 in release 1.1.
+With the smoothed lead weights the worst three-canceller sets lie between the 14 places. With seven cycles their lowest tone is at bin 10.5, 11, 237 or 237.5 at 4 bins and at bin 11, 11.5, 12 or 238 at 3.02 bins. With six cycles and 4 bins it is at bin 13 to 14. The step of 1/32 therefore keeps a margin of 2.02 with the six-cycle loop that is built and 1.80 with seven at 4 bins, and 1.99 and 1.76 at 3.02 bins. Two cancellers keep 2.60 or more and one canceller 5.12 or more. Only the row of three cancellers 4 bins apart with seven cycles was swept at every bin, and the other rows of release 1.1 hold at the places swept. The step is 1/32 in every release.
 
-Release 1.2 changes the monitor's assignment spacing and leaves the canceller as in release 1.1 (see Assignment spacing of release 1.2 in the spectrum monitor section). Peak bins three apart are assigned only with start words at least 3.75 bins apart, so the closest pair of cancellers is still the one with peak bins four apart and start words interpolated inwards, and the spacing of 3.02 bins between the tones stays the closest. With the lead weights of release 1.1, the limits at 3.02 bins are 0.1782 and 0.1602 for one canceller, 0.0917 and 0.0811 for two, and 0.0621 and 0.0550 for three, with the six-cycle loop that is built and with seven (the 14 places and the half-bin sweeps above). The row of three cancellers 3.02 bins apart with seven cycles was also swept at every bin from 1 to 247, where the worst sets lie at bins 11, 12, 238 and 239 with 0.0550 and no set from bin 16 to 236 falls below 0.0567. The step of 1/32 therefore stays stable for three cancellers at that spacing with a seven-cycle loop anywhere in the band, with a margin of 1.76, and 1.99 with six cycles at the places swept.
+The monitor assigns peak bins three apart only with start words at least 3.75 bins apart (see Assignment spacing in the spectrum monitor section), so the closest pair of cancellers is still the one with peak bins four apart and start words interpolated inwards, and the spacing of 3.02 bins between the tones stays the closest. With the smoothed lead weights, the limits at 3.02 bins are 0.1782 and 0.1602 for one canceller, 0.0917 and 0.0811 for two, and 0.0621 and 0.0550 for three, with the six-cycle loop that is built and with seven (the 14 places and the half-bin sweeps above). The row of three cancellers 3.02 bins apart with seven cycles was also swept at every bin from 1 to 247, where the worst sets lie at bins 11, 12, 238 and 239 with 0.0550 and no set from bin 16 to 236 falls below 0.0567. The step of 1/32 therefore stays stable for three cancellers at that spacing with a seven-cycle loop anywhere in the band, with a margin of 1.76, and 1.99 with six cycles at the places swept.
 
 Cancellation depth
 ~~~~~~~~~~~~~~~~~~
@@ -429,7 +429,7 @@ The depth was measured with the bit-exact model (``depth``) in the loop with the
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - Case
+   * - Case, release 1.0
      - Amplitude (e units)
      - 60 us
      - 100 us
@@ -462,7 +462,7 @@ The depth was measured with the bit-exact model (``depth``) in the loop with the
 
 From 100 us on, the frequency word stays within 22 units of the tone for the tones of 2000, and within 82 units in every case. With the frequency loop held off (F = 15) a tone half a bin off leaves only 5.2 dB of cancellation, because the weights must chase a rotation of 0.0123 radians per pair.
 
-The table above is release 1.0. With the lead weights of release 1.1 the same runs (``depth --lead smoothed``) give the following, and 5.4 dB with the frequency loop held off.
+The table above is release 1.0 (``depth --lead release_1_0``). With the smoothed lead weights the same runs (``depth``) give the following, and 5.4 dB with the frequency loop held off.
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +510,7 @@ The second is the beat between the uncancelled tone and the canceller, which the
 
 The third is a rise of the uncancelled tone. The weight ripple regenerates a component at that tone's frequency, and through the delay of the loop it adds to the tone: by 0.7 dB with one canceller 4 bins away and 1.3 dB with a second canceller 8 bins away, without the lead weights. The lead weights regenerate the ripple in the phase it will have when it is subtracted, and the rise is gone.
 
-The model gives the figures below for release 1.0 with three tones 4 bins apart and two cancellers (``crowded``, e amplitudes 688, 672 and 656, valid on three cycles in four). The first row starts from the words the monitor gave in the testbench (256 below and 512 above the tones), the others from the bin centres below. Levels are in dB relative to the input tone: the worst window of the assigned tones from 60 to 150 us after assignment, and the highest window of the uncancelled tone from 20 us.
+The model gives the figures below for release 1.0 with three tones 4 bins apart and two cancellers (``crowded --lead release_1_0``, e amplitudes 688, 672 and 656, valid on three cycles in four). The first row starts from the words the monitor gave in the testbench (256 below and 512 above the tones), the others from the bin centres below. Levels are in dB relative to the input tone: the worst window of the assigned tones from 60 to 150 us after assignment, and the highest window of the uncancelled tone from 20 us.
 
 .. list-table::
    :header-rows: 1
@@ -532,11 +532,11 @@ The model gives the figures below for release 1.0 with three tones 4 bins apart 
      - -57.2 (60.5), -52.6 (68.5)
      - +0.32
 
-The monitor assigns the strongest tones first, so which tone stays free follows the tones' levels. When the middle tone is the weakest, the monitor assigns the outer pair and leaves the middle tone free between two cancellers 4 bins away. The lead weights remove the rise of a free tone beside one canceller only in part (see the design review, finding CW-1), and between two cancellers the rises add. The middle tone of release 1.0 then rises by more than the 0.2 dB of the verification figures, which is a known miss. Release 1.1 meets both limits in this order (see the table below). The testbench of release 1.0 runs the first two orders only, and that of release 1.1 runs all three (see Verification figures). In this case the depth of an assigned tone is set by its frequency error. An error of df units turns the weights by 4 pi df / 2^24 radians per pair, and the LMS loop follows that turn with a residual of the turn divided by mu, so 84 units leave the tone at about -49.6 dB. With each NCO held at its tone's own word and the frequency loop off, the model leaves the assigned tones at -59.8 dB or below in both orders. The reference's harmonics, the ripple of the lead weights and the step are therefore not what limits the case.
+The monitor assigns the strongest tones first, so which tone stays free follows the tones' levels. When the middle tone is the weakest, the monitor assigns the outer pair and leaves the middle tone free between two cancellers 4 bins away. The lead weights of release 1.0 remove the rise of a free tone beside one canceller only in part (see the design review, finding CW-1), and between two cancellers the rises add, so its middle tone rises by more than the 0.2 dB of the verification figures, which is a known miss of release 1.0. The smoothed lead weights meet both limits in this order (see the table below). The testbench runs all three orders, and that of release 1.0 ran the first two only (see Verification figures). In this case the depth of an assigned tone is set by its frequency error. An error of df units turns the weights by 4 pi df / 2^24 radians per pair, and the LMS loop follows that turn with a residual of the turn divided by mu, so 84 units leave the tone at about -49.6 dB. With each NCO held at its tone's own word and the frequency loop off, the model leaves the assigned tones at -59.8 dB or below in both orders. The reference's harmonics, the ripple of the lead weights and the step are therefore not what limits the case.
 
-Before the alignment of the sums and the band factor of the gain (see Frequency loop), the frequency words wandered by up to 90 units, and where the normalized dot was low the loop was still settling in the window ending 60 us after assignment. The third row then gave -50.7 dB (64.5) and -48.5 dB (68.5). Over eight runs of the first three rows with other tone phases and noise, the worst assigned tone was -47.5 dB before these two changes and is -53.7 dB with them, and -50.7 dB in the fourth row (last lines of ``crowded``).
+Before the alignment of the sums and the band factor of the gain (see Frequency loop), the frequency words wandered by up to 90 units, and where the normalized dot was low the loop was still settling in the window ending 60 us after assignment. The third row then gave -50.7 dB (64.5) and -48.5 dB (68.5). Over eight runs of the first three rows with other tone phases and noise, the worst assigned tone was -47.5 dB before these two changes and is -53.7 dB with them, and -50.7 dB in the fourth row (last lines of ``crowded --lead release_1_0``).
 
-The lead weights of release 1.1 hold the free tone below the 0.2 dB of the verification figures in every order. The table gives the worst of eight runs (seeds 1 to 8) of each row for both releases (``crowded`` and ``crowded --lead smoothed``). In the first run of release 1.1 the frequency words stay within 42 units of their tones from 60 us after assignment in every row, where release 1.0 reaches 67 units in the fourth row.
+The smoothed lead weights hold the free tone below the 0.2 dB of the verification figures in every order. The table gives the worst of eight runs (seeds 1 to 8) of each row for both releases (``crowded --lead release_1_0`` and ``crowded``). In the first run of release 1.1 the frequency words stay within 42 units of their tones from 60 us after assignment in every row, where release 1.0 reaches 67 units in the fourth row.
 
 .. list-table::
    :header-rows: 1
@@ -615,7 +615,7 @@ The cases with more tones than cancellers have limits of their own, -50 dB for t
      - -52.6 dB, free tone +0.32 dB (miss)
      - -55.5 dB, free tone +0.14 dB
 
-The testbench's canceller_crowded run gives the following in release 1.1, with the tone levels that the run sets. The same testbench on the RTL of release 1.0 misses the outer pair (``make eco1-reason``), and the testbench of release 1.0 does not run it.
+The testbench's canceller_crowded run gives the following in release 1.1, with the tone levels that the run sets. The same testbench on the RTL of release 1.0 misses the outer pair (``make eco1-reason`` at release 1.2's commit, 46215a4), and the testbench of release 1.0 does not run it.
 
 .. list-table::
    :header-rows: 1

@@ -105,6 +105,11 @@ synthesis (Yosys reads the RTL with ``--ignore-assertions``):
    * - ``p5_first |-> p5_valid && !p5_pair``, ``p6_first |-> p6_valid && !p6_pair``
      - the first group flag is carried by pair 0 of a valid group
 
+The assertions of the RTL are checked from the first reset on. Each module holds them off with a
+flag (``checks_on``) until the first falling edge of its reset, because a reset synchronizer that
+starts at 1 would let them see registers that no reset has set yet. Releases 1.0 and 1.1 checked
+them whenever the reset was high, from the start of simulation.
+
 Ports
 ~~~~~
 

@@ -156,13 +156,13 @@ Runs
      - Three tones four bins apart at bins 60.5, 64.5 and 68.5, whatever the canceller count, in
        two bring-ups. The levels fall with frequency in the first (172, 168 and 164 in e) and
        rise in the second (164, 168 and 172), so that two cancellers take 60.5 and 64.5 first
-       and 64.5 and 68.5 after that. Release 1.1 adds a third bring-up (172, 156 and 168), in
-       which they take the outer pair. Its middle tone is 0.6 dB below the weaker outer tone,
+       and 64.5 and 68.5 after that. In a third bring-up (172, 156 and 168), which the testbench of
+       release 1.0 did not have, they take the outer pair. Its middle tone is 0.6 dB below the weaker outer tone,
        because a power code can be 0.26 dB off
      - every assigned tone at -50 dB from 60 us to 150 us after assignment in both bring-ups and
        from 60 to 90 us after a resync in the first, frequency words within 160 units, and no
        tone, assigned or not, ever above its uncancelled level. With two cancellers the tone at
-       60.5 bins must stay free in the second bring-up, and in release 1.1 the tone at 64.5 bins
+       60.5 bins must stay free in the second bring-up, and the tone at 64.5 bins
        in the third, at most 0.2 dB over its level. With one or two cancellers, the output
        for 100 us from the first assignment against the canceller model. The CW canceller
        section gives these limits under Verification figures
