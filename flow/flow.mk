@@ -33,10 +33,25 @@ $(FLOW_DIR)/$(1).inputs: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call input_hashes,1_synth,$(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk $(FUNC_SDC) $(FLOW_ROOT)/flow/synth_report.tcl,))
+# ABC chooses the slow library's wire-load model by the area that it has just mapped, and the model's boundary lies
+# between release 1.0's area (model "50k") and release 1.2's RTL, where a larger model took the netlist past the
+# outline's utilization ceiling. Mapping takes a copy of the slow Liberty whose selection gives "50k" at every area,
+# as release 1.2's resynthesis did, and ABC's output is logged in full to show the model used.
+SYNTH_WIRE_LOAD = 50k
+SYNTH_LIBERTY = $(FLOW_DIR)/liberty/sg13g2_stdcell_slow_1p08V_125C_wire_load_$(SYNTH_WIRE_LOAD).lib
+SYNTH_SRAM_LIBERTY = $(foreach sram,RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+SYNTH_FLAGS = LIB_FILES="$(SYNTH_LIBERTY) $(SYNTH_SRAM_LIBERTY)" YOSYS_FLAGS="-v 3 -l $(FLOW_DIR)/logs/1_2_yosys_full.log"
+
+$(SYNTH_LIBERTY): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+	@mkdir -p $(dir $@)
+	sed -E 's/^(\s*wire_load_from_area\s*\([^,]+,[^,]+,\s*)[^) ]+(\s*\).*)$$/\1$(SYNTH_WIRE_LOAD)\2/' $< > $@
+	@grep -E "wire_load_from_area" $@ | sort -u | awk '{ print "pinned: " $$0 }' | head -3
+
+$(eval $(call input_hashes,1_synth,$(FLOW_RTL) $(FLOW_ROOT)/flow/config.mk $(FUNC_SDC) $(FLOW_ROOT)/flow/synth_report.tcl $(SYNTH_LIBERTY),$(SYNTH_WIRE_LOAD)))
 $(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/1_synth.inputs
 	$(ORFS_RUN) clean_synth > $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
-	$(ORFS_RUN) synth >> $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	$(ORFS_RUN) $(SYNTH_FLAGS) synth >> $(FLOW_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
+	@grep -h 'WireLoad = ' $(FLOW_DIR)/logs/1_2_yosys_full.log | sed -e 's/^ABC: *//' -e 's/  */ /g' | sort -u | awk '{ print "abc: " $$0 }'
 	cp $(ORFS_RESULTS)/1_synth.odb $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/
 	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/synth_report.tcl > $(FLOW_DIR)/logs/1_synth_report.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/1_synth_report.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/1_synth_cells.rpt
