@@ -220,13 +220,15 @@ module power_loops (
     end
   end
 
-  // error rounding
+  // error rounding and squares
+  // the squares are registered here rather than the rounded samples, which
+  // keeps the squarer out of the accumulator and capture paths
   logic        error_valid_a;
   logic        error_pair_a;
   logic        error_first_a;
   logic        error_clear_a;
   logic        error_last_a;
-  logic [7:0]  error_magnitude [2];
+  logic [14:0] error_square [2];
   logic [7:0]  error_folded0;
   logic [7:0]  error_folded1;
 
@@ -240,26 +242,25 @@ module power_loops (
       error_first_a <= 1'b0;
       error_clear_a <= 1'b0;
       error_last_a <= 1'b0;
-      error_magnitude[0] <= '0;
-      error_magnitude[1] <= '0;
+      error_square[0] <= '0;
+      error_square[1] <= '0;
     end else begin
       error_valid_a <= p6_valid;
       error_pair_a <= p6_pair;
       error_first_a <= p6_first;
       error_clear_a <= p6_first || p6_block_start;
       error_last_a <= p6_last_group;
-      error_magnitude[0] <= round_magnitude8(error_folded0, p6_e0[13]);
-      error_magnitude[1] <= round_magnitude8(error_folded1, p6_e1[13]);
+      error_square[0] <= square8(round_magnitude8(error_folded0, p6_e0[13]));
+      error_square[1] <= square8(round_magnitude8(error_folded1, p6_e1[13]));
     end
   end
 
-  // error squares and accumulation
+  // error accumulation
   // the two channel pairs swap places on every pair, so the adders always
   // read the held pair and need no select
   logic        error_clk;
   logic        power_low_clk;
   logic        power_high_clk;
-  logic [14:0] error_square [2];
   logic [24:0] error_fresh [2];
   logic [24:0] error_held [2];
   logic [24:0] error_next [2];
@@ -274,7 +275,6 @@ module power_loops (
 
   always_comb begin
     for (int j = 0; j < 2; j++) begin
-      error_square[j] = square8(error_magnitude[j]);
       error_next[j] = (error_held[j] & {25{!error_clear_a}}) + 25'(error_square[j]);
       error_mean[j] = 15'(block_mean(27'(error_next[j]), block_select));
     end
@@ -383,6 +383,7 @@ module power_loops (
   // gains and code, as the update of a block is complete when it is measured
   logic [6:0] step;
   logic [6:0] step_next;
+  logic [6:0] step_load;
   logic       manual_run;
   logic       discard;
   logic       sequence_end;
@@ -396,6 +397,14 @@ module power_loops (
     end
   end
 
+  always_comb begin
+    if (busy) begin
+      step_load = step_next;
+    end else begin
+      step_load = agc_enable ? 7'd0 : STEP_GAIN;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= STEP_GAIN;
@@ -403,13 +412,13 @@ module power_loops (
       manual_run <= 1'b0;
       discard <= 1'b0;
     end else if (busy) begin
-      step <= step_next;
+      step <= step_load;
       busy <= !sequence_end;
       if (resync) begin
         discard <= 1'b1;
       end
     end else begin
-      step <= agc_enable ? 7'd0 : STEP_GAIN;
+      step <= step_load;
       busy <= !agc_enable || update_request;
       manual_run <= !agc_enable;
       discard <= resync;
@@ -417,6 +426,31 @@ module power_loops (
   end
 
   // step decode
+  // registered from the step taken next, so that the adder, the loads and the
+  // clock gate enables start at flops
+  typedef struct packed {
+    logic [1:0] base_select;
+    logic [3:0] operand_select;
+    logic [2:0] shift_select;
+    logic       carry;
+    logic       carry_round;
+    logic [1:0] source_select;
+    logic [1:0] channel;
+    logic       log_load;
+    logic       log_from_work;
+    logic       level_load;
+    logic       reference_load;
+    logic       ratio_load;
+    logic       ratio_turn;
+    logic       compare_load;
+    logic       code_load;
+    logic       octave_load;
+    logic       gain_push;
+  } control_t;
+
+  localparam control_t CONTROL_RESET = decode_step(STEP_GAIN);
+
+  control_t   control;
   logic [1:0] base_select;
   logic [3:0] operand_select;
   logic [2:0] shift_select;
@@ -435,202 +469,31 @@ module power_loops (
   logic       octave_load;
   logic       gain_push;
 
-  always_comb begin
-    base_select = BASE_WORK;
-    operand_select = OPERAND_ZERO;
-    shift_select = SHIFT_NONE;
-    carry = 1'b0;
-    carry_round = 1'b0;
-    source_select = SOURCE_POWER;
-    channel = step[1:0];
-    log_load = 1'b0;
-    log_from_work = 1'b0;
-    level_load = 1'b0;
-    reference_load = 1'b0;
-    ratio_load = 1'b0;
-    ratio_turn = 1'b0;
-    compare_load = 1'b0;
-    code_load = 1'b0;
-    octave_load = 1'b0;
-    gain_push = 1'b0;
-
-    if (step[6]) begin
-      // gain conversion, one channel per eight steps
-      channel = step[4:3];
-      case (step[2:0])
-        3'd0: begin
-          base_select = BASE_ZERO;
-          operand_select = OPERAND_LEVEL;
-        end
-        3'd1: begin
-          operand_select = OPERAND_RATIO;
-          ratio_turn = 1'b1;
-        end
-        3'd2: begin
-          base_select = BASE_MANTISSA;
-          operand_select = OPERAND_CURVE;
-          carry = 1'b1;
-          octave_load = 1'b1;
-        end
-        3'd3: begin
-          shift_select = SHIFT_OCTAVE;
-        end
-        3'd4: begin
-          shift_select = SHIFT_ROUND;
-          carry_round = 1'b1;
-          gain_push = 1'b1;
-        end
-        default: begin
-        end
-      endcase
-    end else if (step[5]) begin
-      // rf loop
-      // 3 err + 16 is built from the logs again, which saves a doubling input
-      case (step[3:0])
-        4'd0: begin
-          base_select = BASE_ZERO;
-          operand_select = OPERAND_LOG;
-          source_select = SOURCE_RAW;
-          log_load = 1'b1;
-          ratio_load = 1'b1;
-        end
-        4'd1: begin
-          base_select = BASE_INVERTED;
-          operand_select = OPERAND_128;
-          carry = 1'b1;
-        end
-        4'd2, 4'd4: begin
-          operand_select = OPERAND_LOG;
-        end
-        4'd3: begin
-          compare_load = 1'b1;
-        end
-        4'd5: begin
-          operand_select = OPERAND_LOG;
-          source_select = SOURCE_RF_TARGET;
-          log_load = 1'b1;
-        end
-        4'd6: begin
-          base_select = BASE_INVERTED;
-          operand_select = OPERAND_LOG;
-          carry = 1'b1;
-        end
-        4'd7: begin
-          operand_select = OPERAND_LOG;
-        end
-        4'd8: begin
-          base_select = BASE_INVERTED;
-          operand_select = OPERAND_272;
-          carry = 1'b1;
-        end
-        4'd9: begin
-          shift_select = SHIFT_FIVE;
-        end
-        4'd10: begin
-          operand_select = OPERAND_STEP_FIX;
-        end
-        4'd11: begin
-          base_select = BASE_INVERTED;
-          operand_select = OPERAND_CODE;
-          carry = 1'b1;
-        end
-        default: begin
-          code_load = 1'b1;
-        end
-      endcase
-    end else if (step[4]) begin
-      // ratio loops, one channel per four steps
-      // each result is clamped and stored in the first step of the next channel
-      channel = step[3:2];
-      case (step[1:0])
-        2'd0: begin
-          base_select = BASE_ZERO;
-          operand_select = OPERAND_LOG;
-          ratio_load = step[3:2] != 2'd0;
-        end
-        2'd1: begin
-          base_select = BASE_INVERTED;
-          operand_select = OPERAND_REFERENCE;
-          carry = 1'b1;
-          shift_select = SHIFT_CHANNEL;
-        end
-        2'd2: begin
-          carry = 1'b1;
-          shift_select = SHIFT_ONE;
-          log_load = 1'b1;
-          channel = step[3:2] + 2'd1;
-          if (step[3:2] == 2'd3) begin
-            source_select = SOURCE_RF_TARGET;
-          end
-        end
-        default: begin
-          operand_select = OPERAND_RATIO;
-        end
-      endcase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      control <= CONTROL_RESET;
     end else begin
-      // level loop and ratio reference
-      case (step[3:0])
-        4'd0: begin
-          base_select = BASE_ZERO;
-          operand_select = OPERAND_POWER;
-        end
-        4'd1, 4'd2, 4'd3: begin
-          operand_select = OPERAND_POWER;
-        end
-        4'd4: begin
-          log_load = 1'b1;
-          log_from_work = 1'b1;
-        end
-        4'd5: begin
-          base_select = BASE_ZERO;
-          operand_select = OPERAND_LOG;
-          source_select = SOURCE_TARGET;
-          log_load = 1'b1;
-        end
-        4'd6: begin
-          base_select = BASE_INVERTED;
-          operand_select = OPERAND_128;
-          carry = 1'b1;
-        end
-        4'd7: begin
-          operand_select = OPERAND_LOG;
-          shift_select = SHIFT_COMMON;
-          channel = 2'd0;
-          log_load = 1'b1;
-        end
-        4'd8: begin
-          carry = 1'b1;
-          shift_select = SHIFT_ONE;
-        end
-        4'd9: begin
-          operand_select = OPERAND_LEVEL;
-        end
-        4'd10: begin
-          base_select = BASE_ZERO;
-          operand_select = OPERAND_LOG;
-          channel = 2'd1;
-          log_load = 1'b1;
-          level_load = 1'b1;
-        end
-        4'd11, 4'd12: begin
-          operand_select = OPERAND_LOG;
-          channel = step[1:0] - 2'd1;
-          log_load = 1'b1;
-        end
-        4'd13: begin
-          operand_select = OPERAND_LOG;
-          shift_select = SHIFT_TWO;
-          channel = 2'd0;
-          log_load = 1'b1;
-        end
-        4'd14: begin
-          reference_load = 1'b1;
-        end
-        default: begin
-        end
-      endcase
+      control <= decode_step(step_load);
     end
   end
+
+  assign base_select = control.base_select;
+  assign operand_select = control.operand_select;
+  assign shift_select = control.shift_select;
+  assign carry = control.carry;
+  assign carry_round = control.carry_round;
+  assign source_select = control.source_select;
+  assign channel = control.channel;
+  assign log_load = control.log_load;
+  assign log_from_work = control.log_from_work;
+  assign level_load = control.level_load;
+  assign reference_load = control.reference_load;
+  assign ratio_load = control.ratio_load;
+  assign ratio_turn = control.ratio_turn;
+  assign compare_load = control.compare_load;
+  assign code_load = control.code_load;
+  assign octave_load = control.octave_load;
+  assign gain_push = control.gain_push;
 
   // shared adder and shifter
   // loop values fit in 13 bits, and only the sum of the four error powers
@@ -970,6 +833,217 @@ module power_loops (
       rf_gain_code <= rf_manual ? manual_code : code_pending;
     end
   end
+
+  function automatic control_t decode_step(input logic [6:0] program_step);
+    control_t decoded;
+    decoded.base_select = BASE_WORK;
+    decoded.operand_select = OPERAND_ZERO;
+    decoded.shift_select = SHIFT_NONE;
+    decoded.carry = 1'b0;
+    decoded.carry_round = 1'b0;
+    decoded.source_select = SOURCE_POWER;
+    decoded.channel = program_step[1:0];
+    decoded.log_load = 1'b0;
+    decoded.log_from_work = 1'b0;
+    decoded.level_load = 1'b0;
+    decoded.reference_load = 1'b0;
+    decoded.ratio_load = 1'b0;
+    decoded.ratio_turn = 1'b0;
+    decoded.compare_load = 1'b0;
+    decoded.code_load = 1'b0;
+    decoded.octave_load = 1'b0;
+    decoded.gain_push = 1'b0;
+
+    if (program_step[6]) begin
+      // gain conversion, one channel per eight steps
+      decoded.channel = program_step[4:3];
+      case (program_step[2:0])
+        3'd0: begin
+          decoded.base_select = BASE_ZERO;
+          decoded.operand_select = OPERAND_LEVEL;
+        end
+        3'd1: begin
+          decoded.operand_select = OPERAND_RATIO;
+          decoded.ratio_turn = 1'b1;
+        end
+        3'd2: begin
+          decoded.base_select = BASE_MANTISSA;
+          decoded.operand_select = OPERAND_CURVE;
+          decoded.carry = 1'b1;
+          decoded.octave_load = 1'b1;
+        end
+        3'd3: begin
+          decoded.shift_select = SHIFT_OCTAVE;
+        end
+        3'd4: begin
+          decoded.shift_select = SHIFT_ROUND;
+          decoded.carry_round = 1'b1;
+          decoded.gain_push = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end else if (program_step[5]) begin
+      // rf loop
+      // 3 err + 16 is built from the logs again, which saves a doubling input
+      case (program_step[3:0])
+        4'd0: begin
+          decoded.base_select = BASE_ZERO;
+          decoded.operand_select = OPERAND_LOG;
+          decoded.source_select = SOURCE_RAW;
+          decoded.log_load = 1'b1;
+          decoded.ratio_load = 1'b1;
+        end
+        4'd1: begin
+          decoded.base_select = BASE_INVERTED;
+          decoded.operand_select = OPERAND_128;
+          decoded.carry = 1'b1;
+        end
+        4'd2, 4'd4: begin
+          decoded.operand_select = OPERAND_LOG;
+        end
+        4'd3: begin
+          decoded.compare_load = 1'b1;
+        end
+        4'd5: begin
+          decoded.operand_select = OPERAND_LOG;
+          decoded.source_select = SOURCE_RF_TARGET;
+          decoded.log_load = 1'b1;
+        end
+        4'd6: begin
+          decoded.base_select = BASE_INVERTED;
+          decoded.operand_select = OPERAND_LOG;
+          decoded.carry = 1'b1;
+        end
+        4'd7: begin
+          decoded.operand_select = OPERAND_LOG;
+        end
+        4'd8: begin
+          decoded.base_select = BASE_INVERTED;
+          decoded.operand_select = OPERAND_272;
+          decoded.carry = 1'b1;
+        end
+        4'd9: begin
+          decoded.shift_select = SHIFT_FIVE;
+        end
+        4'd10: begin
+          decoded.operand_select = OPERAND_STEP_FIX;
+        end
+        4'd11: begin
+          decoded.base_select = BASE_INVERTED;
+          decoded.operand_select = OPERAND_CODE;
+          decoded.carry = 1'b1;
+        end
+        default: begin
+          decoded.code_load = 1'b1;
+        end
+      endcase
+    end else if (program_step[4]) begin
+      // ratio loops, one channel per four steps
+      // each result is clamped and stored in the first step of the next channel
+      decoded.channel = program_step[3:2];
+      case (program_step[1:0])
+        2'd0: begin
+          decoded.base_select = BASE_ZERO;
+          decoded.operand_select = OPERAND_LOG;
+          decoded.ratio_load = program_step[3:2] != 2'd0;
+        end
+        2'd1: begin
+          decoded.base_select = BASE_INVERTED;
+          decoded.operand_select = OPERAND_REFERENCE;
+          decoded.carry = 1'b1;
+          decoded.shift_select = SHIFT_CHANNEL;
+        end
+        2'd2: begin
+          decoded.carry = 1'b1;
+          decoded.shift_select = SHIFT_ONE;
+          decoded.log_load = 1'b1;
+          decoded.channel = program_step[3:2] + 2'd1;
+          if (program_step[3:2] == 2'd3) begin
+            decoded.source_select = SOURCE_RF_TARGET;
+          end
+        end
+        default: begin
+          decoded.operand_select = OPERAND_RATIO;
+        end
+      endcase
+    end else begin
+      // level loop and ratio reference
+      case (program_step[3:0])
+        4'd0: begin
+          decoded.base_select = BASE_ZERO;
+          decoded.operand_select = OPERAND_POWER;
+        end
+        4'd1, 4'd2, 4'd3: begin
+          decoded.operand_select = OPERAND_POWER;
+        end
+        4'd4: begin
+          decoded.log_load = 1'b1;
+          decoded.log_from_work = 1'b1;
+        end
+        4'd5: begin
+          decoded.base_select = BASE_ZERO;
+          decoded.operand_select = OPERAND_LOG;
+          decoded.source_select = SOURCE_TARGET;
+          decoded.log_load = 1'b1;
+        end
+        4'd6: begin
+          decoded.base_select = BASE_INVERTED;
+          decoded.operand_select = OPERAND_128;
+          decoded.carry = 1'b1;
+        end
+        4'd7: begin
+          decoded.operand_select = OPERAND_LOG;
+          decoded.shift_select = SHIFT_COMMON;
+          decoded.channel = 2'd0;
+          decoded.log_load = 1'b1;
+        end
+        4'd8: begin
+          decoded.carry = 1'b1;
+          decoded.shift_select = SHIFT_ONE;
+        end
+        4'd9: begin
+          decoded.operand_select = OPERAND_LEVEL;
+        end
+        4'd10: begin
+          decoded.base_select = BASE_ZERO;
+          decoded.operand_select = OPERAND_LOG;
+          decoded.channel = 2'd1;
+          decoded.log_load = 1'b1;
+          decoded.level_load = 1'b1;
+        end
+        4'd11, 4'd12: begin
+          decoded.operand_select = OPERAND_LOG;
+          decoded.channel = program_step[1:0] - 2'd1;
+          decoded.log_load = 1'b1;
+        end
+        4'd13: begin
+          decoded.operand_select = OPERAND_LOG;
+          decoded.shift_select = SHIFT_TWO;
+          decoded.channel = 2'd0;
+          decoded.log_load = 1'b1;
+        end
+        4'd14: begin
+          decoded.reference_load = 1'b1;
+        end
+        default: begin
+        end
+      endcase
+    end
+    return decoded;
+  endfunction
+
+  // checks
+  // They start at the first reset, because a reset synchronizer that starts at
+  // 1 lets them see a control word that no reset has set yet.
+  logic checks_on = 1'b0;
+
+  always_ff @(negedge rst_n) checks_on <= 1'b1;
+
+  /* verilator lint_off SYNCASYNCNET */
+  control_follows_step : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                                          control == decode_step(step));
+  /* verilator lint_on SYNCASYNCNET */
 
   // a loop shift of 0 would give the level loop a gain above 1, so it reads as 1
   function automatic logic [3:0] limit_shift(input logic [3:0] field);

@@ -322,7 +322,8 @@ checks it against the settling figures above instead.
 Implementation
 ~~~~~~~~~~~~~~
 
-The error meter has two squarers and two adders, one for each sample of a pair. Its four
+The error meter has two squarers and two adders, one for each sample of a pair. The squares are
+registered ahead of the adders, in place of the rounded samples. Its four
 accumulators are arranged as two registers per adder, and the channel pairs swap places on every
 pair, so each adder always reads the accumulator of the pair that has just arrived. The means are
 taken from the adder outputs at the last group of a block and stored in the CHANNEL_POWER
@@ -330,8 +331,10 @@ registers. The raw meter adds the two squares of a pair and accumulates one sum.
 
 The sequencer steps through a fixed program around one adder of 13 bits (17 bits for the sum of
 the four E_c), an arithmetic right shifter, the logarithm L and a table of the curvature term of
-the gain conversion. The ratios are kept as a ring that turns once per channel. Clamps act on the
-registered result in the step that follows it.
+the gain conversion. The step decode is registered, computed from the step that the sequencer
+takes next, so the selects of the adder and the load enables come straight from flops. The ratios
+are kept as a ring that turns once per channel. Clamps act on the registered result in the step
+that follows it.
 
 .. list-table:: Sequencer program
    :header-rows: 1
