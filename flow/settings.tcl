@@ -27,9 +27,9 @@ set aspect_ratio 1.4
 set estimate_core {1640.0 1170.0}
 # outline frozen at RTL freeze, from the freeze netlist at 56%
 set frozen_core {1619.52 1156.68}
-# the canceller changes after freeze (multiplying correlator, then the frequency loop's alignment) take the netlist
-# past 60% of that core
-set frozen_utilization_ceiling 0.61
+# the canceller changes after freeze (multiplying correlator, then the frequency loop's alignment) took the netlist
+# past 60% of that core, and release 1.2's lead weights and partner tables past 61% (61.4% from its RTL)
+set frozen_utilization_ceiling 0.62
 set core_margin {10.08 11.34}
 set site_width 0.48
 set row_height 3.78
