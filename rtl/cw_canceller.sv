@@ -618,6 +618,8 @@ module cw_canceller (
   logic [6:0]         update_count;
   logic               loop_armed;
   logic               late_window;
+  logic               early_start;
+  logic               late_start;
   logic signed [17:0] early_i;
   logic signed [17:0] early_q;
   logic signed [17:0] late_i;
@@ -636,10 +638,15 @@ module cw_canceller (
   assign weight_q_high = weight_q_full[WEIGHT_BITS-1:13];
   assign average_now = average_pending & !clear_weights;
   assign late_window = update_count[6] ^ update_count[5];
-  assign early_sum_i = ((update_count == 7'd0) ? 18'sd0 : early_i) + 18'(weight_i_high);
-  assign early_sum_q = ((update_count == 7'd0) ? 18'sd0 : early_q) + 18'(weight_q_high);
-  assign late_sum_i = ((update_count == 7'd32) ? 18'sd0 : late_i) + 18'(weight_i_high);
-  assign late_sum_q = ((update_count == 7'd32) ? 18'sd0 : late_q) + 18'(weight_q_high);
+  assign early_start = (update_count == 7'd0);
+  assign late_start = (update_count == 7'd32);
+
+  // a window's first update is selected behind the adder, so that the count
+  // compare stays off the carry chain
+  assign early_sum_i = early_start ? 18'(weight_i_high) : early_i + 18'(weight_i_high);
+  assign early_sum_q = early_start ? 18'(weight_q_high) : early_q + 18'(weight_q_high);
+  assign late_sum_i = late_start ? 18'(weight_i_high) : late_i + 18'(weight_i_high);
+  assign late_sum_q = late_start ? 18'(weight_q_high) : late_q + 18'(weight_q_high);
 
   // alignment of the sums, one bit per cycle while all four fit in 17 bits,
   // so that old and new keep up to five more bits of the averages
@@ -725,8 +732,11 @@ module cw_canceller (
   logic [LOOP_BITS-2:0]        dot_floor_mask;
   logic                        dot_small;
   logic                        dot_floor;
-  logic signed [LOOP_BITS-1:0] gain_boost;
-  logic signed [LOOP_BITS-1:0] boosted;
+  logic signed [LOOP_BITS-1:0] halved;
+  logic signed [16:0]          clamped;
+  logic signed [16:0]          gain_boost;
+  logic signed [15:0]          narrow_cross;
+  logic signed [16:0]          boosted;
 
   assign old_i = early_i[17:5];
   assign old_q = early_q[17:5];
@@ -777,19 +787,30 @@ module cw_canceller (
     end
   end
 
+  // gain shifts, band factor and saturation
+  // the band factor and the saturation are spread over the last three cycles
+  // of the gain state, and the correction register holds the partial
+  // results. The second to last shift clamps cross to 17 bits and puts its
+  // band fraction into the correction, the last shift is taken inside the
+  // band adder, and the final cycle saturates the sum. The clamp leaves
+  // sat(cross, 16) as it was, because the boost only moves cross further
+  // from zero. F is at least 3, so the clamp always falls in a shift cycle.
+  assign halved = product >>> 1;
+  assign clamped = (halved[LOOP_BITS-1:16] == {(LOOP_BITS-16){halved[LOOP_BITS-1]}}) ? halved[16:0] : halved[LOOP_BITS-1] ? -17'sd65536 : 17'sd65535;
+
   // a normalized dot below 5/8, 6/8 or 7/8 of 2^16 adds a half, a quarter or
   // an eighth of cross, which keeps the loop gain between 3/4 of its top and the top
   always_comb begin
     case (dot_product[14:13])
-      2'd0: gain_boost = product >>> 1;
-      2'd1: gain_boost = product >>> 2;
-      2'd2: gain_boost = product >>> 3;
+      2'd0: gain_boost = clamped >>> 2;
+      2'd1: gain_boost = clamped >>> 3;
+      2'd2: gain_boost = clamped >>> 4;
       default: gain_boost = '0;
     endcase
   end
 
-  // the gain shifts leave cross below 2^23, so the boosted sum cannot overflow
-  assign boosted = product + gain_boost;
+  assign narrow_cross = halved[15:0];
+  assign boosted = 17'(narrow_cross) + correction;
   assign loop_update = (loop_state == LOOP_UPDATE) & !clear_weights;
 
   always_ff @(posedge gclk or negedge rst_n) begin
@@ -858,9 +879,18 @@ module cw_canceller (
         LOOP_GAIN: begin
           if (gain_count != 4'd0) begin
             gain_count <= gain_count - 4'd1;
-            product <= product >>> 1;
+          end
+          if (gain_count > 4'd2) begin
+            product <= halved;
+          end else if (gain_count == 4'd2) begin
+            product <= LOOP_BITS'(clamped);
+            correction <= gain_boost;
+          end else if (gain_count == 4'd1) begin
+            correction <= boosted;
           end else begin
-            correction <= ((boosted >>> 15) == $signed({LOOP_BITS{boosted[LOOP_BITS-1]}})) ? 17'(boosted) : boosted[LOOP_BITS-1] ? -17'sd32768 : 17'sd32767;
+            if (correction[16] != correction[15]) begin
+              correction <= correction[16] ? -17'sd32768 : 17'sd32767;
+            end
             loop_state <= LOOP_UPDATE;
           end
         end

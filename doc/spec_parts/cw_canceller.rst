@@ -123,7 +123,7 @@ The phases, and then the table values and their signs, travel with their pair in
 
 An e that is in the P6 register in cycle T changes the weights in cycle T+3, which are multiplied in C4 (T+4), regenerated in C5 (T+5) and subtracted into the P6 register in cycle T+6. The loop is therefore six register stages (C1, C2, C3, C4, C5 and P6) against the limit of seven.
 
-The longest paths are the multiply-accumulate of the frequency loop (27 bits), the correlator's carry-save reduction in C1 and its final adder ahead of the step shift in C2, the frequency loop's band adder and its saturation into the correction register, the frequency word adder and the weight and lead adders, and each of them starts and ends at a register. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder, the three-input lead adder and their saturation, and the three-input adder of S, which needs no saturation. The exponent is registered from the lead weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
+The longest paths are the multiply-accumulate of the frequency loop (27 bits), the correlator's carry-save reduction in C1 and its final adder ahead of the step shift in C2, the frequency word adder and the weight and lead adders, and each of them starts and ends at a register. The frequency loop's band adder and its saturation take a cycle each (see Frequency loop), and each window sum of the frequency loop selects its first update behind its adder, so the update count's compare is not in series with the carry chain. The step is registered once from step_shift, so the C2 shift runs from a static select in its own stage and C3 holds only the weight adder, the three-input lead adder and their saturation, and the three-input adder of S, which needs no saturation. The exponent is registered from the lead weights of the cycle before, so C4 holds the mantissa select and the multiply but no leading-bit search.
 
 Arithmetic
 ~~~~~~~~~~
@@ -275,7 +275,7 @@ The multiplier takes one bit of new_I and new_Q per cycle, most significant firs
 
 The alignment keeps up to five more bits of the averages in old and new. Without it, old and new of a tone of 672 in e units are about 215, and one step of either is a turn worth about 190 frequency units. The frequency word then wandered by up to 90 units with a tone 4 bins away (see More tones than cancellers).
 
-If dot < 32 x 4^k, which is dot < 32 at the scale before the alignment, the round ends without a change, because either the weights are too small to give an angle or they turned by more than 90 degrees. Otherwise dot and cross are shifted together, one bit per cycle (cross arithmetically), until 2^15 <= dot < 2^16. cross stops doubling once it reaches the top of its 27-bit range, which happens only for a turn close to 90 degrees. cross is then shifted right by F = max(freq_shift, s - 2) bits. When the normalized dot lies below 5 x 2^13, 6 x 2^13 or 7 x 2^13, cross is raised by a half, a quarter or an eighth of itself (band factor b of 1.5, 1.25 or 1.125, otherwise 1). sat(cross, 16) is held in a 17-bit correction register, and in the next cycle the frequency word becomes f + correction modulo 2^24. A round takes at most about 70 cycles, which is less than the 128 cycles that 128 pairs need at the least.
+If dot < 32 x 4^k, which is dot < 32 at the scale before the alignment, the round ends without a change, because either the weights are too small to give an angle or they turned by more than 90 degrees. Otherwise dot and cross are shifted together, one bit per cycle (cross arithmetically), until 2^15 <= dot < 2^16. cross stops doubling once it reaches the top of its 27-bit range, which happens only for a turn close to 90 degrees. cross is then shifted right by F = max(freq_shift, s - 2) bits. When the normalized dot lies below 5 x 2^13, 6 x 2^13 or 7 x 2^13, cross is raised by a half, a quarter or an eighth of itself (band factor b of 1.5, 1.25 or 1.125, otherwise 1). sat(cross, 16) is held in a 17-bit correction register, and in the next cycle the frequency word becomes f + correction modulo 2^24. The last three cycles of the gain state build this value in the correction register. In the second to last shift, cross is clamped to 17 bits and its band fraction is written to the correction register. The last shift is taken inside the 17-bit band adder, and the cycle after it saturates the sum. The clamp leaves sat(cross, 16) unchanged, because the band fraction only moves cross further from zero, and F is at least 3, so the clamp always falls in a shift cycle. A round takes at most about 70 cycles, which is less than the 128 cycles that 128 pairs need at the least.
 
 After normalization cross is dot tan(theta), where theta is the rotation between the two windows (32 pairs apart). The correction that would cancel the offset in one step is theta 2^24 / (4 pi 32) = 41,722 theta. The loop gain per round is therefore g = 2^-F b dot / 41,722 with the normalized dot. b dot lies between 3 x 2^14 and 2^16, so g lies between 1.178 x 2^-F and 1.571 x 2^-F. Without the band factor, g spans a factor of 2 (from 0.785 x 2^-F) with the level of the tone, and at its low end the loop is still settling in the window that ends 60 us after assignment in the case with more tones than cancellers. A tone above the NCO gives a positive cross, so f rises. The pull-in range is an offset of 2 bins (90 degrees in 32 pairs), and a single correction is limited to 32,767 units.
 
