@@ -60,11 +60,20 @@ module monitor_peak_search
   logic [7:0]  found_bin;
   logic [5:0]  found_gap;
   logic        found_up;
-  logic [9:0]  neighbour;
-  logic [9:0]  gap;
+  logic [CANCELLERS-1:0] found_near;
+  logic [CANCELLERS-1:0] found_above;
+  logic [CANCELLERS-1:0] found_below;
+  logic        right_larger;
+  logic [5:0]  right_gap;
+  logic [5:0]  left_gap;
 
-  assign neighbour = (right_power > left_power) ? right_power : left_power;
-  assign gap = middle_power - neighbour;
+  function automatic logic [5:0] clamp_gap(input logic [9:0] gap);
+    clamp_gap = (gap > 10'd63) ? 6'd63 : gap[5:0];
+  endfunction
+
+  assign right_larger = right_power > left_power;
+  assign right_gap = clamp_gap(middle_power - right_power);
+  assign left_gap = clamp_gap(middle_power - left_power);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,6 +83,9 @@ module monitor_peak_search
       middle_valid <= 1'b0;
       found <= 1'b0;
       found_power <= '0;
+      found_near <= '0;
+      found_above <= '0;
+      found_below <= '0;
       found_bin <= '0;
       found_gap <= '0;
       found_up <= 1'b0;
@@ -86,8 +98,14 @@ module monitor_peak_search
       found <= middle_valid & (middle_power > limit) & (middle_power > left_power) & (middle_power >= right_power);
       found_power <= middle_power;
       found_bin <= middle_bin;
-      found_up <= right_power > left_power;
-      found_gap <= (gap > 10'd63) ? 6'd63 : gap[5:0];
+      found_up <= right_larger;
+      found_gap <= right_larger ? right_gap : left_gap;
+      // peak_bin only changes in APPLY, never in a cycle with a step
+      for (int k = 0; k < CANCELLERS; k++) begin
+        found_near[k] <= near(middle_bin, peak_bin[k]);
+        found_above[k] <= bin_difference(middle_bin, peak_bin[k]) == 9'd3;
+        found_below[k] <= bin_difference(middle_bin, peak_bin[k]) == 9'h1FD;
+      end
       left_power <= middle_power;
       middle_power <= right_power;
       middle_bin <= return_count[7:0];
@@ -101,22 +119,27 @@ module monitor_peak_search
   logic [CANCELLERS-1:0] zone_hit;
   logic [CANCELLERS-1:0] kept;
 
+  function automatic logic [8:0] bin_difference(input logic [7:0] a, input logic [7:0] b);
+    bin_difference = {1'b0, a} - {1'b0, b};
+  endfunction
+
   function automatic logic near(input logic [7:0] a, input logic [7:0] b);
-    logic [8:0] difference;
-    difference = {1'b0, a} - {1'b0, b};
-    near = ($signed(difference) <= 9'sd3) & ($signed(difference) >= -9'sd3);
+    near = ($signed(bin_difference(a, b)) <= 9'sd3) & ($signed(bin_difference(a, b)) >= -9'sd3);
   endfunction
 
   // Peaks exactly three bins apart whose interpolations point away from each other are two tones when their start
   // words lie 3.75 bins or more apart. A tone at a half bin peaks in either neighbour, so tones four bins apart can
   // peak three bins apart. The partner entry of the other peak is one more than the largest code gap at which this
   // peak's start word is that far out.
+  function automatic logic apart_by(input logic above, input logic below, input logic [5:0] this_gap,
+                                    input logic this_up, input logic other_up, input logic [5:0] other_partner);
+    apart_by = (this_gap < other_partner) & ((above & this_up & ~other_up) | (below & ~this_up & other_up));
+  endfunction
+
   function automatic logic apart(input logic [7:0] this_bin, input logic [5:0] this_gap, input logic this_up,
                                  input logic [7:0] other_bin, input logic other_up, input logic [5:0] other_partner);
-    logic [8:0] difference;
-    difference = {1'b0, this_bin} - {1'b0, other_bin};
-    apart = (this_gap < other_partner)
-          & (((difference == 9'd3) & this_up & ~other_up) | ((difference == 9'h1FD) & ~this_up & other_up));
+    apart = apart_by(bin_difference(this_bin, other_bin) == 9'd3, bin_difference(this_bin, other_bin) == 9'h1FD,
+                     this_gap, this_up, other_up, other_partner);
   endfunction
 
   logic       peak_up [CANCELLERS];
@@ -124,8 +147,8 @@ module monitor_peak_search
 
   always_comb begin
     for (int k = 0; k < CANCELLERS; k++) begin
-      zone_hit[k] = assigned[k] & near(found_bin, peak_bin[k])
-                  & ~apart(found_bin, found_gap, found_up, peak_bin[k], peak_up[k], peak_partner[k]);
+      zone_hit[k] = assigned[k] & found_near[k]
+                  & ~apart_by(found_above[k], found_below[k], found_gap, found_up, peak_up[k], peak_partner[k]);
     end
   end
 
@@ -188,8 +211,8 @@ module monitor_peak_search
   logic [5:0]            entry_gap;
   logic                  entry_up;
   logic                  picked [CANDIDATES];
+  logic [CANDIDATES-1:0] excluded;
   logic                  conflict;
-  logic [5:0]            candidate_partner [CANDIDATES];
   logic [CANCELLERS-1:0] taken;
   logic [CANCELLERS-1:0] free;
   logic [1:0]            first_free;
@@ -208,21 +231,9 @@ module monitor_peak_search
         entry_bin = candidate_bin[i];
         entry_gap = candidate_gap[i];
         entry_up = candidate_up[i];
+        conflict = excluded[i];
       end
     end
-    for (int i = 0; i < CANDIDATES; i++) begin
-      if (picked[i] & near(candidate_bin[i], entry_bin)
-          & ~apart(entry_bin, entry_gap, entry_up, candidate_bin[i], candidate_up[i], candidate_partner[i])) begin
-        conflict = 1'b1;
-      end
-    end
-  end
-
-  for (genvar i = 0; i < CANDIDATES; i++) begin : g_candidate_partner
-    monitor_partner_table u_partner_table (
-      .gap    (candidate_gap[i]),
-      .partner(candidate_partner[i])
-    );
   end
 
   always_comb begin
@@ -275,6 +286,7 @@ module monitor_peak_search
       kept <= '0;
       taken <= '0;
       walk_index <= '0;
+      excluded <= '0;
       target_gap <= '0;
       target_bin <= '0;
       target_up <= 1'b0;
@@ -319,6 +331,7 @@ module monitor_peak_search
             kept <= '0;
             taken <= '0;
             walk_index <= '0;
+            excluded <= '0;
             for (int i = 0; i < CANDIDATES; i++) begin
               picked[i] <= 1'b0;
             end
@@ -377,6 +390,16 @@ module monitor_peak_search
             end
           end
           taken <= taken | (CANCELLERS'(1) << target);
+
+          // The zone of the pick is marked here from the target registers, so the walk reads one bit per entry
+          // instead of comparing it with every picked candidate. The list no longer changes after DRAIN.
+          for (int i = 0; i < CANDIDATES; i++) begin
+            if (near(candidate_bin[i], target_bin)
+                & ~apart(candidate_bin[i], candidate_gap[i], candidate_up[i], target_bin, target_up, partner)) begin
+              excluded[i] <= 1'b1;
+            end
+          end
+
           walk_index <= walk_index + 4'd1;
           state <= WALK;
         end
@@ -396,5 +419,46 @@ module monitor_peak_search
       endcase
     end
   end
+
+  // registered zone terms against their source
+  // The checks start at the first reset, because a register that no reset has set yet can hold anything.
+  logic checks_on = 1'b0;
+
+  always_ff @(negedge rst_n) checks_on <= 1'b1;
+
+  logic [5:0]            candidate_partner [CANDIDATES];
+  logic [CANDIDATES-1:0] picked_zone;
+
+  for (genvar i = 0; i < CANDIDATES; i++) begin : g_candidate_partner
+    monitor_partner_table u_partner_table (
+      .gap    (candidate_gap[i]),
+      .partner(candidate_partner[i])
+    );
+  end
+
+  always_comb begin
+    for (int j = 0; j < CANDIDATES; j++) begin
+      picked_zone[j] = 1'b0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        if (picked[i] & near(candidate_bin[i], candidate_bin[j])
+            & ~apart(candidate_bin[j], candidate_gap[j], candidate_up[j], candidate_bin[i], candidate_up[i],
+                     candidate_partner[i])) begin
+          picked_zone[j] = 1'b1;
+        end
+      end
+    end
+  end
+
+  /* verilator lint_off SYNCASYNCNET */
+  excluded_matches : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                                      (state == WALK) |-> excluded == picked_zone);
+
+  for (genvar k = 0; k < CANCELLERS; k++) begin : g_zone_check
+    found_zone_matches : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+        found |-> found_near[k] == near(found_bin, peak_bin[k])
+                  && found_above[k] == (bin_difference(found_bin, peak_bin[k]) == 9'd3)
+                  && found_below[k] == (bin_difference(found_bin, peak_bin[k]) == 9'h1FD));
+  end
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule
