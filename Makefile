@@ -8,7 +8,7 @@ SIGNOFF_CONFIG := signoff/polonaise_agc.toml
 -include eco/eco.mk
 include formal/formal.mk
 
-.PHONY: help cases model bench seeds random-start mutants coverage early ci ci-release monitor-spacing signoff records docs picture layout-picture pins release-1.2
+.PHONY: help cases model bench seeds random-start mutants coverage early ci ci-release monitor-spacing signoff records docs picture layout-picture pins register-groups release-1.2
 
 help:
 	@echo "targets: cases model bench seeds random-start mutants coverage synth floorplan place early check-placed ci signoff pins records views power-sources docs formal release-1.2"
@@ -118,6 +118,16 @@ release-1.2:
 # die and pins of the final layout against release 1.2's, for a drop-in release
 pins:
 	PIN_DB=$(FLOW_DIR)/6_final.odb openroad -exit -no_init -threads 1 scripts/check_pins.tcl
+
+# setup slack of every register group within 0.3 ns of the limit at the slow corner, with the latency target that
+# binds each, from the final layout and sign-off's extraction
+REGISTER_GROUPS_TITLE ?= Register groups near the limit, release 2.0
+register-groups:
+	mkdir -p $(RECORD_DIR)
+	STAGE_DB=$(FLOW_DIR)/6_final.odb STAGE_PARASITICS=$(SIGNOFF_DIR)/parasitics openroad -exit -no_init -threads 4 \
+	    scripts/register_groups.tcl > $(FLOW_DIR)/logs/register_groups.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/register_groups.log; exit 1; }
+	$(PYTHON) -B scripts/register_groups.py $(FLOW_DIR)/logs/register_groups.log "$(REGISTER_GROUPS_TITLE)" \
+	    "the final layout and sign-off extraction of make signoff at commit $(RECORD_COMMIT)" > $(RECORD_DIR)/register_groups.rst
 
 # the committed records of the last make signoff: Gray-bus report, resync latency and worst paths
 SIGNOFF_DIR ?= build/signoff/full
