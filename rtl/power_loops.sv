@@ -450,10 +450,13 @@ module power_loops (
 
   localparam control_t CONTROL_RESET = decode_step(STEP_GAIN);
 
-  control_t   control;
-  logic [1:0] base_select;
-  logic [3:0] operand_select;
-  logic [2:0] shift_select;
+  // Yosys's FSM extraction takes the select fields for state machines and
+  // stops on an internal assertion (fsm_extract.cc:209), so they are kept
+  // as plain registers
+  (* fsm_encoding = "none" *) control_t   control;
+  (* fsm_encoding = "none" *) logic [1:0] base_select;
+  (* fsm_encoding = "none" *) logic [3:0] operand_select;
+  (* fsm_encoding = "none" *) logic [2:0] shift_select;
   logic       carry;
   logic       carry_round;
   logic [1:0] source_select;
