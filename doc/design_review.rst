@@ -147,13 +147,13 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
    * - CW-1
      - The lead weights raise signals away from the canceller. With one canceller on a tone at bin 40.5, a free tone rises by 0.18 dB 4 bins above it, 0.42 dB 12 bins above and 0.55 to 0.62 dB 24 bins above, and falls by 0.39 dB 48 bins above. With three cancellers at bins 40.5, 44.5 and 48.5, a free tone 20 to 24 bins above the top one rises by about 2.1 dB and one 48 bins above falls by 1.4 dB. The loop is linear, so any signal at these offsets sees the same gain. Without the lead the rises are 0.57 dB at 4 bins, 0.15 dB at 24 bins and 0.33 dB for the three cancellers, so the lead helps only close to the canceller, and the statement that it removes the rise holds only there.
      - Medium
-     - The ripple is open in releases 1.0 and 1.1. The crowded case is fixed in release 1.1 by the lead weights of the specification (CW canceller, Lead weights of release 1.1), l = sat(w + 4 d + (S >>> 1), 25) with S = S + d - (S >>> 3) in 24 bits, cleared with the weights. A study on modified copies of the bit-exact model compared six lead rules over the four crowded rows (seeds 1 to 8) and the probe sweeps. Fewer lead updates lower the far ripple and raise the free middle tone (+0.61 dB with 3 d, +1.50 dB without a lead), more lead (5 d) holds the middle tone but raises the ripple and cuts the stability margin to 1.68, and no rule lowered the ripple well below that of release 1.0. The rule of release 1.1 holds the middle tone to +0.14 dB and the assigned tones to -55.5 dB or below. The study gave its stability limit only at four places (0.0640 at bin 0.3, a margin of 2.05). The full sweep of the model gives 0.0567 at bins 10 and 236 for three cancellers with seven cycles, so the margin of 1/32 is 1.81, and 2.03 with the six-cycle loop that is built. The ripple keeps its size and moves closer to the canceller. The specification is to give the gain around assigned cancellers.
-     - Model run: free tone of 1000 at bin 64.5 with the canceller of a tone of 2000 at bin 40.5, +0.55 dB with LEAD_UPDATES = 4 and +0.15 dB with 0 (seed 3). Free tone at bin 70.5 with the three cancellers (700 each): +2.11 dB and +0.33 dB. The testbench case with two cancellers checks only a free tone 4 bins away. The one-canceller sweep repeated on the model with the frequency-loop alignment gives the same rises within 0.03 dB (+0.60 dB at 24 bins). In the crowded case with the outer pair assigned, the free middle tone between two cancellers rises by 0.32 dB, over the 0.2 dB of the verification figures (python3 model/cw_canceller.py crowded, fourth row). Release 1.1 in the model: python3 model/cw_canceller.py crowded --lead smoothed gives -55.5 dB and +0.14 dB in the fourth row over seeds 1 to 8. The sweeps of python3 model/cw_canceller.py ripple (seed 3, window ending 100 us after assignment, against the input) give one canceller +0.17 dB at 4 bins, +0.59 dB at 24 bins and -0.36 dB at 48 bins in release 1.0, and -0.09 dB, +0.69 dB at 16 bins and -0.34 dB with --lead smoothed. Three cancellers give +2.11 dB at 24 bins and -1.45 dB at 48 bins, and +2.02 dB at 16 bins and -1.14 dB. Stability from python3 model/cw_canceller.py stability --lead smoothed, with --gaps 3.02 and --gaps 3.02,4 for the closer spacings. No RTL of release 1.1 was simulated.
+     - The ripple is open in releases 1.0 and 1.1. The crowded case is fixed in release 1.1 by the lead weights of the specification (CW canceller, Lead weights), l = sat(w + 4 d + (S >>> 1), 25) with S = S + d - (S >>> 3) in 24 bits, cleared with the weights. A study on modified copies of the bit-exact model compared six lead rules over the four crowded rows (seeds 1 to 8) and the probe sweeps. Fewer lead updates lower the far ripple and raise the free middle tone (+0.61 dB with 3 d, +1.50 dB without a lead), more lead (5 d) holds the middle tone but raises the ripple and cuts the stability margin to 1.68, and no rule lowered the ripple well below that of release 1.0. The rule of release 1.1 holds the middle tone to +0.14 dB and the assigned tones to -55.5 dB or below. The study gave its stability limit only at four places (0.0640 at bin 0.3, a margin of 2.05). The full sweep of the model gives 0.0567 at bins 10 and 236 for three cancellers with seven cycles, so the margin of 1/32 is 1.81, and 2.03 with the six-cycle loop that is built. The ripple keeps its size and moves closer to the canceller. The specification is to give the gain around assigned cancellers.
+     - Model run: free tone of 1000 at bin 64.5 with the canceller of a tone of 2000 at bin 40.5, +0.55 dB with LEAD_UPDATES = 4 and +0.15 dB with 0 (seed 3). Free tone at bin 70.5 with the three cancellers (700 each): +2.11 dB and +0.33 dB. The testbench case with two cancellers checks only a free tone 4 bins away. The one-canceller sweep repeated on the model with the frequency-loop alignment gives the same rises within 0.03 dB (+0.60 dB at 24 bins). In the crowded case with the outer pair assigned, the free middle tone between two cancellers rises by 0.32 dB, over the 0.2 dB of the verification figures (python3 model/cw_canceller.py crowded --lead release_1_0, fourth row). Release 1.1 in the model: python3 model/cw_canceller.py crowded --lead smoothed gives -55.5 dB and +0.14 dB in the fourth row over seeds 1 to 8. The sweeps of python3 model/cw_canceller.py ripple --lead release_1_0 (seed 3, window ending 100 us after assignment, against the input) give one canceller +0.17 dB at 4 bins, +0.59 dB at 24 bins and -0.36 dB at 48 bins in release 1.0, and -0.09 dB, +0.69 dB at 16 bins and -0.34 dB with --lead smoothed. Three cancellers give +2.11 dB at 24 bins and -1.45 dB at 48 bins, and +2.02 dB at 16 bins and -1.14 dB. Stability from python3 model/cw_canceller.py stability --lead smoothed, with --gaps 3.02 and --gaps 3.02,4 for the closer spacings. No RTL of release 1.1 was simulated.
    * - CW-2
      - The loop settings of the specification (CW canceller table) disagree with the canceller section and the model. The step row gives a stability limit of 0.032 for three cancellers, where the model gives 0.0616 with seven cycles and 0.0655 with six, and a limit of 0.032 would leave 1/32 a margin of 1.02. The weight loop row gives 32 pairs (0.32 us) from mu = 0.995 x 2\ :sup:`-5`, where the update law gives 0.610 x 2\ :sup:`-5`, 52 pairs and 0.52 us. The frequency loop row gives 18 to 39 times the weight loop where the section gives 11 to 24, and the depth row gives 55 to 72 dB where the model gives 49.8 to 66.4 dB.
      - Low
      - Fixed. The four rows of the loop settings now follow the canceller section (stability limit 0.062, 52 pairs, 11 to 24 times, 49.8 to 66.4 dB).
-     - python3 model/cw_canceller.py depth (weak tone -49.8 dB at 60 us, best -66.4 dB). Stability limits of the model's stability_limit for three cancellers at bins 16, 20 and 24: 0.0616 with seven cycles, and 0.0655 with six at bin 0.3.
+     - python3 model/cw_canceller.py depth --lead release_1_0 (weak tone -49.8 dB at 60 us, best -66.4 dB). Stability limits of the model's stability_limit for three cancellers at bins 16, 20 and 24: 0.0616 with seven cycles, and 0.0655 with six at bin 0.3.
    * - CW-3
      - The monitor keeps the peak bins of assigned tones at least four bins apart, yet the starting frequency moves up to half a bin towards the larger neighbour and the frequency loop moves the NCO onto the tone. Tones at bins 100.49 and 103.51 have peak bins 100 and 104, so two cancellers can settle 3.02 bins apart, against the 4 bins on which the step derivation is based. The margin of 1/32 falls from 1.97 to 1.94, so the step stays stable.
      - Low
@@ -168,17 +168,17 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
      - A canceller built with the lead rule of release 1.0 meets every verification figure that the specification gives for release 1.1, so the testbench cannot show that the change is in. Their release 1.0 column gives -61.1, -57.7, -57.0 and -55.7 dB against limits of -45 and -40 dB, and -54.3 dB with the free tone at -0.03 dB against -50 dB and 0.2 dB. The order that release 1.1 was made for, with 60.5 and 68.5 assigned and 64.5 free, is not one of the cases, and the canceller section still says that the testbench does not run it. In that order the free tone rises by 0.32 dB in release 1.0 (0.33 dB over eight seeds) and by 0.14 dB in release 1.1.
      - Medium
      - Fixed. The verification figures have a row for the outer pair with the assigned tones at -50 dB and the free tone at most 0.2 dB over its level, with the model figures of both releases (release 1.0 misses the free tone limit) and the testbench figures of release 1.1. The canceller section says that the testbench of release 1.1 runs this order and that of release 1.0 does not. The model leaves 5.5 dB and 0.06 dB to these limits in release 1.1, and the free tone has the smaller margin.
-     - Bench run canceller_crowded of release 1.1, whose third bring-up (levels 172, 156 and 168) assigns the outer pair: -55.0 and -66.3 dB, free tone +0.12 dB. make eco1-reason, the same run on the RTL of release 1.0: -50.8 and -58.5 dB and a free tone of +0.31 dB, a miss. python3 model/cw_canceller.py crowded and crowded --lead smoothed, fourth row: +0.32 and +0.14 dB with seed 1, +0.33 and +0.14 dB over seeds 1 to 8, assigned tones -52.6 and -55.5 dB with seed 1 and -50.7 and -55.5 dB over seeds 1 to 8.
+     - Bench run canceller_crowded of release 1.1, whose third bring-up (levels 172, 156 and 168) assigns the outer pair: -55.0 and -66.3 dB, free tone +0.12 dB. make eco1-reason, the same run on the RTL of release 1.0: -50.8 and -58.5 dB and a free tone of +0.31 dB, a miss. python3 model/cw_canceller.py crowded --lead release_1_0 and crowded --lead smoothed, fourth row: +0.32 and +0.14 dB with seed 1, +0.33 and +0.14 dB over seeds 1 to 8, assigned tones -52.6 and -55.5 dB with seed 1 and -50.7 and -55.5 dB over seeds 1 to 8.
    * - CW-6
      - Four canceller rows of the loop settings disagree with the canceller section and the model. The frequency loop gain is given as 0.098 to 0.196 per round, its time constant as 5.9 to 12.4 us, its ratio to the weight loop as 11 to 24 and the settling from half a bin as 33 to 66 us, which are the figures of the loop without its band factor. With the band factor the section gives 0.147 to 0.196, 5.9 to 8.0 us, 11 to 15 and 33 to 44 us. The depth row gives 49.8 to 66.4 dB, where the depth tables and the model give 55.7 to 72.0 dB in release 1.0 and 55.8 to 72.1 dB in release 1.1.
      - Low
      - Fixed. The four rows follow the canceller section (0.147 to 0.196 per round, 5.9 to 8.0 us, 11 to 15 times the weight loop, 33 to 44 us), and the depth row gives 55.7 to 72.0 dB for release 1.0 and 55.8 to 72.1 dB for release 1.1.
-     - python3 model/cw_canceller.py depth and depth --lead smoothed: worst -55.7 and -55.8 dB (three tones), best -72.0 and -72.1 dB (one tone of 2000 at 150 us). Gain g = 2\ :sup:`-F` b dot / 41,722 with b dot from 3 x 2\ :sup:`14` to 2\ :sup:`16` and F = 3.
+     - python3 model/cw_canceller.py depth --lead release_1_0 and depth --lead smoothed: worst -55.7 and -55.8 dB (three tones), best -72.0 and -72.1 dB (one tone of 2000 at 150 us). Gain g = 2\ :sup:`-F` b dot / 41,722 with b dot from 3 x 2\ :sup:`14` to 2\ :sup:`16` and F = 3.
    * - CW-7
      - The canceller section gives two sets of figures for the same clipped tones in release 1.0. The text on the regenerator's range gives -73.1 dB for a sine of 12,000 and 35.4 dB down for one of 16,000, while the table of release 1.1 gives -70.1 and -30.6 dB for release 1.0 from the same runs. The model gives the table's figures as the worst of four seeds (12,000 at -93.3, -70.1, -82.7 and -75.8 dB, 16,000 at -35.3, -35.4, -30.6 and -68.1 dB). Release 1.1 leaves the sine of 12,000 at -66.1 dB, 7 dB above the figure of the text.
      - Low
      - Fixed. The text on the regenerator's range gives no figures of its own and refers to the table of release 1.1, which states that each figure is the worst of four seeds (-70.1 and -66.1 dB at 12,000, -30.6 dB at 16,000, -23.1 and -23.3 dB at 40,000) and gives the spread of single seeds in release 1.0. No change of the design, because the output stays bounded and S never wraps.
-     - python3 model/cw_canceller.py clipped and clipped --lead smoothed, which reproduce the table of release 1.1 exactly. Seeds 1 to 4 one by one through the model's clipped(): at 12,000 release 1.1 gives -66.1, -78.5, -76.8 and -71.6 dB, and at 16,000 -31.1, -30.6, -35.5 and -42.7 dB.
+     - python3 model/cw_canceller.py clipped --lead release_1_0 and clipped --lead smoothed, which reproduce the table of release 1.1 exactly. Seeds 1 to 4 one by one through the model's clipped(): at 12,000 release 1.1 gives -66.1, -78.5, -76.8 and -71.6 dB, and at 16,000 -31.1, -30.6, -35.5 and -42.7 dB.
    * - CW-8
      - The stability limits of release 1.1 are taken at 14 places in the band, and the worst sets for three cancellers with seven cycles lie between them. With 3.02 bins between the cancellers and the lowest tone at bin 11, 11.5, 12 or 238, the limit is 0.0550, a margin of 1.76 for 1/32, against the stated 0.0558 and 1.79. At 4 bins it is 0.0562 with the lowest tone at bin 10.5, 11, 237 or 237.5 (margin 1.80 against 1.81), and with six cycles 0.0631 at bin 13 (2.02 against 2.03). The worst sets therefore do not have their lowest tone at bin 10 or 236 as the step section states.
      - Low
@@ -187,7 +187,7 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
    * - CW-9
      - Tones exactly four bins apart and half a bin off centre, as in the testbench's canceller_close and canceller_crowded runs (60.5, 64.5 and 68.5 bins), put equal power codes within one step into both bins next to each tone, so the noise picks each peak. Where the peaks fall three bins apart (61 and 64, or 65 and 68) the three-bin exclusion skips the second, and a canceller takes the wrong tone, a noise peak or none. Over seeds 1 to 8, canceller_close misses with seeds 3, 4 and 6 on release 1.0's RTL, canceller_crowded misses with seeds 2 and 4 on release 1.0 and with seed 4 on release 1.1, and the outer pair order of release 1.1 passes every seed. The RTL follows the specification's assignment spacing of at least 4 bins between assigned peaks, so tones four bins apart are both assigned only when their peaks are too. The specification's own verification case sits on that edge, and its verdict depends on the seed.
      - High
-     - Open in releases 1.0 and 1.1. Fixed in release 1.2, which applies the spacing to the interpolated start words as well (specification, Spectrum monitor, Assignment spacing of release 1.2). The tones stay at 60.5, 64.5 and 68.5 bins.
+     - Open in releases 1.0 and 1.1. Fixed in release 1.2, which applies the spacing to the interpolated start words as well (specification, Spectrum monitor, Assignment spacing). The tones stay at 60.5, 64.5 and 68.5 bins.
      - Release 1.2's testbench runs canceller_close and canceller_crowded at seeds 1 to 8, one run each (make eco2-seeds), and all 16 pass on release 1.2. On release 1.1's RTL the same runs miss in canceller_close seeds 3, 4 and 6 and canceller_crowded seed 4 (make eco2-reason). The level's own bench runs canceller_close at seed 4. model/monitor_spacing.py gives the same result in the model for two and three tones at offsets of 0 to 7/8 bin.
 
 The following were worked through without a fault.
@@ -209,10 +209,10 @@ The lead weights of release 1.1 were worked through in the same way, and the fol
 
 The RTL was not simulated for these cases. The model is taken as bit-exact with it, and the widths above were read from the RTL. The RTL of release 1.1 was not simulated for these cases either, and its patch was read against the model's smoothed rule. Its testbench's canceller_crowded run is the covering run of CW-5.
 
-Assignment spacing of release 1.2
+Assignment spacing
 =================================
 
-The spacing rule of release 1.2 was reviewed against the requirements and the revised monitor and canceller sections of the specification (Peak search, Assignment spacing of release 1.2, Interpolation, Step size). The cases were worked through in the bit-exact monitor model with the testbench's stimulus at unity gain, unless a row says otherwise. The scripts and their outputs are in model/review_1_2, run from that folder.
+The spacing rule of release 1.2 was reviewed against the requirements and the revised monitor and canceller sections of the specification (Peak search, Assignment spacing, Interpolation, Step size). The cases were worked through in the bit-exact monitor model with the testbench's stimulus at unity gain, unless a row says otherwise. The scripts and their outputs are in model/review_1_2, run from that folder.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +258,42 @@ The following were worked through without a fault.
 * Closest spacing and step. Tones 3.0 bins apart at bin centres 20 to 30 dB above the noise were never both assigned in 12,000 sweeps (at most 3.664 bins, close_pair.py), so release 1.2 gives no spacing below 3.02 bins. Three cancellers 3.02 bins apart with seven cycles give 0.0550 at bin 11, 0.0550 or more at bins 10.75 to 12.5 and 238 to 239.5, 0.0575 or more at the half bins from 16.5 to 235.5 and 0.0589 or more at the band edges, and with six cycles 0.0626 or more at the places tried, so 1/32 keeps margins of 1.76 and 2.00.
 
 The RTL and the testbench were not run for these cases in the review. The two-canceller stability rows were not rerun.
+
+Register groups of release 2.0
+==============================
+
+Release 2.0 was reviewed against the requirements, the revised sections of the specification (Power loops, Implementation, CW canceller, Frequency loop and the pipeline paragraph, Spectrum monitor, Peak search), the RTL of the power loops, the canceller and the peak search, and release 1.2's table of register groups near the limit with the target named for each. The rows below are groups that the table calls bound by a target which does not bind them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-15
+     - Seven groups of the aligner (rd_ptr_gray +0.176 ns in 18 cells, rd_bin +0.192, rel_sample0 +0.197, rel_sample1 +0.255, pending_sample3 +0.277, pending_sample2 +0.282, rel_first +0.296) start at a buffer entry (entry_word[10], the marker bit) and end at core registers. The table names the lane crossing bound as their target, but the 5.0 ns of the requirements is set for the Gray pointer buses from source to first synchronizer flop, and none of these paths is one. The constraints apply 5.0 ns to every lane to core path. An entry and its write pointer change on the same lane edge t0. The first synchronizer flop captures the pointer at a core edge e1 after t0, the second at e1 + 7.5 ns and wr_bin at e1 + 15 ns, and only then can has_word and head_marker reach advance and the release register, which capture at e1 + 22.5 ns at the earliest. Outside an overflow, which the design flags, the entries therefore have about 22 ns, less the clock skew, and no target binds these groups.
+     - Medium
+     - Split the lane to core bound in the functional and capture constraints. Keep 5.0 ns from wr_ptr_gray and the overflow flag to their synchronizer flops, and give the storage words a bound derived from the three core edges (for example two core periods), with that derivation in the constraints section. Change the rule in scripts/register_groups.py to name the derived bound, which leaves these groups far from the limit.
+     - None yet. The sign-off slack report after the split, with the storage paths reported apart from the Gray buses, and make register-groups on the next build.
+   * - DR-16
+     - The four channel gain groups (p2_low1 +0.169 ns in 25 cells, p2_high1 +0.186, p2_low0 +0.205, p2_high0 +0.239, all from p1_pair) are listed as bound by the group latency. The specification puts pair 0 at R+7 and pair 1 at R+8 against the limit of 10 and states that two cycles are spare. A stage behind the gain select gives R+8 and R+9, and the P1 to P7 path is not part of the canceller loop, so the latency target does not bind these groups. What holds them is the rule of release 2.0 that no cycle moves at a port.
+     - Low
+     - Classify the groups as bound by no target. Either select the gains one stage earlier from rel_pair, taking gain_pending in the cycle of an apply so that new gains still switch at the block boundary and no cycle moves, or add the stage and move the canceller's phase pipeline, the release_to_output assertion and the stage table with it. The table should name the rule that no port cycle moves wherever that rule, and not a target, keeps a path.
+     - make register-groups (rule in scripts/register_groups.py). For either change, the bench runs resync (latency checked by release_to_output) and agc_step (gain switch at the block boundary).
+   * - DR-17
+     - The two histogram groups (last_data, 47 endpoints at +0.138 ns in 36 cells, and the SRAM inputs, 17 endpoints at +0.148 ns in 38 cells) start at h2_forward_new, which selects the count ahead of the 32-bit saturating increment. The table names the histogram update loop as binding. The updates of one histogram are at least two cycles apart, so the operation one ahead of an update is always a clear, and the forwarded count of an update is always zero. In a stand-alone simulation of clip_histogram (400,000 cycles, updates two or more cycles apart on eight bins, clears and table reads), 298 updates took the newest write and every one of them forwarded zero. No loop goes through the increment in one cycle, so the select can move behind it without moving a cycle.
+     - Low
+     - Form the write data as zero for a clear, 1 when h2_forward_new is set, and otherwise the saturating increment of last_data[1] or of the captured DOUT. In the same simulation this form equals the RTL's write data on every write. Add an assertion that an update with h2_forward_new set reads a count of zero, and change the rule in scripts/register_groups.py to no target.
+     - None in the repository. The bench run histogram (clear during clipping traffic, every bin checked) covers the change, and the proposed assertion guards its condition.
+
+The following were worked through without a fault.
+
+* Power loops. The step register is loaded with step_load in every cycle, and the control word with the decode of step_load, so the control word equals the decode of the step after reset, with agc_enable low or high at the start of a sequence, in manual RF mode, at a resync and after a register write in mid-sequence. The decode reads only the step, and the configuration fields are read where they were before. The registered squares are the squares of the same rounded samples, and no other logic read the rounded samples. The assertion control_follows_step states exactly this invariant.
+* Frequency loop. F is at least 3, because the floor of freq_shift is step_shift - 2 with step_shift at least 5, so the gain state always holds the clamp, the band adder and the saturation as its last three cycles and keeps F + 1 cycles. With 17-bit clamping, the band adder gives sat(cross, 16) for every cross, because a clamped cross of 65,535 or -65,536 gives 49,150 or at most -36,864 before saturation. dot_product holds still in the gain state. A clear in any cycle of the gain state sends the loop to idle, and the partial value left in the correction register is overwritten before the next update. The window sums equal their definitions for every update count.
+* Peak search. table_valid and flush come only in SCAN and peak_bin changes only in APPLY, so the zone flags registered at each step equal their definitions when found is set. A start is taken only in IDLE and clears excluded with picked. The candidate list is final at the end of DRAIN, and the flags set in APPLY from the target registers and partner(target_gap) equal the old test against every picked candidate, including the picked entry itself. A table read that takes the port delays grants but not the order of returns, and hold_swap moves only the start.
+* Canceller groups. The exponent path from the lead weights through C4, C5, P6, C1 and C2 is seven stages, so a stage added in the shared part of the loop would exceed the limit unless the exponent register were folded into it. The weight and S registers are one-cycle recurrences. The bench (design and bench items, 21 of 21) passes on the working tree.
+
+The canceller's frequency loop and the peak search changes have no assertion of their own on the correction register or on the walk's outcome, but no case was found in which they differ from the RTL before the change. Placement, extraction and slack of release 2.0 were not run, so the groups are taken from release 1.2's table only.
