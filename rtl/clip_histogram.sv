@@ -193,17 +193,14 @@ module clip_histogram (
   end
 
   // increment and write back
+  // A forward from the op one ahead writes 1 and is selected behind the
+  // incrementer to keep it off the carry chain. That op is always a clear,
+  // because updates are at least two cycles apart.
   logic [31:0] count;
+  logic [31:0] incremented;
 
-  always_comb begin
-    if (h2_forward_new) begin
-      count = last_data[0];
-    end else if (h2_forward_old) begin
-      count = last_data[1];
-    end else begin
-      count = read_capture;
-    end
-  end
+  assign count = h2_forward_old ? last_data[1] : read_capture;
+  assign incremented = (&count) ? count : count + 32'd1;
 
   assign ram_write_enable = h2_valid;
   assign ram_write_address = h2_bin;
@@ -211,10 +208,10 @@ module clip_histogram (
   always_comb begin
     if (h2_clear) begin
       ram_write_data = '0;
-    end else if (&count) begin
-      ram_write_data = count;
+    end else if (h2_forward_new) begin
+      ram_write_data = 32'd1;
     end else begin
-      ram_write_data = count + 32'd1;
+      ram_write_data = incremented;
     end
   end
 
@@ -232,5 +229,17 @@ module clip_histogram (
   end
 
   assign clear_busy = clear_active | (h1_valid & h1_clear) | (h2_valid & h2_clear);
+
+  // checks
+  // They start at the first reset, because a register that no reset has set
+  // yet can hold anything.
+  logic checks_on = 1'b0;
+
+  always_ff @(negedge rst_n) checks_on <= 1'b1;
+
+  /* verilator lint_off SYNCASYNCNET */
+  forward_new_is_zero : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                                         h2_valid && !h2_clear && h2_forward_new |-> last_data[0] == '0);
+  /* verilator lint_on SYNCASYNCNET */
 
 endmodule

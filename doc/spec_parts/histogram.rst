@@ -82,7 +82,7 @@ Each histogram sees one sample per group, so its updates are at least two cycles
 - The operation one ahead writes at the end of the current H1 cycle of the later one, after that one's read.
 - The operation two ahead writes on the same edge at which the later one reads. The macro does not resolve a read and a write of one address on the same edge.
 
-Both writes are kept in a two-deep history of port B writes (address and data), and the address compare is made in H1 and registered. In H2 the count is taken from the newer matching write, then the older, and only then from the captured DOUT. The result is the same as if every operation had been applied to the table in the order in which it entered H0.
+Both writes are kept in a two-deep history of port B writes (address and data), and the address compare is made in H1 and registered. In H2 the count is taken from the newer matching write, then the older, and only then from the captured DOUT. The operation one ahead of an update is always a clear, because updates are at least two cycles apart. An update that matches the newer write therefore writes 1, and only the older write and DOUT go through the increment. The result is the same as if every operation had been applied to the table in the order in which it entered H0.
 
 Table reads
 ~~~~~~~~~~~
