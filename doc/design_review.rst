@@ -276,18 +276,18 @@ Release 2.0 was reviewed against the requirements, the revised sections of the s
    * - DR-15
      - Seven groups of the aligner (rd_ptr_gray +0.176 ns in 18 cells, rd_bin +0.192, rel_sample0 +0.197, rel_sample1 +0.255, pending_sample3 +0.277, pending_sample2 +0.282, rel_first +0.296) start at a buffer entry (entry_word[10], the marker bit) and end at core registers. The table names the lane crossing bound as their target, but the 5.0 ns of the requirements is set for the Gray pointer buses from source to first synchronizer flop, and none of these paths is one. The constraints apply 5.0 ns to every lane to core path. An entry and its write pointer change on the same lane edge t0. The first synchronizer flop captures the pointer at a core edge e1 after t0, the second at e1 + 7.5 ns and wr_bin at e1 + 15 ns, and only then can has_word and head_marker reach advance and the release register, which capture at e1 + 22.5 ns at the earliest. Outside an overflow, which the design flags, the entries therefore have about 22 ns, less the clock skew, and no target binds these groups.
      - Medium
-     - Split the lane to core bound in the functional and capture constraints. Keep 5.0 ns from wr_ptr_gray and the overflow flag to their synchronizer flops, and give the storage words a bound derived from the three core edges (for example two core periods), with that derivation in the constraints section. Change the rule in scripts/register_groups.py to name the derived bound, which leaves these groups far from the limit.
+     - Split the lane to core bound in the functional and capture constraints. Keep 5.0 ns from wr_ptr_gray and the overflow flag to their synchronizer flops, and give the storage words a bound derived from the three core edges (for example two core periods), with that derivation in the constraints section. Change the rule in scripts/register_groups.py to name the derived bound, which leaves these groups far from the limit. Release 2.0 keeps the constraint: these paths are 18 to 21 cells and meet the tighter bound, and the table names the constraint and not a target. The split stays open.
      - None yet. The sign-off slack report after the split, with the storage paths reported apart from the Gray buses, and make register-groups on the next build.
    * - DR-16
      - The four channel gain groups (p2_low1 +0.169 ns in 25 cells, p2_high1 +0.186, p2_low0 +0.205, p2_high0 +0.239, all from p1_pair) are listed as bound by the group latency. The specification puts pair 0 at R+7 and pair 1 at R+8 against the limit of 10 and states that two cycles are spare. A stage behind the gain select gives R+8 and R+9, and the P1 to P7 path is not part of the canceller loop, so the latency target does not bind these groups. What holds them is the rule of release 2.0 that no cycle moves at a port.
      - Low
-     - Classify the groups as bound by no target. Either select the gains one stage earlier from rel_pair, taking gain_pending in the cycle of an apply so that new gains still switch at the block boundary and no cycle moves, or add the stage and move the canceller's phase pipeline, the release_to_output assertion and the stage table with it. The table should name the rule that no port cycle moves wherever that rule, and not a target, keeps a path.
+     - Classify the groups as bound by no target. Either select the gains one stage earlier from rel_pair, taking gain_pending in the cycle of an apply so that new gains still switch at the block boundary and no cycle moves, or add the stage and move the canceller's phase pipeline, the release_to_output assertion and the stage table with it. The table should name the rule that no port cycle moves wherever that rule, and not a target, keeps a path. Release 2.0 keeps the stage as it is. The requirements treat the group latency as fixed and say it leaves no room to pipeline the gain multipliers, and the preselection (24 more flops and a new port pair from the power loops, 1,785 um2, tried in a copy with the bench, random start and a new assertion passing) would add area while the core sits at its utilization ceiling. The table names the group latency with this finding.
      - make register-groups (rule in scripts/register_groups.py). For either change, the bench runs resync (latency checked by release_to_output) and agc_step (gain switch at the block boundary).
    * - DR-17
      - The two histogram groups (last_data, 47 endpoints at +0.138 ns in 36 cells, and the SRAM inputs, 17 endpoints at +0.148 ns in 38 cells) start at h2_forward_new, which selects the count ahead of the 32-bit saturating increment. The table names the histogram update loop as binding. The updates of one histogram are at least two cycles apart, so the operation one ahead of an update is always a clear, and the forwarded count of an update is always zero. In a stand-alone simulation of clip_histogram (400,000 cycles, updates two or more cycles apart on eight bins, clears and table reads), 298 updates took the newest write and every one of them forwarded zero. No loop goes through the increment in one cycle, so the select can move behind it without moving a cycle.
      - Low
-     - Form the write data as zero for a clear, 1 when h2_forward_new is set, and otherwise the saturating increment of last_data[1] or of the captured DOUT. In the same simulation this form equals the RTL's write data on every write. Add an assertion that an update with h2_forward_new set reads a count of zero, and change the rule in scripts/register_groups.py to no target.
-     - None in the repository. The bench run histogram (clear during clipping traffic, every bin checked) covers the change, and the proposed assertion guards its condition.
+     - Form the write data as zero for a clear, 1 when h2_forward_new is set, and otherwise the saturating increment of last_data[1] or of the captured DOUT. In the same simulation this form equals the RTL's write data on every write. Add an assertion that an update with h2_forward_new set reads a count of zero, and change the rule in scripts/register_groups.py to no target. Done in release 2.0 (rtl/clip_histogram.sv, assertion forward_new_is_zero).
+     - The bench run histogram (clear during clipping traffic, every bin checked) and the assertion forward_new_is_zero, seen to fire when updates are made back to back in a copy of the top level. A lockstep simulation of both forms over 1,000,000 cycles gave equal writes (outside the repository).
 
 The following were worked through without a fault.
 

@@ -25,13 +25,13 @@ RULES = [
     (r"u_power_loops\.",
      "", "2.0: step decode registered from the next step"),
     (r"u_clip_histogram\.",
-     "histogram update loop (read, increment, write back, forwarding)", "left to placement and sizing"),
+     "", "2.0: forwarding select behind the increment (DR-17)"),
     (r"u_lane_aligner\.|u_lane_front_end\.",
-     "lane crossing bound (5 ns from the lane clocks)", "left to placement and sizing"),
+     "", "left: held by the constraints' 5 ns lane-to-core bound, not by depth (DR-15)"),
     (r"u_channel_gain\.|u_tilt_equalizer\.|u_output_combiner\.",
-     "group latency (datapath stages P1 to P7, pair 0 at R+7 of at most 10)", "left to placement and sizing"),
+     "group latency, held fixed by the requirements (DR-16)", "left to placement and sizing"),
     (r"u_register_file\.|u_apb_bridge\.",
-     "", "left: 18 cells, load and wire rather than depth"),
+     "", "left: load and wire rather than depth"),
 ]
 
 
