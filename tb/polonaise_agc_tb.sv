@@ -268,6 +268,12 @@ module polonaise_agc_tb;
   bit tuner_on = 0;
   real tuner_db = 0.0;
 
+  // crafted sweep, one tone per dwell from stream index craft_base on
+  bit craft_on = 0;
+  longint craft_base = 0;
+  real craft_freq [256];
+  real craft_amp [256];
+
   // tuner gain follows rf_gain_code with a first-order response
   initial forever begin
     #(LANE_PERIOD);
@@ -308,6 +314,7 @@ module polonaise_agc_tb;
   function automatic logic signed [9:0] sample_at(input longint n);
     real value;
     int code;
+    int bin;
     logic [31:0] h;
     case (signal_kind)
       KIND_RANDOM: begin
@@ -324,6 +331,10 @@ module polonaise_agc_tb;
         value = 0.0;
         for (int i = 0; i < tone_count; i++)
           if (n >= tone_from[i]) value += tone_amp[i] * $cos(2.0 * 3.14159265358979 * tone_freq[i] * real'(n) + tone_phase[i]);
+        if (craft_on && n >= craft_base && n < craft_base + 131072) begin
+          bin = int'((n - craft_base) / 512);
+          value += craft_amp[bin] * $cos(2.0 * 3.14159265358979 * craft_freq[bin] * real'(n - craft_base) + 0.7 * real'(bin));
+        end
         value += noise_amp * noise_at(n);
         value *= 10.0 ** ((input_level_db + channel_mismatch_db[int'(n % 4)]) / 20.0);
         if (tuner_on) value *= 10.0 ** (tuner_db / 20.0);
@@ -516,6 +527,8 @@ module polonaise_agc_tb;
   longint monitor_q = 0;
   int monitor_sample = 0;
   int monitor_bin = 0;
+  int monitor_restart_bin = 0;
+  longint held_swap_index = 0;
   int monitor_sweeps = 0;
   int monitor_sweep_limit = 2;
   longint monitor_building [256];
@@ -687,7 +700,7 @@ module polonaise_agc_tb;
             monitor_model_armed = 0;
             monitor_model_on = 1;
             monitor_sample = 0;
-            monitor_bin = 0;
+            monitor_bin = monitor_restart_bin;
             monitor_i = 0;
             monitor_q = 0;
           end
@@ -2528,6 +2541,7 @@ module polonaise_agc_tb;
 
     control &= ~CONTROL_HOLD_SWAP;
     apb_write(ADDR_CONTROL, control);
+    held_swap_index = next_index;
     #(4000.0);
     apb_read(ADDR_MONITOR_STATUS, count_after);
     if (count_after[15:0] != 2) fail($sformatf("sweep_count %0d after hold_swap cleared, expected 2", count_after[15:0]));
@@ -2537,6 +2551,145 @@ module polonaise_agc_tb;
     check_assignment("after the second sweep, strong tone kept three bins down and weak tone gone");
     for (int k = 0; k < CANCELLERS; k++)
       if (CANCELLERS >= 2 && expected_peak[k] < 0) $display("MONITOR canceller %0d released", k);
+
+    spacing_sweep(control, threshold);
+  endtask
+
+  // Third sweep of the monitor run. A resync in the middle of a dwell restarts that dwell at a known stream index,
+  // so each later dwell can be given its own tone: a comb of peaks two bins apart, rising by one code from peak to
+  // peak so that each enters the candidate list, with code gaps from 4 to 62. Two stronger tones follow at 239.72 and
+  // 243.35 bins. They peak three bins apart and interpolate away from each other, with code gaps near 24 and 16, so
+  // their start words lie about 3.67 bins apart and the upper peak falls in the zone of the lower one.
+  task automatic spacing_sweep(input int control, input int threshold);
+    longint power_table [256];
+    logic [31:0] words [256];
+    logic [31:0] status;
+    longint position;
+    longint found;
+    int restart_bin;
+    int peak_list [$];
+    int count_before;
+    int peak_count;
+    int first_peak;
+    int last_peak;
+    int code;
+    real gap;
+    real level;
+    bit skip;
+    int gaps_seen [64];
+    int distinct;
+    int lower_word;
+    int upper_word;
+    current_case = "spacing sweep";
+    tone_amp[0] = 0.0;
+    tone_amp[1] = 0.0;
+    for (int b = 0; b < 256; b++) begin
+      craft_freq[b] = real'(b) / 512.0;
+      craft_amp[b] = 0.0;
+    end
+
+    // resync about 100 samples into a dwell of the sweep that the held swap started
+    // The noise stays at its level until the output has found the marker group, because near-silent groups look alike.
+    while (((next_index - held_swap_index) % 512) < 80 || ((next_index - held_swap_index) % 512) > 120) #(core_period);
+    position = next_index - held_swap_index;
+    restart_bin = int'(position / 512);
+    count_before = jump_count;
+    monitor_restart_bin = restart_bin;
+    monitor_sweep_limit = monitor_sweeps + 1;
+    monitor_model_armed = 1;
+    jump_allowed = 1;
+    apb_write(ADDR_CONTROL, control | CONTROL_RESYNC);
+    wait_jump(count_before, 20000.0, "spacing sweep resync");
+    found = jump_to[$];
+    noise_amp = 0.5;
+    tone_count = 0;
+    apb_write(ADDR_CONTROL, control & ~CONTROL_HISTOGRAM);
+    $display("MONITOR spacing sweep: resync %0d samples into the dwell of bin %0d, first group %0d samples after its start",
+             position % 512, restart_bin, found - held_swap_index - 512 * restart_bin);
+    if (found - held_swap_index - 512 * restart_bin >= 480)
+      fail($sformatf("first group after the resync %0d samples after the dwell of bin %0d started", found - held_swap_index - 512 * restart_bin,
+                     restart_bin));
+
+    // comb of bin-centred tones, none within reach of a canceller's zone
+    first_peak = restart_bin + 3;
+    for (int b = first_peak; b <= 233; b += 2) begin
+      skip = 0;
+      for (int k = 0; k < CANCELLERS; k++)
+        if (expected_peak[k] >= 0 && b - expected_peak[k] <= 4 && expected_peak[k] - b <= 4) skip = 1;
+      if (!skip) peak_list.push_back(b);
+    end
+    peak_count = peak_list.size();
+    foreach (peak_list[j]) begin
+      level = 670.0 - real'(peak_count - 1 - j);
+      gap = 4.0 + 58.5 * real'(j) / real'(peak_count - 1);
+      craft_amp[peak_list[j]] = 200.0 * 2.0 ** ((level - 613.0) / 64.0);
+      craft_amp[peak_list[j] + 1] = craft_amp[peak_list[j]] * 2.0 ** (-gap / 64.0);
+    end
+    for (int b = 239; b <= 241; b++) begin
+      craft_freq[b] = 239.72 / 512.0;
+      craft_amp[b] = 500.0;
+    end
+    for (int b = 242; b <= 244; b++) begin
+      craft_freq[b] = 243.35 / 512.0;
+      craft_amp[b] = 480.0;
+    end
+    craft_base = found - 512 * longint'(restart_bin);
+    craft_on = 1;
+
+    // sweep end and search
+    apb_read(ADDR_MONITOR_STATUS, status);
+    while (status[15:0] == 2 && $realtime < watchdog_ns - 50000.0) begin
+      #(5000.0);
+      apb_read(ADDR_MONITOR_STATUS, status);
+    end
+    if (status[15:0] != 3) fail($sformatf("sweep_count %0d at the end of the spacing sweep, expected 3", status[15:0]));
+    #(5000.0);
+    craft_on = 0;
+    if (monitor_model_on) fail("bench model did not complete the spacing sweep");
+
+    // The model starts at the restarted dwell, so the bins before it are read back. The rest is taken from the model
+    // because a full readback would add a tenth of the sweep to the run.
+    power_table = monitor_completed;
+    for (int b = 0; b < restart_bin; b++) begin
+      apb_read(ADDR_SPECTRUM + 4 * b, words[b]);
+      power_table[b] = longint'(words[b][9:0]);
+      if (words[b][31:10] != 0) fail($sformatf("spectrum bin %0d reads 0x%08h, bits 31:10 set", b, words[b]));
+    end
+
+    // the stimulus gave the planned peaks
+    for (int g = 0; g < 64; g++) gaps_seen[g] = 0;
+    last_peak = -1;
+    foreach (peak_list[j]) begin
+      int b;
+      b = peak_list[j];
+      if (!(power_table[b] > power_table[b - 1] && power_table[b] >= power_table[b + 1])) continue;
+      if (last_peak >= 0 && power_table[b] <= power_table[last_peak]) continue;
+      code = int'(power_table[b] - (power_table[b + 1] > power_table[b - 1] ? power_table[b + 1] : power_table[b - 1]));
+      gaps_seen[code > 63 ? 63 : code]++;
+      last_peak = b;
+    end
+    distinct = 0;
+    for (int g = 0; g < 64; g++) if (gaps_seen[g] > 0) distinct++;
+    $display("MONITOR spacing sweep: %0d comb peaks from bin %0d, %0d distinct code gaps among rising peaks", peak_count, first_peak,
+             distinct);
+    lower_word = start_word(power_table, 240);
+    upper_word = start_word(power_table, 243);
+    $display("MONITOR spacing sweep: bins 239 to 244 read %0d %0d %0d %0d %0d %0d, start words %0d and %0d", power_table[239],
+             power_table[240], power_table[241], power_table[242], power_table[243], power_table[244], lower_word, upper_word);
+    if (!(power_table[240] > power_table[239] && power_table[240] >= power_table[241] && power_table[239] > power_table[241]
+          && power_table[243] > power_table[242] && power_table[243] >= power_table[244] && power_table[244] > power_table[242]))
+      fail("bins 240 and 243 do not peak with their interpolations pointing away from each other");
+    if (!near_peak(243, upper_word, 240, lower_word))
+      fail($sformatf("start words %0d and %0d of bins 240 and 243 lie 3.75 bins or more apart", lower_word, upper_word));
+    if (power_table[243] <= power_table[peak_list[peak_count - 1]])
+      fail("bin 243 is not stronger than every peak of the comb");
+
+    expected_assignment(power_table, threshold);
+    if (CANCELLERS >= 2 && !(expected_peak[0] == 240 && expected_peak[1] == peak_list[peak_count - 1]))
+      fail($sformatf("the specification's search gives bins %0d and %0d, not 240 and the top of the comb", expected_peak[0],
+                     expected_peak[1]));
+    check_assignment("after the spacing sweep, bin 243 in the zone of bin 240");
+    current_case = "";
   endtask
 
   task automatic read_histograms(input string where);
@@ -3472,7 +3625,7 @@ module polonaise_agc_tb;
       "canceller": watchdog_ns = 2000000.0;
       "canceller_close": watchdog_ns = 2200000.0;
       "canceller_crowded": watchdog_ns = 1500000.0;
-      "monitor": watchdog_ns = 1600000.0;
+      "monitor": watchdog_ns = 2300000.0;
       "histogram": watchdog_ns = 1200000.0;
       "apb": watchdog_ns = 100000.0;
       "resets": watchdog_ns = 600000.0;
