@@ -17,19 +17,23 @@ module peak_search_start_props (
 
   assign in_flight = 9'(tags[0]) + 9'(tags[1]) + 9'(tags[2]);
 
-  always_comb begin
-    if (rst_n) begin
-      // no window is left when a search starts
-      if (start && state == IDLE) assert (middle_power == '0 && !middle_valid);
+  // checks, asserted in peak_search_start.sby while rst_n is high
+  logic window_clear_at_start;
+  logic issue_bounded;
+  logic reads_counted;
+  logic issue_cleared;
+  logic tags_idle;
+  logic window_idle;
 
-      // every read returns before the scan ends
-      assert (issue_count <= 9'd256);
-      if (state == SCAN || state == CONVERT) assert (issue_count == return_count + in_flight);
-      if (state == CONVERT) assert (issue_count == '0);
-      if (state != SCAN) assert (tags == '0);
-      if (state != SCAN) assert (middle_power == '0 && !middle_valid);
-    end
-  end
+  // no window is left when a search starts
+  assign window_clear_at_start = !(start && state == IDLE) || (middle_power == '0 && !middle_valid);
+
+  // every read returns before the scan ends
+  assign issue_bounded = issue_count <= 9'd256;
+  assign reads_counted = !(state == SCAN || state == CONVERT) || issue_count == return_count + in_flight;
+  assign issue_cleared = state != CONVERT || issue_count == '0;
+  assign tags_idle = state == SCAN || tags == '0;
+  assign window_idle = state == SCAN || (middle_power == '0 && !middle_valid);
 
 endmodule
 

@@ -6,6 +6,7 @@ module regenerator_fits_props (
   input logic signed [20:0] c2_q,
   input logic signed [24:0] weight_q,
   input logic signed [24:0] lead_q,
+  input logic signed [23:0] smooth_q,
   input logic [5:0]         exponent
 );
 
@@ -42,11 +43,13 @@ module regenerator_fits_props (
       // with exponent 4, fits_q[4] decides the mantissa only for l_Q in [-2^24, -2^24 + 2^16)
       if (exponent[4]) assert (lead_q >= -25'sd16711680);
 
-      // an update moves l_Q by 5 d(t) - 4 d(t-1) at most
+      // an update sets l_Q to w + 4 d + s / 2 from the weights before it, with s at most 8 d,
+      // so l - w stays within 7 d and l_Q moves by 15 d at most
       assert (step_effective >= 4'd5);
       assert (c2_q >= -21'(UPDATE_LIMIT) && c2_q <= 21'(UPDATE_LIMIT));
-      assert (lead_lag >= -26'(4 * UPDATE_LIMIT) && lead_lag <= 26'(4 * UPDATE_LIMIT));
-      assert (lead_q == '0 || (lead_step >= -26'(9 * UPDATE_LIMIT) && lead_step <= 26'(9 * UPDATE_LIMIT)));
+      assert (smooth_q >= -24'(8 * UPDATE_LIMIT) && smooth_q <= 24'(8 * UPDATE_LIMIT));
+      assert (lead_lag >= -26'(7 * UPDATE_LIMIT) && lead_lag <= 26'(7 * UPDATE_LIMIT));
+      assert (lead_q == '0 || (lead_step >= -26'(15 * UPDATE_LIMIT) && lead_step <= 26'(15 * UPDATE_LIMIT)));
       if (exponent[4]) assert (lead_q_past >= -25'sd8388608 && lead_q_past < 25'sd8388608);
     end
   end
@@ -61,5 +64,6 @@ bind cw_canceller regenerator_fits_props u_regenerator_fits_props (
   .c2_q          (c2_q),
   .weight_q      (weight_q_full),
   .lead_q        (lead_q),
+  .smooth_q      (smooth_q),
   .exponent      (exponent)
 );

@@ -375,8 +375,10 @@ The regenerator proof runs on cw_canceller alone with free inputs, from a reset 
 multiclock mode, with the clock gate replaced by the latch behaviour of sg13g2_slgcp_1. It shows
 by k-induction that the exponent is never 4 while l_Q lies in [-2^24, -2^24 + 2^16), the only
 case in which fits_q[4] decides the mantissa. The helper properties bound the update d by 2^19
-(the correlation stays below 2^20 and the step shift is at least 5), the lead l - w by 4 d and
-the change of l_Q from one cycle to the next by 9 x 2^19.
+(the correlation stays below 2^20 and the step shift is at least 5), the smoothed update S by
+8 d, the lead l - w by 7 d and the change of l_Q from one cycle to the next by 15 d (7,864,320,
+below the 8,323,072 that the mutant needs). Release 1.0's bounds (4 d and 9 x 2^19) held for its
+lead rule only.
 
 .. list-table::
    :header-rows: 1
@@ -387,13 +389,13 @@ the change of l_Q from one cycle to the next by 9 x 2^19.
      - Result
      - Time
    * - formal/peak_search_97.eqy
-     - eqy, 58 partitions
+     - eqy
      - equivalent
-     - 34 s
+     - 104 s
    * - formal/peak_search_102.eqy
-     - eqy, 57 partitions
+     - eqy
      - equivalent
-     - 36 s
+     - 87 s
    * - formal/peak_search_start.sby
      - smtbmc with z3, k-induction of depth 4
      - proved
@@ -403,11 +405,13 @@ the change of l_Q from one cycle to the next by 9 x 2^19.
      - proved
      - 10 s
    * - formal/peak_search_11.eqy
-     - eqy, 58 partitions
+     - eqy
      - not equivalent, as required
-     - 53 s
+     - 105 s
 
-The target takes 2 min 35 s with four jobs on a shared machine. The two sby proofs fail in their
+The target takes 5 min 9 s with two jobs on a shared machine, on release 2.0's RTL. The
+peak search's own assertions stop read_slang in the start proof, so that proof reads the RTL
+without them and states its six properties as named wires. The two sby proofs fail in their
 first step on bad copies of the RTL, one that sets middle_valid at a start and one whose lead and
 exponent reset to -2^24 and 4.
 
