@@ -413,7 +413,9 @@ The target takes 5 min 9 s with two jobs on a shared machine, on release 2.0's R
 peak search's own assertions stop read_slang in the start proof, so that proof reads the RTL
 without them and states its six properties as named wires. The two sby proofs fail in their
 first step on bad copies of the RTL, one that sets middle_valid at a start and one whose lead and
-exponent reset to -2^24 and 4.
+exponent reset to -2^24 and 4. On release 2.0's RTL the regenerator proof's bad copy was run
+again and failed in step 1 of the base case (three assertions). The start proof's bad copy was not
+run again.
 
 Build time
 ~~~~~~~~~~
