@@ -20,7 +20,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 test-modes: $(FLOW_DIR)/4_2_capture.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_6_eco_close.odb
+eco: $(FLOW_DIR)/5_7_eco_last.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -131,7 +131,12 @@ $(FLOW_DIR)/5_6_eco_close.odb: $(FLOW_DIR)/5_6_eco_close.inputs
 	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/eco_close.tcl > $(FLOW_DIR)/logs/5_6_eco_close.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/5_6_eco_close.log; exit 1; }
 	@cat $(FLOW_DIR)/reports/5_6_eco_close.rpt
 
-$(eval $(call input_hashes,6_final,$(FLOW_DIR)/5_6_eco_close.odb $(FLOW_ROOT)/flow/finish.tcl $(SETTINGS),))
+# last round: the closing round times its new nets without parasitics, so one more round of setup and hold repair
+# runs against sign-off's extraction of it (the closing round left -0.008 ns on the histograms' write data in
+# release 2.0's first build from a clean checkout)
+$(eval $(call eco_round,5_7_eco_last,5_6_eco_close,func))
+
+$(eval $(call input_hashes,6_final,$(FLOW_DIR)/5_7_eco_last.odb $(FLOW_ROOT)/flow/finish.tcl $(SETTINGS),))
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
 	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/finish.tcl > $(FLOW_DIR)/logs/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final.log; exit 1; }
 
