@@ -1,0 +1,119 @@
+Release 2.0: release 1.2's function built from RTL
+====================================================
+
+Release 2.0 is a fresh implementation of the block for the chip's next mask set. Releases 1.1 and 1.2 were
+functional ECOs on release 1.0's routed layout; their RTL and testbench changes are now in rtl/ and tb/, and the
+block is built from RTL by the released flow at the main level polonaise_agc, in the released outline, with the
+SRAMs and every pin where release 1.2 has them. The lock is unchanged.
+
+Fold
+----
+
+Commit 6c3e53e copies make eco2-copy's copy (the RTL and bench of release 1.0 with eco/*.patch and
+eco/release_1_2/*.patch applied) over rtl/ and tb/ and changes nothing else:
+
+.. code-block:: text
+
+   $ diff -r rtl build/eco2/rtl; echo $?
+   0
+   $ diff -r tb build/eco2/tb; echo $?
+   0
+
+design.json then takes the partner table and release 1.2's bench runs. The specification, the integration
+manual and the model state release 1.2's rules as the block's, with a line each on releases 1.0 and 1.1, and the
+model's defaults are release 1.2's rules (the generated cases and ``make monitor-spacing`` are unchanged). The
+seed runs and the random-start runs are checks of the main level (``make seeds``, ``make random-start``), in
+``make signoff`` and in CI. The ECO levels, their patches and sign-off configurations left the head tree, and
+``make release-1.2`` rebuilds them from commit 46215a4.
+
+RTL changes
+-----------
+
+Before the first synthesis, ``make register-groups`` wrote the register groups within 0.3 ns of the limit at
+the slow corner from release 1.2's release build (runs/release_1_2/register_groups.rst, 37 groups, 198
+endpoints), with the latency target that binds each. Where none binds, the depth was removed without moving a
+cycle at any port or architectural register, and each registered term has an RTL assertion that holds it to its
+definition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Groups in release 1.2 (slack, cells)
+     - Change
+     - Checks
+   * - peak search walk_index +0.005 ns (38), target +0.146 (35), candidate_bin +0.183 (26), found_gap
+       +0.186 (29), candidate_power +0.227 (27)
+     - the walk reads one registered exclusion flag per candidate, set in APPLY for the new pick's zone; zone
+       flags and both clamped code gaps registered beside found_bin (6b37f46)
+     - assertions excluded_matches and g_zone_check; old and new module in lockstep over 12,000 searches at
+       two and three cancellers
+   * - power loops error_fresh +0.127 (34), channel_power +0.165 (33), gain_pending +0.177 (35), log_value
+       +0.204 (34), work +0.246 (40), hold +0.274 (29)
+     - squares registered after P6; the sequencer's step decode registered from the next step (c8a8b76)
+     - assertion control_follows_step
+   * - canceller correction +0.105 (40), early_i +0.196 (30)
+     - the frequency loop's band adder and saturation over the last three cycles of the gain state; each
+       window sum selects its first update behind its adder (ff442f8)
+     - 1.5 million random values of cross, F and band against the old formula; the bench's cycle-exact
+       canceller model matched in every run
+   * - histogram last_data +0.138 (36), SRAM inputs +0.148 (38)
+     - the forwarding select behind the saturating increment (06dbae0, review finding DR-17)
+     - assertion forward_new_is_zero; both forms in lockstep over 1,000,000 cycles
+
+The canceller loop (P6 and C1 to C5, six stages against at most seven) keeps its groups (smooth, weight, c1, c2,
+c4), and the histogram update loop keeps its increment, with the forwarding select moved behind it (DR-17). The channel gain groups are held by the group latency, which the requirements treat as fixed (DR-16), and
+the aligner groups by the constraints' 5 ns lane-to-core bound, 18 to 21 cells deep (DR-15). The register
+file's read mux (18 cells) is load and wire. An independent review of the changes (doc/design_review.rst,
+Register groups of release 2.0) found no fault in them and raised DR-15 to DR-17; DR-17 was fixed.
+
+The flow's synthesis of the folded RTL needed two settings. ABC chose a larger wire-load model for the larger
+area, and the netlist needed 61.7% of the frozen core, over the ceiling of 61%; synthesis now pins release 1.0's
+model (50k) as release 1.2's resynthesis did (ed811ca), and the ceiling is 62% (94a5f26), with the outline
+unchanged. Yosys's FSM extraction took the power loops' registered select fields for state machines and stopped
+on an internal assertion (fsm_extract.cc:209); they carry fsm_encoding none (e9ae5e7).
+
+Tests
+-----
+
+The monitor run adds a third sweep after a resync: a comb of 97 peaks two bins apart with code gaps of 4 to 62,
+which addresses the partner tables' entries, and a pair of peaks three bins apart whose start words lie under
+3.75 bins apart, which must not both be assigned (d46fa4a). A partner table's address bit stuck at 0 misses in
+that sweep (``MISS ... bin 243 in the zone of bin 240: canceller 1 expected bin 232 ... seen assigned 1 bin
+243``), and candidate 1's direction inverted misses in the first sweep's start-word check (``canceller 1
+expected bin 201 start frequency 6579712, seen ... 6593024``). Release 1.2's partner survivor (19) was in a
+candidate's table, which in release 2.0 feeds only the assertion excluded_matches, so no bench output can show
+it. ``make formal`` reran its proofs on release 2.0's RTL (f1dba82): 97 and 102 equivalent, the start proof
+and regenerator_fits proved, and mutant 11 not equivalent, as it must be. The regenerator proof's helper bounds
+were rewritten for the smoothed lead, and it was seen to fail again in step 1 on a copy whose lead and
+exponent reset to -2^24 and 4.
+
+First build
+-----------
+
+The first build from a clean checkout of d46fa4a (``make signoff SIGNOFF_FLAGS=--record``, started at 15:09) finished its GDS at
+16:57, 1 h 48 min in, and sign-off found a miss of 8 ps:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 177 s
+
+   SIGNOFF FAIL polonaise_agc (not signed off): 28 passed; failed: slack; not applicable: frozen, rebuilt, levels, faults, record
+
+Every other group passed, DRC and LVS included. The build was stopped at 18:08, during its project checks,
+to free the machine for the second build.
+
+The closing round had estimated +0.152 ns with its new nets timed without parasitics, and sign-off's
+extraction gave -0.008 ns on two endpoints of the histograms' write data (TNS -0.013 ns; last_data, from h2_forward_old through the 32-bit
+saturating increment, 33 cells).  The flow now runs one more round of
+flow/eco.tcl (5_7_eco_last, func mode) against sign-off's extraction of the closing round, and finish reads it
+(af990b4). On a copy of the first build's closing round it found 2 setup misses, resized, rerouted 26 nets,
+and sign-off's extraction of the finished copy gave +0.014 ns setup at the slow corner and +0.051 ns hold at
+the fast corner, at 67.9% of the core.
+
+Release build
+-------------
+
+The release build is a build from a clean checkout of af990b4 into an empty build folder, with the locked limits
+beside the checkout, started at 17:03:53. Its stages up to the closing round gave the first build's figures to
+the digit (global route -0.700 ns, routed -0.245 ns, TNS -0.712 ns). It had not finished at this commit.
