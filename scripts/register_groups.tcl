@@ -5,26 +5,8 @@
 # Output: one tab-separated line per group, "group endpoints slack cells wire startpoint", worst first, then a line
 # "groups N endpoints M". scripts/register_groups.py adds the latency targets and writes the table.
 #   STAGE_DB=6_final.odb STAGE_PARASITICS=<sign-off parasitics folder> FLOW_DIR=<any> openroad -exit -no_init scripts/register_groups.tcl
-source [file join [file dirname [info script]] .. flow settings.tcl]
-
-foreach variable {STAGE_DB STAGE_PARASITICS} {
-    if {![info exists ::env($variable)]} { error "register_groups: $variable is not set" }
-}
+source [file join [file dirname [info script]] signoff_timing.tcl]
 set window [expr {[info exists ::env(GROUP_WINDOW)] ? $::env(GROUP_WINDOW) : 0.3}]
-load_stage $::env(STAGE_DB)
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-source $post_tree_constraints
-set_timing_derate -early $derate_early -cell_delay
-set_timing_derate -early $derate_early -net_delay
-set_timing_derate -late $derate_late -cell_delay
-set_timing_derate -late $derate_late -net_delay
-foreach corner {slow fast} {
-    set spef [glob -nocomplain $::env(STAGE_PARASITICS)/${corner}_*.spef]
-    if {[llength $spef] != 1} { error "register_groups: no single $corner SPEF in $::env(STAGE_PARASITICS)" }
-    read_spef -corner $corner $spef
-}
 
 proc group_of {name} {
     # the instance of a register pin or a port; bit indices and Yosys's register suffix go
