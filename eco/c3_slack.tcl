@@ -1,19 +1,7 @@
-source [file join [file dirname [info script]] .. flow settings.tcl]
+source [file join [file dirname [info script]] .. scripts signoff_timing.tcl]
 
 # setup slack of register groups at the slow corner, from a sign-off extraction: by default the canceller's c3 stage
 # (release 1.1); SLACK_PINS (a format with one %s for the group) and SLACK_GROUPS name others
-load_stage $::env(STAGE_DB)
-set ::clock_tree_built 1
-read_constraints $func_sdc
-set_propagated_clock [all_clocks]
-source $post_tree_constraints
-set_timing_derate -early $derate_early -cell_delay
-set_timing_derate -early $derate_early -net_delay
-set_timing_derate -late $derate_late -cell_delay
-set_timing_derate -late $derate_late -net_delay
-read_spef -corner slow [glob $::env(STAGE_PARASITICS)/slow_*.spef]
-read_spef -corner fast [glob $::env(STAGE_PARASITICS)/fast_*.spef]
-
 set pin_format [expr {[info exists ::env(SLACK_PINS)] ? $::env(SLACK_PINS) : "*u_cw_canceller.%s*/D"}]
 set groups [expr {[info exists ::env(SLACK_GROUPS)] ? $::env(SLACK_GROUPS) : "weight_i_full weight_q_full lead_i lead_q smooth_i smooth_q"}]
 foreach group $groups {
