@@ -97,18 +97,21 @@ signoff-release: signoff-views
 	exit $$status
 
 # release 1.2 rebuilt as released: its commit checked out in a work tree under build/, its own make signoff (which
-# rebuilds releases 1.0 and 1.1 to their SHA-256 and signs off all three levels) and make views-eco2 run there, and its
-# final database compared with release 1.2's SHA-256. LOCK_DIR, when given, is placed where signoff lock looks for the
-# locked limits beside the work tree, so that the old levels' lock checks run.
+# rebuilds releases 1.0 and 1.1 to their SHA-256 and signs off all three levels) and make views-eco2 run there with
+# the flags of its release build, and its final database compared with release 1.2's SHA-256. The work tree and its
+# build folder are kept, so a later run redoes only the stages whose inputs changed, and every sign-off run and
+# check again. LOCK_DIR, when given, is placed where signoff lock looks for the locked limits beside the work tree.
 RELEASE_1_2_COMMIT = 46215a4
 RELEASE_1_2_ODB_SHA256 = 2965548e3612d2464aa79fe574d37e8da2eee6e1c21eb7d27cfd4319a203c0d0
 RELEASE_1_2_TREE = build/release-1.2/src
 .PHONY: release-1.2
 release-1.2:
-	rm -rf build/release-1.2; git worktree prune; mkdir -p build/release-1.2
-	git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT)
-	if [ -n "$(LOCK_DIR)" ]; then mkdir -p build/release-1.2/shared && cp -r $(LOCK_DIR) build/release-1.2/shared/lock; fi
-	env -u FLOW_DIR -u CORE_SOURCE -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) -j3 signoff SIGNOFF_FLAGS=
+	git worktree prune
+	if [ ! -d $(RELEASE_1_2_TREE) ]; then mkdir -p build/release-1.2 && git worktree add --detach $(RELEASE_1_2_TREE) $(RELEASE_1_2_COMMIT); fi
+	test "$$(git -C $(RELEASE_1_2_TREE) rev-parse --short=7 HEAD)" = "$(RELEASE_1_2_COMMIT)" \
+	    || { echo "FAIL $(RELEASE_1_2_TREE) is not at commit $(RELEASE_1_2_COMMIT)"; exit 1; }
+	if [ -n "$(LOCK_DIR)" ]; then rm -rf build/release-1.2/shared && mkdir -p build/release-1.2/shared && cp -r $(LOCK_DIR) build/release-1.2/shared/lock; fi
+	env -u FLOW_DIR -u CORE_SOURCE -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) -j3 signoff SIGNOFF_FLAGS=--record
 	env -u FLOW_DIR -u CORE_SOURCE -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $(MAKE) --no-print-directory -C $(RELEASE_1_2_TREE) -j4 views-eco2
 	@sha256sum $(RELEASE_1_2_TREE)/build/eco2/flow/6_final.odb | grep -q "^$(RELEASE_1_2_ODB_SHA256)" \
 	    && echo "PASS release 1.2 database $(RELEASE_1_2_ODB_SHA256)" \
