@@ -114,6 +114,12 @@ the fast corner, at 67.9% of the core.
 Release build
 -------------
 
-The release build is a build from a clean checkout of af990b4 into an empty build folder, with the locked limits
-beside the checkout, started at 17:03:53. Its stages up to the closing round gave the first build's figures to
-the digit (global route -0.700 ns, routed -0.245 ns, TNS -0.712 ns). It had not finished at this commit.
+The second build started from a clean checkout of af990b4 into an empty build folder, with the locked limits
+beside the checkout, at 17:03:53. Its stages up to the closing round gave the first build's figures to the
+digit (global route -0.700 ns, routed -0.245 ns, TNS -0.712 ns), and the round 5_7_eco_last gave the database
+of the trial on the first build's copy byte for byte (SHA-256 3dd40aab00abad59; 50,542 cells, 67.9% of the
+core). The GDS was written at 19:16. Its sign-off run had passed lock, design, size, structure, placement,
+antenna, equiv, crossings, grid, bench, parasitics, macros, electrical, slack, corners and coverage when every
+process of the session was stopped at 19:54, so that build is not an uninterrupted one. ``make signoff
+SIGNOFF_FLAGS=--record`` was started again in the same folder at 19:55, where every flow stage is up to date
+by its inputs' hashes, so it runs the sign-off run and the project checks only.
