@@ -115,11 +115,208 @@ Release build
 -------------
 
 The second build started from a clean checkout of af990b4 into an empty build folder, with the locked limits
-beside the checkout, at 17:03:53. Its stages up to the closing round gave the first build's figures to the
-digit (global route -0.700 ns, routed -0.245 ns, TNS -0.712 ns), and the round 5_7_eco_last gave the database
-of the trial on the first build's copy byte for byte (SHA-256 3dd40aab00abad59; 50,542 cells, 67.9% of the
-core). The GDS was written at 19:16. Its sign-off run had passed lock, design, size, structure, placement,
-antenna, equiv, crossings, grid, bench, parasitics, macros, electrical, slack, corners and coverage when every
-process of the session was stopped at 19:54, so that build is not an uninterrupted one. ``make signoff
-SIGNOFF_FLAGS=--record`` was started again in the same folder at 19:55, where every flow stage is up to date
-by its inputs' hashes, so it runs the sign-off run and the project checks only.
+beside the checkout, at 17:03:53, with ``make signoff SIGNOFF_FLAGS=--record``. Its stages up to the closing
+round gave the first build's figures to the digit (global route -0.700 ns, routed -0.245 ns, TNS -0.712 ns),
+and the round 5_7_eco_last gave the database of the trial on the first build's copy byte for byte (SHA-256
+3dd40aab00abad598cf9f7a0d62c8988259a11fa36920b91249acbd197d25b26; 50,542 cells, 67.9% of the core). The GDS was
+written at 19:16. Its sign-off run had passed lock, design, size, structure, placement, antenna, equiv,
+crossings, grid, bench, parasitics, macros, electrical, slack, corners and coverage when every process of the
+session was stopped at 19:54, so this build is not an uninterrupted one. ``make signoff SIGNOFF_FLAGS=--record``
+ran again in the same folder from 19:55, where every flow stage was up to date by its inputs' hashes, so only
+the sign-off run and the project checks ran:
+
+.. code-block:: text
+
+   SIGNOFF PASS polonaise_agc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The project checks on the final layout that had ended when this record was written:
+
+.. code-block:: text
+
+   PASS clock_report
+   PASS lane 2 fast hold slack   0.264 ns at g_lane[2].u_lane_front_end.sample[3]$_DFF_PN0_/D
+   PASS lane 3 fast hold slack   0.284 ns at g_lane[3].u_lane_front_end.sample[7]$_DFF_PN0_/D
+   PASS lane_input_hold
+   PASS fast worst hold slack   0.051 ns at u_spectrum_monitor.read_table[1]$_DFF_PN0_/SCD, 0 endpoints below zer
+   PASS capture_hold
+   PASS gray_bus_report: spread within 1.0 ns and delay within 5.0 ns on all eight buses at both corners
+   PASS check_topmetal2: no shape on TopMetal2 in polonaise_agc
+
+The strict antenna check, check_placed, the reset four-state and scan shift simulations, the pin check, the seed
+runs and the random-start runs were still running, and ``signoff run --release`` ran beside them; the
+README gives what they gave.
+
+
+Figures
+-------
+
+Release 2.0's figures beside release 1.2's (both from their builds' complete sign-off runs at the slow, typical
+and fast corners with sign-off's extraction; per clock from scripts/clock_slack.tcl, runs/release_2_0/clock_slack.txt).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - Setup WNS, func, slow / typical / fast
+     - +0.005 / +2.045 / +2.466 ns
+     - +0.014 / +2.084 / +2.618 ns
+   * - Hold WNS, func, slow / typical / fast
+     - +0.098 / +0.112 / +0.052 ns
+     - +0.135 / +0.090 / +0.051 ns
+   * - Hold WNS, shift, slow / typical / fast
+     - +0.064 / +0.061 / +0.052 ns
+     - +0.093 / +0.077 / +0.051 ns
+   * - core_clk, func: setup slow, hold slow / fast
+     - setup +0.005, hold +0.098 / +0.052 ns
+     - setup +0.014, hold +0.135 / +0.051 ns
+   * - lane_clk0, func: setup slow, hold slow / fast
+     - setup +9.094, hold +0.394 / +0.126 ns
+     - setup +9.011, hold +0.219 / +0.070 ns
+   * - lane_clk1, func: setup slow, hold slow / fast
+     - setup +8.129, hold +0.385 / +0.125 ns
+     - setup +8.396, hold +0.343 / +0.114 ns
+   * - lane_clk2, func: setup slow, hold slow / fast
+     - setup +8.033, hold +0.350 / +0.117 ns
+     - setup +8.332, hold +0.368 / +0.125 ns
+   * - lane_clk3, func: setup slow, hold slow / fast
+     - setup +8.172, hold +0.254 / +0.082 ns
+     - setup +8.339, hold +0.337 / +0.112 ns
+   * - pclk, func: setup slow, hold slow / fast
+     - setup +3.011, hold +0.350 / +0.119 ns
+     - setup +2.734, hold +0.357 / +0.118 ns
+   * - Register groups within 0.3 ns of the limit at the slow corner
+     - 37 groups, 198 endpoints (runs/release_1_2/register_groups.rst)
+     - 22 groups, 197 endpoints, worst +0.014 ns (runs/release_2_0/register_groups.rst)
+   * - core_clk insertion (latest sink) and skew, slow corner
+     - 2.514 and 0.557 ns
+     - 2.638 and 0.597 ns
+   * - Port skew, clock slew (sign-off)
+     - 0.436 ns, 84 ps
+     - 0.329 ns, 70 ps
+   * - Logic cells after synthesis, flops
+     - 41,625, 5,076
+     - 41,798, 5,120
+   * - Placed cells, cell area, utilization
+     - 50,602, 783,819 um2, 67.7%
+     - 50,542, 788,291 um2, 67.9%
+   * - Wire, vias
+     - 2,307,674 um, 365,531
+     - 2,306,927 um, 355,285
+   * - Power on the sustained workload, typical corner (clock)
+     - 45.19 mW (17.26 mW)
+     - 47.31 mW (19.11 mW)
+   * - Static IR drop
+     - 0.140%
+     - 0.357%
+   * - Coverage, lines / branches
+     - 95.6% / 90.4%
+     - 97.2% / 93.6%
+   * - Mutants caught, all / control
+     - 28 of 30 / 17 of 20
+     - 29 of 30 / 19 of 20
+   * - canceller_close and canceller_crowded, seeds 1 to 8
+     - 16 of 16 pass
+     - 16 of 16 pass in CI on af990b4 (make seeds)
+
+The clock tree was built again, so the core_clk skew at the slow corner rose to 0.597 ns against the 0.6 ns
+limit, and the clock power and the IR drop rose with it; the power grid is release 1.2's.
+
+Stages
+------
+
+Wall times of the release build from its files' times, at the pinned 6 threads, on a machine shared with
+``make release-1.2`` and, until 18:08, the first build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 20
+
+   * - Stage
+     - Ended
+     - Wall time
+   * - synthesis
+     - 17:06:11
+     - 2 min 18 s
+   * - floorplan
+     - 17:06:20
+     - 0 min 8 s
+   * - scan replacement
+     - 17:06:21
+     - 0 min 1 s
+   * - power grid
+     - 17:06:50
+     - 0 min 28 s
+   * - global placement
+     - 17:15:32
+     - 8 min 42 s
+   * - placement, repair, scan stitching
+     - 17:20:54
+     - 5 min 21 s
+   * - clock tree and repair
+     - 17:29:37
+     - 8 min 43 s
+   * - shift-mode hold
+     - 17:32:17
+     - 2 min 39 s
+   * - capture-mode hold
+     - 17:33:14
+     - 0 min 57 s
+   * - global route
+     - 17:36:20
+     - 3 min 5 s
+   * - detailed route and extraction
+     - 18:13:10
+     - 36 min 49 s
+   * - sign-off extraction
+     - 18:15:42
+     - 2 min 32 s
+   * - ECO round 1 (func)
+     - 18:34:01
+     - 18 min 18 s
+   * - sign-off extraction
+     - 18:36:04
+     - 2 min 2 s
+   * - ECO round 2 (test)
+     - 18:47:10
+     - 11 min 5 s
+   * - sign-off extraction
+     - 18:48:53
+     - 1 min 42 s
+   * - ECO round 3 (func)
+     - 18:55:14
+     - 6 min 20 s
+   * - sign-off extraction
+     - 18:57:03
+     - 1 min 49 s
+   * - closing round
+     - 19:05:37
+     - 8 min 34 s
+   * - sign-off extraction
+     - 19:08:06
+     - 2 min 29 s
+   * - last round (new)
+     - 19:15:55
+     - 7 min 48 s
+   * - fill and final database
+     - 19:16:18
+     - 0 min 22 s
+   * - GDS
+     - 19:16:39
+     - 0 min 21 s
+
+From the start to the GDS took 2 h 12 min 46 s. The restarted sign-off run took from 19:55 to 20:53.
+
+Not checked or open
+-------------------
+
+- The release build is not one uninterrupted run: its sign-off run was started again in the same folder after
+  every process of the session was stopped.
+- ``make release-1.2`` has not run to completion in one invocation (README, Release 1.2).
+- The twelve bench runs took 60.1 s in the release build's sign-off run on a loaded machine, against the 40 s
+  that sign-off asks for; about 40 s back to back on a lightly loaded one.
+- core_clk skew is 0.597 ns at the slow corner against 0.6 ns.
+- DR-15 and DR-16 are not changed (doc/design_review.rst); CW-1, CW-10 and CW-11 stay open.
+- The start proof's bad copy was not run again on release 2.0's RTL.
