@@ -16,3 +16,4 @@ eco1-development,2026-12-25,6d8688c,"release 1.0 database, ECO patch stage, thre
 release-1.1,2026-12-26,50bf888,"clean build of both levels in one make signoff, release run of the ECO level, make views-eco1",+0.005 (slow),0.000,"func +0.052 fast; shift +0.052 fast",0 (global route),"0 router, DRC 0, LVS clean","50,211 cells, 67.5% of core","release 1.0 rebuilt to its SHA-256, ECO database equal to the ECO build's; SIGNOFF PASS at both levels and with --release at the ECO level, nothing pending"
 release-1.2,2026-12-26,46215a4,"clean build of three levels in one make signoff, release run of the third level, make views-eco2",+0.005 (slow),0.000,"func +0.052 fast; shift +0.052 fast",0 (global route),"0 router, DRC 0, LVS clean","50,602 cells, 67.7% of core","releases 1.0 and 1.1 rebuilt to their SHA-256; functional ECO of the monitor's assignment spacing on release 1.1, 1,398 cells added, 1,007 removed; SIGNOFF PASS at all three levels"
 release-2.0-first,2026-12-26,d46fa4a,"clean build, make signoff: routed, ECO rounds, fill, GDS, full sign-off; stopped in the project checks",-0.008 (slow),-0.013,func +0.026 fast; shift +0.026 fast,0 (global route),"0 router, DRC 0, LVS clean","50,529 cells, 67.9% of core","SIGNOFF FAIL on slack alone: the closing round's estimate +0.152 ns, sign-off -0.008 ns on the histograms' write data; fixed by the round 5_7_eco_last (af990b4)"
+release-2.0,2026-12-26,af990b4,"clean build, make signoff (sign-off run restarted in the same folder after a stop), --release",+0.014 (slow),0.000,func +0.051 fast; shift +0.051 fast,0 (global route),"0 router, DRC 0, LVS clean","50,542 cells, 67.9% of core","release 1.2's function from RTL in release 1.2's outline and pins; SIGNOFF PASS polonaise_agc, 29 passed; extra repair round 5_7_eco_last"
