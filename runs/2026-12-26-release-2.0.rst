@@ -147,6 +147,10 @@ runs and the random-start runs were still running, and ``signoff run --release``
 README gives what they gave.
 
 
+``make -j4 views VIEW_SOURCE="release build of release 2.0"`` on that build wrote and read back every view: func, shift
+and capture at each corner equal the project's constraints with 185 timed ports, and the tables in doc/views are
+release 2.0's (release 1.0's moved to doc/views_1_0).
+
 Figures
 -------
 
