@@ -129,23 +129,38 @@ the sign-off run and the project checks ran:
 
    SIGNOFF PASS polonaise_agc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The project checks on the final layout that had ended when this record was written:
+The project checks on the final layout:
 
 .. code-block:: text
 
    PASS clock_report
-   PASS lane 2 fast hold slack   0.264 ns at g_lane[2].u_lane_front_end.sample[3]$_DFF_PN0_/D
-   PASS lane 3 fast hold slack   0.284 ns at g_lane[3].u_lane_front_end.sample[7]$_DFF_PN0_/D
-   PASS lane_input_hold
-   PASS fast worst hold slack   0.051 ns at u_spectrum_monitor.read_table[1]$_DFF_PN0_/SCD, 0 endpoints below zer
-   PASS capture_hold
+   PASS lane_input_hold (fast corner: +0.228 ns or more)
+   PASS capture_hold (slow +0.093 ns, fast +0.051 ns, 0 endpoints below zero)
    PASS gray_bus_report: spread within 1.0 ns and delay within 5.0 ns on all eight buses at both corners
    PASS check_topmetal2: no shape on TopMetal2 in polonaise_agc
+   FAIL check_antenna_strict: 20 violations in polonaise_agc (Ant.b_Metal3 4, Ant.b_Metal4 4, Ant.b_Metal5 4, Ant.b_TopMetal1 4, Ant.b_TopMetal2 4)
+   PASS utilization            67.9% of the core (outline set at 56%, ceiling 68% after repair)
+   PASS scan_chains            8 chains, 5120 flops, 8 lockup latches
+   PASS check_placed
+   PASS reset_x: every control output is known after reset
+   PASS scan_shift: every chain shifts its stream through unchanged
+   PASS pins: 216 pins and the die equal release 1.2's
+   PASS  bench        17 of 17 items passed (make seeds, canceller_close at seeds 1 to 8)
+   PASS  bench        17 of 17 items passed (make seeds, canceller_crowded at seeds 1 to 8)
 
-The strict antenna check, check_placed, the reset four-state and scan shift simulations, the pin check, the seed
-runs and the random-start runs were still running, and ``signoff run --release`` ran beside them; the
-README gives what they gave.
+The stricter antenna deck (the kit's deck with diodes counted per layer) finds 20 violations, where release
+1.0's layout had none, so ``make signoff`` fails on this build and release 2.0 is not signed off by the
+project's own checks. Sign-off's own antenna group passed. The violations were not traced to their nets in
+this job; the next step is to read build/flow/antenna_strict/antenna_strict.lyrdb and let the last round
+repair those nets. ``make random-start`` had not ended when this record was written.
 
+``signoff run signoff/polonaise_agc.toml --release`` on that build first gave ``SIGNOFF FAIL`` on its record
+check alone, because it ran before the --record run had written the build's figures to runs/signoff.csv, and
+run again afterwards it gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS polonaise_agc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 ``make -j4 views VIEW_SOURCE="release build of release 2.0"`` on that build wrote and read back every view: func, shift
 and capture at each corner equal the project's constraints with 185 timed ports, and the tables in doc/views are
@@ -316,6 +331,8 @@ From the start to the GDS took 2 h 12 min 46 s. The restarted sign-off run took 
 Not checked or open
 -------------------
 
+- The strict antenna check fails with 20 violations (above), so ``make signoff`` fails and release 2.0 is not
+  signed off by the project's checks.
 - The release build is not one uninterrupted run: its sign-off run was started again in the same folder after
   every process of the session was stopped.
 - ``make release-1.2`` has not run to completion in one invocation (README, Release 1.2).
