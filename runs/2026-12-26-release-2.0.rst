@@ -150,8 +150,9 @@ The project checks on the final layout:
 
 The stricter antenna deck (the kit's deck with diodes counted per layer) finds 20 violations, where release
 1.0's layout had none, so ``make signoff`` fails on this build and release 2.0 is not signed off by the
-project's own checks. Sign-off's own antenna group passed. The violations were not traced to their nets in
-this job; the next step is to read build/flow/antenna_strict/antenna_strict.lyrdb and let the last round
+project's own checks. Sign-off's own antenna group passed. They lie at two gates, near (96.6, 299.4) um and
+(439.8, 100.7) um, each counted on every layer from Metal3 up (the rule sums the ratios of the layers below).
+The nets were not traced in this job; the next step is to read build/flow/antenna_strict/antenna_strict.lyrdb and let the last round
 repair those nets. ``make random-start`` had not ended when this record was written.
 
 ``signoff run signoff/polonaise_agc.toml --release`` on that build first gave ``SIGNOFF FAIL`` on its record
