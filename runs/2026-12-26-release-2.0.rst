@@ -153,7 +153,8 @@ The stricter antenna deck (the kit's deck with diodes counted per layer) finds 2
 project's own checks. Sign-off's own antenna group passed. They lie at two gates, near (96.6, 299.4) um and
 (439.8, 100.7) um, each counted on every layer from Metal3 up (the rule sums the ratios of the layers below).
 The nets were not traced in this job; the next step is to read build/flow/antenna_strict/antenna_strict.lyrdb and let the last round
-repair those nets. ``make random-start`` had not ended when this record was written.
+repair those nets. ``make random-start`` gave ``PASS random_start: 96 runs passed from a random register start``, and ``make
+signoff`` ended at 21:25:12 with status 2 on the strict antenna check alone.
 
 ``signoff run signoff/polonaise_agc.toml --release`` on that build first gave ``SIGNOFF FAIL`` on its record
 check alone, because it ran before the --record run had written the build's figures to runs/signoff.csv, and
