@@ -79,6 +79,7 @@ if {$eco_mode eq "func"} {
     repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 }
 repair_sram_input_hold $hold_margin none $eco_stage
+insert_sram_diodes $eco_stage
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # only new and resized cells move

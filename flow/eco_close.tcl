@@ -101,6 +101,7 @@ puts $report "skew buffers: $skewed"
 # setup by sizing, then hold
 repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_sram_input_hold $hold_margin none 5_6_eco_close
+insert_sram_diodes 5_6_eco_close
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # only new and resized cells move

@@ -43,6 +43,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_sram_input_hold $hold_margin none groute
+insert_sram_diodes groute
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement {200 60}
 global_route -end_incremental -congestion_report_file $flow_dir/reports/5_1_congestion_repair.rpt

@@ -119,6 +119,56 @@ proc repair_sram_input_hold {margin estimate tag} {
     return $inserted
 }
 
+# antenna diodes at the SRAM inputs
+# The SRAMs' input gates are smaller than their abstracts state, so a net that joins its driver to the pin only
+# through Metal4 breaks the layout's antenna rule on Metal3 and above, although the router's own check passes. A
+# diode beside each driven input pin, on the pin's side just outside the halo, gives every such net a diffusion
+# near the pin. Nets from tie cells and clocks, and nets that have a diode already, are left alone. A delay cell that
+# a later hold repair puts on the pin starts a new net, which gets a diode of its own.
+set sram_diode_cell sg13g2_antennanp
+proc insert_sram_diodes {tag} {
+    global sram_diode_cell
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $sram_diode_cell]
+    set inserted 0
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        set done {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [lsearch -exact $done [$net getName]] >= 0} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { set driver $other }
+            }
+            if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+            set protected 0
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] getName] eq $sram_diode_cell} { set protected 1 }
+            }
+            if {$protected} continue
+            lappend done [$net getName]
+            set macro [$inst getBBox]
+            set pin [$iterm getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+            if {[$pin yMin] - [$macro yMin] < [$macro yMax] - [$pin yMax]} {
+                set y [expr {[$macro yMin] / double($dbu) - 22.0}]
+            } else {
+                set y [expr {[$macro yMax] / double($dbu) + 22.0}]
+            }
+            set diode [odb::dbInst_create $block $master sram_diode_${tag}_$inserted]
+            $diode setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            incr inserted
+        }
+    }
+    puts "sram input diodes ($tag): $inserted"
+    return $inserted
+}
+
 # an object query in a constraint file that finds nothing for any one of its patterns is an error here, because a
 # constraint that names nothing is dropped by the timer with a warning only.
 proc read_constraints {args} {
