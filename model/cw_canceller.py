@@ -625,31 +625,34 @@ CROWDED_CASES = (
 )
 
 
-def crowded(assigned_bins, start_words, seed=1, cycles=20400):
-    """Three tones 4 bins apart with two cancellers, valid on three cycles in four.
+def crowded(assigned_bins, start_words, seed=1, cycles=20400, tone_bins=CROWDED_BINS,
+            amplitudes=CROWDED_AMPLITUDES, settled_us=60):
+    """Tones 4 bins apart with fewer cancellers, valid on three cycles in four.
 
-    The cancellers are assigned at cycles 100 and 153. Returns the levels of
-    the three tones in dB relative to the input tone, for windows of 2048
-    cycles ending 20 to 150 us after the second assignment, keyed by time, and
-    the largest distance of each frequency word from its tone from 60 us on.
+    The cancellers are assigned at cycles 100, 153 and so on. Returns the
+    levels of the tones in dB relative to the input tone, for windows of 2048
+    cycles ending 20 to 150 us after the last assignment, keyed by time, and
+    the largest distance of each frequency word from its tone from settled_us on.
     """
     valid = np.array([1 if t % 4 != 3 else 0 for t in range(cycles)], dtype=np.int64)
     valid[:4] = 0
     first = np.zeros(cycles, dtype=np.int64)
     first[4] = 1
     rng = np.random.default_rng(seed)
-    tones = [(b * BIN_HZ, a, rng.uniform(0, 2 * math.pi)) for b, a in zip(CROWDED_BINS, CROWDED_AMPLITUDES)]
+    tones = [(b * BIN_HZ, a, rng.uniform(0, 2 * math.pi)) for b, a in zip(tone_bins, amplitudes)]
     y0, y1 = tone_input(valid, tones, 4 / math.sqrt(12), seed + 100)
+    assign_cycles = [100 + 53 * k for k in range(len(start_words))]
     controls = [(lambda t, c=cycle, w=word: (int(t >= c), int(t == c), w))
-                for cycle, word in zip((100, 153), start_words)]
+                for cycle, word in zip(assign_cycles, start_words)]
     out_valid, e0, e1, freq = simulate(valid, first, y0, y1, controls)
-    settled = int(60 / 7.5e-3) + 153
+    last = assign_cycles[-1]
+    settled = int(settled_us / 7.5e-3) + last
     errors = [int(np.max(np.abs(freq[k, settled:] - freq_word(b * BIN_HZ)))) for k, b in enumerate(assigned_bins)]
     levels = {}
     for time_us in range(20, 151, 10):
-        stop = int(time_us / 7.5e-3) + 153
+        stop = int(time_us / 7.5e-3) + last
         levels[time_us] = [20 * math.log10(tone_level(out_valid, e0, e1, b * BIN_HZ, stop - 2048, stop) / a)
-                           for b, a in zip(CROWDED_BINS, CROWDED_AMPLITUDES)]
+                           for b, a in zip(tone_bins, amplitudes)]
     return levels, errors
 
 
@@ -675,6 +678,55 @@ def report_crowded():
             worst = max(worst, max(levels[t][k] for t in levels if t >= 60 for k in assigned))
             rise = max(rise, max(levels[t][free] for t in levels))
         print(f"  {name}: assigned tones {worst:6.1f}, free tone {rise:+.2f}")
+
+
+# crowded cases away from 60.5 to 68.5 bins: (tones in bins, input levels in LSB, assigned tones)
+BAND_CASES = (
+    ((38.5, 42.5, 46.5), (172, 156, 168), (38.5, 46.5)),
+    ((60.5, 64.5, 68.5, 72.5), (123, 114, 129, 132), (60.5, 68.5, 72.5)),
+    ((208.5, 212.5, 216.5, 220.5, 224.5), (90, 96, 104, 110, 99), (216.5, 220.5, 224.5)),
+)
+
+
+def band_job(job):
+    tone_bins, levels, assigned_bins, seed = job
+    amplitudes = [4 * level for level in levels]
+    start_words = [math.floor(b) * 32768 for b in assigned_bins]
+    result, errors = crowded(assigned_bins, start_words, seed, 20600, tone_bins, amplitudes, settled_us=100)
+    free = [k for k, b in enumerate(tone_bins) if b not in assigned_bins]
+    assigned = [k for k, b in enumerate(tone_bins) if b in assigned_bins]
+    windows = [t for t in result if t >= 60]
+    rise = max(result[t][k] for t in windows for k in free)
+    depth = max(result[t][k] for t in windows for k in assigned)
+    return job, rise, depth, max(errors)
+
+
+def report_band(processes=2, seeds=2, step=8):
+    """The crowded case at other places: the free tone's highest window and the worst assigned tone, both from 60 to
+    150 us after the last assignment, and the largest frequency error from 100 us, worst of the seeds."""
+    from multiprocessing import Pool
+    sweeps = [((b, b + 4, b + 8), (172, 156, 168), (b, b + 8)) for b in np.arange(2.5, 244, step)]
+    sweeps += [((b, b + 4, b + 8, b + 12), (123, 114, 129, 132), (b, b + 8, b + 12)) for b in np.arange(2.5, 240, step)]
+    cases = list(BAND_CASES) + sweeps
+    jobs = [(tuple(float(x) for x in tones), levels, tuple(float(x) for x in assigned), seed)
+            for tones, levels, assigned in cases for seed in range(1, seeds + 1)]
+    with Pool(processes) as pool:
+        results = pool.map(band_job, jobs)
+    worst = {}
+    for (tone_bins, levels, assigned_bins, _), rise, depth, error in results:
+        key = (tone_bins, assigned_bins)
+        previous = worst.get(key, (-1e9, -1e9, 0))
+        worst[key] = (max(previous[0], rise), max(previous[1], depth), max(previous[2], error))
+    print(f"tones 4 bins apart with fewer cancellers, worst of seeds 1 to {seeds}, cancellers at the bin centres below:")
+    print("highest free tone and worst assigned tone from 60 to 150 us (dB against the input), frequency error from 100 us")
+    misses = 0
+    for (tone_bins, assigned_bins), (rise, depth, error) in worst.items():
+        free = ", ".join(f"{b:g}" for b in tone_bins if b not in assigned_bins)
+        miss = rise > 0.2 or depth > -50 or error > 200
+        misses += miss
+        print(f"  tones {', '.join(f'{b:g}' for b in tone_bins)}, free {free}: free tone {rise:+.2f}, "
+              f"assigned {depth:6.1f}, error {error}{'  MISS' if miss else ''}")
+    print(f"{misses} of {len(worst)} cases miss a limit (free tone +0.2 dB, assigned tones -50 dB, 200 units)")
 
 
 RIPPLE_ONE = (4, 8, 12, 16, 20, 24, 28, 32, 40, 48, 64, 96, 128, 180)
@@ -892,7 +944,7 @@ def report_clears(seeds=4):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("what", choices=["stability", "depth", "floor", "crowded", "ripple", "clipped",
+    parser.add_argument("what", choices=["stability", "depth", "floor", "crowded", "band", "ripple", "clipped",
                                          "clears", "all"])
     parser.add_argument("--lead", choices=LEAD_RULES, default="smoothed",
                         help="lead rule of the regenerator (smoothed or release_1_0)")
@@ -900,7 +952,7 @@ def main():
                         help="stability: bins between neighbouring cancellers, comma separated, repeated")
     parser.add_argument("--bins", default=None,
                         help="stability: lowest tone at these bins, comma separated, in place of the 14 default places")
-    parser.add_argument("--processes", type=int, default=2, help="stability: worker processes")
+    parser.add_argument("--processes", type=int, default=2, help="stability and band: worker processes")
     parser.add_argument("--counts", default="1,2,3", help="stability: canceller counts, comma separated")
     parser.add_argument("--loops", default="6,7", help="stability: loop delays in cycles, comma separated")
     args = parser.parse_args()
@@ -916,6 +968,8 @@ def main():
         report_floor()
     if args.what in ("crowded", "all"):
         report_crowded()
+    if args.what == "band":
+        report_band(args.processes)
     if args.what == "ripple":
         report_ripple()
     if args.what == "clipped" and not report_clipped():
