@@ -60,6 +60,31 @@ seeds:
 	done; \
 	exit $$status
 
+# canceller_band at the places in tests/band_runs.txt, on the design and, for +band_inner=1, on a copy of rtl/ and tb/
+# with three cancellers. Away from 60.5 bins the free tone can rise past its 0.2 dB, a known miss, so the target
+# fails there; every run is run.
+BAND_RUNS = tests/band_runs.txt
+BAND_DIR = build/band
+.PHONY: band
+band:
+	rm -rf $(BAND_DIR)/three
+	mkdir -p $(BAND_DIR)/three
+	cp -r rtl tb $(BAND_DIR)/three/
+	sed -i -E 's/(parameter int CANCELLERS =) [0-9]+;/\1 3;/' $(BAND_DIR)/three/rtl/polonaise_pkg.sv
+	grep -q "parameter int CANCELLERS = 3;" $(BAND_DIR)/three/rtl/polonaise_pkg.sv
+	grep -v -- "+band_inner=1" $(BAND_RUNS) > $(BAND_DIR)/two.txt
+	grep -- "+band_inner=1" $(BAND_RUNS) > $(BAND_DIR)/three.txt
+	$(PYTHON) -B -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["bench"]["plusargs"] = open(sys.argv[2]).read().split(chr(10))[:-1]; json.dump(design, sys.stdout, indent=2)' \
+	    design.json $(BAND_DIR)/two.txt > $(BAND_DIR)/two.json
+	$(PYTHON) -B eco/design_copy.py design.json $(BAND_DIR)/three --runs $(BAND_DIR)/three.txt > $(BAND_DIR)/three.json
+	status=0; \
+	for count in two three; do \
+	    sed -e "s|^design = .*|design = \"$(BAND_DIR)/$$count.json\"|" $(SIGNOFF_CONFIG) > $(BAND_DIR)/$$count.toml; \
+	    signoff run $(BAND_DIR)/$$count.toml --only design,bench --out build/signoff/band-$$count || status=1; \
+	done; \
+	exit $$status
+
 # the bench's runs from a random register start, which sign-off's bench does not make
 random-start:
 	bash scripts/random_start.sh design.json build/random_start

@@ -1323,6 +1323,7 @@ module polonaise_agc_tb;
   int monitor_threshold = 20;
   realtime assign_time [3];
   int assigned_tone [3];
+  real worst_frequency_error = 0.0;
 
   // canceller model, stepped once per core cycle in the cycle of the P1 register
 
@@ -1789,12 +1790,25 @@ module polonaise_agc_tb;
     return $rtoi(frequency * 16777216.0 + 0.5);
   endfunction
 
-  function automatic real peak_level(input int tone, input realtime from, input realtime to);
-    real peak;
-    peak = 0.0;
+  // index of the highest window of a tone, -1 where no window ends in the span
+  function automatic int highest_window(input int tone, input realtime from, input realtime to);
+    int highest;
+    highest = -1;
     for (int w = 0; w < meter_end_time.size(); w++)
-      if (meter_end_time[w] >= from && meter_end_time[w] <= to && meter_history[tone][w] > peak) peak = meter_history[tone][w];
-    return peak;
+      if (meter_end_time[w] >= from && meter_end_time[w] <= to && (highest < 0 || meter_history[tone][w] > meter_history[tone][highest]))
+        highest = w;
+    return highest;
+  endfunction
+
+  function automatic real peak_level(input int tone, input realtime from, input realtime to);
+    int highest;
+    highest = highest_window(tone, from, to);
+    return highest < 0 ? 0.0 : meter_history[tone][highest];
+  endfunction
+
+  function automatic bit tone_free(input int tone);
+    for (int k = 0; k < CANCELLERS; k++) if (assigned_tone[k] == tone) return 0;
+    return 1;
   endfunction
 
   function automatic int windows_in(input realtime from, input realtime to);
@@ -1886,24 +1900,22 @@ module polonaise_agc_tb;
   task automatic check_frequency(input int k, input real limit);
     logic [31:0] data;
     int tone;
+    real error;
     tone = assigned_tone[k];
     if (tone < 0) return;
     apb_read(ADDR_CANCELLER + 16 * k, data);
-    $display("CANCEL canceller %0d frequency word %0d, %0.0f units from tone %0d", k, data[23:0],
-             real'(data[23:0]) - tone_freq[tone] * 16777216.0, tone);
-    if (magnitude(real'(data[23:0]) - tone_freq[tone] * 16777216.0) > limit)
-      fail($sformatf("canceller %0d frequency word %0d, %0.0f units from tone %0d, limit %0.0f", k, data[23:0],
-                     real'(data[23:0]) - tone_freq[tone] * 16777216.0, tone, limit));
+    error = real'(data[23:0]) - tone_freq[tone] * 16777216.0;
+    $display("CANCEL canceller %0d frequency word %0d, %0.0f units from tone %0d", k, data[23:0], error, tone);
+    if (magnitude(error) > worst_frequency_error) worst_frequency_error = magnitude(error);
+    if (magnitude(error) > limit)
+      fail($sformatf("canceller %0d frequency word %0d, %0.0f units from tone %0d, limit %0.0f", k, data[23:0], error, tone, limit));
   endtask
 
   task automatic check_never_above(input real applied [4], input realtime from, input realtime to, input string where);
     real peak;
-    bit free;
     for (int t = 0; t < tone_count; t++) begin
       peak = peak_level(t, from, to);
-      free = 1;
-      for (int k = 0; k < CANCELLERS; k++) if (assigned_tone[k] == t) free = 0;
-      if (free) $display("CANCEL %s free tone %0d: highest %0.2f dB over its level, limit 0.20 dB", where, t, db(peak / applied[t]));
+      if (tone_free(t)) $display("CANCEL %s free tone %0d: highest %0.2f dB over its level, limit 0.20 dB", where, t, db(peak / applied[t]));
       if (db(peak / applied[t]) > 0.2)
         fail($sformatf("%s: tone %0d reaches %0.2f dB over its uncancelled level", where, t, db(peak / applied[t])));
     end
@@ -2218,42 +2230,66 @@ module polonaise_agc_tb;
   endtask
 
   // a further order of the crowded case from a new bring-up, with the levels chosen to leave free_tone unassigned
+  // the frequency words are read every frequency_step from frequency_from to 150 us after the last assignment
   task automatic crowded_order(input real bin_list [4], input real amplitudes [4], input int free_tone, input real limits [4],
-                               input real from [4], input string where);
+                               input real from [4], input string where, input int count = 3, input real frequency_from = 60000.0,
+                               input real frequency_step = 90000.0, input real frequency_limit = 160.0);
     real applied [4];
     realtime start;
     realtime settled;
     int wanted;
-    start_tones(bin_list, amplitudes, 3);
+    int window;
+    start_tones(bin_list, amplitudes, count);
     start = $realtime;
-    for (int t = 0; t < 4; t++) applied[t] = t < 3 ? amplitudes[t] * real'(expected_gain[t % 4]) / real'(UNITY_GAIN) : 1.0;
+    for (int t = 0; t < 4; t++) applied[t] = t < count ? amplitudes[t] * real'(expected_gain[t % 4]) / real'(UNITY_GAIN) : 1.0;
 
     #(200000.0);
-    for (int t = 0; t < 3; t++) begin
+    for (int t = 0; t < count; t++) begin
       real level;
       level = peak_level(t, start + 50000.0, start + 200000.0);
       $display("CANCEL %s, tone %0d at bin %0.2f: applied %0.1f, measured %0.1f before assignment", where, t, bin_list[t], applied[t], level);
       if (magnitude(db(level / applied[t])) > 0.5) fail($sformatf("tone %0d measures %0.1f before assignment, applied %0.1f", t, level, applied[t]));
     end
 
-    wanted = CANCELLERS < 3 ? CANCELLERS : 3;
+    wanted = CANCELLERS < count ? CANCELLERS : count;
     wait_assignments(wanted, start + 1500000.0);
     settled = 0.0;
     for (int k = 0; k < CANCELLERS; k++) begin
       if (assigned_tone[k] < 0) continue;
       if (assign_time[k] > settled) settled = assign_time[k];
-      if (CANCELLERS == 2 && assigned_tone[k] == free_tone)
+      if (CANCELLERS == count - 1 && assigned_tone[k] == free_tone)
         fail($sformatf("%s: canceller %0d took tone %0d, which must stay free", where, k, free_tone));
     end
-    #(settled + 60000.0 - $realtime);
-    for (int k = 0; k < CANCELLERS; k++) check_frequency(k, 160.0);
-    #(settled + 150000.0 - $realtime);
-    for (int k = 0; k < CANCELLERS; k++) begin
-      check_frequency(k, 160.0);
+    worst_frequency_error = 0.0;
+    for (real after = frequency_from; after <= 150000.0; after += frequency_step) begin
+      #(settled + after - $realtime);
+      for (int k = 0; k < CANCELLERS; k++) check_frequency(k, frequency_limit);
+    end
+    if ($realtime < settled + 150000.0) #(settled + 150000.0 - $realtime);
+    for (int k = 0; k < CANCELLERS; k++)
       if (assigned_tone[k] >= 0)
         check_canceller(k, applied, limits[assigned_tone[k]], from[assigned_tone[k]], 150000.0, where);
-    end
     check_never_above(applied, start, $realtime, where);
+
+    // worst figures of the order
+    for (int k = 0; k < CANCELLERS; k++) begin
+      if (assigned_tone[k] < 0) continue;
+      window = highest_window(assigned_tone[k], assign_time[k] + from[assigned_tone[k]], assign_time[k] + 150000.0);
+      if (window >= 0)
+        $display("CROWDED %s: assigned tone %0d at bin %0.1f, worst %0.1f dB in the window ending %0.1f us after assignment, limit %0.1f dB",
+                 where, assigned_tone[k], bin_list[assigned_tone[k]], db(meter_history[assigned_tone[k]][window] / applied[assigned_tone[k]]),
+                 (meter_end_time[window] - assign_time[k]) / 1000.0, limits[assigned_tone[k]]);
+    end
+    for (int t = 0; t < count; t++) begin
+      if (!tone_free(t)) continue;
+      window = highest_window(t, start, $realtime);
+      if (window >= 0)
+        $display("CROWDED %s: free tone %0d at bin %0.1f, highest %0.2f dB in the window ending %0.1f us after the last assignment (%0.2f dB from 60 us), limit 0.20 dB",
+                 where, t, bin_list[t], db(meter_history[t][window] / applied[t]), (meter_end_time[window] - settled) / 1000.0,
+                 db(peak_level(t, settled + 60000.0, $realtime) / applied[t]));
+    end
+    $display("CROWDED %s: frequency words at most %0.0f units from their tones from %0.0f us, limit %0.0f", where, worst_frequency_error,
+             frequency_from / 1000.0, frequency_limit);
   endtask
 
   // three tones four bins apart whatever the canceller count, the strongest first at 60.5, then at 68.5 bins,
@@ -2271,6 +2307,38 @@ module polonaise_agc_tb;
     // The middle tone is set 0.6 dB below the weaker outer tone, because a power code can be 0.26 dB off and a
     // step of 0.2 dB can let the monitor give the middle tone a canceller.
     crowded_order(bin_list, '{172.0, 156.0, 168.0, 0.0}, 1, limits, from, "outer pair");
+  endtask
+
+  // the outer pair order at a lowest bin from +band_bin, or at a half bin drawn from the seed, and with +band_inner=1
+  // four tones between three cancellers with the second one free
+  task automatic run_canceller_band();
+    real lowest;
+    int inner;
+    int count;
+    real bin_list [4] = '{0.0, 0.0, 0.0, 0.0};
+    real amplitudes [4] = '{172.0, 156.0, 168.0, 0.0};
+    real limits [4] = '{-50.0, -50.0, -50.0, -50.0};
+    real from [4] = '{60000.0, 60000.0, 60000.0, 60000.0};
+    inner = 0;
+    void'($value$plusargs("band_inner=%d", inner));
+    count = inner != 0 ? 4 : 3;
+    if (inner != 0 && CANCELLERS != 3) begin
+      fail($sformatf("the inner case needs three cancellers, the design has %0d", CANCELLERS));
+      return;
+    end
+    if (inner != 0) begin
+      amplitudes = '{123.0, 114.0, 129.0, 132.0};
+      monitor_threshold = 32'h0020_0000 >> 8;
+    end
+
+    if ($value$plusargs("band_bin=%f", lowest)) begin
+      $display("BAND lowest tone at bin %0.1f, %0d tones, %0d cancellers", lowest, count, CANCELLERS);
+    end else begin
+      lowest = 0.5 + real'(urange(0, 255 - 4 * (count - 1)));
+      $display("BAND lowest tone at bin %0.1f drawn from the seed, %0d tones, %0d cancellers", lowest, count, CANCELLERS);
+    end
+    for (int t = 0; t < count; t++) bin_list[t] = lowest + 4.0 * real'(t);
+    crowded_order(bin_list, amplitudes, 1, limits, from, $sformatf("lowest bin %0.1f", lowest), count, 100000.0, 10000.0, 200.0);
   endtask
 
   // peak search and interpolation applied to the model's completed table
@@ -3625,6 +3693,7 @@ module polonaise_agc_tb;
       "canceller": watchdog_ns = 2000000.0;
       "canceller_close": watchdog_ns = 2200000.0;
       "canceller_crowded": watchdog_ns = 1500000.0;
+      "canceller_band": watchdog_ns = 2000000.0;
       "monitor": watchdog_ns = 2300000.0;
       "histogram": watchdog_ns = 1200000.0;
       "apb": watchdog_ns = 100000.0;
@@ -3647,6 +3716,7 @@ module polonaise_agc_tb;
   initial begin wait (run_selected); if (test_name == "canceller") begin run_canceller(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "canceller_close") begin run_canceller_close(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "canceller_crowded") begin run_canceller_crowded(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "canceller_band") begin run_canceller_band(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "monitor") begin run_monitor(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "histogram") begin run_histogram(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "apb") begin run_apb(); end_run(); end end
