@@ -169,7 +169,7 @@ Input delays are given as the window in which an input may change, measured from
 Register map
 ============
 
-Registers are 32 bits wide at byte addresses on APB, and address bits 1:0 are ignored. An access outside the map, a write to a read-only register or to a table, and an access to the registers of a canceller k with k not less than CANCELLERS end with pslverr, prdata zero and no effect. Bits that are not listed read as zero and ignore writes. A register access takes about seven pclk cycles including the setup phase, and a table read up to three more. A configuration write takes effect at the core clock edge after the core starts the access.
+Registers are 32 bits wide at byte addresses on APB, and address bits 1:0 are ignored. An access outside the map, a write to a read-only register or to a table, and an access to the registers of a canceller k with k not less than CANCELLERS end with pslverr, prdata zero and no effect. Bits that are not listed read as zero and ignore writes. Apart from the first access after a reset, a register access takes 7 or 8 pclk cycles including the setup phase, and a table read at most 11. A configuration write takes effect at the core clock edge after the core starts the access.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ Registers are 32 bits wide at byte addresses on APB, and address bits 1:0 are ig
      - AGC_CONFIG
      - RW
      - 0x000B_0238
-     - 3:0 block exponent B (read as 6 below 6 and as 10 above 10), 7:4 ratio loop shift (k_c = field + 1), 11:8 level loop shift (k_l = field + 1), 23:16 ratio limit in 1/64 octave of amplitude, 31:24 manual level (signed, 1/64 octave of amplitude). A shift field of 0 is read as 1 and one above 11 as 11.
+     - 3:0 block exponent B (used as 6 below 6 and as 10 above 10, and read back as written), 7:4 ratio loop shift (k_c = field + 1), 11:8 level loop shift (k_l = field + 1), 23:16 ratio limit in 1/64 octave of amplitude, 31:24 manual level (signed, 1/64 octave of amplitude). A shift field of 0 is used as 1 and one above 11 as 11, and both shift fields are read back as written.
    * - 0x014
      - AGC_TARGET
      - RW
@@ -264,7 +264,7 @@ Registers are 32 bits wide at byte addresses on APB, and address bits 1:0 are ig
      - CANCELLER k WEIGHT
      - RO
      - 0
-     - 31:16 w_I >>> 10, 15:0 w_Q >>> 10
+     - 31:16 w_I >>> 9, 15:0 w_Q >>> 9
    * - 0x088 + 16k
      - CANCELLER k STATUS
      - RO
@@ -350,6 +350,8 @@ Resync against traffic
      - a group already in the release register still shows its pair 1, and the hunt starts in the next cycle
    * - resync during a hunt or while a lane is absent
      - no effect, because a hunt is already pending
+   * - resync after a hunt has completed, before its first group is released
+     - a new hunt starts, finds the same markers and completes at once, so no group is lost and resync_count counts both hunts
    * - pairs between release and output
      - leave with the fixed latency, and out_valid stays low from the last of them until the first group of the new alignment
    * - first group of the new alignment
@@ -375,7 +377,7 @@ Resets against transfers in flight
      - pslverr, because the bridge checks the core-reset flag again before driving pready
    * - core_rst_n
      - first APB access after the reset ends
-     - pslverr within two pclk cycles of the reset's end, otherwise it waits until the core has settled and completes normally
+     - an access whose setup phase begins within three pclk cycles of the reset's end may end with pslverr. A later one waits until the core has settled and completes normally.
    * - presetn
      - APB access not yet seen by the core
      - dropped and never executed
@@ -390,7 +392,7 @@ Resets against transfers in flight
      - the entries stay intact. Groups released before the core sees the reset carry genuine words, and no word from before the reset is released after it.
    * - lane_rst_nN
      - words in the other buffers
-     - discarded while lane N is absent, and the hunt restarts for all lanes when it returns
+     - discarded while the core sees lane N absent. The hunt restarts for all lanes when the core sees the lane return, and words still in the synchronizers then are kept and paired by marker.
    * - lane_rst_nN
      - group in the release register
      - completes and leaves with the fixed latency

@@ -382,7 +382,7 @@ Every domain has its own active-low reset, asserted asynchronously and released 
      - The core sees lane_in_reset_core[N] after two core_clk edges. It treats the lane as absent, clears its read pointer and registered write pointer synchronously, releases nothing and lets every present lane discard its words. A group already in the release register completes. When the lane returns the hunt restarts for all four lanes.
      - 40 ns
    * - presetn
-     - the pclk side of the bridge. An access in flight on APB is abandoned, and the held address and data keep their contents.
+     - the pclk side of the bridge. An access in flight on APB is abandoned. The held address and data are not cleared. While presetn is asserted they load the bus at each pclk edge with psel high, and a new access can reach them only after the core has taken the one in flight.
      - The core sees p_reset_core after two core_clk edges and copies the synchronized request into its edge detector and acknowledge while it is set and for two cycles after. An access already started in the core completes once and its answer is dropped. The core and the lanes keep running.
      - 25 ns
 

@@ -93,8 +93,8 @@ It then asserts ``access_done`` for one cycle with the read data and the error f
 registers, and the core sets its acknowledge equal to the request it has served. The pclk side
 synchronizes the acknowledge with two flops. When it equals the request, the bridge takes the
 read data and the error flag and, one cycle later, drives pready, prdata and pslverr. With the
-clocks of this design a register access takes about seven pclk cycles including the setup phase,
-and a table read up to three more.
+clocks of this design, and apart from the first access after a reset, a register access takes 7
+or 8 pclk cycles including the setup phase, and a table read at most 11.
 
 pslverr is set, and prdata is zero, for:
 
@@ -249,6 +249,8 @@ outstanding. Where an access meets other traffic, the outcome is:
      - the group in the release register completes, the hunt starts in the next cycle
    * - resync pulse during a hunt or while a lane is absent
      - no effect
+   * - resync pulse after a hunt has completed, before its first group is released
+     - a new hunt, which completes at once (see Resync and overflow in the lane front end section)
    * - table read while the owning unit updates its table
      - ordered by the unit, as given in its own section
    * - HISTOGRAM_CLEAR written while a clear is running
@@ -259,16 +261,18 @@ outstanding. Where an access meets other traffic, the outcome is:
 Resets
 ~~~~~~
 
-**presetn alone.** The pclk side is cleared at once and an access in flight on APB is
-abandoned. The held registers keep their contents, because the core may be sampling them at
-the moment presetn asserts. The clearing of the request can look like a new request to the
-core. The core sees presetn through two flops (``p_reset_core``) and the request through three,
-so the reset is seen first. While ``p_reset_core`` is set and for two cycles after it falls, the
-core copies the synchronized request into its edge detector and its acknowledge and starts
-nothing. An access that the core had already started completes and a write takes effect, but
-its answer is dropped. The core tells the pclk side that it has settled through a ready flag
-(one register, synchronized by two flops in the pclk domain). An access after presetn waits
-with pready low until that flag is set and the acknowledge equals the request.
+**presetn alone.** The pclk side is cleared at once and an access in flight on APB is abandoned.
+presetn does not clear the held registers, because the core may be sampling them at the moment
+presetn asserts. While it is asserted they load the bus at each pclk edge with psel high, and a
+new access can reach them only after the core has taken the one in flight. The clearing of the
+request can look like a new request to the core. The core sees presetn through two flops
+(``p_reset_core``) and the request through three, so the reset is seen first. While
+``p_reset_core`` is set and for two cycles after it falls, the core copies the synchronized
+request into its edge detector and its acknowledge and starts nothing. An access that the core
+had already started completes and a write takes effect, but its answer is dropped. The core
+tells the pclk side that it has settled through a ready flag (one register, synchronized by two
+flops in the pclk domain). An access after presetn waits with pready low until that flag is set
+and the acknowledge equals the request.
 
 **core_rst_n alone.** ``p_core_in_reset`` asserts at once and is registered once in the pclk
 domain before use. From then on, an access that is new, waiting or outstanding completes in its
@@ -302,7 +306,8 @@ and none is executed twice. Together these rules close finding DR-2 of the desig
      - waits until the core has settled, then completes normally
    * - core_rst_n
      - first access after the reset ends
-     - pslverr within two pclk cycles of the reset's end, otherwise as after presetn
+     - may end with pslverr if its setup phase begins within three pclk cycles of the reset's end,
+       otherwise as after presetn
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~

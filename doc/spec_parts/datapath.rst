@@ -60,11 +60,11 @@ Tilt equalizer
 ~~~~~~~~~~~~~~
 
 The tilt coefficient t is TILT[11:0], signed, with the value t/2048 (from -1 to 2047/2048).
-The previous sample of pair 0 is the second sample of the last valid pair, and the previous
-sample of pair 1 is the first sample of the same pair. For pair 0 of the first group after a
-resync (``p3_first``) the previous sample is zero, because the sample before it was never
-released in this alignment. The register of the previous sample loads only on a valid pair, so
-gaps between groups do not disturb it.
+The previous sample of y0 is the second sample of the last valid pair, in pair 0 and pair 1
+alike, and y1 takes g0 of its own pair. For pair 0 of the first group after a resync
+(``p3_first``) the previous sample is zero, because the sample before it was never released in
+this alignment. The register of the previous sample loads only on a valid pair, so gaps between
+groups do not disturb it.
 
 TILT is read directly from the register file. A write changes the arithmetic from the pair that
 reaches P3 in the next cycle, which may split a group, so software changes TILT with the stream

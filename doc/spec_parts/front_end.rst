@@ -217,7 +217,9 @@ Resync and overflow
 A write of 1 to CONTROL.resync gives a one-cycle ``resync_request``. While groups are being
 released, the aligner restarts the hunt in the next cycle. A group already in the release
 register still shows its pair 1. During a hunt, or while a lane is absent, the request has no
-effect, because a hunt is already pending.
+effect, because a hunt is already pending. A request after a hunt has completed but before its
+first group is released starts a new hunt, which finds the same markers and completes at once,
+so no group is lost and ``resync_count`` counts both hunts.
 
 A lane overflows when the core sees a fill above 16 or when the lane's synchronized overflow
 flag rises. Either raises ``overflow_error`` for that lane and restarts the hunt, which discards
@@ -248,9 +250,10 @@ before it sees the reset carry genuine words. The lane was absent while in reset
 from before the reset is released after it. This reset scheme is the fix for finding DR-3 of the
 design review.
 
-While any lane is absent, the aligner releases nothing and every present lane discards all its
-words, which keeps the other buffers from overflowing. A group already in the release register
-completes. When the last lane returns, the hunt starts again for all four lanes.
+While the core sees any lane absent, the aligner releases nothing and every present lane
+discards all its words, which keeps the other buffers from overflowing. A group already in the
+release register completes. When the core sees the last lane return, the hunt starts again for
+all four lanes. Words still in the synchronizers at that moment are kept and paired by marker.
 
 Core reset
 ~~~~~~~~~~

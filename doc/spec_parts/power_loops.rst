@@ -30,6 +30,8 @@ block 0. Two power meters run side by side:
   sat(round(x, 4), 6), squared and summed over all four channels of the block. The sum divided by
   2^B with a right shift is R, a value of 13 bits.
 
+The meters and CHANNEL_POWER run whatever agc_enable.
+
 The RF loop needs only the total power ahead of the channel gains, so the raw meter keeps a single
 sum. Six bits leave the raw squarers at 5 x 5 bits. At the RF target the raw samples are 8 rms
 in these units, and the rounding adds less than 0.01 dB to the measured power. At 10 dB below
@@ -57,7 +59,8 @@ last group of block n + 1 at P1, so the first pair of block n + 2 is the first t
 n + 1 is still measured with the old settings, and the loops below are designed for this delay of
 two blocks. The shortest block (64 groups, at least 128 cycles at one pair per cycle) leaves time
 for the sequence, even when it has to wait for a manual run of 64 cycles that is in progress as
-the AGC is enabled.
+the AGC is enabled. A configuration write during the 75 cycles of a sequence may be seen or not
+by each of its level, ratio and RF parts.
 
 A resync (a P1 pair carrying the first flag) discards the pending gains and RF code. A sequence
 in progress at the resync still updates the level, the ratios and the hold counter, because the
@@ -72,7 +75,7 @@ With T the AGC target (AGC_TARGET[15:0], a mean square in the units of E_c),
 
    level <- clamp(level + round(L(T) + 128 - L(E_0 + E_1 + E_2 + E_3), k_l), -384, 127)
 
-where k_l = AGC_CONFIG[11:8] + 1, the field being read as 1 when it is 0 and as 11 above 11. The
+where k_l = AGC_CONFIG[11:8] + 1, the field being used as 1 when it is 0 and as 11 above 11. The
 constant 128 is the two octaves of the four-channel sum. The level spans -36 dB to +12 dB of
 digital gain.
 
@@ -143,11 +146,19 @@ Manual modes
 
 While CONTROL.agc_enable is 0 the sequencer runs continuously without blocks. The level follows
 the manual level AGC_CONFIG[31:24] (signed, 1/64 octave), the ratios keep their values, and the
-channel gains follow a write within 64 cycles. Enabling the AGC starts the level loop from
-the manual level. While agc_enable is 0 and rf_manual is 0 the RF code is held.
+channel gains follow a write within 64 cycles. When a write clears agc_enable, a sequence in
+progress completes, and the gains follow the manual level within 110 cycles of the write. Enabling
+the AGC starts the level loop from the manual level. If the AGC is enabled within 64 cycles of a
+write of the manual level, the gains may keep the earlier level until the first update, and the
+loop then starts from the earlier level. If the AGC is enabled during a manual run and cleared
+again within its first update, a block end that falls in the last part of that manual run can
+apply a mix of loop and manual gains, rotated between the channels, until the manual run ends.
+While agc_enable is 0 and rf_manual is 0 the RF code is held.
 
-While CONTROL.rf_manual is 1, ``rf_gain_code`` equals RF_CONFIG[7:0] one cycle after a write, and
-the RF loop state follows it, so that clearing rf_manual starts the loop from the manual code.
+While CONTROL.rf_manual is 1, ``rf_gain_code`` equals RF_CONFIG[7:0] one cycle after a write, the
+RF loop state follows it and every update clears its hold counter, so that clearing rf_manual
+starts the loop from the manual code. A loop code computed before rf_manual was set and still
+pending when it is cleared is applied at its block end.
 
 After a core reset the level and ratios are 0, the four gains 1024 and the RF code 128.
 
@@ -165,15 +176,15 @@ Registers
    * - AGC_CONFIG
      - 3:0
      - 8
-     - block exponent B, read as 6 below 6 and as 10 above 10
+     - block exponent B, used as 6 below 6 and as 10 above 10, read back as written
    * - AGC_CONFIG
      - 7:4
      - 3
-     - ratio loop shift, k_c = field + 1
+     - ratio loop shift, k_c = field + 1, read back as written
    * - AGC_CONFIG
      - 11:8
      - 2
-     - level loop shift, k_l = field + 1
+     - level loop shift, k_l = field + 1, read back as written
    * - AGC_CONFIG
      - 23:16
      - 11
@@ -227,7 +238,7 @@ A level step of one unit changes the error power by two units of L, scaled by th
 whose roots are z^2 - z + g = 0. The loop is stable for g < 1 and critically damped at g = 0.25.
 At the default k_l = 3 the gain g lies between 0.17 (roots 0.78 and 0.22) and 0.35 (complex roots
 of magnitude 0.59), so a 10 dB error falls below 0.5 dB within 12 blocks (61 us) in the slowest
-case. A field value of 0 would give g up to 2.8 and is therefore read as 1 (g at most 0.69).
+case. A field value of 0 would give g up to 1.39 and is therefore used as 1 (g at most 0.69).
 
 For the ratio loops the mean reference removes a quarter of each channel's own change, so
 g_c = 1.5 s / 2^k_c, which is 0.065 to 0.13 at the default k_c = 4. They are slower on purpose,
