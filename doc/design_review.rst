@@ -147,8 +147,8 @@ The canceller with the multiplying correlator and the lead weights was reviewed 
    * - CW-1
      - The lead weights raise signals away from the canceller. With one canceller on a tone at bin 40.5, a free tone rises by 0.18 dB 4 bins above it, 0.42 dB 12 bins above and 0.55 to 0.62 dB 24 bins above, and falls by 0.39 dB 48 bins above. With three cancellers at bins 40.5, 44.5 and 48.5, a free tone 20 to 24 bins above the top one rises by about 2.1 dB and one 48 bins above falls by 1.4 dB. The loop is linear, so any signal at these offsets sees the same gain. Without the lead the rises are 0.57 dB at 4 bins, 0.15 dB at 24 bins and 0.33 dB for the three cancellers, so the lead helps only close to the canceller, and the statement that it removes the rise holds only there.
      - Medium
-     - The ripple is open in releases 1.0 and 1.1. The crowded case is fixed in release 1.1 by the lead weights of the specification (CW canceller, Lead weights), l = sat(w + 4 d + (S >>> 1), 25) with S = S + d - (S >>> 3) in 24 bits, cleared with the weights. A study on modified copies of the bit-exact model compared six lead rules over the four crowded rows (seeds 1 to 8) and the probe sweeps. Fewer lead updates lower the far ripple and raise the free middle tone (+0.61 dB with 3 d, +1.50 dB without a lead), more lead (5 d) holds the middle tone but raises the ripple and cuts the stability margin to 1.68, and no rule lowered the ripple well below that of release 1.0. The rule of release 1.1 holds the middle tone to +0.14 dB and the assigned tones to -55.5 dB or below. The study gave its stability limit only at four places (0.0640 at bin 0.3, a margin of 2.05). The full sweep of the model gives 0.0567 at bins 10 and 236 for three cancellers with seven cycles, so the margin of 1/32 is 1.81, and 2.03 with the six-cycle loop that is built. The ripple keeps its size and moves closer to the canceller. The specification is to give the gain around assigned cancellers.
-     - Model run: free tone of 1000 at bin 64.5 with the canceller of a tone of 2000 at bin 40.5, +0.55 dB with LEAD_UPDATES = 4 and +0.15 dB with 0 (seed 3). Free tone at bin 70.5 with the three cancellers (700 each): +2.11 dB and +0.33 dB. The testbench case with two cancellers checks only a free tone 4 bins away. The one-canceller sweep repeated on the model with the frequency-loop alignment gives the same rises within 0.03 dB (+0.60 dB at 24 bins). In the crowded case with the outer pair assigned, the free middle tone between two cancellers rises by 0.32 dB, over the 0.2 dB of the verification figures (python3 model/cw_canceller.py crowded --lead release_1_0, fourth row). Release 1.1 in the model: python3 model/cw_canceller.py crowded --lead smoothed gives -55.5 dB and +0.14 dB in the fourth row over seeds 1 to 8. The sweeps of python3 model/cw_canceller.py ripple --lead release_1_0 (seed 3, window ending 100 us after assignment, against the input) give one canceller +0.17 dB at 4 bins, +0.59 dB at 24 bins and -0.36 dB at 48 bins in release 1.0, and -0.09 dB, +0.69 dB at 16 bins and -0.34 dB with --lead smoothed. Three cancellers give +2.11 dB at 24 bins and -1.45 dB at 48 bins, and +2.02 dB at 16 bins and -1.14 dB. Stability from python3 model/cw_canceller.py stability --lead smoothed, with --gaps 3.02 and --gaps 3.02,4 for the closer spacings. No RTL of release 1.1 was simulated.
+     - The ripple is open in releases 1.0 and 1.1. The crowded case is fixed in release 1.1 by the lead weights of the specification (CW canceller, Lead weights), l = sat(w + 4 d + (S >>> 1), 25) with S = S + d - (S >>> 3) in 24 bits, cleared with the weights. A study on modified copies of the bit-exact model compared six lead rules over the four crowded rows (seeds 1 to 8) and the probe sweeps. Fewer lead updates lower the far ripple and raise the free middle tone (+0.61 dB with 3 d, +1.50 dB without a lead), more lead (5 d) holds the middle tone but raises the ripple and cuts the stability margin to 1.68, and no rule lowered the ripple well below that of release 1.0. The rule of release 1.1 holds the middle tone to +0.14 dB and the assigned tones to -55.5 dB or below. The study gave its stability limit only at four places (0.0640 at bin 0.3, a margin of 2.05). The full sweep of the model gives 0.0567 at bins 10 and 236 for three cancellers with seven cycles, so the margin of 1/32 is 1.81, and 2.03 with the six-cycle loop that is built. The ripple keeps its size and moves closer to the canceller. The specification is to give the gain around assigned cancellers. The crowded case holds only at 60.5 to 68.5 bins, where the lead rule was set. Because e is real, the weights also ripple at the sum of the free tone's and the canceller's frequencies, and the lead's updates of d regenerate that ripple at the free tone's frequency in a phase that follows the tones' places in the band. With two cancellers the free middle tone rises by up to +1.56 dB (5 of 31 places over 0.2 dB, most near either end of the band), and with three and an inner free tone by up to +2.93 dB (24 of 30 places). A comparison of lead rules (a weight plus updates of d and one-pole averages of d) on copies of the bit-exact model found none that meets the limits in the whole band: a longer smoothed lead ends the rise between the ends but lowers the free tones there by 1 to 3.5 dB and leaves +0.7 to +1.5 dB near them. A loop without the rise would correct e for the updates still in flight, which needs a second regenerator in each canceller and does not fit the frozen outline. Not fixed in release 2.0. The limits stay as targets and are missed (CW canceller, More tones than cancellers and Verification figures).
+     - Model run: free tone of 1000 at bin 64.5 with the canceller of a tone of 2000 at bin 40.5, +0.55 dB with LEAD_UPDATES = 4 and +0.15 dB with 0 (seed 3). Free tone at bin 70.5 with the three cancellers (700 each): +2.11 dB and +0.33 dB. The testbench case with two cancellers checks only a free tone 4 bins away. The one-canceller sweep repeated on the model with the frequency-loop alignment gives the same rises within 0.03 dB (+0.60 dB at 24 bins). In the crowded case with the outer pair assigned, the free middle tone between two cancellers rises by 0.32 dB, over the 0.2 dB of the verification figures (python3 model/cw_canceller.py crowded --lead release_1_0, fourth row). Release 1.1 in the model: python3 model/cw_canceller.py crowded --lead smoothed gives -55.5 dB and +0.14 dB in the fourth row over seeds 1 to 8. The sweeps of python3 model/cw_canceller.py ripple --lead release_1_0 (seed 3, window ending 100 us after assignment, against the input) give one canceller +0.17 dB at 4 bins, +0.59 dB at 24 bins and -0.36 dB at 48 bins in release 1.0, and -0.09 dB, +0.69 dB at 16 bins and -0.34 dB with --lead smoothed. Three cancellers give +2.11 dB at 24 bins and -1.45 dB at 48 bins, and +2.02 dB at 16 bins and -1.14 dB. Stability from python3 model/cw_canceller.py stability --lead smoothed, with --gaps 3.02 and --gaps 3.02,4 for the closer spacings. No RTL of release 1.1 was simulated. The places in the band: python3 model/cw_canceller.py band --processes 6 (32 of 64 cases miss a limit), and make band, the testbench's canceller_band at eight places (five fail on the free tone alone, the control at 60.5 bins passes).
    * - CW-2
      - The loop settings of the specification (CW canceller table) disagree with the canceller section and the model. The step row gives a stability limit of 0.032 for three cancellers, where the model gives 0.0616 with seven cycles and 0.0655 with six, and a limit of 0.032 would leave 1/32 a margin of 1.02. The weight loop row gives 32 pairs (0.32 us) from mu = 0.995 x 2\ :sup:`-5`, where the update law gives 0.610 x 2\ :sup:`-5`, 52 pairs and 0.52 us. The frequency loop row gives 18 to 39 times the weight loop where the section gives 11 to 24, and the depth row gives 55 to 72 dB where the model gives 49.8 to 66.4 dB.
      - Low

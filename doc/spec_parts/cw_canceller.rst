@@ -151,14 +151,14 @@ All operations use round(x, k) = (x + 2^(k-1)) >>> k and sat(x, n), the saturati
 
 In these terms the regenerated amplitude is u = (50/64) l / 2^10, and per pair the correlation averages 50 times the residual amplitude of the tone (25 for each sample), which d scales to 800 / 2^s. The loop therefore moves u toward the tone by the fraction mu = (50/64) 800 / 2^10 x 2^-s = 0.610 x 2^-s of the error on every valid pair. With the default s = 5 its time constant is 52 pairs (0.52 us). The step and frequency shifts are registered on the free-running clock before use.
 
-The lead weights are a prediction: after an update by d the loop's weights will move by about d again on each of the next updates, and the loop of six register stages (see Pipeline) spans about 4.5 updates at three valid pairs in four. A lead of about four updates puts the regenerated tone about where the weights will be when it is subtracted. A tone that no canceller takes makes the weights ripple at the beat frequency. Without the lead, that ripple comes back through the delay of the loop in a phase that adds to the tone, by 0.7 to 1.3 dB (see More tones than cancellers); with it the rise is gone. The lead also lowers the stability limit of the step for close cancellers, which the step size section allows for.
+The lead weights are a prediction: after an update by d the loop's weights will move by about d again on each of the next updates, and the loop of six register stages (see Pipeline) spans about 4.5 updates at three valid pairs in four. A lead of about four updates puts the regenerated tone about where the weights will be when it is subtracted. A tone that no canceller takes makes the weights ripple at the beat frequency. Without the lead, that ripple comes back through the delay of the loop in a phase that adds to the tone, by 0.7 to 1.3 dB. With it the rise stays within 0.2 dB at 60.5 to 68.5 bins, but not at every place in the band (see More tones than cancellers). The lead also lowers the stability limit of the step for close cancellers, which the step size section allows for.
 
 The exponent keeps the larger mantissa between 64 and 127 once the lead weights exceed 2^19 (a tone of about 400 in e units), and below that it stays at 0 with a mantissa step of 3.1 in e units. A mantissa is clipped to 127 only while a lead weight grows past its range faster than the exponent follows, which happens in the first updates after a clear. The regenerator reaches about 12,800 in e units with a lead weight at 2^24 and a mantissa of 127, so that is the largest tone it cancels fully. Beyond that range the weights stay at their limits, nothing wraps and the output stays within 14 bits, but the tone is only partly removed. The table under Lead weights gives the depth of sines of 12,000, 16,000 and 40,000 clipped at P5 (nearly a square wave at 40,000) for releases 1.0 and 1.1.
 
 Lead weights
 ~~~~~~~~~~~~
 
-Each component has a smoothing register S, which holds eight times a one-pole average of the updates d with a time constant of about eight updates. The lead adds three updates of the latest d and four of that average to the weight. Between two cancellers 4 bins apart the free middle tone rises by 0.14 dB (see More tones than cancellers). Release 1.0 had no S and led by four updates of the latest d (l_I = sat(w_I + 5 d_I, 25) from the weight before the update), and there the free tone rose by 0.33 dB. Release 1.2 has the canceller of release 1.1, so the figures given for release 1.1 in this section are those of the design.
+Each component has a smoothing register S, which holds eight times a one-pole average of the updates d with a time constant of about eight updates. The lead adds three updates of the latest d and four of that average to the weight. Between two cancellers at 60.5 and 68.5 bins the free middle tone rises by 0.14 dB, and by up to 1.56 dB at other places (see More tones than cancellers). Release 1.0 had no S and led by four updates of the latest d (l_I = sat(w_I + 5 d_I, 25) from the weight before the update), and there the free tone rose by 0.33 dB. Release 1.2 has the canceller of release 1.1, so the figures given for release 1.1 in this section are those of the design.
 
 .. list-table::
    :header-rows: 1
@@ -508,7 +508,7 @@ The first is a harmonic of the reference that aliases onto the uncancelled tone.
 
 The second is the beat between the uncancelled tone and the canceller, which the weights follow with part of its amplitude, and through the weights the frequency word. With the three-level reference the frequency words of two cancellers wandered by up to 180 units; with the table reference and the aligned frequency loop they stay within 33 units of their tones from 60 us after assignment (model, first row below; 51 units in the third row).
 
-The third is a rise of the uncancelled tone. The weight ripple regenerates a component at that tone's frequency, and through the delay of the loop it adds to the tone: by 0.7 dB with one canceller 4 bins away and 1.3 dB with a second canceller 8 bins away, without the lead weights. The lead weights regenerate the ripple in the phase it will have when it is subtracted, and the rise is gone.
+The third is a rise of the uncancelled tone. The weight ripple regenerates a component at that tone's frequency, and through the delay of the loop it adds to the tone: by 0.7 dB with one canceller 4 bins away and 1.3 dB with a second canceller 8 bins away, without the lead weights. The lead weights regenerate the slow ripple in the phase it will have when it is subtracted. Because e is real, the weights also ripple at the sum of the two tones' frequencies, which changes from one pair to the next. The lead's three updates of d regenerate that ripple several times larger than the weights carry it, at the free tone's frequency and in a phase that follows the tones' places in the band. Near either end of the band the sum frequency folds to within a few bins of zero, where the lead's prediction falls short. The rise therefore depends on where the tones lie and not only on their spacing (see the end of this section).
 
 The model gives the figures below for release 1.0 with three tones 4 bins apart and two cancellers (``crowded --lead release_1_0``, e amplitudes 688, 672 and 656, valid on three cycles in four). The first row starts from the words the monitor gave in the testbench (256 below and 512 above the tones), the others from the bin centres below. Levels are in dB relative to the input tone: the worst window of the assigned tones from 60 to 150 us after assignment, and the highest window of the uncancelled tone from 20 us.
 
@@ -536,7 +536,7 @@ The monitor assigns the strongest tones first, so which tone stays free follows 
 
 Before the alignment of the sums and the band factor of the gain (see Frequency loop), the frequency words wandered by up to 90 units, and where the normalized dot was low the loop was still settling in the window ending 60 us after assignment. The third row then gave -50.7 dB (64.5) and -48.5 dB (68.5). Over eight runs of the first three rows with other tone phases and noise, the worst assigned tone was -47.5 dB before these two changes and is -53.7 dB with them, and -50.7 dB in the fourth row (last lines of ``crowded --lead release_1_0``).
 
-The smoothed lead weights hold the free tone below the 0.2 dB of the verification figures in every order. The table gives the worst of eight runs (seeds 1 to 8) of each row for both releases (``crowded --lead release_1_0`` and ``crowded``). In the first run of release 1.1 the frequency words stay within 42 units of their tones from 60 us after assignment in every row, where release 1.0 reaches 67 units in the fourth row.
+At 60.5 to 68.5 bins the smoothed lead weights hold the free tone below the 0.2 dB of the verification figures in every order. The table gives the worst of eight runs (seeds 1 to 8) of each row for both releases (``crowded --lead release_1_0`` and ``crowded``). In the first run of release 1.1 the frequency words stay within 42 units of their tones from 60 us after assignment in every row, where release 1.0 reaches 67 units in the fourth row.
 
 .. list-table::
    :header-rows: 1
@@ -567,6 +567,39 @@ The smoothed lead weights hold the free tone below the 0.2 dB of the verificatio
      - +0.33
      - -55.5
      - +0.14
+
+Elsewhere in the band the free tone rises further. ``band`` runs the outer-pair case with the lowest tone every 8 bins from bin 2.5, with two cancellers (levels 688, 624 and 672) and with three and an inner free tone (tones at the lowest bin and 4, 8 and 12 bins above, 492, 456, 516 and 528, the tone 4 bins up free), and three fixed cases, at seeds 1 and 2 with the cancellers at the bin centres below. It gives the worst window from 60 to 150 us after the last assignment and the largest frequency error from 100 us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tones (bins), free tone
+     - Free tone
+     - Assigned tones
+     - Frequency error
+   * - two cancellers, 31 places from 2.5 to 242.5
+     - -0.68 to +1.56 dB, over +0.2 dB at 2.5, 10.5, 34.5, 210.5 and 242.5
+     - -54.7 dB or below
+     - 248 units at most (210.5)
+   * - 38.5 and 46.5 assigned, 42.5 free
+     - +0.40 dB
+     - -61.4 dB
+     - 44 units
+   * - three cancellers, 30 places from 2.5 to 234.5
+     - -0.62 to +2.93 dB, over +0.2 dB at 24 places
+     - -52.3 dB or below
+     - 446 units at most (210.5)
+   * - 60.5, 68.5 and 72.5 assigned, 64.5 free
+     - +0.48 dB
+     - -52.3 dB
+     - 56 units
+   * - 216.5, 220.5 and 224.5 assigned, 208.5 and 212.5 free (levels 360, 384, 416, 440 and 396)
+     - +2.57 dB
+     - -44.5 dB
+     - 844 units
+
+No lead rule of the present form, a weight plus updates of d and one-pole averages of d, holds the free tone within 0.2 dB in the whole band in the model (see the design review, finding CW-1). The design therefore misses the limits of the verification figures at these places, and they stay as targets.
 
 Verification figures
 ~~~~~~~~~~~~~~~~~~~~
@@ -642,4 +675,58 @@ The testbench's canceller_crowded run gives the following in release 1.1, with t
      - +0.31 dB (miss)
      -
 
+The limits for more tones than cancellers hold at 60.5 to 68.5 bins only, and the design misses them at other places in the band (see More tones than cancellers). The testbench's canceller_band run moves the outer-pair case (172, 156 and 168) to the lowest bin given by +band_bin, or to a half bin drawn from the seed, and with +band_inner=1 on a copy of the design with three cancellers runs four tones (123, 114, 129 and 132, MONITOR_CONFIG 0x0020_0000) with the tone 4 bins above the lowest free. ``make band`` runs eight places and fails by the miss:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - Run, lowest bin
+     - Cancellers
+     - Free tone
+     - Assigned tones
+     - Frequency error
+   * - +band_bin=38.5
+     - 2
+     - +0.38 dB (miss)
+     - -60.3 dB
+     - 22 units
+   * - +band_bin=60.5
+     - 2
+     - +0.13 dB
+     - -60.2 dB
+     - 28 units
+   * - +seed=1, bin 215.5
+     - 2
+     - +0.37 dB (miss)
+     - -58.3 dB
+     - 38 units
+   * - +seed=2, bin 193.5
+     - 2
+     - 0.00 dB
+     - -57.8 dB
+     - 22 units
+   * - +seed=3, bin 88.5
+     - 2
+     - +0.07 dB
+     - -64.7 dB
+     - 16 units
+   * - +seed=26, bin 10.5
+     - 2
+     - +0.87 dB (miss)
+     - -67.4 dB
+     - 15 units
+   * - +band_inner=1 +band_bin=60.5
+     - 3
+     - +0.46 dB (miss)
+     - -56.4 dB
+     - 44 units
+   * - +band_inner=1 +seed=1, bin 135.5
+     - 3
+     - +0.39 dB (miss)
+     - -62.7 dB
+     - 19 units
+
 The frequency word read through CANCELLER k FREQ must lie within 200 units (2.4 kHz) of the tone from 100 us on. After a resync or a reassignment of a converged canceller, the tone in out_data must never exceed its input level, and the limits above must hold again 100 us later.
+
+The depth and frequency figures hold for tones whose sum stays within the converter's range, at a fixed gain and with 0.5 LSB rms of noise at the input. In more noise, or while the AGC moves the gain, they are not specified.
