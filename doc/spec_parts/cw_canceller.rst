@@ -3,7 +3,7 @@ CW canceller
 
 Each canceller removes one CW tone from the stream. Its NCO runs at the tone's frequency. A correlator measures the part of the tone that is left in the error signal e after the output adder, an LMS update integrates that measurement into a complex weight, and a regenerator turns the weight back into a copy of the tone, which the output adder subtracts in P6. A slower frequency loop moves the NCO onto the tone by watching the weight rotate. The block holds CANCELLERS instances (u_cw_canceller[k]), and all of them share the same e and the same P1 flags. The monitor assigns each instance its tone and starting frequency.
 
-The correlator multiplies e by the same 6-bit table values of cos and sin that the regenerator uses, the regenerator multiplies a 7-bit mantissa of each weight by a 6-bit table value, and the frequency loop uses one serial multiplier. The regenerator takes lead weights, which run ahead of the loop's weights and so make up for the delay of the loop (see Lead weights). The LMS loop averages out what these narrow operands leave, so the tone at its own frequency is cancelled by about 50 dB or more (see Cancellation depth), also when a tone that no canceller takes lies 4 bins away (see More tones than cancellers). The regenerator's rounding sets a broadband residual floor of about 39 dB below the tone.
+The correlator multiplies e by the same 6-bit table values of cos and sin that the regenerator uses, the regenerator multiplies a 7-bit mantissa of each weight by a 6-bit table value, and the frequency loop uses one serial multiplier. The regenerator takes lead weights, which run ahead of the loop's weights and so make up for the delay of the loop (see Lead weights). The LMS loop averages out what these narrow operands leave, so the tone at its own frequency is cancelled by about 50 dB or more under the conditions of the verification figures (see Cancellation depth), also when a tone that no canceller takes lies 4 bins away (see More tones than cancellers). The regenerator's rounding sets a broadband residual floor of about 39 dB below the tone.
 
 Ports
 ~~~~~

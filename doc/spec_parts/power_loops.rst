@@ -58,7 +58,7 @@ the new gains and RF code as pending. They take effect on the clock edge that en
 last group of block n + 1 at P1, so the first pair of block n + 2 is the first to see them. Block
 n + 1 is still measured with the old settings, and the loops below are designed for this delay of
 two blocks. The shortest block (64 groups, at least 128 cycles at one pair per cycle) leaves time
-for the sequence, even when it has to wait for a manual run of 64 cycles that is in progress as
+for the sequence, even when it has to wait for a manual run of 31 cycles that is in progress as
 the AGC is enabled. A configuration write during the 75 cycles of a sequence may be seen or not
 by each of its level, ratio and RF parts.
 
