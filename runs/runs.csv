@@ -17,3 +17,4 @@ release-1.1,2026-12-26,50bf888,"clean build of both levels in one make signoff, 
 release-1.2,2026-12-26,46215a4,"clean build of three levels in one make signoff, release run of the third level, make views-eco2",+0.005 (slow),0.000,"func +0.052 fast; shift +0.052 fast",0 (global route),"0 router, DRC 0, LVS clean","50,602 cells, 67.7% of core","releases 1.0 and 1.1 rebuilt to their SHA-256; functional ECO of the monitor's assignment spacing on release 1.1, 1,398 cells added, 1,007 removed; SIGNOFF PASS at all three levels"
 release-2.0-first,2026-12-26,d46fa4a,"clean build, make signoff: routed, ECO rounds, fill, GDS, full sign-off; stopped in the project checks",-0.008 (slow),-0.013,func +0.026 fast; shift +0.026 fast,0 (global route),"0 router, DRC 0, LVS clean","50,529 cells, 67.9% of core","SIGNOFF FAIL on slack alone: the closing round's estimate +0.152 ns, sign-off -0.008 ns on the histograms' write data; fixed by the round 5_7_eco_last (af990b4)"
 release-2.0,2026-12-26,af990b4,"clean build, make signoff (sign-off run restarted in the same folder after a stop), --release",+0.014 (slow),0.000,func +0.051 fast; shift +0.051 fast,0 (global route),"0 router, DRC 0, LVS clean","50,542 cells, 67.9% of core","release 1.2's function from RTL in release 1.2's outline and pins; SIGNOFF PASS polonaise_agc, 29 passed; extra repair round 5_7_eco_last"
+release-2.0-build,2026-12-27,ee9daff (layout b4b62c1),"clean build: make gds at b4b62c1, make signoff SIGNOFF_FLAGS=--record at ee9daff (flow up to date), --release, make views",+0.015 (slow),0.000,func +0.051 fast; shift +0.051 fast,0 (global route),"0 router, DRC 0, LVS clean","50,796 cells, 68.0% of core (67.98%)","antenna diode beside each driven SRAM input pin (270); SIGNOFF PASS polonaise_agc 29 passed, --release 30 passed; every project script passed, strict antenna check included; seeds 16 of 16, random start 96 of 96"
