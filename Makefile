@@ -42,10 +42,10 @@ ci-release: bench seeds random-start mutants coverage ci-place early
 monitor-spacing:
 	$(PYTHON) -B model/monitor_spacing.py --processes 4
 
-# canceller_close and canceller_crowded at seeds 1 to 8, one run each. A bench holds twelve runs at most, so each
-# test's eight runs are judged on a design file of their own.
+# the tests that the twelve runs of the sign-off bench cannot hold, at the seeds in tests/seed_runs.txt, each judged
+# on a design file of its own
 SEED_RUNS = tests/seed_runs.txt
-SEED_TESTS = canceller_close canceller_crowded
+SEED_TESTS = canceller_close canceller_crowded agc_off_block_end agc_off_request
 SEED_DIR = build/seeds
 seeds:
 	mkdir -p $(SEED_DIR)

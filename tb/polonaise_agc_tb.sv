@@ -972,19 +972,24 @@ module polonaise_agc_tb;
   // APB write to core effect, seen through the manual RF code
 
   real apb_latency = 150.0;
+  real calibration_pause = 0.0;
+  realtime calibration_start = 0.0;
+  realtime calibration_effect = 0.0;
 
   task automatic calibrate_apb(input logic [31:0] control);
     realtime start;
     apb_write(ADDR_CONTROL, control | CONTROL_RF_MANUAL);
     apb_write(ADDR_RF_CONFIG, 32'h0000_0080);
-    #(500.0);
+    #(500.0 + calibration_pause);
     fork
       apb_write(ADDR_RF_CONFIG, 32'h0000_0055);
       begin
         start = $realtime;
         while (rf_gain_code !== 8'h55 && $realtime - start < 2000.0) #(0.1);
+        calibration_effect = $realtime;
       end
     join
+    calibration_start = apb_start_edge;
     if (rf_gain_code === 8'h55) apb_latency = start + ($realtime - start) - apb_start_edge;
     else fail("manual rf_gain_code did not follow RF_CONFIG, APB timing not calibrated");
     apb_write(ADDR_CONTROL, control);
@@ -1317,6 +1322,540 @@ module polonaise_agc_tb;
     if (octave == 1) return mantissa;
     return int'(round_shift(longint'(mantissa), 1 - octave));
   endfunction
+
+  // power loop model for the switch runs, fed with every output pair in stream order
+
+  bit loop_check = 0;
+  longint loop_origin = 0;
+  longint loop_index = 0;
+  int loop_exponent = 6;
+  int loop_manual_level = 0;
+  int loop_target = 0;
+  int loop_level_shift = 2;
+  int loop_ratio_shift = 2;
+  int loop_limit = 11;
+  int loop_level = 0;
+  int loop_ratio [4];
+  int loop_gain [4];
+  int loop_manual [4];
+  longint loop_sum [4];
+  bit loop_mixed = 1;
+  longint loop_block = -1;
+  longint loop_last_group = -1;
+  realtime loop_group_seen [64];
+
+  // update computed and not yet applied
+  bit loop_update_valid = 0;
+  longint loop_update_block = 0;
+  int loop_update_level = 0;
+  int loop_update_ratio [4];
+  int loop_update_gain [4];
+  bit loop_staged = 0;
+  longint loop_staged_block = 0;
+  int loop_staged_level = 0;
+  int loop_staged_ratio [4];
+  int loop_staged_gain [4];
+  bit loop_first_update = 0;
+
+  // CONTROL edges at which agc_enable changes, and the switch to the manual gains
+  realtime loop_switch_edge [$];
+  bit loop_switch_value [$];
+  realtime loop_off_edge = -1.0;
+  bit loop_manual_open = 0;
+  bit loop_manual_taken = 1;
+  realtime loop_manual_seen = -1.0;
+  longint loop_predicted_block = -1;
+  realtime loop_predicted_end = 0.0;
+
+  // rf_gain_code held while the AGC is off
+  realtime loop_rf_from = -1.0;
+  realtime loop_rf_until = -1.0;
+  logic [7:0] loop_rf_held;
+
+  function automatic int power_log(input longint value);
+    int msb;
+    longint mantissa;
+    if (value <= 0) return 0;
+    msb = 0;
+    while ((value >> (msb + 1)) != 0) msb++;
+    mantissa = msb >= 6 ? value >> (msb - 6) : value << (6 - msb);
+    return 64 * msb + int'(mantissa & 63);
+  endfunction
+
+  function automatic int loop_shift(input logic [3:0] field);
+    return (field == 0 ? 1 : field > 11 ? 11 : int'(field)) + 1;
+  endfunction
+
+  // agc_enable in the cycle that ends at the given core edge
+  function automatic bit agc_on_before(input realtime core_edge);
+    bit on;
+    on = 0;
+    foreach (loop_switch_edge[i]) if (loop_switch_edge[i] < core_edge - core_period / 2.0) on = loop_switch_value[i];
+    return on;
+  endfunction
+
+  function automatic int output_at(input longint n, input int gain);
+    int g;
+    g = saturate(round_shift(longint'(sample_log[int'(n % longint'(LOG_SIZE))]) * gain, 8), 14);
+    return saturate(round_shift(longint'(g), 2), 12);
+  endfunction
+
+  function automatic string gains_giving(input longint n, input int seen);
+    int low;
+    int high;
+    low = -1;
+    high = -1;
+    for (int gain = 0; gain < 4096; gain++)
+      if (output_at(n, gain) == seen) begin
+        if (low < 0) low = gain;
+        high = gain;
+      end
+    if (low < 0) return "which no gain gives";
+    if (low == high) return $sformatf("which gain %0d gives", low);
+    return $sformatf("which gains %0d to %0d give", low, high);
+  endfunction
+
+  function automatic string channel_note(input longint n, input int seen, input int gain);
+    int expected;
+    expected = output_at(n, gain);
+    if (expected == seen || printed_errors >= 40) return "";
+    return $sformatf(" channel %0d sample %0d leaves as %0d, %s, gain %0d gives %0d.", int'(n % 4),
+                     sample_log[int'(n % longint'(LOG_SIZE))], seen, gains_giving(n, seen), gain, expected);
+  endfunction
+
+  function automatic string switch_note(input longint n, input int seen, input int loop, input int manual);
+    if (printed_errors >= 40) return "";
+    return $sformatf(" channel %0d sample %0d leaves as %0d, %s, loop gain %0d gives %0d, manual gain %0d gives %0d.", int'(n % 4),
+                     sample_log[int'(n % longint'(LOG_SIZE))], seen, gains_giving(n, seen), loop, output_at(n, loop),
+                     manual, output_at(n, manual));
+  endfunction
+
+  // the update of the block before takes effect at this block's end at P1, unless the AGC is off by then
+  task automatic loop_apply(input longint block, input realtime end_edge);
+    if (!loop_update_valid || loop_update_block != block - 1) return;
+    loop_update_valid = 0;
+    if (agc_on_before(end_edge)) begin
+      loop_staged = 1;
+      loop_staged_block = loop_update_block;
+      loop_staged_level = loop_update_level;
+      loop_staged_ratio = loop_update_ratio;
+      loop_staged_gain = loop_update_gain;
+    end else begin
+      $display("AGC_SWITCH update of block %0d dropped, gains %0d %0d %0d %0d", loop_update_block,
+               loop_update_gain[0], loop_update_gain[1], loop_update_gain[2], loop_update_gain[3]);
+    end
+  endtask
+
+  // one step of the level and ratio loops from the block's powers
+  task automatic loop_update(input longint block, input realtime end_edge);
+    longint power [4];
+    int logs [4];
+    int reference;
+    int step;
+    for (int c = 0; c < 4; c++) begin
+      power[c] = loop_sum[c] >>> loop_exponent;
+      logs[c] = power_log(power[c]);
+    end
+    if (!agc_on_before(end_edge + 7.0 * core_period) || !agc_on_before(end_edge + 8.0 * core_period)) return;
+    if (loop_mixed) begin
+      fail($sformatf("block %0d starts an update but holds two sets of gains, which the bench does not model", block));
+      return;
+    end
+    step = int'(round_shift(longint'(power_log(loop_target) + 128 - power_log(power[0] + power[1] + power[2] + power[3])), loop_level_shift));
+    loop_level += step;
+    if (loop_level > 127) loop_level = 127;
+    if (loop_level < -384) loop_level = -384;
+    reference = (logs[0] + logs[1] + logs[2] + logs[3]) >>> 2;
+    for (int c = 0; c < 4; c++) begin
+      loop_ratio[c] += int'(round_shift(longint'(reference - logs[c]), loop_ratio_shift));
+      if (loop_ratio[c] > loop_limit) loop_ratio[c] = loop_limit;
+      if (loop_ratio[c] < -loop_limit) loop_ratio[c] = -loop_limit;
+      loop_update_gain[c] = gain_of_level(loop_level + loop_ratio[c]);
+    end
+    loop_update_valid = 1;
+    loop_update_block = block;
+    loop_update_level = loop_level;
+    loop_update_ratio = loop_ratio;
+  endtask
+
+  // every pair against the gains that the loops allow at it
+  task automatic loop_pair(input realtime seen_at, input logic [11:0] first, input logic [11:0] second);
+    longint n;
+    longint group;
+    longint block;
+    int channel;
+    int mask;
+    int seen [2];
+    bit loop_match;
+    bit manual_match;
+    string note;
+    n = loop_index;
+    loop_index += 2;
+    mask = (1 << loop_exponent) - 1;
+    group = (n - loop_origin) / 4;
+    channel = int'(n % 4);
+    block = group >> loop_exponent;
+    seen = '{int'($signed(first)), int'($signed(second))};
+
+    if (block != loop_block) begin
+      if (loop_staged && loop_first_update)
+        $display("AGC_SWITCH first update after the enable, from block %0d: level %0d, ratios %0d %0d %0d %0d, gains %0d %0d %0d %0d from block %0d",
+                 loop_staged_block, loop_staged_level, loop_staged_ratio[0], loop_staged_ratio[1], loop_staged_ratio[2],
+                 loop_staged_ratio[3], loop_staged_gain[0], loop_staged_gain[1], loop_staged_gain[2], loop_staged_gain[3], block);
+      if (loop_staged) begin
+        loop_gain = loop_staged_gain;
+        loop_first_update = 0;
+      end
+      loop_staged = 0;
+      loop_block = block;
+      loop_sum = '{0, 0, 0, 0};
+      loop_mixed = 0;
+    end
+
+    // the gains follow the manual level from the first manual run on
+    if (loop_off_edge > 0.0 && !loop_manual_open && seen_at > loop_off_edge + 7.5 * core_period) begin
+      loop_manual_open = 1;
+      loop_level = loop_manual_level;
+      for (int c = 0; c < 4; c++) loop_manual[c] = gain_of_level(loop_manual_level + loop_ratio[c]);
+    end
+
+    loop_match = output_at(n, loop_gain[channel]) == seen[0] && output_at(n + 1, loop_gain[channel + 1]) == seen[1];
+    if (loop_manual_open && !loop_manual_taken) begin
+      manual_match = output_at(n, loop_manual[channel]) == seen[0] && output_at(n + 1, loop_manual[channel + 1]) == seen[1];
+      loop_mixed = 1;
+
+      // the manual gains replace all four loop gains at one edge, within 110 cycles of the write
+      if (!(loop_match && seen_at < loop_off_edge + 116.5 * core_period) && manual_match) begin
+        loop_manual_taken = 1;
+        loop_manual_seen = seen_at;
+        loop_gain = loop_manual;
+      end else if (!(loop_match && seen_at < loop_off_edge + 116.5 * core_period)) begin
+        note = {switch_note(n, seen[0], loop_gain[channel], loop_manual[channel]), switch_note(n + 1, seen[1], loop_gain[channel + 1], loop_manual[channel + 1])};
+        fail($sformatf("block %0d, pair seen %0.0f cycles after agc_enable fell:%s", block, (seen_at - loop_off_edge) / core_period, note));
+      end
+    end else if (!loop_match) begin
+      note = {channel_note(n, seen[0], loop_gain[channel]), channel_note(n + 1, seen[1], loop_gain[channel + 1])};
+      if (loop_first_update) note = {", AGC on and no update applied since:", note};
+      else note = {":", note};
+      fail($sformatf("block %0d%s", block, note));
+    end
+
+    // error meter
+    for (int s = 0; s < 2; s++) begin
+      int e;
+      e = saturate(round_shift(longint'(sample_log[int'((n + s) % longint'(LOG_SIZE))]) * loop_gain[channel + s], 8), 14);
+      e = saturate(round_shift(longint'(e), 6), 8);
+      loop_sum[channel + s] += longint'(e * e);
+    end
+
+    if (channel == 2) begin
+      loop_last_group = group;
+      loop_group_seen[int'(group % 64)] = seen_at;
+      if ((group & mask) == mask) begin
+        if (block == loop_predicted_block && magnitude(seen_at - 6.0 * core_period - loop_predicted_end) > 0.1)
+          fail($sformatf("block %0d ended at P1 at %0.1f ns, %0.1f ns predicted, so the CONTROL write missed its cycle",
+                         block, seen_at - 6.0 * core_period, loop_predicted_end));
+        loop_apply(block, seen_at - 6.0 * core_period);
+        loop_update(block, seen_at - 6.0 * core_period);
+      end
+    end
+  endtask
+
+  always @(posedge core_clk) begin
+    if (loop_check && loop_rf_from > 0.0) begin
+      if (magnitude($realtime - loop_rf_from) < core_period / 2.0) begin
+        loop_rf_held = rf_gain_code;
+      end else if ($realtime > loop_rf_from && (loop_rf_until < 0.0 || $realtime < loop_rf_until + core_period / 2.0) && rf_gain_code !== loop_rf_held) begin
+        fail($sformatf("rf_gain_code moved from %0d to %0d with the AGC off", loop_rf_held, rf_gain_code));
+        loop_rf_from = -1.0;
+      end
+    end
+    if (loop_check && out_valid === 1'b1) loop_pair($realtime, out_data0, out_data1);
+  end
+
+  // APB write-to-core latency of each phase of pclk against core_clk
+
+  real phase_offset [$];
+  real phase_latency [$];
+  realtime pclk_reference = -1.0;
+
+  // time since the last core edge
+  function automatic real core_phase(input realtime at);
+    return (at - core_start) - core_period * $floor((at - core_start) / core_period + 1.0e-6);
+  endfunction
+
+  // apb_latency runs to the end of the access, so the edge at which rf_gain_code follows is taken from the poll
+  task automatic calibrate_phases(input logic [31:0] control);
+    realtime effect;
+    real latency;
+    bit known;
+    for (int attempt = 0; attempt < 6 && phase_offset.size() < 3; attempt++) begin
+      calibration_pause = PCLK_PERIOD * attempt;
+      calibrate_apb(control);
+      effect = calibration_effect - core_phase(calibration_effect);
+      latency = effect - calibration_start;
+      if (pclk_reference < 0.0) pclk_reference = calibration_start;
+      known = 0;
+      foreach (phase_offset[i])
+        if (magnitude(phase_offset[i] - core_phase(calibration_start)) < 0.01) begin
+          known = 1;
+          if (magnitude(phase_latency[i] - latency) > 0.01)
+            fail($sformatf("rf_gain_code follows RF_CONFIG %0.1f ns and %0.1f ns after pclk edges of one phase", phase_latency[i], latency));
+        end
+      if (!known) begin
+        phase_offset.push_back(core_phase(calibration_start));
+        phase_latency.push_back(latency);
+      end
+    end
+    calibration_pause = 0.0;
+    foreach (phase_offset[i])
+      $display("AGC_SWITCH rf_gain_code follows an RF_CONFIG write %0.1f ns after the pclk edge that starts it, %0.2f ns after a core edge",
+               phase_latency[i], phase_offset[i]);
+    if (phase_offset.size() < 3) fail($sformatf("write latency measured at %0d pclk phases, 3 wanted", phase_offset.size()));
+  endtask
+
+  // pclk edge that starts a CONTROL write taking effect at the given core edge, or -1
+  function automatic realtime start_for_edge(input realtime core_edge, input realtime earliest);
+    realtime start;
+    start = pclk_reference + PCLK_PERIOD * $ceil((earliest - pclk_reference) / PCLK_PERIOD);
+    for (; start < core_edge; start += PCLK_PERIOD)
+      foreach (phase_offset[i])
+        if (magnitude(phase_offset[i] - core_phase(start)) < 0.01 && magnitude(start + phase_latency[i] - core_period - core_edge) < 0.1)
+          return start;
+    return -1.0;
+  endfunction
+
+  // P1 edge of a coming block end, from a group whose lane clock edges had the same phase against core_clk
+  function automatic realtime predicted_block_end(input longint block);
+    longint last;
+    longint known;
+    last = ((block + 1) << loop_exponent) - 1;
+    known = loop_last_group - ((loop_last_group - last) % 3 + 3) % 3;
+    return loop_group_seen[int'(known % 64)] + LANE_PERIOD * real'(last - known) - 6.0 * core_period;
+  endfunction
+
+  task automatic control_at(input realtime start, input bit enable, input realtime core_edge);
+    loop_switch_edge.push_back(core_edge);
+    loop_switch_value.push_back(enable);
+    if (enable) begin
+      loop_first_update = 1;
+      loop_rf_until = core_edge + core_period;
+    end else begin
+      loop_off_edge = core_edge;
+      loop_manual_open = 0;
+      loop_manual_taken = 0;
+      loop_rf_from = core_edge + core_period;
+      loop_rf_until = -1.0;
+    end
+    #(start - 10.0 - $realtime);
+    apb_write(ADDR_CONTROL, enable ? CONTROL_AGC | CONTROL_HISTOGRAM : CONTROL_HISTOGRAM);
+    if (magnitude(apb_start_edge - start) > 0.01)
+      fail($sformatf("CONTROL write started at %0.1f ns, %0.1f ns was planned", apb_start_edge, start));
+  endtask
+
+  task automatic wait_block(input longint block);
+    while (loop_block < block) #(100.0);
+  endtask
+
+  function automatic bit distinct_gains(input int gains [4]);
+    for (int c = 0; c < 4; c++)
+      for (int other = c + 1; other < 4; other++)
+        if (gains[c] == gains[other]) return 0;
+    return 1;
+  endfunction
+
+  task automatic expect_manual_gains();
+    logic [31:0] data;
+    if (!loop_manual_taken) fail("the gains never took the manual values");
+    else $display("AGC_SWITCH manual gains %0d %0d %0d %0d at the outputs %0.0f cycles after agc_enable fell", loop_manual[0], loop_manual[1],
+                  loop_manual[2], loop_manual[3], (loop_manual_seen - loop_off_edge) / core_period);
+    for (int c = 0; c < 4; c++) begin
+      apb_read(ADDR_CHANNEL_GAIN + 4 * c, data);
+      if (int'(data[11:0]) != loop_manual[c])
+        fail($sformatf("CHANNEL_GAIN%0d reads %0d with the AGC off, manual level %0d and ratio %0d give %0d", c, data[11:0],
+                       loop_manual_level, loop_ratio[c], loop_manual[c]));
+    end
+  endtask
+
+  // CONTROL write that sets agc_enable in the given block, at least 20 cycles from either end
+  task automatic switch_on_in_block(input longint block, input real fraction);
+    realtime low;
+    realtime high;
+    realtime wanted;
+    realtime start;
+    realtime best_start;
+    realtime best_edge;
+    best_start = -1.0;
+    low = predicted_block_end(block - 1) + 20.0 * core_period;
+    high = predicted_block_end(block) - 20.0 * core_period;
+    wanted = low + fraction * (high - low);
+    start = pclk_reference + PCLK_PERIOD * $ceil(($realtime + 20.0 - pclk_reference) / PCLK_PERIOD);
+    for (; start < high; start += PCLK_PERIOD)
+      foreach (phase_offset[i])
+        if (magnitude(phase_offset[i] - core_phase(start)) < 0.01 && start + phase_latency[i] - core_period > low &&
+            start + phase_latency[i] - core_period < high &&
+            (best_start < 0.0 || magnitude(start + phase_latency[i] - core_period - wanted) < magnitude(best_edge - wanted))) begin
+          best_start = start;
+          best_edge = start + phase_latency[i] - core_period;
+        end
+    if (best_start < 0.0) begin
+      fail($sformatf("no pclk edge enables the AGC inside block %0d", block));
+      return;
+    end
+    $display("AGC_SWITCH on at %0.1f ns, %0.0f cycles into block %0d", best_edge, (best_edge - low) / core_period + 20.0, block);
+    control_at(best_start, 1, best_edge);
+  endtask
+
+  // bring-up with the AGC off, a resync that starts block 0, then the loops from the manual level
+  task automatic loop_start();
+    int count_before;
+    int found;
+    loop_manual_level = urange(-120, -96);
+    loop_target = urange(48, 80);
+    tone_count = 0;
+    noise_amp = 45.0 + 30.0 * ureal();
+    channel_mismatch_db = '{1.0, -1.0, 0.5, -0.5};
+    input_level_db = 0.0;
+    tuner_on = 0;
+    bring_up(KIND_TONES);
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM);
+    apb_write(ADDR_AGC_CONFIG, {8'(loop_manual_level), 8'(loop_limit), 12'h011, 4'(loop_exponent)});
+    apb_write(ADDR_AGC_TARGET, loop_target);
+    calibrate_phases(CONTROL_HISTOGRAM);
+    apb_write(ADDR_RF_CONFIG, RF_CONFIG_RESET);
+    loop_level_shift = loop_shift(4'h1);
+    loop_ratio_shift = loop_shift(4'h1);
+    loop_level = loop_manual_level;
+
+    // ratios from the manual gains
+    read_gains();
+    for (int c = 0; c < 4; c++) begin
+      found = 0;
+      for (int r = -loop_limit; r <= loop_limit; r++)
+        if (gain_of_level(loop_manual_level + r) == expected_gain[c] && found == 0) begin
+          loop_ratio[c] = r;
+          found = 1;
+        end
+      if (found == 0) fail($sformatf("CHANNEL_GAIN%0d %0d is the manual level %0d with no ratio within %0d", c, expected_gain[c], loop_manual_level, loop_limit));
+    end
+    loop_gain = expected_gain;
+    $display("AGC_SWITCH noise %0.1f rms, manual level %0d, target %0d, block of %0d groups, gains %0d %0d %0d %0d", noise_amp,
+             loop_manual_level, loop_target, 1 << loop_exponent, loop_gain[0], loop_gain[1], loop_gain[2], loop_gain[3]);
+    scoreboard_exact(1);
+    wait_lock(5000.0, "agc switch start");
+
+    count_before = jump_count;
+    jump_allowed = 1;
+    apb_write(ADDR_CONTROL, CONTROL_HISTOGRAM | CONTROL_RESYNC);
+    wait_jump(count_before, 6000.0, "resync ahead of the loops");
+    #(500.0);
+
+    // the model takes over from the scoreboard between two edges
+    @(negedge core_clk);
+    loop_origin = jump_to[$];
+    loop_index = next_index;
+    loop_block = (next_index - loop_origin) / 4 >> loop_exponent;
+    loop_mixed = 1;
+    check_exact = 0;
+    loop_check = 1;
+    #(500.0);
+    switch_on_in_block(loop_block + 2, ureal());
+    wait_block(loop_block + 20);
+  endtask
+
+  // AGC off with an update pending, the P1 block end inside the first manual run
+  task automatic run_agc_off_block_end();
+    int offsets [4];
+    int gains [4];
+    int best;
+    longint block;
+    realtime end_edge;
+    realtime start;
+    realtime best_start;
+    loop_start();
+    for (int i = 0; i < 4; i++) offsets[i] = 6 + 6 * i + urange(0, i == 3 ? 6 : 5);
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      int swap;
+      j = urange(0, i);
+      swap = offsets[i];
+      offsets[i] = offsets[j];
+      offsets[j] = swap;
+    end
+
+    foreach (offsets[i]) begin
+      current_case = "";
+
+      // a block whose four loop gains differ, known from the update of two blocks before
+      block = -1;
+      for (int attempt = 0; attempt < 20 && block < 0; attempt++) begin
+        wait_block(loop_block + 1);
+        gains = loop_gain;
+        if (loop_update_valid && loop_update_block == loop_block - 1) gains = loop_update_gain;
+        if (!distinct_gains(gains)) continue;
+        block = loop_block + 1;
+        end_edge = predicted_block_end(block);
+        best = -1;
+        for (int d = 6; d <= 30; d++) begin
+          start = start_for_edge(end_edge - d * core_period, $realtime + 20.0);
+          if (start > 0.0 && (best < 0 || (d - offsets[i]) * (d - offsets[i]) < (best - offsets[i]) * (best - offsets[i]))) begin
+            best = d;
+            best_start = start;
+          end
+        end
+        if (best < 0) block = -1;
+      end
+      if (block < 0) begin
+        fail("no block with four different loop gains within 20 blocks");
+        break;
+      end
+      current_case = $sformatf("agc off %0d cycles before the end of block %0d", best, block);
+      $display("AGC_SWITCH off at %0.1f ns, %0d cycles before block %0d ends at P1 (%0d wanted); loop gains %0d %0d %0d %0d", end_edge - best * core_period,
+               best, block, offsets[i], gains[0], gains[1], gains[2], gains[3]);
+      loop_predicted_block = block;
+      loop_predicted_end = end_edge;
+      control_at(best_start, 0, end_edge - best * core_period);
+      wait_block(block + 2);
+      expect_manual_gains();
+      switch_on_in_block(loop_block + 2 + urange(0, 1), ureal());
+      wait_block(loop_block + 8);
+    end
+    current_case = "";
+  endtask
+
+  // AGC off in the cycle after the error meter completes a block, on again some blocks later
+  task automatic run_agc_off_request();
+    longint block;
+    longint enable_block;
+    realtime end_edge;
+    realtime start;
+    loop_start();
+    for (int episode = 0; episode < 3; episode++) begin
+      current_case = "";
+
+      // the meter completes a block as CHANNEL_POWER loads, one edge after the squares of its last pair are
+      // registered out of P6, which is the edge at which that pair reaches the outputs
+      block = loop_block + 1;
+      do begin
+        end_edge = predicted_block_end(block);
+        start = start_for_edge(end_edge + 7.0 * core_period, $realtime + 20.0);
+        if (start < 0.0) block++;
+      end while (start < 0.0);
+      current_case = $sformatf("agc off as the meter completes block %0d", block);
+      $display("AGC_SWITCH off at %0.1f ns, 7 cycles after block %0d ends at P1", end_edge + 7.0 * core_period, block);
+      loop_predicted_block = block;
+      loop_predicted_end = end_edge;
+      control_at(start, 0, end_edge + 7.0 * core_period);
+      wait_block(block + 2);
+      expect_manual_gains();
+      enable_block = block + 3 + urange(0, 3);
+      if (enable_block < loop_block + 2) enable_block = loop_block + 2;
+      current_case = $sformatf("agc off after block %0d, on in block %0d", block, enable_block);
+      switch_on_in_block(enable_block, ureal());
+      wait_block(enable_block + 6);
+    end
+    current_case = "";
+  endtask
 
   // monitor and canceller helpers
 
@@ -3700,6 +4239,8 @@ module polonaise_agc_tb;
       "resets": watchdog_ns = 600000.0;
       "datapath": watchdog_ns = 300000.0;
       "protocol": watchdog_ns = 200000.0;
+      "agc_off_block_end": watchdog_ns = 300000.0;
+      "agc_off_request": watchdog_ns = 300000.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -3723,5 +4264,7 @@ module polonaise_agc_tb;
   initial begin wait (run_selected); if (test_name == "resets") begin run_resets(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "datapath") begin run_datapath(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "protocol") begin run_protocol(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "agc_off_block_end") begin run_agc_off_block_end(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "agc_off_request") begin run_agc_off_request(); end_run(); end end
 
 endmodule
