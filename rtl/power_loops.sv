@@ -368,11 +368,11 @@ module power_loops (
       end else if (error_valid_a && error_first_a) begin
         error_stale <= 1'b0;
       end
-      if (resync) begin
+      if (resync || !agc_enable) begin
         update_request <= 1'b0;
-      end else if (error_block_done && !error_stale && agc_enable) begin
+      end else if (error_block_done && !error_stale) begin
         update_request <= 1'b1;
-      end else if (!busy && agc_enable) begin
+      end else if (!busy) begin
         update_request <= 1'b0;
       end
     end
@@ -784,17 +784,19 @@ module power_loops (
   end
 
   // commit and apply
+  // an update still pending when agc_enable falls is dropped, because the
+  // manual run that follows shifts its gains through gain_pending
   logic pending;
   logic apply;
   logic gain_clk;
   logic code_apply_clk;
 
-  assign apply = pending && p1_block_end;
+  assign apply = pending && p1_block_end && agc_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-    end else if (resync) begin
+    end else if (resync || !agc_enable) begin
       pending <= 1'b0;
     end else if (sequence_end) begin
       pending <= !manual_run && !discard;
@@ -1046,6 +1048,8 @@ module power_loops (
   /* verilator lint_off SYNCASYNCNET */
   control_follows_step : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                                           control == decode_step(step));
+  apply_while_idle : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                                      apply |-> !busy);
   /* verilator lint_on SYNCASYNCNET */
 
   // a loop shift of 0 would give the level loop a gain above 1, so it reads as 1

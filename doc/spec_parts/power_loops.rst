@@ -147,12 +147,14 @@ Manual modes
 While CONTROL.agc_enable is 0 the sequencer runs continuously without blocks. The level follows
 the manual level AGC_CONFIG[31:24] (signed, 1/64 octave), the ratios keep their values, and the
 channel gains follow a write within 64 cycles. When a write clears agc_enable, a sequence in
-progress completes, and the gains follow the manual level within 110 cycles of the write. Enabling
-the AGC starts the level loop from the manual level. If the AGC is enabled within 64 cycles of a
-write of the manual level, the gains may keep the earlier level until the first update, and the
-loop then starts from the earlier level. If the AGC is enabled during a manual run and cleared
-again within its first update, a block end that falls in the last part of that manual run can
-apply a mix of loop and manual gains, rotated between the channels, until the manual run ends.
+progress completes and updates the level, the ratios and the RF hold counter. Its gains and RF
+code are dropped, and so are those of an update still pending when agc_enable falls in the core.
+The channel gains keep their values until the first manual run loads the manual gains, within 110
+cycles of the write. A block that the error meter completes as the AGC is switched off starts no
+update. Enabling the AGC starts the level loop from the manual level, and the first update is
+computed from the first block that the error meter completes after the enable. If the AGC is
+enabled within 64 cycles of a write of the manual level, the gains may keep the earlier level
+until the first update, and the loop then starts from the earlier level.
 While agc_enable is 0 and rf_manual is 0 the RF code is held.
 
 While CONTROL.rf_manual is 1, ``rf_gain_code`` equals RF_CONFIG[7:0] one cycle after a write, the
