@@ -990,7 +990,7 @@ module polonaise_agc_tb;
       end
     join
     calibration_start = apb_start_edge;
-    if (rf_gain_code === 8'h55) apb_latency = start + ($realtime - start) - apb_start_edge;
+    if (rf_gain_code === 8'h55) apb_latency = calibration_effect - calibration_start;
     else fail("manual rf_gain_code did not follow RF_CONFIG, APB timing not calibrated");
     apb_write(ADDR_CONTROL, control);
   endtask
@@ -1099,7 +1099,7 @@ module polonaise_agc_tb;
       end
       if (aim_between && lag - lead > 45.0) target = lead + 5.0 + ureal() * (lag - lead - 35.0);
       else target = lag + 30.0 + ureal() * (LANE_PERIOD * MULTIFRAME_WORDS - 130.0);
-      if (target - apb_latency - PCLK_PERIOD > $realtime) #(target - apb_latency - PCLK_PERIOD - $realtime);
+      if (target - apb_latency > $realtime) #(target - apb_latency - $realtime);
 
       count_before = jump_count;
       jump_allowed = 1;
@@ -1584,7 +1584,7 @@ module polonaise_agc_tb;
     return (at - core_start) - core_period * $floor((at - core_start) / core_period + 1.0e-6);
   endfunction
 
-  // apb_latency runs to the end of the access, so the edge at which rf_gain_code follows is taken from the poll
+  // rf_gain_code is polled in 0.1 ns steps, and the effect is moved back to the core edge that drives it
   task automatic calibrate_phases(input logic [31:0] control);
     realtime effect;
     real latency;

@@ -239,6 +239,51 @@ Runs
        that the core and every lane domain take scan_clk
      - DR-1, DR-3
 
+Seed runs
+~~~~~~~~~
+
+A sign-off bench holds twelve runs, so ``make seeds`` runs the rest on a design file for each
+test (tests/seed_runs.txt): canceller_close and canceller_crowded at seeds 1 to 8, and the two
+runs below at seeds 1 to 4. Both run with noise of 45 to 75 LSB rms, sub-converter gains of
++1.0, -1.0, +0.5 and -0.5 dB, 64-group blocks, both loop shifts at 1 and a ratio limit of 11,
+with the manual level and the target drawn from the seed. A resync starts block 0, and from
+then on the testbench computes the level and ratio loops bit-exactly from the output stream
+(error meter, logarithm, loop steps, gain conversion, and the gains of block n applied at the
+end of block n + 1) and checks every output pair against them. The write that changes
+agc_enable is started at the pclk edge whose measured write-to-core latency puts the change on
+the wanted core edge, and block ends are predicted from output pairs three groups earlier, where
+the lane and core clocks repeat their phases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 36 14
+
+   * - Run
+     - Stimulus
+     - Checks
+     - Findings
+   * - agc_off_block_end
+     - The AGC is switched off four times, each time so that a P1 block end with an update
+       pending and four different loop gains falls 6 to 30 cycles after agc_enable falls, one
+       offset from each quarter of that window, and is enabled again in a later block
+     - while the AGC is off, every pair with all four loop gains in force or all four manual
+       gains, one change from the first to the second within 110 cycles of the fall, and
+       rf_gain_code held; the manual gains against CHANNEL_GAIN; the first update after the
+       enable exactly
+     -
+   * - agc_off_request
+     - agc_enable falls in the cycle after the error meter completes a block, stays 0 for 2 to
+       5 blocks and is set again at least 20 cycles from either end of a block, three times
+     - the manual gains until the end of the block after the enable, then exactly the gains of
+       one loop step from the manual level, computed from the first block that the error meter
+       completes after the enable
+     -
+
+Neither run can tell the loop and the manual gains apart on a pair that both give the same
+output, and the RF loop is not modelled beyond the held code. Both use one configuration, with
+the tuner, the cancellers and the tilt off, and agc_off_request places the switch on one cycle
+only. They are outside the sign-off's coverage, mutant and gate-level checks.
+
 Coverage
 ~~~~~~~~
 
@@ -463,8 +508,8 @@ after the SRAM write, and it cannot see the cycle in which a clear reaches a bin
 in traffic it therefore checks every bin against the counts that arrived after the end of
 clear_busy (less three) and before the clear was written, and it is exact again for the traffic
 that follows. Whether a hunt started between the leading and the lagging marker is judged from
-the start of the APB write plus the write-to-effect time measured through the manual RF code,
-which is accurate to about one pclk period. The protocol model's lane reset case asks for a
+the start of the APB write plus the write-to-effect time measured once through the manual RF
+code (70.1 ns), which varies from 70 to 75 ns with the phase of pclk against core_clk. The protocol model's lane reset case asks for a
 pulse of two core clock periods, which is below the 40 ns minimum of the lane front end, so the
 testbench holds it for 40 ns, and its write pointer is counted from the release rule of the
 lane front end. The core reset case of the protocol model asks for one core clock period (7.5
