@@ -96,7 +96,7 @@ $(call eco_round,$(1),7_4_eco_final,7_3_eco_test,func)
 # fill and the final database by release 1.0's finishing script, which reads the last round under its own name
 $(call eco_inputs,$(1),6_final,$(ECO$(1)_DIR)/flow/7_4_eco_final.odb $(FLOW_ROOT)/flow/finish.tcl $(SETTINGS),)
 $(ECO$(1)_DIR)/flow/6_final.odb: $(ECO$(1)_DIR)/6_final.inputs
-	ln -sfn 7_4_eco_final.odb $(ECO$(1)_DIR)/flow/5_7_eco_last.odb
+	ln -sfn 7_4_eco_final.odb $(ECO$(1)_DIR)/flow/5_8_eco_skew.odb
 	FLOW_DIR=$(ECO$(1)_DIR)/flow $(OPENROAD_RUN) $(FLOW_ROOT)/flow/finish.tcl > $(ECO$(1)_DIR)/flow/logs/6_final.log 2>&1 \
 	    || { tail -20 $(ECO$(1)_DIR)/flow/logs/6_final.log; exit 1; }
 	@cat $(ECO$(1)_DIR)/flow/reports/6_final.rpt

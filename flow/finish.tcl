@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
-read_db $flow_dir/5_7_eco_last.odb
+read_db $flow_dir/5_8_eco_skew.odb
 set block [ord::get_db_block]
 
 # fill

@@ -20,7 +20,7 @@ place: $(FLOW_DIR)/3_place.odb
 cts: $(FLOW_DIR)/4_cts.odb
 test-modes: $(FLOW_DIR)/4_2_capture.odb
 route: $(FLOW_DIR)/5_2_route.odb
-eco: $(FLOW_DIR)/5_7_eco_last.odb
+eco: $(FLOW_DIR)/5_8_eco_skew.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 
@@ -136,7 +136,14 @@ $(FLOW_DIR)/5_6_eco_close.odb: $(FLOW_DIR)/5_6_eco_close.inputs
 # release 2.0's first build from a clean checkout)
 $(eval $(call eco_round,5_7_eco_last,5_6_eco_close,func))
 
-$(eval $(call input_hashes,6_final,$(FLOW_DIR)/5_7_eco_last.odb $(FLOW_ROOT)/flow/finish.tcl $(SETTINGS),))
+# useful skew at the registers that still miss setup, with sign-off's extraction of the last round
+$(eval $(call signoff_parasitics,5_7_eco_last))
+$(eval $(call input_hashes,5_8_eco_skew,$(FLOW_DIR)/5_7_eco_last.odb $(FLOW_DIR)/5_7_eco_last_parasitics/report.json $(FLOW_ROOT)/flow/eco_skew.tcl $(FLOW_ROOT)/flow/post_tree_constraints.tcl $(SETTINGS) $(FUNC_SDC),))
+$(FLOW_DIR)/5_8_eco_skew.odb: $(FLOW_DIR)/5_8_eco_skew.inputs
+	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/eco_skew.tcl > $(FLOW_DIR)/logs/5_8_eco_skew.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/5_8_eco_skew.log; exit 1; }
+	@cat $(FLOW_DIR)/reports/5_8_eco_skew.rpt
+
+$(eval $(call input_hashes,6_final,$(FLOW_DIR)/5_8_eco_skew.odb $(FLOW_ROOT)/flow/finish.tcl $(SETTINGS),))
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/6_final.inputs
 	$(OPENROAD_RUN) $(FLOW_ROOT)/flow/finish.tcl > $(FLOW_DIR)/logs/6_final.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final.log; exit 1; }
 
