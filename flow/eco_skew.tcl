@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# useful skew at registers, on the last round's database with sign-off's extraction of it
+# useful skew at registers and shorter hold cells at SRAM inputs, on the last round's database with sign-off's
+# extraction of it
 load_stage $flow_dir/5_7_eco_last.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc
@@ -60,16 +61,55 @@ foreach name $late {
     }
 }
 puts $report "skew buffers: $skewed"
-if {$skewed == 0} {
+
+# delay cells at SRAM inputs that still miss setup
+# The hold cells at the SRAM inputs are chosen at global route from estimates, and a pin that data reaches late
+# can then miss setup by their delay while its hold has room. Such a cell is swapped for the next shorter one
+# while the pin misses the skew margin and its hold keeps 0.1 ns.
+set shorter [dict create sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1]
+set pins {}
+foreach path [find_timing_paths -path_delay max -slack_max $skew_margin -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set split [string last / $endpoint]
+    lappend pins [list [string map {[ \\[ ] \\]} [string range $endpoint 0 [expr {$split - 1}]]] \
+        [string range $endpoint [expr {$split + 1}] end]]
+}
+set swapped 0
+foreach pin $pins {
+    lassign $pin name terminal
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set output [[[$inst findITerm $terminal] getNet] getFirstOutput]
+    if {$output eq "NULL"} continue
+    set driver [$output getInst]
+    set sta_pin [sta::find_pin $name/$terminal]
+    while {[dict exists $shorter [[$driver getMaster] getName]]} {
+        set setup [get_property $sta_pin slack_max]
+        if {$setup >= $skew_margin} break
+        set master [[$driver getMaster] getName]
+        replace_cell [sta::find_instance [$driver getName]] [dict get $shorter $master]
+        set hold [get_property $sta_pin slack_min]
+        if {$hold < 0.1} {
+            replace_cell [sta::find_instance [$driver getName]] $master
+            break
+        }
+        puts $report [format "%s/%s: %s to %s, setup %.3f ns before, %.3f ns after, hold %.3f ns" $name $terminal \
+            [$driver getName] [dict get $shorter $master] $setup [get_property $sta_pin slack_max] $hold]
+        incr swapped
+    }
+}
+puts $report "shorter delay cells: $swapped"
+if {$skewed + $swapped == 0} {
     close $report
     write_db $flow_dir/5_8_eco_skew.odb
     exit
 }
 
-# only new cells move
+# only new and resized cells move
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[info exists before($name)] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -79,10 +119,12 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 
-# reroute the nets of the new cells, then antennas
+# reroute the nets of every changed cell, then antennas
 set touched {}
 foreach inst [$block getInsts] {
-    if {[info exists before([$inst getName])]} continue
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[info exists before($name)] && $before($name) eq $now} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
