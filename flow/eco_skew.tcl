@@ -30,15 +30,32 @@ global_route -start_incremental
 # registers that still miss setup
 # The last round only sizes and swaps pins, so a register that is clocked well ahead of the register that
 # launches into it can stay below zero. A buffer goes ahead of such a register's clock pin, one at a time and
-# three at most, while the paths into it miss the skew margin and the paths out of it and the hold into it keep
-# theirs. The names are taken before the first insertion, which invalidates the path objects.
+# three at most, while the paths into it miss the skew margin, the paths out of it keep 0.3 ns, the hold into
+# its data and scan inputs keeps 0.1 ns, and its clock arrives no later than the latest register of its clock
+# did before, so that no clock's skew grows. A sg13g2_buf_4 at one clock pin adds about 0.11 ns at the slow
+# corner. The names are taken before the first insertion, which invalidates the path objects.
 set late {}
 foreach path [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_full_name [get_property $path endpoint]]
     if {![string match */D $endpoint]} continue
     lappend late [string map {[ \\[ ] \\]} [string range $endpoint 0 end-2]]
 }
+set latest [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst findITerm D] eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+    set pin [sta::find_pin [$inst getName]/CLK]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} continue
+    foreach clock [get_property $pin clocks] {
+        set clock_name [get_full_name $clock]
+        if {![dict exists $latest $clock_name] || $arrival > [dict get $latest $clock_name]} {
+            dict set latest $clock_name $arrival
+        }
+    }
+}
+puts $report "latest register clock arrival (ns): $latest"
 set skew_buffer sg13g2_buf_4
+set skew_delay 0.12
 set skew_margin 0.1
 set skewed 0
 set dbu [$block getDbUnitsPerMicron]
@@ -50,13 +67,22 @@ foreach name $late {
         if {$setup_in >= $skew_margin} break
         set setup_out [get_property [sta::find_pin $name/Q] slack_max]
         set hold_in [get_property [sta::find_pin $name/D] slack_min]
-        if {$setup_out < 0.3 || $hold_in < 0.15} break
+        if {[$inst findITerm SCD] ne "NULL"} {
+            set hold_in [expr {min($hold_in, [get_property [sta::find_pin $name/SCD] slack_min])}]
+        }
+        set clock_pin [sta::find_pin $name/CLK]
+        set arrival [get_property $clock_pin arrival_max_rise]
+        set cap 1e9
+        foreach clock [get_property $clock_pin clocks] {
+            set cap [expr {min($cap, [dict get $latest [get_full_name $clock]])}]
+        }
+        if {$setup_out < 0.3 || $hold_in < 0.1 || $arrival + $skew_delay > $cap} break
         lassign [$inst getLocation] x y
-        insert_buffer -buffer_cell $skew_buffer -load_pins [sta::find_pin $name/CLK] \
+        insert_buffer -buffer_cell $skew_buffer -load_pins $clock_pin \
             -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
             -buffer_name register_skew_buffer_$skewed -net_name register_skew_net_$skewed
-        puts $report [format "%s: buffer %d, paths in %.3f ns before, paths out %.3f ns, hold in %.3f ns" \
-            $name [expr {$added + 1}] $setup_in $setup_out $hold_in]
+        puts $report [format "%s: buffer %d, paths in %.3f ns before, paths out %.3f ns, hold in %.3f ns, clock %.3f ns" \
+            $name [expr {$added + 1}] $setup_in $setup_out $hold_in $arrival]
         incr skewed
     }
 }
