@@ -150,16 +150,29 @@ Sign-off
 --------
 
 ``make signoff SIGNOFF_FLAGS=--record`` at commit 66dcea6 found every flow stage up to date and ran the sign-off
-run from 14:46 to 15:37, then the project checks, the seed runs and the random-start runs.
+run from 14:46 to 15:37, then the project checks, the seed runs and the random-start runs, and ended at 16:12 with status 0.
 
 .. code-block:: text
 
    SIGNOFF PASS polonaise_agc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    PASS clock_report
    PASS lane_input_hold
+   PASS fast worst hold slack   0.050 ns at u_power_loops.code_load$_DFF_PN0_/SCD, 0 endpoints below zero
    PASS capture_hold
    PASS gray_bus_report: spread within 1.0 ns and delay within 5.0 ns on all eight buses at both corners
    PASS check_topmetal2: no shape on TopMetal2 in polonaise_agc
+   PASS check_antenna_strict: no antenna violation in polonaise_agc with diodes counted per layer, 31 rules
+   PASS utilization            68.0% of the core (outline set at 56%, ceiling 68% after repair)
+   PASS scan_chains            8 chains, 5120 flops, 8 lockup latches
+   PASS check_placed
+   PASS reset_x: every control output is known after reset
+   PASS scan_shift: every chain shifts its stream through unchanged
+   PASS pins: 216 pins and the die equal release 1.2's
+   PASS  bench        17 of 17 items passed   (make seeds, canceller_close)
+   PASS  bench        17 of 17 items passed   (make seeds, canceller_crowded)
+   PASS  bench        13 of 13 items passed   (make seeds, agc_off_block_end)
+   PASS  bench        13 of 13 items passed   (make seeds, agc_off_request)
+   PASS random_start: 96 runs passed from a random register start (seeds 10 11 12 13 14 15 16 17)
 
 .. list-table::
    :header-rows: 1
@@ -196,12 +209,13 @@ run from 14:46 to 15:37, then the project checks, the seed runs and the random-s
      - 29 of 30 / 19 of 20
      - 29 of 30 / 18 of 20 (survivors 29, 97 and 103, each proved by ``make formal``)
 
-The stricter antenna check, the placement check, reset_x, scan_shift, the pin check, the seed runs and the
-random-start runs of that ``make signoff``, and ``signoff run signoff/polonaise_agc.toml --release``, were still
-running when this record was written. ``make -j4 views VIEW_SOURCE="release build of release 2.1"`` wrote and read
-back every view: func, shift and capture at each corner equal the project's constraints, with 185 timed ports
-within 1 ps, and the Liberty views' largest clock-to-output is 3.857 ns (slow), 2.451 ns (typical) and 1.662 ns
-(fast). The tables in doc/views are this build's, and release 2.0's moved to doc/views_2_0.
+``signoff run signoff/polonaise_agc.toml --release --out build/signoff/release``, started at 15:38 once the
+--record run had written its figures, gave ``SIGNOFF PASS polonaise_agc: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``. ``make -j4 views VIEW_SOURCE="release build of release 2.1"`` wrote and read back every view:
+func, shift and capture at each corner equal the project's constraints, with 185 timed ports within 1 ps, and the
+Liberty views' largest clock-to-output is 3.857 ns (slow), 2.451 ns (typical) and 1.662 ns (fast). The tables in
+doc/views are this build's, and release 2.0's moved to doc/views_2_0. The twelve bench runs took 75 s in the
+sign-off run and 64 s in the --release run, against the 40 s that sign-off asks for, each beside other runs.
 
 Records
 -------
