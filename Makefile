@@ -171,6 +171,7 @@ records:
 	  $(PYTHON) -B scripts/worst_paths.py $(SIGNOFF_DIR)/timing; } > $(RECORD_DIR)/worst_paths.txt
 
 docs:
+	mkdir -p build/doc
 	$(PYTHON) -m docutils doc/specification.rst build/doc/specification.html
 
 # placement picture, flip-flops coloured by unit
