@@ -234,4 +234,4 @@ stage, fill and GDS were rebuilt at 66dcea6 in the same build folder. The skew s
 rerouting use placement parasitics, so only the sign-off run checks its margins. The setup margin is +0.005 ns, as
 small as release 1.2's. ``make band`` was run again on release
 2.1's RTL and gave the same five misses. CI (.ci/run from a fresh clone with an empty HOME) passed on d925fe5 in
-17 min 31 s; the later commits change the skew stage, which CI does not run, and documents.
+17 min 31 s and on 00d88dc in 16 min 35 s.
