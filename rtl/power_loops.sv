@@ -380,13 +380,19 @@ module power_loops (
 
   // sequencer
   // a resync lets a running sequence finish its loop state but drops its
-  // gains and code, as the update of a block is complete when it is measured
+  // gains and code, as the update of a block is complete when it is measured;
+  // agc_enable low in any cycle of an update sequence (off_seen) drops them
+  // too and makes the next run a manual run, even if the AGC is on again
   logic [6:0] step;
   logic [6:0] step_next;
   logic [6:0] step_load;
   logic       manual_run;
   logic       discard;
+  logic       off_seen;
+  logic       manual_next;
   logic       sequence_end;
+
+  assign manual_next = !agc_enable || off_seen;
 
   assign sequence_end = step == STEP_COMMIT;
 
@@ -401,7 +407,7 @@ module power_loops (
     if (busy) begin
       step_load = step_next;
     end else begin
-      step_load = agc_enable ? 7'd0 : STEP_GAIN;
+      step_load = manual_next ? STEP_GAIN : 7'd0;
     end
   end
 
@@ -411,17 +417,22 @@ module power_loops (
       busy <= 1'b0;
       manual_run <= 1'b0;
       discard <= 1'b0;
+      off_seen <= 1'b0;
     end else if (busy) begin
       step <= step_load;
       busy <= !sequence_end;
       if (resync) begin
         discard <= 1'b1;
       end
+      if (!agc_enable && !manual_run) begin
+        off_seen <= 1'b1;
+      end
     end else begin
       step <= step_load;
-      busy <= !agc_enable || update_request;
-      manual_run <= !agc_enable;
+      busy <= manual_next || update_request;
+      manual_run <= manual_next;
       discard <= resync;
+      off_seen <= 1'b0;
     end
   end
 
@@ -666,7 +677,7 @@ module power_loops (
 
   clock_gate u_level_gate (
     .clk    (clk),
-    .enable (level_load || (!busy && !agc_enable)),
+    .enable (level_load || (!busy && manual_next)),
     .scan_en(scan_en),
     .gclk   (level_clk)
   );
@@ -785,7 +796,8 @@ module power_loops (
 
   // commit and apply
   // an update still pending when agc_enable falls is dropped, because the
-  // manual run that follows shifts its gains through gain_pending
+  // manual run that follows shifts its gains through gain_pending; so is one
+  // whose sequence saw agc_enable low
   logic pending;
   logic apply;
   logic gain_clk;
@@ -799,7 +811,7 @@ module power_loops (
     end else if (resync || !agc_enable) begin
       pending <= 1'b0;
     end else if (sequence_end) begin
-      pending <= !manual_run && !discard;
+      pending <= !manual_run && !discard && !off_seen;
     end else if (apply) begin
       pending <= 1'b0;
     end
@@ -1050,6 +1062,8 @@ module power_loops (
                                           control == decode_step(step));
   apply_while_idle : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                                       apply |-> !busy);
+  pending_after_on_only : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
+                                           off_seen |-> !pending);
   /* verilator lint_on SYNCASYNCNET */
 
   // a loop shift of 0 would give the level loop a gain above 1, so it reads as 1

@@ -1372,6 +1372,19 @@ module polonaise_agc_tb;
   realtime loop_rf_until = -1.0;
   logic [7:0] loop_rf_held;
 
+  // rf_gain_code moves only at the P1 block ends at which the model applies an update
+  realtime loop_rf_apply [$];
+  realtime loop_rf_move [$];
+  logic [7:0] loop_rf_last;
+  bit loop_rf_known = 0;
+  longint loop_rf_move_block = -1;
+  int loop_rf_moves = 0;
+
+  // pairs in the switch to the manual gains that both sets of gains give, not yet counted by the error meter
+  longint loop_ambiguous [$];
+  int loop_switch_from [4];
+  realtime loop_update_edge = 0.0;
+
   function automatic int power_log(input longint value);
     int msb;
     longint mantissa;
@@ -1430,11 +1443,60 @@ module polonaise_agc_tb;
                      manual, output_at(n, manual));
   endfunction
 
-  // the update of the block before takes effect at this block's end at P1, unless the AGC is off by then
+  // error meter term of sample n at the given gain
+  function automatic longint meter_square(input longint n, input int gain);
+    int e;
+    e = saturate(round_shift(longint'(sample_log[int'(n % longint'(LOG_SIZE))]) * gain, 8), 14);
+    e = saturate(round_shift(longint'(e), 6), 8);
+    return longint'(e * e);
+  endfunction
+
+  // pairs that matched both the loop and the manual gains: counted at the gains given, or, where the switch edge
+  // is not known, at either set when both give the meter the same terms; otherwise the block is marked mixed
+  task automatic loop_count_ambiguous(input bit known, input int gains [4]);
+    foreach (loop_ambiguous[i]) begin
+      longint n;
+      int channel;
+      n = loop_ambiguous[i];
+      channel = int'(n % 4);
+      for (int s = 0; s < 2; s++) begin
+        if (!known && meter_square(n + s, loop_switch_from[channel + s]) != meter_square(n + s, loop_manual[channel + s]))
+          loop_mixed = 1;
+        loop_sum[channel + s] += meter_square(n + s, known ? gains[channel + s] : loop_manual[channel + s]);
+      end
+    end
+    loop_ambiguous.delete();
+  endtask
+
+  // every move of rf_gain_code up to this block end at P1 took place at a block end where the model applied an update
+  task automatic loop_rf_check(input longint block, input realtime end_edge);
+    while (loop_rf_move.size() > 0 && loop_rf_move[0] < end_edge + core_period / 2.0) begin
+      bit allowed;
+      allowed = 0;
+      foreach (loop_rf_apply[i]) if (magnitude(loop_rf_apply[i] - loop_rf_move[0]) < core_period / 2.0) allowed = 1;
+      if (!allowed) fail($sformatf("rf_gain_code moved at the core edge at %0.1f ns, where no update is applied", loop_rf_move[0]));
+      if (allowed && magnitude(loop_rf_move[0] - end_edge) < core_period / 2.0) loop_rf_move_block = block;
+      loop_rf_moves++;
+      void'(loop_rf_move.pop_front());
+    end
+    while (loop_rf_apply.size() > 0 && loop_rf_apply[0] < end_edge + core_period / 2.0) void'(loop_rf_apply.pop_front());
+  endtask
+
+  // agc_enable low at a core edge after the given one and up to the other
+  function automatic bit agc_off_between(input realtime after_edge, input realtime until_edge);
+    foreach (loop_switch_edge[i])
+      if (!loop_switch_value[i] && loop_switch_edge[i] > after_edge + core_period / 2.0 && loop_switch_edge[i] < until_edge + core_period / 2.0)
+        return 1;
+    return 0;
+  endfunction
+
+  // the update of the block before takes effect at this block's end at P1, unless agc_enable was low at any edge
+  // from its sequence's start to that end
   task automatic loop_apply(input longint block, input realtime end_edge);
     if (!loop_update_valid || loop_update_block != block - 1) return;
     loop_update_valid = 0;
-    if (agc_on_before(end_edge)) begin
+    if (agc_on_before(end_edge) && !agc_off_between(loop_update_edge + 8.0 * core_period, end_edge)) begin
+      loop_rf_apply.push_back(end_edge);
       loop_staged = 1;
       loop_staged_block = loop_update_block;
       loop_staged_level = loop_update_level;
@@ -1474,6 +1536,7 @@ module polonaise_agc_tb;
     end
     loop_update_valid = 1;
     loop_update_block = block;
+    loop_update_edge = end_edge;
     loop_update_level = loop_level;
     loop_update_ratio = loop_ratio;
   endtask
@@ -1488,6 +1551,7 @@ module polonaise_agc_tb;
     int seen [2];
     bit loop_match;
     bit manual_match;
+    bit meter_deferred;
     string note;
     n = loop_index;
     loop_index += 2;
@@ -1520,16 +1584,27 @@ module polonaise_agc_tb;
     end
 
     loop_match = output_at(n, loop_gain[channel]) == seen[0] && output_at(n + 1, loop_gain[channel + 1]) == seen[1];
+    meter_deferred = 0;
     if (loop_manual_open && !loop_manual_taken) begin
       manual_match = output_at(n, loop_manual[channel]) == seen[0] && output_at(n + 1, loop_manual[channel + 1]) == seen[1];
-      loop_mixed = 1;
+      loop_switch_from = loop_gain;
 
-      // the manual gains replace all four loop gains at one edge, within 110 cycles of the write
-      if (!(loop_match && seen_at < loop_off_edge + 116.5 * core_period) && manual_match) begin
+      // the manual gains replace all four loop gains at one edge, within 110 cycles of the write; a pair that both
+      // sets give waits until a later pair shows which set it carried
+      if (loop_match && seen_at < loop_off_edge + 116.5 * core_period) begin
+        if (manual_match) begin
+          loop_ambiguous.push_back(n);
+          meter_deferred = 1;
+        end else begin
+          loop_count_ambiguous(1, loop_gain);
+        end
+      end else if (manual_match) begin
         loop_manual_taken = 1;
         loop_manual_seen = seen_at;
+        loop_count_ambiguous(0, loop_gain);
         loop_gain = loop_manual;
-      end else if (!(loop_match && seen_at < loop_off_edge + 116.5 * core_period)) begin
+      end else begin
+        loop_mixed = 1;
         note = {switch_note(n, seen[0], loop_gain[channel], loop_manual[channel]), switch_note(n + 1, seen[1], loop_gain[channel + 1], loop_manual[channel + 1])};
         fail($sformatf("block %0d, pair seen %0.0f cycles after agc_enable fell:%s", block, (seen_at - loop_off_edge) / core_period, note));
       end
@@ -1541,21 +1616,19 @@ module polonaise_agc_tb;
     end
 
     // error meter
-    for (int s = 0; s < 2; s++) begin
-      int e;
-      e = saturate(round_shift(longint'(sample_log[int'((n + s) % longint'(LOG_SIZE))]) * loop_gain[channel + s], 8), 14);
-      e = saturate(round_shift(longint'(e), 6), 8);
-      loop_sum[channel + s] += longint'(e * e);
-    end
+    if (!meter_deferred)
+      for (int s = 0; s < 2; s++) loop_sum[channel + s] += meter_square(n + s, loop_gain[channel + s]);
 
     if (channel == 2) begin
       loop_last_group = group;
       loop_group_seen[int'(group % 64)] = seen_at;
       if ((group & mask) == mask) begin
+        loop_count_ambiguous(0, loop_gain);
         if (block == loop_predicted_block && magnitude(seen_at - 6.0 * core_period - loop_predicted_end) > 0.1)
           fail($sformatf("block %0d ended at P1 at %0.1f ns, %0.1f ns predicted, so the CONTROL write missed its cycle",
                          block, seen_at - 6.0 * core_period, loop_predicted_end));
         loop_apply(block, seen_at - 6.0 * core_period);
+        loop_rf_check(block, seen_at - 6.0 * core_period);
         loop_update(block, seen_at - 6.0 * core_period);
       end
     end
@@ -1569,6 +1642,11 @@ module polonaise_agc_tb;
         fail($sformatf("rf_gain_code moved from %0d to %0d with the AGC off", loop_rf_held, rf_gain_code));
         loop_rf_from = -1.0;
       end
+    end
+    if (loop_check) begin
+      if (loop_rf_known && rf_gain_code !== loop_rf_last) loop_rf_move.push_back($realtime - core_period);
+      loop_rf_last = rf_gain_code;
+      loop_rf_known = 1;
     end
     if (loop_check && out_valid === 1'b1) loop_pair($realtime, out_data0, out_data1);
   end
@@ -1855,6 +1933,87 @@ module polonaise_agc_tb;
       wait_block(enable_block + 6);
     end
     current_case = "";
+  endtask
+
+  // core edge at which a CONTROL write started at this pclk edge takes effect, or -1
+  function automatic realtime edge_for_start(input realtime start);
+    foreach (phase_offset[i])
+      if (magnitude(phase_offset[i] - core_phase(start)) < 0.01) return start + phase_latency[i] - core_period;
+    return -1.0;
+  endfunction
+
+  // AGC off and on again by two CONTROL writes back to back, both taking effect inside one update sequence, in a
+  // block whose update may move the RF code
+  task automatic run_agc_off_on_update();
+    int gains [4];
+    int step;
+    longint block;
+    realtime end_edge;
+    realtime sequence_start;
+    realtime off_start;
+    realtime off_edge;
+    realtime on_start;
+    realtime on_edge;
+    int rf_target;
+    loop_start();
+
+    // with no hysteresis and the target at the measured power the RF loop moves the code at every third block
+    rf_target = int'(noise_amp * noise_amp / 16.0);
+    apb_write(ADDR_RF_CONFIG, {16'(rf_target), 8'd0, 8'd128});
+    $display("AGC_SWITCH RF target %0d, no hysteresis", rf_target);
+    wait_block(loop_block + 8);
+
+    for (int episode = 0; episode < 4; episode++) begin
+      current_case = "";
+      block = -1;
+      for (int attempt = 0; attempt < 40 && block < 0; attempt++) begin
+        wait_block(loop_block + 1);
+        gains = loop_gain;
+        block = loop_block + 1;
+        // the RF code last moved at the end of block m, so the updates of blocks m and m + 1 hold it
+        if (loop_rf_move_block < 0 || (block - loop_rf_move_block) % 3 != 2 || !distinct_gains(gains)) begin
+          block = -1;
+          continue;
+        end
+        end_edge = predicted_block_end(block);
+        // the meter completes the block 7 edges after its end at P1, and the sequence starts 2 edges later
+        sequence_start = end_edge + 9.0 * core_period;
+        step = urange(3, 40);
+        off_start = start_for_edge(sequence_start + step * core_period, $realtime + 20.0);
+        if (off_start < 0.0) begin
+          block = -1;
+          continue;
+        end
+        off_edge = edge_for_start(off_start);
+        // the second write starts at the pclk edge after the first ends, 8 pclk cycles after it starts when the
+        // register file takes its usual 5 wait states; one more is allowed for
+        on_edge = edge_for_start(off_start + 9.0 * PCLK_PERIOD);
+        if (on_edge < 0.0 || on_edge > sequence_start + 70.0 * core_period) block = -1;
+      end
+      if (block < 0) begin
+        fail("no block within 40 where the RF code may move, the four gains differ and both writes fit one sequence");
+        break;
+      end
+      current_case = $sformatf("agc off and on in the update sequence of block %0d", block);
+      loop_predicted_block = block;
+      loop_predicted_end = end_edge;
+      control_at(off_start, 0, off_edge);
+      on_start = pclk_reference + PCLK_PERIOD * $ceil(($realtime - pclk_reference) / PCLK_PERIOD);
+      on_edge = edge_for_start(on_start);
+      if (on_edge < 0.0) fail($sformatf("no write latency known for the pclk edge at %0.1f ns", on_start));
+      $display("AGC_SWITCH off at %0.1f ns (sequence step %0.0f), on at %0.1f ns (step %0.0f), writes started at %0.1f and %0.1f ns, update of block %0d; RF code last moved at the end of block %0d; gains %0d %0d %0d %0d",
+               off_edge, (off_edge - sequence_start) / core_period, on_edge, (on_edge - sequence_start) / core_period, off_start,
+               on_start, block, loop_rf_move_block, gains[0], gains[1], gains[2], gains[3]);
+      control_at(on_start, 1, on_edge);
+      wait_block(block + 3);
+      if (!loop_manual_taken) fail("the gains never took the manual values after the AGC was switched off and on");
+      else $display("AGC_SWITCH manual gains %0d %0d %0d %0d at the outputs %0.0f cycles after agc_enable fell", loop_manual[0],
+                    loop_manual[1], loop_manual[2], loop_manual[3], (loop_manual_seen - loop_off_edge) / core_period);
+      wait_block(block + 6 + urange(0, 2));
+    end
+    current_case = "";
+    $display("AGC_SWITCH rf_gain_code moved %0d times, each at a block end where an update applies", loop_rf_moves);
+    if (loop_rf_moves < 8) fail($sformatf("rf_gain_code moved %0d times in the run, at least 8 wanted", loop_rf_moves));
   endtask
 
   // monitor and canceller helpers
@@ -4241,6 +4400,7 @@ module polonaise_agc_tb;
       "protocol": watchdog_ns = 200000.0;
       "agc_off_block_end": watchdog_ns = 300000.0;
       "agc_off_request": watchdog_ns = 300000.0;
+      "agc_off_on_update": watchdog_ns = 300000.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -4266,5 +4426,6 @@ module polonaise_agc_tb;
   initial begin wait (run_selected); if (test_name == "protocol") begin run_protocol(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "agc_off_block_end") begin run_agc_off_block_end(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "agc_off_request") begin run_agc_off_request(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "agc_off_on_update") begin run_agc_off_on_update(); end_run(); end end
 
 endmodule

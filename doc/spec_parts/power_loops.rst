@@ -150,9 +150,11 @@ channel gains follow a write within 64 cycles. When a write clears agc_enable, a
 progress completes and updates the level, the ratios and the RF hold counter. Its gains and RF
 code are dropped, and so are those of an update still pending when agc_enable falls in the core.
 The channel gains keep their values until the first manual run loads the manual gains, within 110
-cycles of the write. A block that the error meter completes as the AGC is switched off starts no
-update. Enabling the AGC starts the level loop from the manual level, and the first update is
-computed from the first block that the error meter completes after the enable. If the AGC is
+cycles of the write. That manual run takes place however briefly agc_enable is 0 in the core: if
+the AGC is enabled again before it, the gains still keep their values until it loads the manual
+gains. A block that the error meter completes as the AGC is switched off starts no update.
+Enabling the AGC starts the level loop from the manual level, and the first update is computed
+from the first block that the error meter completes after the enable. If the AGC is
 enabled within 64 cycles of a write of the manual level, the gains may keep the earlier level
 until the first update, and the loop then starts from the earlier level.
 While agc_enable is 0 and rf_manual is 0 the RF code is held.

@@ -243,13 +243,14 @@ Seed runs
 ~~~~~~~~~
 
 A sign-off bench holds twelve runs, so ``make seeds`` runs the rest on a design file for each
-test (tests/seed_runs.txt): canceller_close and canceller_crowded at seeds 1 to 8, and the two
-runs below at seeds 1 to 4. Both run with noise of 45 to 75 LSB rms, sub-converter gains of
+test (tests/seed_runs.txt): canceller_close and canceller_crowded at seeds 1 to 8, and the three
+runs below at seeds 1 to 4. They run with noise of 45 to 75 LSB rms, sub-converter gains of
 +1.0, -1.0, +0.5 and -0.5 dB, 64-group blocks, both loop shifts at 1 and a ratio limit of 11,
 with the manual level and the target drawn from the seed. A resync starts block 0, and from
 then on the testbench computes the level and ratio loops bit-exactly from the output stream
 (error meter, logarithm, loop steps, gain conversion, and the gains of block n applied at the
-end of block n + 1) and checks every output pair against them. The write that changes
+end of block n + 1, unless agc_enable is 0 at any edge from the start of block n's sequence to
+that end) and checks every output pair against them. The write that changes
 agc_enable is started at the pclk edge whose measured write-to-core latency puts the change on
 the wanted core edge, and block ends are predicted from output pairs three groups earlier, where
 the lane and core clocks repeat their phases.
@@ -278,11 +279,24 @@ the lane and core clocks repeat their phases.
        one loop step from the manual level, computed from the first block that the error meter
        completes after the enable
      -
+   * - agc_off_on_update
+     - The AGC is switched off and on again by two CONTROL writes back to back, four times, both
+       taking effect 3 to 70 cycles into the update sequence of a block whose four loop gains
+       differ and whose update may move the RF code (RF hysteresis 0, RF target at the input
+       power)
+     - that update's gains dropped; every pair with the loop gains until one change to the
+       manual gains of the level after that update within 110 cycles of the first write; the
+       first update after the enable exactly, from the manual level; rf_gain_code moving only
+       at a P1 block end where the model applies an update, and at least 8 times in the run
+     -
 
-Neither run can tell the loop and the manual gains apart on a pair that both give the same
-output, and the RF loop is not modelled beyond the held code. Both use one configuration, with
-the tuner, the cancellers and the tilt off, and agc_off_request places the switch on one cycle
-only. They are outside the sign-off's coverage, mutant and gate-level checks.
+No run can tell the loop and the manual gains apart on a pair that both give the same output.
+The bench's error meter counts such a pair at either set of gains only where both give it the
+same squares, and otherwise marks the block, so that an update from it fails the run as not
+modelled. The RF loop is not modelled beyond the held code and the edges at which the code may
+move. The three runs use one configuration, with the tuner, the cancellers and the tilt off, and
+agc_off_request places the switch on one cycle only. They are outside the sign-off's coverage,
+mutant and gate-level checks.
 
 Coverage
 ~~~~~~~~
