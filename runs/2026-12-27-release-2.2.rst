@@ -58,3 +58,60 @@ On the RTL of 40d10b2 the twelve sign-off runs and agc_off_block_end and agc_off
 Verilator with --assert, and ``make bench`` passed (56 s of runs). At seed 3 the four episodes put agc_enable low
 from sequence steps 39, 22, 7 and 26 to steps 66, 49, 34 and 56, the manual gains reached the outputs 73 to 105
 cycles after agc_enable fell, and rf_gain_code moved 26 times in the run.
+
+Layout
+------
+
+The flow ran in the working tree at the flow's pinned 6 threads, from 17:09 to 19:14, with flow inputs equal to
+those of commit 40d10b2. The build folder held release 2.1's stages; synthesis's input had changed, so every
+stage ran. Synthesis gave 41,711 logic cells (release 2.1's build 41,941).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Finished
+     - Result
+   * - synthesis to placement
+     - 17:16:38
+     -
+   * - clock tree, shift and capture hold
+     - 17:25:16
+     -
+   * - global route
+     - 17:29:03
+     - -0.858 ns setup (estimate), no overflow, 242 SRAM diodes
+   * - detailed route
+     - 17:52:03
+     - -0.131 ns setup, -0.113 ns hold, 0 router violations
+   * - ECO rounds 1 to 3
+     - 18:40:57
+     - 29, 0 and 5 setup misses before each round (sign-off's extraction)
+   * - closing round
+     - 18:59:05
+     - +0.060 ns before it, on sign-off's extraction, and 22 slew misses; one buffer ahead of each of the power
+       loops' three clock gates (u_gain_push_gate, u_power_high_gate, u_power_low_gate, groups at +0.082 to
+       +0.088 ns)
+   * - last round
+     - 19:02:52
+     - no miss before it; database unchanged
+   * - skew stage
+     - 19:13:39
+     - +0.063 ns before it; no clock buffer; three SRAM-input hold cells swapped for sg13g2_dlygate4sd2_1
+       (histogram 0's B_DIN[5] and B_DIN[6], histogram 2's B_DIN[12]; setup 0.075 to 0.100 ns before, 0.413 ns
+       or more after, hold 0.129 ns or more); 6 nets rerouted
+   * - fill, final database, GDS
+     - 19:14
+     - 50,911 cells, 67.95% of the core
+
+.. code-block:: text
+
+   before: setup 0.063 ns, hold 0.051 ns, 0 slew misses (sign-off extraction)
+   skew buffers: 0
+   shorter delay cells: 3
+   rerouted 6 nets, 0 antenna nets
+   after: setup -0.041 ns, hold -0.012 ns, 0 slew misses (placement estimates)
+
+The stage's own figure after rerouting is read with placement estimates for its new nets; the sign-off run below
+reads +0.059 ns and +0.051 ns on the same database.

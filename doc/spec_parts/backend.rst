@@ -293,9 +293,9 @@ The ECO runs in three rounds, each of which loads the database before it togethe
 
 With scan_en free, the test round times both the scan path and the functional path of every flop against scan_clk, which covers shift and capture in one session. It also reaches the scan enable tree, which case analysis hides from repair in func.
 
-A closing round (5_6_eco_close, flow/eco_close.tcl) follows the three, with sign-off's extraction of 5_5_eco_final.odb. The diodes of the later antenna repairs can load the scan enable tree again after the test round, so the closing round repairs slew and capacitance once more with scan_en and scan_mode freed. It then applies useful skew at clock gates. The tree builder hangs the clock gates on the macro tree, and some gated groups are clocked 0.3 to 0.4 ns ahead of the registers that feed them. For every gate whose gated registers miss 0.1 ns of setup slack, a sg13g2_buf_4 goes ahead of the gate's clock pin, at most three of them, as long as the paths launched by the group keep 0.3 ns and the hold into the group and at the gate's enable keeps 0.15 ns. Setup sizing, the SRAM input delay cells, hold repair, legalization and rerouting follow as in the other rounds. In the closing pass it put two buffers ahead of each of the three gates of the power loops (u_gain_push_gate, u_power_high_gate and u_power_low_gate), whose groups had read -0.040, -0.077 and -0.060 ns of setup slack with sign-off's extraction. The first buffer of each gained 0.11 ns. The complete sign-off run of the pass read +0.004 ns as the worst setup slack of the block, on a path of the histogram increment.
+A closing round (5_6_eco_close, flow/eco_close.tcl) follows the three, with sign-off's extraction of 5_5_eco_final.odb. The diodes of the later antenna repairs can load the scan enable tree again after the test round, so the closing round repairs slew and capacitance once more with scan_en and scan_mode freed. It then applies useful skew at clock gates. The tree builder hangs the clock gates on the macro tree, and some gated groups are clocked 0.3 to 0.4 ns ahead of the registers that feed them. For every gate whose gated registers miss 0.1 ns of setup slack, a sg13g2_buf_4 goes ahead of the gate's clock pin, at most three of them, as long as the paths launched by the group keep 0.3 ns and the hold into the group and at the gate's enable keeps 0.15 ns. Setup sizing, the SRAM input delay cells, hold repair, legalization and rerouting follow as in the other rounds. In release 2.2's build it put one buffer ahead of each of the three gates of the power loops (u_gain_push_gate, u_power_high_gate and u_power_low_gate), whose groups read +0.082, +0.088 and +0.082 ns of setup slack with sign-off's extraction of 5_5_eco_final.odb.
 
-The closing round times its new nets without parasitics, so a last round (5_7_eco_last) repeats the func round against sign-off's extraction of 5_6_eco_close.odb. The last round can only size and swap pins. A skew round (5_8_eco_skew, flow/eco_skew.tcl) follows with sign-off's extraction of 5_7_eco_last.odb, and finish.tcl takes its database. A register that still misses setup gets a sg13g2_buf_4 ahead of its clock pin, at most three of them, while the paths out of it keep 0.3 ns and the hold into it keeps 0.15 ns. A delay cell that drives an SRAM input within 0.1 ns of its setup limit is swapped for the next shorter one (sg13g2_dlygate4sd3_1, sd2_1, sd1_1), as long as the pin's hold keeps 0.1 ns, because the hold cells at the SRAM inputs are chosen at global route from estimates. Only the new and swapped cells are placed, and only their nets are rerouted. In release 2.1's build, the write-data registers of histogram 0 (last_data) read -0.062 to -0.020 ns after the last round, because their launch register h2_forward_old is clocked 0.41 ns after them. The skew round put two buffers ahead of each of the six (0.11 ns each), swapped 16 delay cells at the B_DIN pins of histogram 0 (hold 0.105 ns or more after the swap), and rerouted 49 nets.
+The closing round times its new nets without parasitics, so a last round (5_7_eco_last) repeats the func round against sign-off's extraction of 5_6_eco_close.odb. The last round can only size and swap pins. A skew round (5_8_eco_skew, flow/eco_skew.tcl) follows with sign-off's extraction of 5_7_eco_last.odb, and finish.tcl takes its database. A register that still misses setup gets a sg13g2_buf_4 ahead of its clock pin, at most three of them, while the paths out of it keep 0.3 ns, the hold into its data and scan inputs keeps 0.1 ns, and its clock arrives no later than the latest register of its clock before the round. A delay cell that drives an SRAM input within 0.1 ns of its setup limit is swapped for the next shorter one (sg13g2_dlygate4sd3_1, sd2_1, sd1_1), as long as the pin's hold keeps 0.1 ns, because the hold cells at the SRAM inputs are chosen at global route from estimates. Only the new and swapped cells are placed, and only their nets are rerouted. In release 2.2's build the last round found nothing to repair (+0.063 ns with sign-off's extraction), and the skew round added no buffer, swapped three delay cells at the B_DIN pins of histograms 0 and 2 (setup 0.075 to 0.100 ns before, 0.413 ns or more after, hold 0.129 ns or more), and rerouted 6 nets.
 
 Each round counts setup misses, hold misses, slew and capacitance violations and antenna nets. A setup miss whose path starts at an input port that already arrives after the required time cannot be repaired in the layout, and is listed in the stage report instead. When there is nothing to repair, the database is written unchanged. Otherwise:
 

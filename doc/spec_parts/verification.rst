@@ -401,11 +401,12 @@ check does not read the proofs.
    * - 28, fits_q[4] stuck at 1 in the mantissa of canceller 1
      - Proved unreachable (see Formal checks)
 
-The power loops' text changed in release 2.1, which renumbers the draw. In release 2.1's complete
-sign-off run (commit 66dcea6) the runs catch 29 of 30 and 18 of 20. The survivors are fits_q[4]
-(29), the peak search's 'state == IDLE' stuck at 0 in the logic of found (97) and return_count
-without reset (103), which are the mutants 28, 97 and 102 of the table above, and ``make formal``
-proved all three again on release 2.1's RTL.
+The power loops' text changed in releases 2.1 and 2.2, which renumbers the draw. In release 2.2's
+complete sign-off run (commit 07c15af) the runs catch 29 of 30 and 19 of 20. The survivors are
+fits_q[4] (29) and the peak search's 'state == IDLE' stuck at 0 in the logic of found (97), which
+are the mutants 28 and 97 of the table above, and the sign-off itself judges return_count without
+reset (103, the table's 102) equivalent. ``make formal`` proved all three again on release 2.2's
+RTL.
 
 Formal checks
 ~~~~~~~~~~~~~
@@ -475,7 +476,8 @@ lead rule only.
      - 105 s
 
 The target takes 5 min 9 s with two jobs on a shared machine, on release 2.0's RTL, and passed again
-on release 2.1's RTL (at commit d925fe5, whose RTL is that of 7755b2a). The
+on release 2.1's RTL (at commit d925fe5, whose RTL is that of 7755b2a) and on release 2.2's
+(at commit 40d10b2, in 3 min 4 s with four jobs). The
 peak search's own assertions stop read_slang in the start proof, so that proof reads the RTL
 without them and states its six properties as named wires. The two sby proofs fail in their
 first step on bad copies of the RTL, one that sets middle_valid at a start and one whose lead and
