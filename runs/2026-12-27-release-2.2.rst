@@ -115,3 +115,113 @@ stage ran. Synthesis gave 41,711 logic cells (release 2.1's build 41,941).
 
 The stage's own figure after rerouting is read with placement estimates for its new nets; the sign-off run below
 reads +0.059 ns and +0.051 ns on the same database.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 07c15af found every flow stage up to date and ran the sign-off
+run from 19:17, then the project checks, the seed runs and the random-start runs, and ended at 20:41 with status 0.
+
+.. code-block:: text
+
+   SIGNOFF PASS polonaise_agc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS clock_report
+   PASS lane_input_hold
+   PASS fast worst hold slack   0.048 ns at g_lane[0].u_lane_front_end.g_rd_sync[1].u_rd_sync.stage1$_DFF_PN0_/D, 0 endpoints below zero
+   PASS capture_hold
+   PASS gray_bus_report: spread within 1.0 ns and delay within 5.0 ns on all eight buses at both corners
+   PASS check_topmetal2: no shape on TopMetal2 in polonaise_agc
+   PASS check_antenna_strict: no antenna violation in polonaise_agc with diodes counted per layer, 31 rules
+   PASS utilization            68.0% of the core (outline set at 56%, ceiling 68% after repair)
+   PASS scan_chains            8 chains, 5121 flops, 8 lockup latches
+   PASS check_placed
+   PASS reset_x: every control output is known after reset
+   PASS scan_shift: every chain shifts its stream through unchanged
+   PASS pins: 216 pins and the die equal release 1.2's
+   PASS  bench        17 of 17 items passed   (make seeds, canceller_close)
+   PASS  bench        17 of 17 items passed   (make seeds, canceller_crowded)
+   PASS  bench        13 of 13 items passed   (make seeds, agc_off_block_end)
+   PASS  bench        13 of 13 items passed   (make seeds, agc_off_request)
+   PASS  bench        13 of 13 items passed   (make seeds, agc_off_on_update)
+   PASS random_start: 96 runs passed from a random register start (seeds 10 11 12 13 14 15 16 17)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (66dcea6)
+     - Release 2.2 (07c15af)
+   * - setup WNS, slow corner
+     - +0.005 ns
+     - +0.059 ns (histogram 1's SRAM write data, from h2_forward_old)
+   * - hold WNS, fast corner, func / shift
+     - +0.050 / +0.050 ns
+     - +0.051 / +0.048 ns
+   * - core_clk insertion and skew, slow corner
+     - 2.565 and 0.560 ns
+     - 2.655 and 0.583 ns
+   * - lane input hold, fast corner
+     - +0.223 ns
+     - +0.061 ns (lane 1)
+   * - cells, utilization of the core
+     - 50,954, 67.95%
+     - 50,911, 67.95%
+   * - logic cells after synthesis (sign-off's count), flip-flops
+     - 41,927, 5,120
+     - 41,696, 5,121
+   * - wire, vias
+     - 2,280,064 um, 356,385
+     - 2,285,007 um, 355,360
+   * - power, sustained workload, typical corner
+     - 47.53 mW
+     - 47.37 mW
+   * - static IR drop
+     - 0.393%
+     - 0.351%
+   * - port skew, clock slew
+     - 0.234 ns, 35 ps
+     - 0.386 ns, 47 ps
+   * - coverage, lines / branches
+     - 97.2% / 93.6%
+     - 97.1% / 93.5%
+   * - mutants caught, all / control
+     - 29 of 30 / 18 of 20
+     - 29 of 30 / 19 of 20 (survivors 29 and 97; 103 judged equivalent by sign-off; all three proved by
+       ``make formal``)
+
+``signoff run signoff/polonaise_agc.toml --release --out build/signoff/release``, started at 20:10 once the
+--record run had written its figures, gave ``SIGNOFF PASS polonaise_agc: 30 passed; not applicable: frozen, rebuilt,
+levels, faults``. ``make -j4 views VIEW_SOURCE="release build of release 2.2"`` wrote and read back every view:
+func, shift and capture at each corner equal the project's constraints, with 185 timed ports within 1 ps, and the
+Liberty views' largest clock-to-output is 3.765 ns (slow), 2.397 ns (typical) and 1.639 ns (fast), each corner
+written in a session of its own. The tables in doc/views are this build's, and release 2.1's are in doc/views_2_1.
+The twelve bench runs took 65 s in the sign-off run and 68 s in the --release run, against the 40 s that sign-off
+asks for, each beside other runs.
+
+Records
+-------
+
+``make records`` and ``make register-groups`` wrote release 2.2's Gray-bus report, resync latency, worst paths
+and register groups into runs/release_2_2 from this build, and scripts/clock_slack.tcl the clock slack table.
+The Gray buses have a widest spread of 0.746 ns (read pointer into lane 0, slow) and a longest delay of 1.324 ns
+(write pointer from lane 0, slow), and every resync took 12 cycles (83.29 to 89.65 ns), 8 of the 16 hunts
+starting between the markers, with the error register at 0.
+
+Other runs
+----------
+
+``make formal`` on the RTL of 40d10b2 proved the survivors' proofs again and failed on mutant 11 as it must (3
+min 4 s). ``signoff run --only mutants --record`` at 40d10b2 again passed the mutants and stopped at the record
+with "the checks that ran gave no figure". ``make band`` on the RTL of 40d10b2 gave the same five misses with the
+same figures as on release 2.1's RTL (+0.38 dB at 38.5 bins, +0.37 at 215.5, +0.87 at 10.5, and +0.46 and +0.39
+with three cancellers).
+
+Not checked
+-----------
+
+The build is one flow run and one sign-off run, but not one ``make signoff`` invocation from a clean clone: the
+flow ran in the working tree, whose flow inputs were those of 40d10b2, in a build folder that held release 2.1's
+stages, all of which ran again. The skew stage's estimates after rerouting use placement parasitics, so only the
+sign-off run checks its margins. agc_off_on_update runs with one configuration (64-group blocks, the tuner, the
+cancellers and the tilt off) and outside sign-off's coverage, mutant and gate-level checks.

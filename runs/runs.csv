@@ -22,3 +22,4 @@ release-2.1-first,2026-12-27,5b51d77 (flow inputs of 7755b2a),"make gds in the w
 release-2.1-skew-1,2026-12-27,aa289fd (stages to 5_7 with the inputs of 7755b2a),"make signoff: routed, ECO rounds, skew stage (two buffers on six registers), GDS, sign-off",-0.001 (slow),-0.001,func +0.008 fast,0 (global route),"0 router, LVS clean, DRC not reached","50,958 cells, 68.0% of core","release 2.1's power loops; before the skew stage -0.062 ns on histogram 0's write data; stopped on B_DIN[0] of histogram 0"
 release-2.1-skew-2,2026-12-27,d925fe5,"make signoff: skew stage also swaps 16 SRAM input hold cells, GDS, sign-off, project checks until stopped",+0.010 (slow),0.000,func +0.008 fast,0 (global route),"0 router, DRC 0, LVS clean","50,958 cells, 68.0% of core","SIGNOFF PASS 29 passed; clock report FAIL: core_clk skew 0.640 ns (slow) against 0.6"
 release-2.1-build,2026-12-27,66dcea6,"make signoff SIGNOFF_FLAGS=--record (flow up to date), --release, make views",+0.005 (slow),0.000,func +0.050 fast; shift +0.050 fast,0 (global route),"0 router, DRC 0, LVS clean","50,954 cells, 68.0% of core (67.95%)","release 2.1: AGC switch-off mend; skew stage one buffer on six registers (skew kept), 16 hold cells swapped; SIGNOFF PASS polonaise_agc 29 passed, --release 30 passed; every project script passed, strict antenna check included; seeds 24 of 24, random start 96 of 96"
+release-2.2-build,2026-12-27,07c15af (flow inputs of 40d10b2),"make gds in the working tree (every stage), make signoff SIGNOFF_FLAGS=--record (flow up to date), --release, make views",+0.059 (slow),0.000,func +0.051 fast; shift +0.048 fast,0 (global route),"0 router, DRC 0, LVS clean","50,911 cells, 68.0% of core (67.95%)","release 2.2: off_seen in the power loops sequencer; closing round one buffer at each of three power-loop clock gates, last round nothing to repair, skew stage no buffer and 3 hold cells swapped; SIGNOFF PASS polonaise_agc 29 passed, --release 30 passed; every project script passed, strict antenna check included; seeds 28 of 28, random start 96 of 96"

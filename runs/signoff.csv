@@ -4,19 +4,19 @@ polonaise_agc,bench_output_msps,200
 polonaise_agc,bench_resync_latency_cycles,12
 polonaise_agc,bench_workload_window_end_ns,700630
 polonaise_agc,bench_workload_window_start_ns,670630
-polonaise_agc,cell_area_um2,788916
+polonaise_agc,cell_area_um2,788908
 polonaise_agc,core_area_um2,1.87327e+06
 polonaise_agc,die_area_um2,1.93377e+06
 polonaise_agc,excepted_endpoints,1274
 polonaise_agc,exceptions,14
-polonaise_agc,hold_slack_ns,0.050206
+polonaise_agc,hold_slack_ns,0.047713
 polonaise_agc,max_delays_ns,5
 polonaise_agc,period_ns,7.5
-polonaise_agc,power_mw,47.5302
-polonaise_agc,setup_slack_ns,0.004523
-polonaise_agc,synth_cells,53078
-polonaise_agc,timed_endpoints,26449
-polonaise_agc,wire_length_um,2.28006e+06
+polonaise_agc,power_mw,47.3676
+polonaise_agc,setup_slack_ns,0.058919
+polonaise_agc,synth_cells,52625
+polonaise_agc,timed_endpoints,26454
+polonaise_agc,wire_length_um,2.28501e+06
 polonaise_agc_eco1,bench_agc_settle_us,55
 polonaise_agc_eco1,bench_output_msps,200
 polonaise_agc_eco1,bench_resync_latency_cycles,12
