@@ -223,5 +223,6 @@ Not checked
 The build is one flow run and one sign-off run, but not one ``make signoff`` invocation from a clean clone: the
 flow ran in the working tree, whose flow inputs were those of 40d10b2, in a build folder that held release 2.1's
 stages, all of which ran again. The skew stage's estimates after rerouting use placement parasitics, so only the
-sign-off run checks its margins. agc_off_on_update runs with one configuration (64-group blocks, the tuner, the
+sign-off run checks its margins. CI (.ci/run from a fresh clone with an empty HOME) passed on daabbc6 in 14 min
+33 s; the later commit changes only the README and this record. agc_off_on_update runs with one configuration (64-group blocks, the tuner, the
 cancellers and the tilt off) and outside sign-off's coverage, mutant and gate-level checks.
