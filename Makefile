@@ -45,7 +45,7 @@ monitor-spacing:
 # the tests that the twelve runs of the sign-off bench cannot hold, at the seeds in tests/seed_runs.txt, each judged
 # on a design file of its own
 SEED_RUNS = tests/seed_runs.txt
-SEED_TESTS = canceller_close canceller_crowded agc_off_block_end agc_off_request agc_off_on_update
+SEED_TESTS = canceller_close canceller_crowded agc_off_block_end agc_off_request agc_off_on_update rf_manual_release
 SEED_DIR = build/seeds
 seeds:
 	mkdir -p $(SEED_DIR)

@@ -1712,6 +1712,32 @@ module polonaise_agc_tb;
     return loop_group_seen[int'(known % 64)] + LANE_PERIOD * real'(last - known) - 6.0 * core_period;
   endfunction
 
+  // CONTROL write started at the given pclk edge
+  task automatic control_write(input realtime start, input logic [31:0] value);
+    #(start - 10.0 - $realtime);
+    apb_write(ADDR_CONTROL, value);
+    if (magnitude(apb_start_edge - start) > 0.01)
+      fail($sformatf("CONTROL write started at %0.1f ns, %0.1f ns was planned", apb_start_edge, start));
+  endtask
+
+  // pclk edge, after the present time and with a known write latency, whose write takes effect at the core edge
+  // nearest the wanted one strictly between low and high; -1 if there is none
+  task automatic start_in_window(input realtime low, input realtime high, input realtime wanted, output realtime best_start,
+                                 output realtime best_edge);
+    realtime start;
+    best_start = -1.0;
+    best_edge = -1.0;
+    start = pclk_reference + PCLK_PERIOD * $ceil(($realtime + 20.0 - pclk_reference) / PCLK_PERIOD);
+    for (; start < high; start += PCLK_PERIOD)
+      foreach (phase_offset[i])
+        if (magnitude(phase_offset[i] - core_phase(start)) < 0.01 && start + phase_latency[i] - core_period > low &&
+            start + phase_latency[i] - core_period < high &&
+            (best_start < 0.0 || magnitude(start + phase_latency[i] - core_period - wanted) < magnitude(best_edge - wanted))) begin
+          best_start = start;
+          best_edge = start + phase_latency[i] - core_period;
+        end
+  endtask
+
   task automatic control_at(input realtime start, input bit enable, input realtime core_edge);
     loop_switch_edge.push_back(core_edge);
     loop_switch_value.push_back(enable);
@@ -1725,10 +1751,7 @@ module polonaise_agc_tb;
       loop_rf_from = core_edge + core_period;
       loop_rf_until = -1.0;
     end
-    #(start - 10.0 - $realtime);
-    apb_write(ADDR_CONTROL, enable ? CONTROL_AGC | CONTROL_HISTOGRAM : CONTROL_HISTOGRAM);
-    if (magnitude(apb_start_edge - start) > 0.01)
-      fail($sformatf("CONTROL write started at %0.1f ns, %0.1f ns was planned", apb_start_edge, start));
+    control_write(start, enable ? CONTROL_AGC | CONTROL_HISTOGRAM : CONTROL_HISTOGRAM);
   endtask
 
   task automatic wait_block(input longint block);
@@ -1760,22 +1783,12 @@ module polonaise_agc_tb;
     realtime low;
     realtime high;
     realtime wanted;
-    realtime start;
     realtime best_start;
     realtime best_edge;
-    best_start = -1.0;
     low = predicted_block_end(block - 1) + 20.0 * core_period;
     high = predicted_block_end(block) - 20.0 * core_period;
     wanted = low + fraction * (high - low);
-    start = pclk_reference + PCLK_PERIOD * $ceil(($realtime + 20.0 - pclk_reference) / PCLK_PERIOD);
-    for (; start < high; start += PCLK_PERIOD)
-      foreach (phase_offset[i])
-        if (magnitude(phase_offset[i] - core_phase(start)) < 0.01 && start + phase_latency[i] - core_period > low &&
-            start + phase_latency[i] - core_period < high &&
-            (best_start < 0.0 || magnitude(start + phase_latency[i] - core_period - wanted) < magnitude(best_edge - wanted))) begin
-          best_start = start;
-          best_edge = start + phase_latency[i] - core_period;
-        end
+    start_in_window(low, high, wanted, best_start, best_edge);
     if (best_start < 0.0) begin
       fail($sformatf("no pclk edge enables the AGC inside block %0d", block));
       return;
@@ -1942,6 +1955,16 @@ module polonaise_agc_tb;
     return -1.0;
   endfunction
 
+  // loop_start, then the RF loop set to move: with no hysteresis and the target at the measured power it moves the
+  // code at every third block
+  task automatic loop_start_rf(input string tag, output int rf_target);
+    loop_start();
+    rf_target = int'(noise_amp * noise_amp / 16.0);
+    apb_write(ADDR_RF_CONFIG, {16'(rf_target), 8'd0, 8'd128});
+    $display("%s RF target %0d, no hysteresis", tag, rf_target);
+    wait_block(loop_block + 8);
+  endtask
+
   // AGC off and on again by two CONTROL writes back to back, both taking effect inside one update sequence, in a
   // block whose update may move the RF code
   task automatic run_agc_off_on_update();
@@ -1955,13 +1978,7 @@ module polonaise_agc_tb;
     realtime on_start;
     realtime on_edge;
     int rf_target;
-    loop_start();
-
-    // with no hysteresis and the target at the measured power the RF loop moves the code at every third block
-    rf_target = int'(noise_amp * noise_amp / 16.0);
-    apb_write(ADDR_RF_CONFIG, {16'(rf_target), 8'd0, 8'd128});
-    $display("AGC_SWITCH RF target %0d, no hysteresis", rf_target);
-    wait_block(loop_block + 8);
+    loop_start_rf("AGC_SWITCH", rf_target);
 
     for (int episode = 0; episode < 4; episode++) begin
       current_case = "";
@@ -2014,6 +2031,112 @@ module polonaise_agc_tb;
     current_case = "";
     $display("AGC_SWITCH rf_gain_code moved %0d times, each at a block end where an update applies", loop_rf_moves);
     if (loop_rf_moves < 8) fail($sformatf("rf_gain_code moved %0d times in the run, at least 8 wanted", loop_rf_moves));
+  endtask
+
+  // rf_manual set with the AGC on and cleared again after an update sequence that ran with it set
+
+  realtime rf_manual_from = -1.0;
+  realtime rf_manual_until = -1.0;
+  logic [7:0] rf_manual_code;
+  int rf_manual_checked = 0;
+
+  // rf_gain_code at the manual code at every core edge of the window, sampled before the edge's update
+  always @(posedge core_clk) begin
+    if (loop_check && rf_manual_from > 0.0 && $realtime > rf_manual_from - core_period / 2.0 &&
+        $realtime < rf_manual_until + core_period / 2.0) begin
+      rf_manual_checked++;
+      if (rf_gain_code !== rf_manual_code) begin
+        fail($sformatf("rf_gain_code is %0d at the core edge at %0.1f ns, the manual code %0d is expected from the write until the update applied after the clear",
+                       rf_gain_code, $realtime, rf_manual_code));
+        rf_manual_from = -1.0;
+      end
+    end
+  end
+
+  // rf_manual is set for one to three blocks with a manual code 8 to 16 steps from the loop's code, and cleared
+  // between the end of an update sequence that ran with it set and the P1 block end at which that update applies;
+  // rf_gain_code must keep the manual code through that block end, since the update carries the manual code
+  task automatic run_rf_manual_release();
+    int rf_target;
+    int code;
+    int manual;
+    longint block;
+    realtime set_start;
+    realtime set_edge;
+    realtime clear_edge;
+    realtime best_start;
+    realtime best_edge;
+    realtime low;
+    realtime high;
+    realtime wanted;
+    realtime end_edge;
+    loop_start_rf("RF_MANUAL", rf_target);
+
+    for (int episode = 0; episode < 4; episode++) begin
+      current_case = "";
+      wait_block(loop_block + 1);
+      #(urange(0, 800) * 1.0);
+
+      // the manual code, written while rf_manual is 0, then rf_manual set
+      code = int'(rf_gain_code);
+      manual = code + (urange(0, 1) == 1 ? 1 : -1) * urange(8, 16);
+      if (manual < 16) manual = 16;
+      if (manual > 239) manual = 239;
+      apb_write(ADDR_RF_CONFIG, {16'(rf_target), 8'd0, 8'(manual)});
+      set_start = pclk_reference + PCLK_PERIOD * $ceil(($realtime + 20.0 - pclk_reference) / PCLK_PERIOD);
+      set_edge = edge_for_start(set_start);
+      if (set_edge < 0.0) begin
+        fail($sformatf("no write latency known for the pclk edge at %0.1f ns", set_start));
+        break;
+      end
+      // the code register loads the manual code at the edge after the CONTROL register, and moves there
+      loop_rf_apply.push_back(set_edge + core_period);
+      rf_manual_code = 8'(manual);
+      rf_manual_checked = 0;
+      rf_manual_from = set_edge + 2.0 * core_period;
+      rf_manual_until = 1.0e12;
+      control_write(set_start, CONTROL_AGC | CONTROL_HISTOGRAM | CONTROL_RF_MANUAL);
+
+      // block whose end applies the update of the block before, computed entirely with rf_manual set
+      block = loop_block + 2 + urange(0, 2);
+      wait_block(block - 1);
+      if (predicted_block_end(block - 1) < set_edge + 20.0 * core_period) begin
+        fail($sformatf("rf_manual set at %0.1f ns, too close to the end of block %0d at %0.1f ns", set_edge, block - 1,
+                       predicted_block_end(block - 1)));
+        break;
+      end
+      end_edge = predicted_block_end(block);
+      // the sequence starts 9 edges after the block end at P1 and takes 75 cycles
+      low = predicted_block_end(block - 1) + (9.0 + 80.0) * core_period;
+      high = end_edge - 10.0 * core_period;
+      wanted = low + ureal() * (high - low);
+      start_in_window(low, high, wanted, best_start, best_edge);
+      if (best_start < 0.0) begin
+        fail($sformatf("no pclk edge clears rf_manual between the sequence end and the end of block %0d", block));
+        break;
+      end
+      clear_edge = best_edge;
+      current_case = $sformatf("rf_manual cleared in block %0d", block);
+      $display("RF_MANUAL code %0d, manual code %0d set at %0.1f ns; cleared at %0.1f ns, %0.0f cycles after the update sequence of block %0d starts and %0.0f cycles before block %0d ends at P1 at %0.1f ns",
+               code, manual, set_edge, clear_edge, (clear_edge - low) / core_period + 80.0, block - 1,
+               (end_edge - clear_edge) / core_period, block, end_edge);
+      loop_predicted_block = block;
+      loop_predicted_end = end_edge;
+      // held through the block end and the nine edges after it
+      rf_manual_until = end_edge + 10.0 * core_period;
+      control_write(best_start, CONTROL_AGC | CONTROL_HISTOGRAM);
+      wait_block(block + 1);
+      if (loop_staged_block != block - 1)
+        fail($sformatf("no update applied at the end of block %0d, so the clear was not tested", block));
+      #(100.0);
+      rf_manual_from = -1.0;
+      $display("RF_MANUAL rf_gain_code %0d through the end of block %0d, %0d core edges checked", manual, block, rf_manual_checked);
+      wait_block(block + 2 + urange(0, 3));
+    end
+    current_case = "";
+    $display("RF_MANUAL rf_gain_code moved %0d times, each at a block end where an update applies or at rf_manual's set",
+             loop_rf_moves);
+    if (loop_rf_moves < 12) fail($sformatf("rf_gain_code moved %0d times in the run, at least 12 wanted", loop_rf_moves));
   endtask
 
   // monitor and canceller helpers
@@ -4401,6 +4524,7 @@ module polonaise_agc_tb;
       "agc_off_block_end": watchdog_ns = 300000.0;
       "agc_off_request": watchdog_ns = 300000.0;
       "agc_off_on_update": watchdog_ns = 300000.0;
+      "rf_manual_release": watchdog_ns = 300000.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         end_run();
@@ -4427,5 +4551,6 @@ module polonaise_agc_tb;
   initial begin wait (run_selected); if (test_name == "agc_off_block_end") begin run_agc_off_block_end(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "agc_off_request") begin run_agc_off_request(); end_run(); end end
   initial begin wait (run_selected); if (test_name == "agc_off_on_update") begin run_agc_off_on_update(); end_run(); end end
+  initial begin wait (run_selected); if (test_name == "rf_manual_release") begin run_rf_manual_release(); end_run(); end end
 
 endmodule

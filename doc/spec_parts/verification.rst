@@ -243,7 +243,7 @@ Seed runs
 ~~~~~~~~~
 
 A sign-off bench holds twelve runs, so ``make seeds`` runs the rest on a design file for each
-test (tests/seed_runs.txt): canceller_close and canceller_crowded at seeds 1 to 8, and the three
+test (tests/seed_runs.txt): canceller_close and canceller_crowded at seeds 1 to 8, and the four
 runs below at seeds 1 to 4. They run with noise of 45 to 75 LSB rms, sub-converter gains of
 +1.0, -1.0, +0.5 and -0.5 dB, 64-group blocks, both loop shifts at 1 and a ratio limit of 11,
 with the manual level and the target drawn from the seed. A resync starts block 0, and from
@@ -289,14 +289,26 @@ the lane and core clocks repeat their phases.
        first update after the enable exactly, from the manual level; rf_gain_code moving only
        at a P1 block end where the model applies an update, and at least 8 times in the run
      -
+   * - rf_manual_release
+     - With the AGC on and the RF loop moving (RF hysteresis 0, RF target at the input power),
+       a CONTROL write sets rf_manual with a manual code 8 to 16 steps from the loop's code and
+       a second clears it one to three blocks later, four times; the clear takes effect between
+       80 cycles after the start of an update sequence that ran entirely with rf_manual set and
+       10 cycles before the P1 block end at which that update applies
+     - rf_gain_code at the manual code at every core edge from the cycle after the set to nine
+       cycles after that block end, since the update carries the manual code; every pair
+       against the level and ratio loops; rf_gain_code moving only at the set or at a P1 block
+       end where the model applies an update, and at least 12 times in the run
+     -
 
 No run can tell the loop and the manual gains apart on a pair that both give the same output.
 The bench's error meter counts such a pair at either set of gains only where both give it the
 same squares, and otherwise marks the block, so that an update from it fails the run as not
-modelled. The RF loop is not modelled beyond the held code and the edges at which the code may
-move. The three runs use one configuration, with the tuner, the cancellers and the tilt off, and
-agc_off_request places the switch on one cycle only. They are outside the sign-off's coverage,
-mutant and gate-level checks.
+modelled. The RF loop is not modelled beyond the held and the manual code and the edges at which
+the code may move, so no run checks that a loop code computed before rf_manual was set and still
+pending when it is cleared is applied at its block end. The four runs use one configuration, with
+the tuner, the cancellers and the tilt off, and agc_off_request places the switch on one cycle
+only. They are outside the sign-off's coverage, mutant and gate-level checks.
 
 Coverage
 ~~~~~~~~
