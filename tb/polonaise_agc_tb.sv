@@ -2130,7 +2130,8 @@ module polonaise_agc_tb;
         fail($sformatf("no update applied at the end of block %0d, so the clear was not tested", block));
       #(100.0);
       rf_manual_from = -1.0;
-      $display("RF_MANUAL rf_gain_code %0d through the end of block %0d, %0d core edges checked", manual, block, rf_manual_checked);
+      $display("RF_MANUAL rf_gain_code checked against the manual code %0d at %0d core edges, through the end of block %0d", manual,
+               rf_manual_checked, block);
       wait_block(block + 2 + urange(0, 3));
     end
     current_case = "";
